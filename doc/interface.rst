@@ -1,0 +1,321 @@
+Rhodizite-MCF interface
+=======================
+
+Rhodizite-MCF takes eight 32-bit hit streams from the chamber link receivers,
+finds clusters of hits in four stations and sends one 64-bit trigger word for
+every window of eight bunch crossings. On a level-1 accept it replays the
+stored hits of the accepted crossing on the readout stream. Configuration and
+counters are reached over APB3 on their own clock.
+
+This note gives what is seen at the ports and in the registers. The
+specification in the design plan gives the processing behind it. Times are in
+cycles of clk_core unless a clock is named.
+
+Ports
+-----
+
+Pins are listed in their order along each edge: west and east from north to
+south, south from west to east. The sky130 part and the IHP part share this
+order.
+
+West edge
+~~~~~~~~~
+
+================ ===== === ===================================================
+port             width dir meaning
+================ ===== === ===================================================
+clk_core         1     in  core clock, 100.20 MHz
+rst_n            1     in  core reset, active low, timed release (see Reset)
+hit_valid        8     in  hit_valid[k] qualifies stream k
+hit_data         256   in  stream k is hit_data[32k+31:32k]
+l1a_valid        1     in  level-1 accept
+l1a_bx           12    in  bunch number of the accepted crossing, 0 to 3563
+================ ===== === ===================================================
+
+East edge
+~~~~~~~~~
+
+================ ===== === ===================================================
+port             width dir meaning
+================ ===== === ===================================================
+trig_valid       1     out high for one cycle per window
+trig_word        64    out trigger word, valid with trig_valid, else 0
+ro_valid         1     out readout word valid
+ro_last          1     out last word of an event (the trailer)
+ro_data          32    out readout word, valid with ro_valid, else 0
+================ ===== === ===================================================
+
+South edge
+~~~~~~~~~~
+
+================ ===== === ===================================================
+port             width dir meaning
+================ ===== === ===================================================
+scan_en          1     in  scan shift enable, 0 in functional mode
+test_mode        1     in  1 in scan test, bypasses the reset synchronizers
+scan_in          9     in  scan chain inputs
+scan_out         9     out scan chain outputs
+pclk             1     in  APB clock, 25 MHz, asynchronous to clk_core
+presetn          1     in  APB reset, active low
+apb_psel         1     in  APB3
+apb_penable      1     in  APB3
+apb_pwrite       1     in  APB3
+apb_paddr        12    in  byte address, bits 1 and 0 ignored
+apb_pwdata       32    in  APB3
+apb_prdata       32    out APB3, 0 unless a read completes
+apb_pready       1     out APB3
+apb_pslverr      1     out APB3
+================ ===== === ===================================================
+
+Port timing
+~~~~~~~~~~~
+
+Inputs on the west edge, rst_n included, are sampled at the rising edge of
+clk_core with 4.0 ns of input delay. The trigger word leaves with 4.5 ns and
+the readout stream with 5.0 ns of output delay. APB inputs and outputs have
+18 ns of the 40 ns pclk period. scan_in and scan_out have 16 ns of 40 in shift
+mode. scan_en and test_mode are static in functional mode.
+
+Frame and crossings
+-------------------
+
+A window is 20 cycles and holds 8 bunch crossings of 2.5 cycles each. Every
+sampled cycle has a slot s (0 to 19) in window w. Crossing x of the window is
+floor(2s / 5):
+
+======== = = = = = = = = = = == == == == == == == == == ==
+slot     0 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15 16 17 18 19
+crossing 0 0 0 1 1 2 2 2 3 3 4  4  4  5  5  6  6  6  7  7
+======== = = = = = = = = = = == == == == == == == == == ==
+
+The frame is set by the release of rst_n. Let edge R be the first rising edge
+of clk_core at which rst_n is sampled high. The inputs sampled at edge R + 2
+are slot 0 of window 0, and the inputs sampled at edge R + 2 + 20w + s are
+slot s of window w. Inputs sampled at edge R + 1 or earlier are ignored.
+
+The bunch number of crossing x of window w is (8w + x) mod 3564, so bunch 0 is
+crossing 0 of window 0 after the release. An orbit of 3564 crossings is not a
+whole number of windows, so the bunch number of a window's first crossing
+moves by 4 from one orbit to the next.
+
+Hit word
+--------
+
+===== ======= ========================================================
+bits  field   meaning
+===== ======= ========================================================
+31:30 station station 0 to 3
+29:28 eta     eta row 0 to 3
+27:22 phi     phi column 0 to 35; 36 to 63 is illegal and dropped
+21:19 bx      crossing within the window, 0 to 7
+18:15 time    fine time
+14:0  payload carried to the readout unchanged
+===== ======= ========================================================
+
+A hit's time is {bx, time}, 7 bits. The block takes the bx field as given and
+does not compare it with the slot in which the hit arrived.
+
+Trigger word
+------------
+
+trig_valid is high for window w in exactly one cycle. If slot 19 of window w
+is sampled at edge n, trig_valid is sampled high at edge n + 56, so the
+trigger latency is 56 cycles. trig_valid is high every 20 cycles from window 0
+on, whether or not a cluster was found.
+
+===== ============ ==========================================================
+bits  field        meaning
+===== ============ ==========================================================
+63:58 window       window number mod 64
+57:55 class        see below
+54:52 multiplicity stations in the chosen group, 0 to 4
+51:48 stations     bit k set when station k is in the group
+47:42 phi_lo       first phi column of the seed cluster
+41:36 phi_hi       last phi column of the seed cluster (below phi_lo: wraps)
+35:34 eta_lo       lowest eta row of the group
+33:32 eta_hi       highest eta row of the group
+31:24 size         stored hits of the group, sum of its clusters' sizes
+23:17 tmin         earliest hit time of the group
+16:10 tmax         latest hit time of the group
+9:6   clusters     valid cluster records in all stations, saturating at 15
+5:2   overflow     bit k: station k ran out of cluster slots in this window,
+                   or one of its clusters holds a hit that was not stored
+1     excess       the router dropped a hit of this window (over two a cycle)
+0     illegal      the router dropped a hit of this window for phi above 35
+===== ============ ==========================================================
+
+The group is formed from one candidate cluster per station, as the
+specification states under Combiner. Without a group, the fields from class to
+tmax are 0. tmin and tmax come from the group's clusters of size 1 or more;
+when all have size 0 they are 0.
+
+===== ========================================================
+class meaning
+===== ========================================================
+0     no cluster in any station
+1     one station, narrow
+2     one station, wide
+3     two stations, narrow
+4     two stations, wide
+5     three or four stations, narrow
+6     three or four stations, wide
+7     a group without a stored hit, so without a time
+===== ========================================================
+
+A group is narrow when tmax - tmin is at most SPREAD (register 0x00C).
+
+Readout stream
+--------------
+
+Each accept that enters the accept queue gives one event, and events leave in
+the order of their accepts. An event is a header, the hit words of the
+accepted crossing, and a trailer with ro_last high. ro_valid may be low
+between the words of an event. At most one word leaves per cycle.
+
+Header:
+
+===== ============ ======================================================
+bits  field        meaning
+===== ============ ======================================================
+31:20 bx           l1a_bx of the accept
+19:9  event        accepts received since the reset, mod 2048, from 0
+8:3   window       accepted window mod 64
+2:0   crossing     accepted crossing within the window
+===== ============ ======================================================
+
+Hit words are the stored 32-bit hit words whose bx field equals the accepted
+crossing, from both lanes of all four stations. Their order within an event is
+free, and so is their interleaving across stations.
+
+Trailer:
+
+===== ============ ======================================================
+bits  field        meaning
+===== ============ ======================================================
+31    out_of_range the accept was not served, the event has no hit word
+30    truncated    the replay was stopped by the age guard
+29    dropped      an accept was dropped for a full queue since the last
+                   accept that entered the queue
+28:25 overflow     bit k: a lane of station k held more than 16 hits of the
+                   accepted window, so hits are missing
+24:22 crossing     as in the header
+21:11 event        as in the header
+10:8  zero
+7:0   count        hit words in the event
+===== ============ ======================================================
+
+An out-of-range event has the header and the trailer only, with
+out_of_range set and the window and crossing fields as computed.
+
+Accepts
+-------
+
+An accept sampled in slot s of window w, with crossing x = floor(2s / 5) and
+current bunch number B = (8w + x) mod 3564, has the age a = (B - l1a_bx) mod
+3564 crossings. The accepted crossing is crossing (x - a) mod 8 of window
+w - ceil((a - x) / 8), whose age is ceil((a - x) / 8) windows.
+
+- The accept is served when its age is from 2 to LATENCY + 4 windows, the
+  window lies after the reset, and l1a_bx is below 3564. Otherwise it gives an
+  out-of-range event. The check is made when the accept is sampled, so a later
+  write of LATENCY does not change an accept already queued.
+- The queue holds 4 accepts, the one being served included. An accept that
+  finds 4 entries is dropped and counted (L1A_DROPPED), and the next accept to
+  enter the queue carries the dropped flag.
+- Two accepts for one crossing give two events with the same hit words.
+- A replay that is still reading when its window is 63 windows old stops, and
+  its event carries the truncated flag with the hits read so far.
+
+APB
+---
+
+The bridge runs on pclk and passes each transfer to the register file on
+clk_core through a request and acknowledge handshake, so every transfer has
+wait states. apb_pready is high for exactly one pclk cycle at the end of each
+transfer. A transfer to an address outside the map, a write to a read-only
+register and a write of an out-of-range value end with apb_pslverr and change
+nothing. Reads of such addresses return 0.
+
+Register map
+~~~~~~~~~~~~
+
+====== =========== ==== ======== =============================================
+offset name        bits reset    meaning
+====== =========== ==== ======== =============================================
+0x000  ID          32   4D434631 read only
+0x004  THRESHOLD   3    2        dense threshold, hits in a cell, 1 to 7
+0x008  LATENCY     6    20       level-1 latency in windows, 8 to 32
+0x00C  SPREAD      7    8        widest time spread of a narrow group
+0x010  WINDOW      16   0        windows since the reset, read only, wraps
+0x020  EXCESS0     16   0        hits dropped by the router, station 0
+0x024  EXCESS1     16   0        station 1
+0x028  EXCESS2     16   0        station 2
+0x02C  EXCESS3     16   0        station 3
+0x030  ILLEGAL     16   0        hits dropped for phi above 35
+0x040  SLOTOVF0    16   0        components that found no free slot, station 0
+0x044  SLOTOVF1    16   0        station 1
+0x048  SLOTOVF2    16   0        station 2
+0x04C  SLOTOVF3    16   0        station 3
+0x050  LISTOVF0    16   0        hits binned but not stored, station 0
+0x054  LISTOVF1    16   0        station 1
+0x058  LISTOVF2    16   0        station 2
+0x05C  LISTOVF3    16   0        station 3
+0x060  L1ADROP     16   0        accepts dropped for a full queue
+0x064  L1AOOR      16   0        accepts answered out of range
+0x068  TRUNCATED   16   0        events stopped by the age guard
+====== =========== ==== ======== =============================================
+
+Unused bits read 0. The counters at 0x020 to 0x068 saturate at 65535, and a
+write of any value clears one. WINDOW is read only.
+
+Reset
+-----
+
+rst_n alone
+~~~~~~~~~~~
+
+rst_n is asserted asynchronously and released on a timed edge, as given under
+Frame and crossings. While it is low, hits and accepts are ignored, trig_valid
+and ro_valid are low, and the data path, queues, configuration and counters
+return to their reset values. An event in progress is cut off without its
+trailer. After the release, window 0 starts as stated and the event number
+starts again at 0.
+
+Any APB transfer that is outstanding when rst_n falls, or that starts while
+the core is in reset or within 6 pclk cycles after rst_n rises, may end with
+apb_pslverr. A transfer that ends with apb_pslverr leaves its register at its
+reset value or as it was. A transfer that ends without it took effect. A
+transfer that starts 6 or more pclk cycles after rst_n rises ends normally.
+No transfer hangs.
+
+presetn alone
+~~~~~~~~~~~~~
+
+presetn resets only the bridge. The configuration and counters in the core
+are kept. While presetn is low apb_pready, apb_pslverr and apb_prdata are 0.
+A transfer cut off by presetn may or may not have taken effect in the core. A
+transfer that starts in the first pclk cycle after presetn rises completes
+normally.
+
+Requests that meet
+------------------
+
+============================================= =================================
+case                                          outcome
+============================================= =================================
+APB clear and a hardware increment of one     the counter takes that cycle's
+counter in the same cycle                     increment, so no event is lost
+write of LATENCY while accepts are queued     queued accepts keep the check
+                                              made when they were sampled
+two accepts for one crossing                  two events, same hit words
+accept for the window being re-read           served; replay and re-read
+                                              share the read port by slots
+write and replay on one hit-list region       cannot occur: the age guard
+                                              stops a replay at 63 windows
+write of THRESHOLD in mid-window              a window uses one value: the
+                                              one held when its sweep starts
+write of SPREAD in mid-window                 a window uses the value held
+                                              when its word is classified
+APB access during or after a reset            see Reset
+hits of one station over two in a cycle       first two in stream order kept
+============================================= =================================

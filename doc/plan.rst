@@ -1,0 +1,408 @@
+Rhodizite-MCF design plan
+=========================
+
+Rhodizite-MCF is the muon shower cluster finder of one endcap of the muon
+trigger. It bins the hits of four chamber stations into eta-phi maps, links
+dense cells into clusters, totals each cluster from the stored hits, matches
+clusters across stations and sends one 64-bit trigger word for every window of
+eight bunch crossings. It stores every hit through the level-1 latency and
+replays the hits of an accepted crossing on the readout stream.
+
+This build is the IHP SG13G2 second source of the sky130 part. Both builds
+share the RTL, the pin order and the cycle timing. Only the memory wrapper
+(``hitlist_ram``) and the clock gate wrapper (``clock_gate``) differ. The ports,
+word formats and registers are given in the interface note, which this plan
+does not repeat.
+
+Levels and clocks
+-----------------
+
+One station partition, ``mcf_station``, is hardened and placed four times in
+the top level, ``mcf_top``, as ``u_station0`` to ``u_station3`` from north to
+south.
+
+======== ============================== ======== =============================
+clock    period                         pin      clocks
+======== ============================== ======== =============================
+clk_core 9.98 ns in func, 40 ns in shift west     data path and partitions
+pclk     40 ns in both modes            south    APB bridge only
+======== ============================== ======== =============================
+
+The clocks are asynchronous. Uncertainty is 0.30 ns for setup and 0.05 ns for
+hold. Setup is closed at slow_1p08V_125C and hold at fast_1p32V_m40C and
+slow_1p08V_125C, with 5% derates on cells and nets.
+
+===== ======= ========= ===========================
+mode  scan_en test_mode clocks
+===== ======= ========= ===========================
+func  0       0         clk_core 9.98 ns, pclk 40 ns
+shift 1       1         both 40 ns
+===== ======= ========= ===========================
+
+Resets
+~~~~~~
+
+Each clock has an active-low reset, asserted asynchronously and released
+through a two-flop synchronizer in the top: ``rst_n`` for clk_core and
+``presetn`` for pclk. The release of rst_n is a timed input (4.0 ns, like the
+hits), checked at the first synchronizer flop, because it sets the window
+frame: an untimed release could start the frame one cycle off from the hit
+source. The partitions take the synchronized core reset from the top and
+retime it once at their west edge. In test_mode every synchronizer and the
+partition's retime flop are bypassed, so the tester owns reset and no scan
+flop drives a reset while a chain shifts.
+
+The raw rst_n also sets a core-in-reset flag in the pclk domain at once. The
+flag is released two pclk edges after rst_n rises and is then passed through
+a two-flop pclk synchronizer that rst_n does not set, so every bridge flop sees
+it at one edge. The bridge ends any transfer that is outstanding while the
+synchronized flag is set with an error. After it sees an acknowledge, the
+bridge waits three more pclk edges with the flag clear before it ends the
+transfer normally, which covers a core reset that came before the
+acknowledge. The core's request synchronizer resets to 1, so a request that is
+still high after a core reset is not taken as new: the core serves a request
+only after it has seen the request low.
+
+The reset behaviour at the ports is given in the interface note under Reset.
+
+Pipeline and latency
+--------------------
+
+L is the cycle in which slot 19 of window w is on the pins. Stage L+k is the
+register loaded at the edge that ends cycle L+k-1, so the input register is
+L+1 and the trigger word register, whose output is ``trig_valid``, is L+56.
+
+======== ============================================ ==============
+cycle    step                                         unit
+======== ============================================ ==============
+L+1      input register                               top, west
+L+2      station decode, lane choice, excess count    router
+L+3      partition input register                     station
+L+4      occupancy update, hit-list write address     occupancy map
+L+5      dense flags and in-pair links of pair 0      sweep
+L+6-23   label column pairs 0 to 17                   sweep
+L+24     link column 35 to column 0                   sweep
+L+25     resolve label roots and phi extents          sweep
+L+26-41  read address register, 16 entries per lane   hit list
+L+27-42  SRAM access                                  hit list
+L+28-43  read data registered at the SRAM pins        hit list
+L+29-45  label lookup and accumulation                totals
+L+46     records final                                totals
+L+47-48  records leave the partition in two beats     station
+L+49     combiner input register (second beat)        combiner
+L+50-55  candidates, matches, groups, choice, format  combiner
+L+56     trigger word register                        top, east
+======== ============================================ ==============
+
+Every stage takes one window every 20 cycles. The sweep uses all 20 (18 pairs,
+the wrap link and the resolve), so it cannot grow. Two of the 58 allowed
+cycles are spare.
+
+Station partition
+-----------------
+
+Partition ports
+~~~~~~~~~~~~~~~
+
+Every partition port is registered next to its pin on both sides of the
+boundary, and the wire between gets a whole cycle.
+
+================= ===== === ==== ===============================================
+port              width dir edge meaning
+================= ===== === ==== ===============================================
+clk_core          1     in  west core clock
+rst_core_n        1     in  west synchronized core reset from the top
+test_mode         1     in  west bypasses the reset retime flop
+scan_en           1     in  west scan shift enable
+scan_in           2     in  west chain inputs
+lane_valid        2     in  west one bit per lane
+lane_data         64    in  west lane k is bits 32k+31 to 32k
+win_start         1     in  west high with the lanes of slot 0
+win_number        6     in  west window number mod 64 of the lanes
+cfg_threshold     3     in  west dense threshold, 1 to 7
+scan_out          2     out east chain outputs
+rec_valid         1     out east high for the two record beats
+rec_first         1     out east high on the first beat
+rec_data          153   out east slots 0 to 3, then slots 4 to 7 and the flag
+replay_req        1     in  east start a replay
+replay_window     6     in  east window of the replay mod 64
+replay_crossing   3     in  east crossing of the replay
+replay_credit     1     in  east one word drained by the top
+replay_valid      1     out east replay word valid
+replay_data       32    out east replay hit word
+replay_done       1     out east replay ended, with the two flags below
+replay_truncated  1     out east stopped by the age guard
+replay_overflow   1     out east a lane of that window held over 16 hits
+slot_ovf_inc      3     out east components that found no slot this cycle
+list_ovf_inc      2     out east hits not stored this cycle
+================= ===== === ==== ===============================================
+
+The partition budget follows from the top's plan. A top register drives each
+partition input across up to 2.5 mm of strip, which takes about 2.5 ns with
+repeaters at the slow corner. The partition therefore sees its inputs 6.0 ns
+after the mean clock arrival and drives its outputs with 6.0 ns of the period
+left for the top. Both leave 3.68 ns inside the partition after uncertainty,
+for a buffer and the port register.
+
+Records
+~~~~~~~
+
+A cluster record is 38 bits, most significant first: valid, unstored,
+phi_lo[5:0], phi_hi[5:0], eta_lo[1:0], eta_hi[1:0], size[5:0], tmin[6:0],
+tmax[6:0]. With N_SLOTS = 8, the first beat carries slots 0 to 3 (slot 0 in
+the low bits) and bit 152 as 0, and the second carries slots 4 to 7 and, in
+bit 152, the flag that a component found no free slot in this window. With
+more slots the beats grow by one record per two slots.
+
+Occupancy map
+~~~~~~~~~~~~~
+
+Two buffers of 4 x 36 cells alternate by window. Each cell holds a 3-bit count
+that saturates at 7 and an unstored bit. Each kept hit adds one to the count of
+its cell (eta, phi), two hits of one cycle in one cell add two. A hit that is
+binned but not stored in its lane sets the cell's unstored bit. The sweep
+clears a column pair of the buffer as it reads it.
+
+A cell is dense when its count is at least THRESHOLD. The threshold is taken
+once per window, at the start of the window's sweep.
+
+Sweep and labels
+~~~~~~~~~~~~~~~~
+
+Clusters are 8-connected groups of dense cells on the 4 x 36 map, with phi
+cyclic and eta not: cells (e, c) and (e', c') are neighbours when
+abs(e - e') <= 1 and the cyclic distance of c and c' is at most 1. The sweep
+labels them with N_SLOTS slots in this order, which the reference model
+repeats exactly.
+
+Pair p holds columns 2p and 2p+1. Its cell index is 4(c - 2p) + e.
+
+1. The local components of pair p are the connected groups of its dense cells.
+2. Each local component touches the labels of the previous column (2p - 1,
+   none for p = 0) held by cells adjacent to its cells in column 2p.
+3. Local components and the label slots that they touch form a graph. In each
+   of its connected groups that holds a slot, all its slots merge into the
+   lowest one, and every local component of the group takes that label.
+4. A local component that touches no slot takes the lowest free slot, in the
+   order of the components' lowest cell index. When none is free it takes no
+   label and the slot overflow count grows by one.
+5. Merging slot r into m makes m the root of r and of every slot whose root
+   was r, joins their eta and phi extents and ORs their unstored flags.
+
+After pair 17, the wrap step links each labeled dense cell of column 35 to
+each labeled dense neighbour in column 0 and merges their roots in the same
+way. The resolve step then fixes the root of each slot. A slot is a valid
+record when it was taken in this window and is its own root.
+
+A labeled component's columns always form a cyclic run. Its record's phi_lo
+and phi_hi are the first and last column of that run, taken in increasing
+phi: a cluster on columns 34, 35, 0 and 1 has phi_lo 34 and phi_hi 1. A
+cluster on all 36 columns has phi_lo 0 and phi_hi 35. eta_lo and eta_hi are the
+lowest and highest row of its labeled cells. unstored is the OR of its cells'
+unstored bits.
+
+Unlabeled dense cells, from components that found no slot, belong to no
+record.
+
+Hit lists
+~~~~~~~~~
+
+Each lane has one ``hitlist_ram`` of 1024 x 32 bits: 64 regions of 16
+entries, region = window mod 64, and a count table of 64 entries of 5 bits in
+flops. The first 16 hits of a lane and window are written to entries 0 to 15
+of the region. Later hits are binned but not stored: they set their cell's
+unstored bit, add to LISTOVFk, and set the count to 17, which marks the region
+as overflowed. The count of a region is cleared when its window starts.
+
+The wrapper has one write port and one read port. The address comes from a
+register in the caller, the macro samples it at the next edge, and the wrapper
+registers the read data at the edge after that, so data is in a flop two
+edges after the address register is loaded. On IHP the wrapper is one
+RM_IHPSG13_2P_1024x32_c2_bm_bist, write on port A and read on port B, with
+A_DLY and B_DLY tied to 1, BIST inputs tied off and the bit mask all ones. On
+sky130 it is two sky130_sram_2kbyte_1rw1r_32x512_8 banked by address bit 9,
+written on port 0 and read on port 1.
+
+Read port schedule
+~~~~~~~~~~~~~~~~~~
+
+Read port B of each lane runs a 20-cycle frame aligned with the re-read. Slots
+0 to count - 1 re-read the previous window's region for the totals (count is
+that region's fill, at most 16). The remaining slots, at least 4 a frame,
+serve the replay. The read port never reads the region that the write port is
+writing: the re-read reads the last window, and the age guard stops a replay
+before its window is 64 windows old. The testbench asserts this.
+
+Totals
+~~~~~~
+
+For every stored hit of the re-read window, the totals look up the label of its
+cell in the label map of that window and the label's root. Hits in a cell
+without a label are skipped. The root's size grows by one (saturating at 63)
+and its tmin and tmax take the hit's time. A record whose size is 0 has tmin
+and tmax of 0. The label map is double-buffered, since the re-read of window w
+overlaps the sweep of window w+1.
+
+Replay
+~~~~~~
+
+On replay_req the station reads the entries of the requested region in both
+lanes, in the read port's replay slots, and keeps the words whose bx field
+equals the requested crossing. It may hold 4 words that the top has not
+credited, and starts with 4 credits after reset. It stops when both lanes
+are read, or when the requested window is 63 windows old, and then raises
+replay_done with replay_truncated and replay_overflow.
+
+Top
+---
+
+Router
+~~~~~~
+
+Each cycle the router takes the eight input streams in order. A valid hit
+with phi above 35 is dropped and counted in ILLEGAL. Of the other valid hits,
+each station keeps the first two in stream order and counts the rest in its
+EXCESS counter. When a station keeps two hits, the first goes to lane 0 and
+the second to lane 1. A lone hit goes to the lane that the station's toggle
+names, and the toggle flips, so its two lanes never differ by more than one hit
+in a window and a station can store 32 hits a window. The toggles reset to
+lane 0.
+
+Window timer
+~~~~~~~~~~~~
+
+The timer counts slots 0 to 19, the window number and the crossing counter
+mod 3564. It starts in slot 0 of window 0 in the first cycle after the core
+reset ends. It sends ``win_start`` and ``win_number`` to every partition with
+the same pipeline depth as the lanes.
+
+Combiner
+~~~~~~~~
+
+The combiner forms the trigger word of each window from the records of the
+four stations, as follows.
+
+1. A station's candidate is its valid record of largest size, the lowest slot
+   among equal sizes. A station without a valid record has no candidate.
+2. Two candidates match when their phi runs, each widened by one column on
+   both sides, share a column (cyclically).
+3. Each candidate seeds a group of itself and the other stations' candidates
+   that match it. Members need not match each other.
+4. The group with most stations wins, then the one with the largest total
+   size, then the one whose seed has the lowest station number.
+5. The word takes phi_lo and phi_hi of the seed, the lowest eta_lo and the
+   highest eta_hi of the members, the sum of their sizes, and tmin and tmax
+   over the members whose size is 1 or more. Members of size 0 take no part
+   in the times, and a group without a stored hit has class 7.
+
+Only candidates take part, so a second cluster of a station never joins a
+group. The choice needs 6 pairwise matches and a comparison of 4 groups,
+which fits the six combiner cycles.
+
+Accept queue and readout merge
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The accept decoder turns l1a_bx into the accepted window and crossing as the
+interface note states. The queue holds 4 entries, the event being served
+included. The merge sends the header of the head entry, then takes one word
+each cycle from any station whose buffer is not empty, in turn, and sends the
+trailer when all four stations have raised replay_done. Interleaving the
+stations is needed: sent one station after another, four full events would
+take about 49 windows and the last would reach the age guard.
+
+APB bridge and register file
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The bridge captures address, data and direction in the setup phase of a
+transfer into holding registers without reset, raises a request towards the
+core, waits for the acknowledge and ends the transfer. The register file on
+clk_core serves the request, raises the acknowledge, and drops it when the
+request falls.
+
+Replay budget
+~~~~~~~~~~~~~
+
+A region is written again 64 windows after its own window, so a replay must
+end before then. At full occupancy with every hit of a window in one crossing
+an event carries 128 hits, about 6.5 windows of readout at one word a cycle,
+while the read ports need only 4 frames. With 4 accepts queued, the last ends
+about 27 windows after it arrives, so accepts are served up to 36 windows old
+(LATENCY + 4 with LATENCY at most 32), and 36 + 27 < 64.
+
+Test and clock gating
+---------------------
+
+Scan is full, with mux-D scan flops swapped in after the floorplan and
+stitched by placement after the first global placement. A partition has two
+chains. Top chains 0 to 7 run on clk_core through a top segment and then one
+partition chain (chains 2k and 2k + 1 through station k), and chain 8 runs on
+pclk through the bridge. No chain mixes clocks or ends on a synchronizer's
+first stage.
+
+Clock gates use the ``clock_gate`` wrapper (IHP sg13g2_slgcp_1, sky130
+sky130_fd_sc_hd__sdlclkp_1) with its test enable on scan_en. They gate each
+occupancy-map buffer, each label-map buffer, the count tables, the totals, the
+records and the register file. Synchronizers use the ``sync_cell`` wrapper,
+which is the same in both builds.
+
+Memory and clock cell map
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+=========== ======================================== ==================================
+wrapper     IHP SG13G2                               sky130 reference
+=========== ======================================== ==================================
+hitlist_ram RM_IHPSG13_2P_1024x32_c2_bm_bist         2 x sky130_sram_2kbyte_1rw1r_32x512_8
+clock_gate  sg13g2_slgcp_1                           sky130_fd_sc_hd__sdlclkp_1
+sync_cell   two flops (common RTL)                   two flops (common RTL)
+=========== ======================================== ==================================
+
+Floorplan
+---------
+
+The die is a rectangle 1.3 times as wide as it is tall. The four partitions
+are stacked north to south, all R0, each spanning the width between a west
+strip and an east strip of top logic, with plain channels of at most 40 um
+between them.
+
+Hits enter the west edge near mid-height, and the router in the west strip
+fans two lanes out to each partition's west edge. Each partition works from
+west to east. Records and replay words leave each partition's east edge into
+the east strip, which holds the combiner, the accept queue, the readout merge
+and the register file. Trigger and readout pins are on the east edge near
+mid-height, APB and scan pins on the south edge below the east strip.
+
+Inside a partition the two SRAMs (685.49 x 385.37 um each) sit side by side
+along the north edge, R0, with their pins facing south. Under them a pin band
+of at least 60 um holds the read-data capture flops and the tie cells. A west
+block holds arrival, the occupancy map and the sweep, and an east block holds
+the label map, totals, records and replay.
+
+Utilization is standard-cell area of the scan-inserted netlist over the core
+area less macro footprints, plain channels and partition footprints. Both
+levels start at 52%. The estimate below counts flops at 63.5 um2
+(sg13g2_sdfrbpq_1) and other cells at about 10 um2, and is replaced by the
+first scan-inserted synthesis, after which the outline is fixed at RTL
+freeze.
+
+========= ===== ============ ============== ========= ===========
+level     flops other cells  cell area um2  rows um2  macros um2
+========= ===== ============ ============== ========= ===========
+station   3,050 14,950       343,000        660,000   528,000
+top       1,950 11,050       234,000        450,000   (4 stations)
+========= ===== ============ ============== ========= ===========
+
+With 40 um channels, partitions of about 2,450 x 485 um (a pin band of about
+85 um) give a die of about 2,690 x 2,070 um. The pin band must stay at least
+60 um, so a partition must stay at least 460 um tall.
+
+Power
+-----
+
+The 3% static drop per rail is shared: 1.5% inside a partition and 1.5% in the
+top. A partition's grid has Metal1 rails, Metal5 straps across the SRAMs'
+Metal4 supply pins (VDD!, VDDARRAY! and VSS!, with VDDARRAY! on VDD), and
+vertical TopMetal1 straps that are its supply pins. The top's TopMetal1 straps
+keep the partitions' pitch and offset, and Metal5 straps run in the strips.
+The chip's TopMetal2 straps feed the block from above. Partitions route
+signals on Metal1 to Metal5 and the top on Metal1 to TopMetal1. TopMetal2
+belongs to the chip.
