@@ -1,0 +1,162 @@
+#!/usr/bin/env tclsh
+
+# SOURCES
+
+if {[llength $argv] != 1} {
+    puts stderr "usage: tclsh flow/kit/make_kit.tcl OUTPUT_DIR"
+    exit 2
+}
+set out [lindex $argv 0]
+
+foreach name {PDK_ROOT FLOW_HOME} {
+    if {![info exists env($name)] || $env($name) eq ""} {
+        puts stderr "make_kit: $name is not set"
+        exit 1
+    }
+}
+set platform [file normalize $env(FLOW_HOME)/platforms/ihp-sg13g2]
+set sram_root [file normalize $env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram]
+set sram RM_IHPSG13_2P_1024x32_c2_bm_bist
+
+proc need {path} {
+    if {![file isfile $path]} {
+        puts stderr "make_kit: missing kit file $path"
+        exit 1
+    }
+    return $path
+}
+
+proc slurp {path} {
+    set channel [open [need $path]]
+    set text [read $channel]
+    close $channel
+    return $text
+}
+
+proc spill {path text} {
+    set channel [open $path.tmp w]
+    puts -nonewline $channel $text
+    close $channel
+    file rename -force $path.tmp $path
+}
+
+set tech_lef [need $platform/lef/sg13g2_tech.lef]
+set cell_lef [need $platform/lef/sg13g2_stdcell.lef]
+set sram_lef [need $sram_root/lef/$sram.lef]
+
+# The SRAM has no view at fast_1p32V_m40C, so its m55C view stands in at the fast corner.
+set corners {slow slow_1p08V_125C slow_1p08V_125C typ typ_1p20V_25C typ_1p20V_25C fast fast_1p32V_m40C fast_1p32V_m55C}
+foreach {corner cell_view sram_view} $corners {
+    set cell_lib($corner) [need $platform/lib/sg13g2_stdcell_$cell_view.lib]
+    set sram_lib($corner) [need $sram_root/lib/${sram}_$sram_view.lib]
+}
+
+# LAYERS
+
+# Read the routing layers from the technology LEF, bottom first, to check the names used below.
+set routing {}
+set layer ""
+foreach line [split [slurp $tech_lef] \n] {
+    if {[regexp {^\s*LAYER\s+(\S+)\s*$} $line -> name]} {
+        set layer $name
+    } elseif {$layer ne "" && [regexp {^\s*TYPE\s+ROUTING\s*;} $line]} {
+        lappend routing $layer
+    } elseif {[regexp {^\s*END\s+(\S+)} $line -> name] && $name eq $layer} {
+        set layer ""
+    }
+}
+set expected {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1 TopMetal2}
+if {$routing ne $expected} {
+    puts stderr "make_kit: routing layers are {$routing}, expected {$expected}"
+    exit 1
+}
+
+# Metal1 carries the cell pins and rails, so signal routing starts on Metal2.
+set bottom_layer Metal2
+set station_top_layer Metal5
+set top_top_layer TopMetal1
+
+# DONT USE
+
+# The platform's list is kept whole, since the clock gate that the RTL instantiates stays as placed.
+set dont_use {}
+set inside 0
+foreach line [split [slurp $platform/config.mk] \n] {
+    if {[regexp {^\s*export\s+DONT_USE_CELLS\s*\+?=(.*)$} $line -> rest]} {
+        set inside 1
+        set line $rest
+    } elseif {!$inside} {
+        continue
+    }
+    set continued [regexp {\\\s*$} $line]
+    regsub {\\\s*$} $line "" line
+    lappend dont_use {*}[string trim $line]
+    set inside $continued
+}
+if {![llength $dont_use]} {
+    puts stderr "make_kit: no DONT_USE_CELLS found in $platform/config.mk"
+    exit 1
+}
+# Scan flops are swapped in after the floorplan, and delay cells are left to hold repair.
+lappend dont_use sg13g2_sdf* sg13g2_dlygate* sg13g2_IOPad* sg13g2_Filler* bondpad*
+
+# RC
+
+set rc ""
+foreach line [split [slurp $platform/setRC.tcl] \n] {
+    if {[regexp {^\s*set_(layer|wire)_rc\s} $line]} {
+        append rc [string trim $line] \n
+    }
+}
+if {![string match "*-layer Metal5*" $rc] || ![string match "*set_wire_rc -signal*" $rc]} {
+    puts stderr "make_kit: $platform/setRC.tcl holds no layer or wire values"
+    exit 1
+}
+
+# OUTPUT
+
+file mkdir $out
+
+set text "# LEF\n"
+append text "read_lef $tech_lef\n"
+append text "read_lef $cell_lef\n"
+append text "read_lef $sram_lef\n"
+append text "\n# LIBERTY\n"
+append text "define_corners slow typ fast\n"
+foreach corner {slow typ fast} {
+    append text "read_liberty -corner $corner $cell_lib($corner)\n"
+    append text "read_liberty -corner $corner $sram_lib($corner)\n"
+}
+spill $out/setup.tcl $text
+
+spill $out/rc.tcl $rc
+
+set text ""
+foreach name {Metal1 Metal2 Metal3 Metal4 Metal5} {
+    append text "make_tracks $name -x_offset 0.0 -x_pitch 0.48 -y_offset 0.0 -y_pitch 0.42\n"
+}
+append text "make_tracks TopMetal1 -x_offset 1.46 -x_pitch 2.28 -y_offset 1.46 -y_pitch 2.28\n"
+append text "# TopMetal2 belongs to the chip and gets no tracks.\n"
+spill $out/tracks.tcl $text
+
+foreach {level top_layer} [list station $station_top_layer top $top_top_layer] {
+    set text "set_routing_layers -signal $bottom_layer-$top_layer -clock $bottom_layer-$top_layer\n"
+    append text "set_global_routing_layer_adjustment $bottom_layer-$station_top_layer 0.3\n"
+    spill $out/route_$level.tcl $text
+}
+
+set text "KIT_PLATFORM = $platform\n"
+append text "KIT_TECH_LEF = $tech_lef\n"
+append text "KIT_CELL_LEF = $cell_lef\n"
+append text "KIT_SRAM = $sram\n"
+append text "KIT_SRAM_LEF = $sram_lef\n"
+foreach corner {slow typ fast} {
+    set name [string toupper $corner]
+    append text "KIT_CELL_LIB_$name = $cell_lib($corner)\n"
+    append text "KIT_SRAM_LIB_$name = $sram_lib($corner)\n"
+}
+append text "KIT_DONT_USE = $dont_use\n"
+append text "KIT_BOTTOM_LAYER = $bottom_layer\n"
+append text "KIT_STATION_TOP_LAYER = $station_top_layer\n"
+append text "KIT_TOP_TOP_LAYER = $top_top_layer\n"
+spill $out/kit.mk $text
