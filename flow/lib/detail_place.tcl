@@ -1,0 +1,48 @@
+source flow/lib/open.tcl
+read_db $::env(RESULTS_DIR)/6_resize.odb
+
+# The placed design is judged in functional mode.
+read_sdc $::env(REPORT_SDC_FILE)
+source $::env(KIT_DIR)/rc.tcl
+source $::env(KIT_DIR)/$kit_routing
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+# LEGAL PLACEMENT
+detailed_placement
+check_placement -verbose
+global_connect
+foreach net {VDD VSS} {
+    check_power_grid -net $net -error_file $::env(REPORTS_DIR)/grid_$net.rpt
+}
+
+# UTILIZATION
+# Standard cells over the core less the macro footprints.
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + $area}]
+    } else {
+        set cell_area [expr {$cell_area + $area}]
+    }
+}
+set core [$block getCoreArea]
+set core_area [expr {[$core dx] * double([$core dy]) / ($dbu * $dbu)}]
+puts [format "placed: cells %.0f um2, core %.0f um2, macros %.0f um2, utilization %.1f%%" \
+    $cell_area $core_area $macro_area [expr {100.0 * $cell_area / ($core_area - $macro_area)}]]
+
+# TIMING AT THE SLOW CORNER
+estimate_parasitics -placement
+report_checks -path_delay max -corner slow -group_path_count 10 -format full_clock_expanded \
+    -fields {slew capacitance fanout} -digits 3 > $::env(REPORTS_DIR)/setup_slow.rpt
+report_checks -path_delay min -corner fast -group_path_count 5 -digits 3 > $::env(REPORTS_DIR)/hold_fast.rpt
+report_worst_slack -max -digits 3
+report_tns -max -digits 3
+report_worst_slack -min -digits 3
+
+set stage 7_place
+source flow/lib/save.tcl

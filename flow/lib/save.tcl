@@ -1,0 +1,3 @@
+# SAVE STAGE
+write_db $::env(RESULTS_DIR)/$stage.odb
+write_def $::env(RESULTS_DIR)/$stage.def
