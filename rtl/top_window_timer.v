@@ -1,0 +1,60 @@
+// Window frame timer aligned with the input register.
+module top_window_timer (
+    input  wire        clk,
+    input  wire        rst_n,
+    output reg         running,       // slot and window hold valid values
+    output reg  [4:0]  slot,
+    output reg  [2:0]  crossing,
+    output reg  [15:0] window,
+    output reg  [5:0]  window_count,  // window number, saturating at 63
+    output reg  [11:0] bunch
+);
+
+    localparam [4:0]  LAST_SLOT  = 5'd19;
+    localparam [11:0] LAST_BUNCH = 12'd3563;
+
+    // floor(2s / 5) steps up at slots 3, 5, 8, 10, 13, 15 and 18
+    function [2:0] crossing_of;
+        input [4:0] slot_number;
+        begin
+            crossing_of = {2'd0, slot_number >= 5'd3}  + {2'd0, slot_number >= 5'd5}
+                        + {2'd0, slot_number >= 5'd8}  + {2'd0, slot_number >= 5'd10}
+                        + {2'd0, slot_number >= 5'd13} + {2'd0, slot_number >= 5'd15}
+                        + {2'd0, slot_number >= 5'd18};
+        end
+    endfunction
+
+    // NEXT SLOT
+    wire       last_slot      = (slot == LAST_SLOT);
+    wire [4:0] next_slot      = last_slot ? 5'd0 : slot + 5'd1;
+    wire [2:0] next_crossing  = crossing_of(next_slot);
+    wire       crossing_step  = (next_crossing != crossing);
+    wire [11:0] next_bunch    = (bunch == LAST_BUNCH) ? 12'd0 : bunch + 12'd1;
+
+    // The first edge out of reset loads slot 0 of window 0 into the input
+    // register, so the timer holds its reset state for that edge.
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            running      <= 1'b0;
+            slot         <= 5'd0;
+            crossing     <= 3'd0;
+            window       <= 16'd0;
+            window_count <= 6'd0;
+            bunch        <= 12'd0;
+        end else begin
+            running <= 1'b1;
+            if (running) begin
+                slot     <= next_slot;
+                crossing <= next_crossing;
+                if (crossing_step)
+                    bunch <= next_bunch;
+                if (last_slot) begin
+                    window <= window + 16'd1;
+                    if (window_count != 6'd63)
+                        window_count <= window_count + 6'd1;
+                end
+            end
+        end
+    end
+
+endmodule
