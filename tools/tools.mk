@@ -47,3 +47,30 @@ $(SYNTH_DIR)/mcf_top/synth.v: $(TOP_SOURCES) constraints/mcf_top.flow.sdc tools/
 		SYNTH_SOURCES="$(TOP_SOURCES)" SYNTH_BLACKBOXES=mcf_station SYNTH_SDC=constraints/mcf_top.flow.sdc \
 		$(SYNTH) tools/synth.tcl > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
 	grep -E 'FLOW-040|ERROR' $(@D)/synth.log || true; cat $(@D)/area.rpt
+
+# SKY130 REFERENCE
+
+SKY130_HD = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd
+SKY130_SRAM = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
+SKY130_PLATFORM = $(FLOW_HOME)/platforms/sky130hd
+REF_SOURCES ?= $(TOP_RTL) $(STATION_RTL) rtl/sync_cell.v rtl/sky130/hitlist_ram.v rtl/sky130/clock_gate.v
+REF_DIR = build/ref
+
+# The SRAM has a typical view only, so the cells are taken at the same corner.
+# The IHP flow constraints serve here too, where their sg13g2 driving cell is
+# not found and only gives a warning.
+.PHONY: synth-ref
+synth-ref: $(REF_DIR)/mcf_top.sky130.v
+
+$(REF_DIR)/mcf_top.sky130.v: $(REF_SOURCES) constraints/mcf_top.flow.sdc tools/synth.tcl
+	rm -rf $(REF_DIR)/mcf_top
+	mkdir -p $(REF_DIR)/mcf_top
+	SYNTH_THREADS=$(THREADS) SYNTH_TOP=mcf_top SYNTH_OUT=$(REF_DIR)/mcf_top SYNTH_RESETS="rst_n presetn" \
+		SYNTH_LIBS="$(SKY130_HD)/lib/sky130_fd_sc_hd__tt_025C_1v80.lib $(SKY130_SRAM)/lib/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib" \
+		SYNTH_LEFS="$(SKY130_PLATFORM)/lef/sky130_fd_sc_hd.tlef $(SKY130_PLATFORM)/lef/sky130_fd_sc_hd_merged.lef $(SKY130_SRAM)/lef/sky130_sram_2kbyte_1rw1r_32x512_8.lef" \
+		SYNTH_DONT_USE="sky130_fd_sc_hd__probe* sky130_fd_sc_hd__lpflow* sky130_fd_sc_hd__sdf* sky130_fd_sc_hd__dlygate* sky130_fd_sc_hd__dlymetal*" \
+		SYNTH_RC=$(SKY130_PLATFORM)/setRC.tcl SYNTH_CLOCK_GATE=sky130_fd_sc_hd__sdlclkp_1 SYNTH_SDC_DIR=$(SIGNOFF_SDC_DIR) \
+		SYNTH_SOURCES="$(REF_SOURCES)" SYNTH_SDC=constraints/mcf_top.flow.sdc \
+		$(SYNTH) tools/synth.tcl > $(REF_DIR)/mcf_top/synth.log 2>&1 || { tail -20 $(REF_DIR)/mcf_top/synth.log; exit 1; }
+	cp $(REF_DIR)/mcf_top/synth.v $@
+	grep -E 'FLOW-040|ERROR' $(REF_DIR)/mcf_top/synth.log || true; cat $(REF_DIR)/mcf_top/area.rpt
