@@ -74,3 +74,30 @@ $(REF_DIR)/mcf_top.sky130.v: $(REF_SOURCES) constraints/mcf_top.flow.sdc tools/s
 		$(SYNTH) tools/synth.tcl > $(REF_DIR)/mcf_top/synth.log 2>&1 || { tail -20 $(REF_DIR)/mcf_top/synth.log; exit 1; }
 	cp $(REF_DIR)/mcf_top/synth.v $@
 	grep -E 'FLOW-040|ERROR' $(REF_DIR)/mcf_top/synth.log || true; cat $(REF_DIR)/mcf_top/area.rpt
+
+# EQUIVALENCE
+
+# The checker refuses inputs reached through a link or lying in its working
+# folder, so it runs in the real folder with the inputs in in/ below it.
+# test_mode is held at 0 as in the functional mode, because the reset bypass
+# mux is built of gates whose select never moves there.
+EQ_DIR = build/eq
+NETLIST ?= $(SYNTH_DIR)/mcf_station/synth.v
+EQ_STAGES ?= $(SYNTH_DIR)/mcf_station/stages
+EQ_BUDGET = 3600
+EQ_IHP_LIBS = $(KIT_CELL_LIB_SLOW) $(KIT_SRAM_LIB_SLOW)
+
+.PHONY: eq-station
+eq-station: $(NETLIST) tools/eqcheck/job.yaml.in tools/eqcheck/strip_ports.tcl $(KIT_OUTPUTS)
+	rm -rf $(EQ_DIR)/mcf_station
+	mkdir -p $(EQ_DIR)/mcf_station/in
+	$(SYNTH) ref --top mcf_station $(addprefix --lib ,$(EQ_IHP_LIBS)) --remove-port scan_out \
+		--findings $(EQ_DIR)/mcf_station/in/ref.findings -o $(EQ_DIR)/mcf_station/in/ref.v $(STATION_SOURCES) \
+		> $(EQ_DIR)/mcf_station/ref.log 2>&1 || { tail -20 $(EQ_DIR)/mcf_station/ref.log; exit 1; }
+	tclsh tools/eqcheck/strip_ports.tcl $(NETLIST) $(EQ_DIR)/mcf_station/in/net.v mcf_station scan_out
+	cp -rL $(EQ_STAGES) $(EQ_DIR)/mcf_station/in/stages
+	sed -e "s|@TOP@|mcf_station|" -e "s|@CLOCKS@|'clk_core'|" -e "s|@CONSTANTS@|scan_en: 0, test_mode: 0|" \
+		-e "s|@BUDGET@|$(EQ_BUDGET)|" -e "s|@THREADS@|$(THREADS)|" -e "s|@LIBS@|$(foreach lib,$(EQ_IHP_LIBS),'$(lib)',)|" -e "s|,\]|]|" \
+		tools/eqcheck/job.yaml.in > $(EQ_DIR)/mcf_station/job.yaml
+	cd $$(realpath $(EQ_DIR)/mcf_station) && $(EQCHECK) --config job.yaml > eqcheck.out 2>&1; \
+		status=$$?; tail -3 eqcheck.out; echo "equivalence exit $$status"; exit $$status
