@@ -35,7 +35,8 @@ module top_combiner #(
     localparam [4:0] SLOT_MATCH     = 5'd8;
     localparam [4:0] SLOT_GROUP     = 5'd9;
     localparam [4:0] SLOT_CHOICE    = 5'd10;
-    localparam [4:0] SLOT_FORMAT    = 5'd11;
+    localparam [4:0] SLOT_PAIRS     = 5'd11;
+    localparam [4:0] SLOT_FIELDS    = 5'd12;
     localparam [4:0] SLOT_WORD      = 5'd13;
     localparam [5:0] WORD_DELAY     = 6'd3;
 
@@ -50,16 +51,31 @@ module top_combiner #(
         end
     endfunction
 
-    // A later record replaces the earlier one only with a larger size, so
-    // the lowest slot wins among equal sizes
-    function [CW-1:0] larger;
-        input [CW-1:0] earlier;
-        input [CW-1:0] later;
+    // Largest valid record of eight in slot order, lowest slot among equal
+    // sizes. Every pair is compared at once and the winner selected one-hot,
+    // which is shallower than a tree of compare and select steps.
+    function [CW-1:0] largest;
+        input [8*CW-1:0] records;
+        reg   [7:0]      wins;
+        reg   [CW-1:0]   chosen;
+        integer          item;
+        integer          rival;
         begin
-            if (!earlier[36] || (later[19:14] > earlier[19:14]))
-                larger = later;
-            else
-                larger = earlier;
+            for (item = 0; item < 8; item = item + 1) begin
+                wins[item] = records[CW*item + 36];
+                for (rival = 0; rival < 8; rival = rival + 1) begin
+                    if (rival < item && records[CW*rival + 36]
+                            && records[CW*rival + 14 +: 6] >= records[CW*item + 14 +: 6])
+                        wins[item] = 1'b0;
+                    if (rival > item && records[CW*rival + 36]
+                            && records[CW*rival + 14 +: 6] > records[CW*item + 14 +: 6])
+                        wins[item] = 1'b0;
+                end
+            end
+            chosen = {CW{1'b0}};
+            for (item = 0; item < 8; item = item + 1)
+                chosen = chosen | ({CW{wins[item]}} & records[CW*item +: CW]);
+            largest = chosen;
         end
     endfunction
 
@@ -70,14 +86,16 @@ module top_combiner #(
     wire match_enable     = running && (slot == SLOT_MATCH);
     wire group_enable     = running && (slot == SLOT_GROUP);
     wire choice_enable    = running && (slot == SLOT_CHOICE);
-    wire format_enable    = running && (slot == SLOT_FORMAT);
+    wire pairs_enable     = running && (slot == SLOT_PAIRS);
+    wire fields_enable    = running && (slot == SLOT_FIELDS);
     wire landing_clk;
     wire first_clk;
     wire candidate_clk;
     wire match_clk;
     wire group_clk;
     wire choice_clk;
-    wire format_clk;
+    wire pairs_clk;
+    wire fields_clk;
 
     clock_gate u_landing_gate (
         .clk (clk), .enable (landing_enable), .test_enable (test_enable), .gclk (landing_clk)
@@ -97,8 +115,11 @@ module top_combiner #(
     clock_gate u_choice_gate (
         .clk (clk), .enable (choice_enable), .test_enable (test_enable), .gclk (choice_clk)
     );
-    clock_gate u_format_gate (
-        .clk (clk), .enable (format_enable), .test_enable (test_enable), .gclk (format_clk)
+    clock_gate u_pairs_gate (
+        .clk (clk), .enable (pairs_enable), .test_enable (test_enable), .gclk (pairs_clk)
+    );
+    clock_gate u_fields_gate (
+        .clk (clk), .enable (fields_enable), .test_enable (test_enable), .gclk (fields_clk)
     );
 
     // RECORD LANDING
@@ -125,7 +146,7 @@ module top_combiner #(
     reg [4*CW-1:0] first_best_next;
     reg [11:0]     first_count_next;
     reg [3:0]      first_unstored_next;
-    reg [CW-1:0]   best;
+    reg [8*CW-1:0] items;
     reg [3:0]      valid_count;
     reg            unstored;
     reg [37:0]     record;
@@ -136,7 +157,7 @@ module top_combiner #(
     always @* begin
         for (station = 0; station < 4; station = station + 1) begin
             beat_good   = landed_valid[station] && landed_first[station];
-            best        = {CW{1'b0}};
+            items       = {8*CW{1'b0}};
             valid_count = 4'd0;
             unstored    = 1'b0;
             for (position = 0; position < PER_BEAT; position = position + 1) begin
@@ -144,10 +165,10 @@ module top_combiner #(
                 if (position < N_SLOTS && record[37] && beat_good) begin
                     valid_count = valid_count + 4'd1;
                     unstored    = unstored || record[36];
-                    best        = larger(best, summary(record[35:0]));
+                    items[CW*position +: CW] = summary(record[35:0]);
                 end
             end
-            first_best_next[CW*station +: CW] = best;
+            first_best_next[CW*station +: CW] = largest(items);
             first_count_next[3*station +: 3]  = valid_count[2:0];
             first_unstored_next[station]      = unstored;
         end
@@ -172,7 +193,7 @@ module top_combiner #(
     reg [4*CW-1:0] candidate_next;
     reg [3:0]      overflow_next;
     reg [5:0]      cluster_total;
-    reg [CW-1:0]   second_best;
+    reg [8*CW-1:0] second_items;
     reg [3:0]      second_count;
     reg            second_unstored;
     reg [37:0]     second_record;
@@ -182,7 +203,7 @@ module top_combiner #(
         cluster_total = 6'd0;
         for (station = 0; station < 4; station = station + 1) begin
             second_good     = landed_valid[station] && !landed_first[station];
-            second_best     = first_best[CW*station +: CW];
+            second_items    = {{7*CW{1'b0}}, first_best[CW*station +: CW]};
             second_count    = {1'b0, first_count[3*station +: 3]};
             second_unstored = first_unstored[station]
                            || (second_good && landed_data[BEAT_WIDTH*station + FLAG_BIT]);
@@ -191,10 +212,10 @@ module top_combiner #(
                 if (position + PER_BEAT < N_SLOTS && second_record[37] && second_good) begin
                     second_count    = second_count + 4'd1;
                     second_unstored = second_unstored || second_record[36];
-                    second_best     = larger(second_best, summary(second_record[35:0]));
+                    second_items[CW*(position+1) +: CW] = summary(second_record[35:0]);
                 end
             end
-            candidate_next[CW*station +: CW] = second_best;
+            candidate_next[CW*station +: CW] = largest(second_items);
             overflow_next[station]           = second_unstored;
             cluster_total                    = cluster_total + {2'd0, second_count};
         end
@@ -375,6 +396,70 @@ module top_combiner #(
     end
 
     // GROUP FIELDS
+    // Extents and times are reduced over member pairs 0-1 and 2-3 first,
+    // then over the two pairs. Only members of size 1 or more give times.
+    reg [1:0]  pair_member;
+    reg [3:0]  pair_eta_lo;
+    reg [3:0]  pair_eta_hi;
+    reg [1:0]  pair_timed;
+    reg [13:0] pair_tmin;
+    reg [13:0] pair_tmax;
+    reg [1:0]  pair_member_next;
+    reg [3:0]  pair_eta_lo_next;
+    reg [3:0]  pair_eta_hi_next;
+    reg [1:0]  pair_timed_next;
+    reg [13:0] pair_tmin_next;
+    reg [13:0] pair_tmax_next;
+    reg [3:0]  timed_member;
+    integer    half;
+    integer    low;
+    integer    high;
+
+    always @* begin
+        for (other = 0; other < 4; other = other + 1)
+            timed_member[other] = stations[other] && (size[6*other +: 6] != 6'd0);
+        for (half = 0; half < 2; half = half + 1) begin
+            low  = 2 * half;
+            high = 2 * half + 1;
+            pair_member_next[half] = stations[low] || stations[high];
+            pair_timed_next[half]  = timed_member[low] || timed_member[high];
+            if (!stations[low] || (stations[high] && eta_lo[2*high +: 2] < eta_lo[2*low +: 2]))
+                pair_eta_lo_next[2*half +: 2] = eta_lo[2*high +: 2];
+            else
+                pair_eta_lo_next[2*half +: 2] = eta_lo[2*low +: 2];
+            if (!stations[low] || (stations[high] && eta_hi[2*high +: 2] > eta_hi[2*low +: 2]))
+                pair_eta_hi_next[2*half +: 2] = eta_hi[2*high +: 2];
+            else
+                pair_eta_hi_next[2*half +: 2] = eta_hi[2*low +: 2];
+            if (!timed_member[low] || (timed_member[high] && tmin[7*high +: 7] < tmin[7*low +: 7]))
+                pair_tmin_next[7*half +: 7] = tmin[7*high +: 7];
+            else
+                pair_tmin_next[7*half +: 7] = tmin[7*low +: 7];
+            if (!timed_member[low] || (timed_member[high] && tmax[7*high +: 7] > tmax[7*low +: 7]))
+                pair_tmax_next[7*half +: 7] = tmax[7*high +: 7];
+            else
+                pair_tmax_next[7*half +: 7] = tmax[7*low +: 7];
+        end
+    end
+
+    always @(posedge pairs_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            pair_member <= 2'd0;
+            pair_eta_lo <= 4'd0;
+            pair_eta_hi <= 4'd0;
+            pair_timed  <= 2'd0;
+            pair_tmin   <= 14'd0;
+            pair_tmax   <= 14'd0;
+        end else begin
+            pair_member <= pair_member_next;
+            pair_eta_lo <= pair_eta_lo_next;
+            pair_eta_hi <= pair_eta_hi_next;
+            pair_timed  <= pair_timed_next;
+            pair_tmin   <= pair_tmin_next;
+            pair_tmax   <= pair_tmax_next;
+        end
+    end
+
     reg [5:0] group_phi_lo;
     reg [5:0] group_phi_hi;
     reg [1:0] group_eta_lo;
@@ -386,32 +471,27 @@ module top_combiner #(
     reg [1:0] highest_eta;
     reg [6:0] earliest;
     reg [6:0] latest;
-    reg       timed;
 
     always @* begin
-        lowest_eta  = 2'd3;
-        highest_eta = 2'd0;
-        earliest    = 7'd127;
-        latest      = 7'd0;
-        timed       = 1'b0;
-        for (other = 0; other < 4; other = other + 1) begin
-            if (stations[other]) begin
-                if (eta_lo[2*other +: 2] < lowest_eta)
-                    lowest_eta = eta_lo[2*other +: 2];
-                if (eta_hi[2*other +: 2] > highest_eta)
-                    highest_eta = eta_hi[2*other +: 2];
-                if (size[6*other +: 6] != 6'd0) begin
-                    timed = 1'b1;
-                    if (tmin[7*other +: 7] < earliest)
-                        earliest = tmin[7*other +: 7];
-                    if (tmax[7*other +: 7] > latest)
-                        latest = tmax[7*other +: 7];
-                end
-            end
-        end
+        if (!pair_member[0] || (pair_member[1] && pair_eta_lo[3:2] < pair_eta_lo[1:0]))
+            lowest_eta = pair_eta_lo[3:2];
+        else
+            lowest_eta = pair_eta_lo[1:0];
+        if (!pair_member[0] || (pair_member[1] && pair_eta_hi[3:2] > pair_eta_hi[1:0]))
+            highest_eta = pair_eta_hi[3:2];
+        else
+            highest_eta = pair_eta_hi[1:0];
+        if (!pair_timed[0] || (pair_timed[1] && pair_tmin[13:7] < pair_tmin[6:0]))
+            earliest = pair_tmin[13:7];
+        else
+            earliest = pair_tmin[6:0];
+        if (!pair_timed[0] || (pair_timed[1] && pair_tmax[13:7] > pair_tmax[6:0]))
+            latest = pair_tmax[13:7];
+        else
+            latest = pair_tmax[6:0];
     end
 
-    always @(posedge format_clk or negedge rst_n) begin
+    always @(posedge fields_clk or negedge rst_n) begin
         if (!rst_n) begin
             group_phi_lo <= 6'd0;
             group_phi_hi <= 6'd0;
@@ -423,11 +503,11 @@ module top_combiner #(
         end else begin
             group_phi_lo <= phi_lo[6*seed +: 6];
             group_phi_hi <= phi_hi[6*seed +: 6];
-            group_eta_lo <= lowest_eta;
-            group_eta_hi <= highest_eta;
-            group_tmin   <= timed ? earliest : 7'd0;
-            group_tmax   <= latest;
-            group_timed  <= timed;
+            group_eta_lo <= (|pair_member) ? lowest_eta : 2'd0;
+            group_eta_hi <= (|pair_member) ? highest_eta : 2'd0;
+            group_tmin   <= (|pair_timed) ? earliest : 7'd0;
+            group_tmax   <= (|pair_timed) ? latest : 7'd0;
+            group_timed  <= |pair_timed;
         end
     end
 
