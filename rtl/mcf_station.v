@@ -324,6 +324,7 @@ module mcf_station #(
     station_replay u_replay (
         .clk              (clk),
         .rst_n            (rst_n),
+        .scan_en          (scan_en),
         .request          (in_replay_req),
         .request_window   (in_replay_window),
         .request_crossing (in_replay_crossing),

@@ -53,27 +53,34 @@ module station_hitlist (
     end
 
     // COUNT TABLE
-    wire count_clk;
-    reg  [4:0] count_table [0:63];
-    integer region;
+    // Each entry has its own clock gate, so the table needs no hold multiplexers.
+    wire [5*64-1:0] count_entries;
 
-    clock_gate u_count_gate (
-        .clk         (clk),
-        .enable      (hit_first || hit_valid),
-        .test_enable (scan_en),
-        .gclk        (count_clk)
-    );
+    genvar region;
+    generate
+        for (region = 0; region < 64; region = region + 1) begin : g_region
+            wire      entry_clk;
+            reg [4:0] count;
 
-    always @(posedge count_clk or negedge rst_n) begin
-        if (!rst_n) begin
-            for (region = 0; region < 64; region = region + 1)
-                count_table[region] <= 5'd0;
-        end else begin
-            count_table[hit_window] <= fill_next;
+            clock_gate u_gate (
+                .clk         (clk),
+                .enable      ((hit_first || hit_valid) && (hit_window == region)),
+                .test_enable (scan_en),
+                .gclk        (entry_clk)
+            );
+
+            always @(posedge entry_clk or negedge rst_n) begin
+                if (!rst_n)
+                    count <= 5'd0;
+                else
+                    count <= fill_next;
+            end
+
+            assign count_entries[5*region +: 5] = count;
         end
-    end
+    endgenerate
 
-    assign lookup_count = count_table[lookup_region];
+    assign lookup_count = count_entries[5*lookup_region +: 5];
 
     // RE-READ COUNT
     reg  [4:0] done_fill;

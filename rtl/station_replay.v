@@ -2,6 +2,7 @@
 module station_replay (
     input  wire        clk,
     input  wire        rst_n,
+    input  wire        scan_en,
 
     // REQUEST
     input  wire        request,
@@ -61,27 +62,47 @@ module station_replay (
     wire discard1 = return_valid[1] && !match1;
 
     // QUEUE
-    reg  [31:0] queue [0:7];
-    reg  [2:0]  write_pointer;
-    reg  [2:0]  read_pointer;
-    reg  [3:0]  queued;
-    wire        dequeue = (queued != 4'd0) && (credits != 3'd0);
-    wire [2:0]  second_pointer = write_pointer + {2'd0, match0};
-    wire        finished = active && (reads_done || truncated) && (reserved == 4'd0);
-    integer     entry;
+    // Each entry has its own clock gate, so it needs no hold multiplexer.
+    reg  [2:0]   write_pointer;
+    reg  [2:0]   read_pointer;
+    reg  [3:0]   queued;
+    wire [255:0] queue;
+    wire         dequeue = (queued != 4'd0) && (credits != 3'd0);
+    wire [2:0]   second_pointer = write_pointer + {2'd0, match0};
+    wire         finished = active && (reads_done || truncated) && (reserved == 4'd0);
+
+    genvar entry;
+    generate
+        for (entry = 0; entry < 8; entry = entry + 1) begin : g_entry
+            wire        take0 = match0 && (write_pointer == entry);
+            wire        take1 = match1 && (second_pointer == entry);
+            wire        entry_clk;
+            reg  [31:0] word;
+
+            clock_gate u_gate (
+                .clk         (clk),
+                .enable      (take0 || take1),
+                .test_enable (scan_en),
+                .gclk        (entry_clk)
+            );
+
+            always @(posedge entry_clk or negedge rst_n) begin
+                if (!rst_n)
+                    word <= 32'd0;
+                else
+                    word <= take0 ? return_data[31:0] : return_data[63:32];
+            end
+
+            assign queue[32*entry +: 32] = word;
+        end
+    endgenerate
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            for (entry = 0; entry < 8; entry = entry + 1)
-                queue[entry] <= 32'd0;
             write_pointer <= 3'd0;
             read_pointer <= 3'd0;
             queued <= 4'd0;
         end else begin
-            if (match0)
-                queue[write_pointer] <= return_data[31:0];
-            if (match1)
-                queue[second_pointer] <= return_data[63:32];
             write_pointer <= write_pointer + {2'd0, match0} + {2'd0, match1};
             read_pointer <= read_pointer + {2'd0, dequeue};
             queued <= queued + {3'd0, match0} + {3'd0, match1} - {3'd0, dequeue};
@@ -136,7 +157,7 @@ module station_replay (
             replay_overflow <= 1'b0;
         end else begin
             replay_valid <= dequeue;
-            replay_data <= dequeue ? queue[read_pointer] : 32'd0;
+            replay_data <= dequeue ? queue[32*read_pointer +: 32] : 32'd0;
             replay_done <= finished;
             replay_truncated <= finished && truncated;
             replay_overflow <= finished && overflow;
