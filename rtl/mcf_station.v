@@ -87,6 +87,7 @@ module mcf_station #(
     // window in the input register and read in the other one.
     wire [4:0] slot;
     wire       sweep_live;
+    wire [5:0] write_window;
     wire [5:0] reread_window;
     wire       write_bank = in_window[0];
 
@@ -97,6 +98,7 @@ module mcf_station #(
         .win_number    (in_window),
         .slot          (slot),
         .sweep_live    (sweep_live),
+        .write_window  (write_window),
         .reread_window (reread_window)
     );
 
@@ -121,6 +123,7 @@ module mcf_station #(
                 .hit_data       (in_data[32*lane +: 32]),
                 .hit_first      (in_start),
                 .hit_window     (in_window),
+                .write_window   (write_window),
                 .hit_unstored   (hit_unstored[lane]),
                 .slot           (slot),
                 .reread_window  (reread_window),

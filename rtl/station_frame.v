@@ -6,11 +6,11 @@ module station_frame (
     input  wire [5:0] win_number,
     output reg  [4:0] slot,           // slot of the data written last edge
     output reg        sweep_live,     // the window being swept started after reset
+    output reg  [5:0] write_window,   // window of the data written last edge
     output reg  [5:0] reread_window
 );
 
     reg       running;
-    reg [5:0] write_window;
     reg [5:0] done_window;
 
     // SLOT COUNTER

@@ -9,6 +9,7 @@ module station_hitlist (
     input  wire [31:0] hit_data,
     input  wire        hit_first,          // slot 0 of a window
     input  wire [5:0]  hit_window,
+    input  wire [5:0]  write_window,       // hit_window one cycle later
     output wire        hit_unstored,
 
     // READ FRAME
@@ -30,7 +31,8 @@ module station_hitlist (
     // A fill of 17 marks a region whose lane dropped hits.
     reg  [4:0]  fill;
     reg         write_enable;
-    reg  [9:0]  write_address;
+    reg  [3:0]  write_entry;
+    wire [9:0]  write_address = {write_window, write_entry};
     reg  [31:0] write_data;
     wire [4:0]  fill_base = hit_first ? 5'd0 : fill;
     wire        list_full = fill_base[4];
@@ -42,12 +44,12 @@ module station_hitlist (
         if (!rst_n) begin
             fill <= 5'd0;
             write_enable <= 1'b0;
-            write_address <= 10'd0;
+            write_entry <= 4'd0;
             write_data <= 32'd0;
         end else begin
             fill <= fill_next;
             write_enable <= hit_valid && !list_full;
-            write_address <= {hit_window, fill_base[3:0]};
+            write_entry <= fill_base[3:0];
             write_data <= hit_data;
         end
     end

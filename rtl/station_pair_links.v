@@ -15,10 +15,10 @@ module station_pair_links (
     output reg  [3:0]  second_touch,
     output reg  [3:0]  first_rows,
     output reg  [3:0]  second_rows,
-    output reg  [5:0]  first_lo,
-    output reg  [5:0]  first_hi,
-    output reg  [5:0]  second_lo,
-    output reg  [5:0]  second_hi,
+    output wire [5:0]  first_lo,
+    output wire [5:0]  first_hi,
+    output wire [5:0]  second_lo,
+    output wire [5:0]  second_hi,
     output reg         first_unstored,
     output reg         second_unstored
 );
@@ -71,8 +71,16 @@ module station_pair_links (
     wire [3:0] even_b = dense_now[3:0] & rows_b;
     wire [3:0] odd_a = dense_now[7:4] & rows_a;
     wire [3:0] odd_b = dense_now[7:4] & rows_b;
-    wire [5:0] even_column = {pair, 1'b0};
-    wire [5:0] odd_column = {pair, 1'b1};
+    reg  [4:0] links_pair;
+    reg        first_lo_odd;
+    reg        first_hi_odd;
+    reg        second_lo_odd;
+    reg        second_hi_odd;
+
+    assign first_lo = {links_pair, first_lo_odd};
+    assign first_hi = {links_pair, first_hi_odd};
+    assign second_lo = {links_pair, second_lo_odd};
+    assign second_hi = {links_pair, second_hi_odd};
 
     // REGISTERS
     always @(posedge clk or negedge rst_n) begin
@@ -85,10 +93,11 @@ module station_pair_links (
             second_touch <= 4'd0;
             first_rows <= 4'd0;
             second_rows <= 4'd0;
-            first_lo <= 6'd0;
-            first_hi <= 6'd0;
-            second_lo <= 6'd0;
-            second_hi <= 6'd0;
+            links_pair <= 5'd0;
+            first_lo_odd <= 1'b0;
+            first_hi_odd <= 1'b0;
+            second_lo_odd <= 1'b0;
+            second_hi_odd <= 1'b0;
             first_unstored <= 1'b0;
             second_unstored <= 1'b0;
         end else begin
@@ -100,10 +109,11 @@ module station_pair_links (
             second_touch <= even_b | {even_b[2:0], 1'b0} | {1'b0, even_b[3:1]};
             first_rows <= rows_a;
             second_rows <= rows_b;
-            first_lo <= (even_a != 4'd0) ? even_column : odd_column;
-            first_hi <= (odd_a != 4'd0) ? odd_column : even_column;
-            second_lo <= (even_b != 4'd0) ? even_column : odd_column;
-            second_hi <= (odd_b != 4'd0) ? odd_column : even_column;
+            links_pair <= pair;
+            first_lo_odd <= even_a == 4'd0;
+            first_hi_odd <= odd_a != 4'd0;
+            second_lo_odd <= even_b == 4'd0;
+            second_hi_odd <= odd_b != 4'd0;
             first_unstored <= ((cell_unstored & dense_now & {rows_a, rows_a}) != 8'd0);
             second_unstored <= ((cell_unstored & dense_now & {rows_b, rows_b}) != 8'd0);
         end
