@@ -298,6 +298,7 @@ module mcf_top (
     top_accept u_accept (
         .clk              (clk_core),
         .rst_n            (rst_core_n),
+        .test_enable      (scan_en),
         .l1a_valid        (l1a_valid_q),
         .l1a_bx           (l1a_bx_q),
         .crossing         (crossing),
@@ -316,6 +317,7 @@ module mcf_top (
     top_readout u_readout (
         .clk              (clk_core),
         .rst_n            (rst_core_n),
+        .test_enable      (scan_en),
         .head_valid       (head_valid),
         .head_entry       (head_entry),
         .pop              (pop),

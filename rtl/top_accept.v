@@ -2,6 +2,7 @@
 module top_accept (
     input  wire        clk,
     input  wire        rst_n,
+    input  wire        test_enable,
     input  wire        l1a_valid,
     input  wire [11:0] l1a_bx,
     input  wire [2:0]  crossing,
@@ -19,9 +20,21 @@ module top_accept (
     localparam [12:0] ORBIT = 13'd3564;
 
     // AGE IN CROSSINGS
+    // An l1a_bx of 3564 or more can need two orbits added, and still gives
+    // the header fields of its out-of-range event.
     wire [12:0] bunch_difference = {1'b0, bunch} - {1'b0, l1a_bx};
-    wire [11:0] age_wrapped      = bunch_difference[11:0] + ORBIT[11:0];
-    wire [11:0] age_crossings    = bunch_difference[12] ? age_wrapped : bunch_difference[11:0];
+    wire [12:0] one_orbit        = bunch_difference + ORBIT;
+    wire [11:0] two_orbits       = one_orbit[11:0] + ORBIT[11:0];
+    reg  [11:0] age_crossings;
+
+    always @* begin
+        if (!bunch_difference[12])
+            age_crossings = bunch_difference[11:0];
+        else if (!one_orbit[12])
+            age_crossings = one_orbit[11:0];
+        else
+            age_crossings = two_orbits[11:0];
+    end
 
     reg         decode_valid;
     reg  [11:0] decode_bx;
@@ -77,21 +90,43 @@ module top_accept (
     end
 
     // QUEUE
-    reg  [33:0] entry [0:3];
-    reg  [1:0]  head;
-    reg  [1:0]  tail;
-    reg  [2:0]  count;
-    reg         drop_pending;
-    wire        full  = (count == 3'd4);
-    wire        push  = decode_valid && !full;
-    wire        drop  = decode_valid && full;
-    wire        take  = pop && (count != 3'd0);
-    integer     index;
+    wire [135:0] entries;       // four entries of 34 bits
+    reg  [1:0]   head;
+    reg  [1:0]   tail;
+    reg  [2:0]   count;
+    reg          drop_pending;
+    wire         full  = (count == 3'd4);
+    wire         push  = decode_valid && !full;
+    wire         drop  = decode_valid && full;
+    wire         take  = pop && (count != 3'd0);
+    wire [33:0]  entry = {decode_bx, event_number, target_window, target_crossing, !served, drop_pending};
+    wire [3:0]   entry_clk;
+
+    genvar position;
+    generate
+        for (position = 0; position < 4; position = position + 1) begin : g_entry
+            clock_gate u_entry_gate (
+                .clk         (clk),
+                .enable      (push && tail == position),
+                .test_enable (test_enable),
+                .gclk        (entry_clk[position])
+            );
+
+            reg [33:0] stored;
+
+            always @(posedge entry_clk[position] or negedge rst_n) begin
+                if (!rst_n)
+                    stored <= 34'd0;
+                else
+                    stored <= entry;
+            end
+
+            assign entries[34*position +: 34] = stored;
+        end
+    endgenerate
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            for (index = 0; index < 4; index = index + 1)
-                entry[index] <= 34'd0;
             head             <= 2'd0;
             tail             <= 2'd0;
             count            <= 3'd0;
@@ -102,7 +137,6 @@ module top_accept (
             drop_inc         <= drop;
             out_of_range_inc <= push && !served;
             if (push) begin
-                entry[tail]  <= {decode_bx, event_number, target_window, target_crossing, !served, drop_pending};
                 tail         <= tail + 2'd1;
                 drop_pending <= 1'b0;
             end else if (drop) begin
@@ -118,6 +152,6 @@ module top_accept (
     end
 
     assign head_valid = (count != 3'd0);
-    assign head_entry = entry[head];
+    assign head_entry = entries[34*head +: 34];
 
 endmodule

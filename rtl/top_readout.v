@@ -2,6 +2,7 @@
 module top_readout (
     input  wire         clk,
     input  wire         rst_n,
+    input  wire         test_enable,
     input  wire         head_valid,
     input  wire [33:0]  head_entry,
     output reg          pop,              // head event ends this cycle
@@ -43,6 +44,7 @@ module top_readout (
             top_replay_buffer u_buffer (
                 .clk              (clk),
                 .rst_n            (rst_n),
+                .test_enable      (test_enable),
                 .replay_valid     (replay_valid[station]),
                 .replay_data      (replay_data[32*station +: 32]),
                 .replay_done      (replay_done[station]),

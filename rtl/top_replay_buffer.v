@@ -2,6 +2,7 @@
 module top_replay_buffer (
     input  wire        clk,
     input  wire        rst_n,
+    input  wire        test_enable,
     input  wire        replay_valid,
     input  wire [31:0] replay_data,
     input  wire        replay_done,
@@ -40,27 +41,46 @@ module top_replay_buffer (
     // CREDIT BUFFER
     // The station never holds more than four uncredited words, so a word in
     // the landing register always finds a free entry.
-    reg [31:0] entry [0:3];
-    reg [1:0]  read_pointer;
-    reg [1:0]  write_pointer;
-    reg [2:0]  count;
-    wire       pop = take && (count != 3'd0);
-    integer    index;
+    wire [127:0] entries;
+    reg  [1:0]   read_pointer;
+    reg  [1:0]   write_pointer;
+    reg  [2:0]   count;
+    wire         pop = take && (count != 3'd0);
+    wire [3:0]   entry_clk;
+
+    genvar position;
+    generate
+        for (position = 0; position < 4; position = position + 1) begin : g_entry
+            clock_gate u_entry_gate (
+                .clk         (clk),
+                .enable      (landed_valid && write_pointer == position),
+                .test_enable (test_enable),
+                .gclk        (entry_clk[position])
+            );
+
+            reg [31:0] stored;
+
+            always @(posedge entry_clk[position] or negedge rst_n) begin
+                if (!rst_n)
+                    stored <= 32'd0;
+                else
+                    stored <= landed_data;
+            end
+
+            assign entries[32*position +: 32] = stored;
+        end
+    endgenerate
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            for (index = 0; index < 4; index = index + 1)
-                entry[index] <= 32'd0;
             read_pointer  <= 2'd0;
             write_pointer <= 2'd0;
             count         <= 3'd0;
             replay_credit <= 1'b0;
         end else begin
             replay_credit <= pop;
-            if (landed_valid) begin
-                entry[write_pointer] <= landed_data;
-                write_pointer        <= write_pointer + 2'd1;
-            end
+            if (landed_valid)
+                write_pointer <= write_pointer + 2'd1;
             if (pop)
                 read_pointer <= read_pointer + 2'd1;
             if (landed_valid && !pop)
@@ -73,7 +93,7 @@ module top_replay_buffer (
     end
 
     assign word_ready = (count != 3'd0);
-    assign word       = entry[read_pointer];
+    assign word       = entries[32*read_pointer +: 32];
     assign busy       = landed_valid || word_ready;
 
 endmodule
