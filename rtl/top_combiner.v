@@ -98,28 +98,59 @@ module top_combiner #(
     wire fields_clk;
 
     clock_gate u_landing_gate (
-        .clk (clk), .enable (landing_enable), .test_enable (test_enable), .gclk (landing_clk)
+        .clk         (clk),
+        .enable      (landing_enable),
+        .test_enable (test_enable),
+        .gclk        (landing_clk)
     );
+
     clock_gate u_first_gate (
-        .clk (clk), .enable (first_enable), .test_enable (test_enable), .gclk (first_clk)
+        .clk         (clk),
+        .enable      (first_enable),
+        .test_enable (test_enable),
+        .gclk        (first_clk)
     );
+
     clock_gate u_candidate_gate (
-        .clk (clk), .enable (candidate_enable), .test_enable (test_enable), .gclk (candidate_clk)
+        .clk         (clk),
+        .enable      (candidate_enable),
+        .test_enable (test_enable),
+        .gclk        (candidate_clk)
     );
+
     clock_gate u_match_gate (
-        .clk (clk), .enable (match_enable), .test_enable (test_enable), .gclk (match_clk)
+        .clk         (clk),
+        .enable      (match_enable),
+        .test_enable (test_enable),
+        .gclk        (match_clk)
     );
+
     clock_gate u_group_gate (
-        .clk (clk), .enable (group_enable), .test_enable (test_enable), .gclk (group_clk)
+        .clk         (clk),
+        .enable      (group_enable),
+        .test_enable (test_enable),
+        .gclk        (group_clk)
     );
+
     clock_gate u_choice_gate (
-        .clk (clk), .enable (choice_enable), .test_enable (test_enable), .gclk (choice_clk)
+        .clk         (clk),
+        .enable      (choice_enable),
+        .test_enable (test_enable),
+        .gclk        (choice_clk)
     );
+
     clock_gate u_pairs_gate (
-        .clk (clk), .enable (pairs_enable), .test_enable (test_enable), .gclk (pairs_clk)
+        .clk         (clk),
+        .enable      (pairs_enable),
+        .test_enable (test_enable),
+        .gclk        (pairs_clk)
     );
+
     clock_gate u_fields_gate (
-        .clk (clk), .enable (fields_enable), .test_enable (test_enable), .gclk (fields_clk)
+        .clk         (clk),
+        .enable      (fields_enable),
+        .test_enable (test_enable),
+        .gclk        (fields_clk)
     );
 
     // RECORD LANDING

@@ -108,6 +108,8 @@ module top_readout (
         pop = send_trailer;
     end
 
+    // The replay request has one register per station, so that each copy can
+    // be placed at its own partition.
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             state              <= IDLE;

@@ -98,6 +98,8 @@ module top_router (
     end
 
     // ROUTER OUTPUT REGISTER
+    // The window and threshold signals have one register per station, so
+    // that each copy can be placed at its own partition.
     wire start_of_window = running && (slot == 5'd0);
     wire end_of_window   = running && (slot == LAST_SLOT);
     wire any_excess      = |next_excess;
@@ -112,7 +114,7 @@ module top_router (
             lane_data         <= 256'd0;
             win_start         <= 4'd0;
             win_number        <= 24'd0;
-            station_threshold <= 12'd0;
+            station_threshold <= {4{3'd2}};
             excess_inc        <= 12'd0;
             illegal_inc       <= 4'd0;
         end else begin
