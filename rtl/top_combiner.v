@@ -543,7 +543,7 @@ module top_combiner #(
     end
 
     // ROUTER FLAGS
-    // The flags of window w arrive in cycle L+2 and are read at L+55, so they
+    // The flags of window w arrive in cycle L+3 and are read at L+55, so they
     // pass two later windows' flags in a three-deep shift.
     reg [5:0] window_flags;
 

@@ -102,8 +102,7 @@ module top_router (
     // that each copy can be placed at its own partition.
     wire start_of_window = running && (slot == 5'd0);
     wire end_of_window   = running && (slot == LAST_SLOT);
-    wire any_excess      = |next_excess;
-    wire any_illegal     = |illegal;
+    reg  last_slot;
     reg  excess_seen;
     reg  illegal_seen;
 
@@ -130,16 +129,23 @@ module top_router (
     end
 
     // WINDOW FLAGS
+    // The flags are taken from the registered counts, one cycle after the
+    // lanes, to keep the excess count off the path into the flags.
+    wire any_excess  = |excess_inc;
+    wire any_illegal = |illegal_inc;
+
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
+            last_slot      <= 1'b0;
             excess_seen    <= 1'b0;
             illegal_seen   <= 1'b0;
             window_done    <= 1'b0;
             window_excess  <= 1'b0;
             window_illegal <= 1'b0;
         end else begin
-            window_done <= end_of_window;
-            if (end_of_window) begin
+            last_slot   <= end_of_window;
+            window_done <= last_slot;
+            if (last_slot) begin
                 excess_seen    <= 1'b0;
                 illegal_seen   <= 1'b0;
                 window_excess  <= excess_seen || any_excess;
