@@ -7,7 +7,6 @@ source $::env(KIT_DIR)/rc.tcl
 source $::env(KIT_DIR)/$kit_routing
 
 set block [ord::get_db_block]
-set dbu   [$block getDbUnitsPerMicron]
 
 # LEGAL PLACEMENT
 detailed_placement
@@ -18,26 +17,12 @@ foreach net {VDD VSS} {
 }
 
 # UTILIZATION
-# Standard cells over the core less the macro footprints.
-set cell_area 0.0
-set macro_area 0.0
-foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
-    if {[$master isBlock]} {
-        set macro_area [expr {$macro_area + $area}]
-    } else {
-        set cell_area [expr {$cell_area + $area}]
-    }
-}
-set core [$block getCoreArea]
-set core_area [expr {[$core dx] * double([$core dy]) / ($dbu * $dbu)}]
-puts [format "placed: cells %.0f um2, core %.0f um2, macros %.0f um2, utilization %.1f%%" \
-    $cell_area $core_area $macro_area [expr {100.0 * $cell_area / ($core_area - $macro_area)}]]
+source flow/lib/area.tcl
+puts [format "placed: cells %.0f um2, utilization %.1f%%" [cell_area $block] [expr {100 * [cell_area $block] / [free_area $block]}]]
 
 # TIMING AT THE SLOW CORNER
 estimate_parasitics -placement
-report_checks -path_delay max -corner slow -group_path_count 10 -format full_clock_expanded \
+report_checks -path_delay max -corner slow -group_path_count 10 -sort_by_slack -format full_clock_expanded \
     -fields {slew capacitance fanout} -digits 3 > $::env(REPORTS_DIR)/setup_slow.rpt
 report_checks -path_delay min -corner fast -group_path_count 5 -digits 3 > $::env(REPORTS_DIR)/hold_fast.rpt
 report_worst_slack -max -digits 3

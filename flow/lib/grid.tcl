@@ -2,7 +2,6 @@ source flow/lib/open.tcl
 read_db $::env(RESULTS_DIR)/2_scan.odb
 
 source flow/$::env(DESIGN_NAME)/grid.tcl
-pdngen
 
 # GRID CHECKS
 foreach net {VDD VSS} {

@@ -24,3 +24,5 @@ define_pdn_grid -name sram -macro -cells $sram_master -grid_over_boundary
 add_pdn_stripe -grid sram -layer Metal5 -width $m5_strap_width -pitch $m5_strap_pitch -offset $m5_strap_offset
 add_pdn_connect -grid sram -layers {Metal4 Metal5}
 add_pdn_connect -grid sram -layers {Metal5 TopMetal1}
+
+pdngen

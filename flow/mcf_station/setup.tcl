@@ -1,12 +1,13 @@
 # FLOORPLAN
 set core_utilization 0.52
-set core_rows        128                    ;# 483.84 um of rows
+set core_rows        145                    ;# 548.10 um of rows
 set core_space       {3.78 3.78 4.8 4.8}    ;# bottom top left right
 set sram_master      RM_IHPSG13_2P_1024x32_c2_bm_bist
 set sram_gap         20.16                  ;# between the two SRAMs
 set sram_halo        10.08                  ;# west, east and the gap
 set sram_halo_south  4.2                    ;# room for the pin wires
 set pin_band_min     60.0
+set placed_utilization_max 0.68           ;# repair buffers included
 
 # PINS
 set pin_layer_west_east Metal3
@@ -25,15 +26,16 @@ set east_pins {
 # GRID
 set rail_width       0.44
 set tm1_strap_width  4.0
-set tm1_strap_pitch  100.8
-set tm1_strap_offset 20.16
+set tm1_strap_pitch  50.4
+set tm1_strap_offset 10.08
 set tm1_stack_columns 2                     ;# narrow stacks keep Metal2 and Metal4 open
 set m5_strap_width   4.0
 set m5_strap_pitch   40.32
 set m5_strap_offset  10.08
 
 # ROUTING
-set kit_routing route_station.tcl
+set kit_routing       route_station.tcl
+set top_routing_layer Metal5
 
 # PLACEMENT
 set place_density 0.60

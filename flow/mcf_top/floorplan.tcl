@@ -1,0 +1,114 @@
+set db    [ord::get_db]
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+# MEASURED AREA
+# Flops are counted at the size of their scan twin. The flops of each strip's
+# modules give the share of the strips that the west one takes.
+set cell_area 0.0
+set partitions {}
+set west_flops 0
+set east_flops 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getName] eq $partition_master} {
+        lappend partitions $inst
+        continue
+    }
+    if {[dict exists $scan_twin [$master getName]]} {
+        set module [lindex [split [$inst getName] .] 0]
+        if {$module in $west_strip_modules} {
+            incr west_flops
+        } else {
+            incr east_flops
+        }
+        set master [$db findMaster [dict get $scan_twin [$master getName]]]
+    }
+    set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+}
+if {[llength $partitions] != 4} {
+    error "expected four $partition_master instances, found [llength $partitions]"
+}
+set partitions [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $partitions]
+set partition_obj    [$db findMaster $partition_master]
+set partition_width  [expr {[$partition_obj getWidth] / double($dbu)}]
+set partition_height [expr {[$partition_obj getHeight] / double($dbu)}]
+set west_share [expr {double($west_flops) / ($west_flops + $east_flops)}]
+
+# OUTLINE
+# Four partitions and three channels stack north to south, the die is
+# die_aspect times as wide as it is tall, and the strips take what is left of
+# the width. The channel is the widest in its range that keeps the core, less
+# the partitions and channels, at the starting utilization or above.
+lassign $core_space space_bottom space_top space_left space_right
+lassign $channel_range channel_least channel_most
+set channel $channel_most
+while {1} {
+    set core_height [expr {4 * $partition_height + 3 * $channel}]
+    set die_height  [expr {$core_height + $space_bottom + $space_top}]
+    set core_sites  [expr {int(round(($die_aspect * $die_height - $space_left - $space_right) / $site_width))}]
+    set core_width  [expr {$core_sites * $site_width}]
+    set strips      [expr {$core_width - $partition_width - 2 * $partition_halo}]
+    set free_area   [expr {$core_width * $core_height - (4 * $partition_height + 3 * $channel) * $partition_width}]
+    set utilization [expr {$cell_area / $free_area}]
+    if {$utilization >= $core_utilization || $channel - $row_height < $channel_least - 1e-6} {
+        break
+    }
+    set channel [expr {$channel - $row_height}]
+}
+if {$strips < 2 * $strip_min} {
+    error [format "strips of %.1f um in all are too narrow" $strips]
+}
+set die_width [expr {$core_width + $space_left + $space_right}]
+set core_llx $space_left
+set core_lly $space_bottom
+set core_urx [expr {$core_llx + $core_width}]
+set core_ury [expr {$core_lly + $core_height}]
+initialize_floorplan -site $site_name \
+    -die_area  [list 0 0 $die_width $die_height] \
+    -core_area [list $core_llx $core_lly $core_urx $core_ury]
+puts [format "floorplan: cells %.0f um2 at scan size, die %.2f x %.2f um (aspect %.3f), channels %.2f um, strips %.1f um, utilization %.1f%%" \
+    $cell_area $die_width $die_height [expr {$die_width / $die_height}] $channel $strips [expr {100 * $utilization}]]
+
+# TRACKS
+source $::env(KIT_DIR)/tracks.tcl
+
+# PARTITIONS
+# Station 0 is the northern one, and every partition is R0 between the west
+# and east strips.
+set west_width [expr {max($strip_min, round($strips * $west_share / $site_width) * $site_width)}]
+set east_width [expr {$strips - $west_width}]
+if {$east_width < $strip_min} {
+    error [format "east strip of %.1f um is too narrow" $east_width]
+}
+set partition_x [expr {$core_llx + $west_width + $partition_halo}]
+set k 0
+foreach partition $partitions {
+    set y [expr {$core_ury - ($k + 1) * $partition_height - $k * $channel}]
+    place_macro -macro_name [$partition getName] -location [list $partition_x $y] -orientation R0 -exact
+    $partition setPlacementStatus FIRM
+    incr k
+}
+puts [format "floorplan: west strip %.2f um, east strip %.2f um, partitions at x %.2f um" \
+    $west_width $east_width $partition_x]
+
+# CHANNELS
+# The channels stay plain, so the rows are cut across them.
+cut_rows -halo_width_x $partition_halo -halo_width_y [expr {$channel / 2}]
+
+# TIE CELLS
+repair_tie_fanout -separation 1.0 $tie_low_port
+repair_tie_fanout -separation 1.0 $tie_high_port
+
+# PINS
+# West and east pins sit at mid-height in the interface order, and the APB
+# and scan pins sit on the south edge under the east strip.
+source flow/lib/pins.tcl
+set mid_height [expr {$die_height / 2}]
+set pitch_west_east [expr {$pin_pitch_tracks * $track_pitch_y}]
+set pitch_south [expr {$pin_pitch_tracks * $track_pitch_x}]
+set east_strip_centre [expr {($partition_x + $partition_width + $partition_halo + $core_urx) / 2}]
+set west_count  [place_edge_pins $west_pins west $pin_layer_west_east $pitch_west_east $mid_height]
+set east_count  [place_edge_pins $east_pins east $pin_layer_west_east $pitch_west_east $mid_height]
+set south_count [place_edge_pins $south_pins south $pin_layer_south $pitch_south $east_strip_centre]
+puts "floorplan: $west_count pins on the west edge, $east_count on the east edge, $south_count on the south edge"

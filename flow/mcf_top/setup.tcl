@@ -1,0 +1,47 @@
+# FLOORPLAN
+set core_utilization  0.52
+set die_aspect        1.3                   ;# width over height
+set core_space        {3.78 3.78 4.8 4.8}   ;# bottom top left right
+set partition_master  mcf_station
+set channel_range     {11.34 37.8}          ;# the channel is found in this range
+set partition_halo    4.8                   ;# strip rows kept off the partition pins
+set strip_min         55.2                  ;# a strap of each supply fits in every strip
+set west_strip_modules {u_input u_router u_timer}
+set placed_utilization_max 0.68
+
+# PINS
+set pin_layer_west_east Metal3
+set pin_layer_south     Metal2
+set pin_pitch_tracks    3
+set west_pins  {clk_core rst_n hit_valid hit_data l1a_valid l1a_bx}
+set east_pins  {trig_valid trig_word ro_valid ro_last ro_data}
+set south_pins {
+    scan_en test_mode scan_in scan_out pclk presetn
+    apb_psel apb_penable apb_pwrite apb_paddr apb_pwdata apb_prdata apb_pready apb_pslverr
+}
+
+# GRID
+set rail_width       0.44
+set m5_strap_width   4.0
+set m5_strap_pitch   40.32
+set m5_strap_offset  10.08
+
+# ROUTING
+set kit_routing       route_top.tcl
+set top_routing_layer TopMetal1
+
+# PLACEMENT
+set place_density 0.60
+
+# SCAN
+# Chains 2k and 2k+1 run through a top segment and then station k, and the
+# pclk chain runs through the bridge alone.
+set scan_enable_port scan_en
+set scan_chain_plan {}
+for {set chain 0} {$chain < 8} {incr chain} {
+    lappend scan_chain_plan [list clk_core scan_in\[$chain\] scan_out\[$chain\] \
+        [list u_station[expr {$chain / 2}] scan_in\[[expr {$chain % 2}]\] scan_out\[[expr {$chain % 2}]\]]]
+}
+lappend scan_chain_plan {pclk scan_in[8] scan_out[8] {}}
+set scan_column_width 40.0
+set sync_first_stage  {*stage1*}
