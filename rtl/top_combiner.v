@@ -289,37 +289,43 @@ module top_combiner #(
     endgenerate
 
     // MATCHES
-    // Each phi run is widened by one column on both sides as a 36-column mask
-    function [35:0] run_mask;
-        input [5:0] first;
-        input [5:0] last;
-        reg   [35:0] covered;
-        integer      column;
+    // Each phi run is widened by one column on both sides. Two cyclic runs
+    // share a column when one of them holds the first column of the other.
+    function [5:0] column_distance;
+        input [5:0] to;
+        input [5:0] from;
+        reg   [6:0] raw;
         begin
-            for (column = 0; column < 36; column = column + 1) begin
-                if (first <= last)
-                    covered[column] = (column[5:0] >= first) && (column[5:0] <= last);
-                else
-                    covered[column] = (column[5:0] >= first) || (column[5:0] <= last);
-            end
-            run_mask = covered | {covered[34:0], covered[35]} | {covered[0], covered[35:1]};
+            raw             = {1'b0, to} - {1'b0, from};
+            column_distance = raw[6] ? raw[5:0] + 6'd36 : raw[5:0];
         end
     endfunction
 
-    reg [143:0] mask;
-    reg [5:0]   match;          // pairs 01, 02, 03, 12, 13, 23
-    reg [5:0]   match_next;
-    integer     other;
-    integer     pair;
+    reg [23:0] run_start;       // first column of each widened run
+    reg [23:0] run_span;        // columns after the first in each plain run
+    reg [3:0]  run_full;        // the widened run covers all 36 columns
+    reg [5:0]  match;           // pairs 01, 02, 03, 12, 13, 23
+    reg [5:0]  match_next;
+    reg        holds_other;
+    reg        held_by_other;
+    integer    other;
+    integer    pair;
 
     always @* begin
-        for (station = 0; station < 4; station = station + 1)
-            mask[36*station +: 36] = run_mask(phi_lo[6*station +: 6], phi_hi[6*station +: 6]);
+        for (station = 0; station < 4; station = station + 1) begin
+            run_start[6*station +: 6] = column_distance(phi_lo[6*station +: 6], 6'd1);
+            run_span[6*station +: 6]  = column_distance(phi_hi[6*station +: 6], phi_lo[6*station +: 6]);
+            run_full[station]         = (run_span[6*station +: 6] >= 6'd33);
+        end
         pair = 0;
         for (station = 0; station < 3; station = station + 1)
             for (other = station + 1; other < 4; other = other + 1) begin
+                holds_other   = ({1'b0, column_distance(run_start[6*other +: 6], run_start[6*station +: 6])}
+                                 <= {1'b0, run_span[6*station +: 6]} + 7'd2);
+                held_by_other = ({1'b0, column_distance(run_start[6*station +: 6], run_start[6*other +: 6])}
+                                 <= {1'b0, run_span[6*other +: 6]} + 7'd2);
                 match_next[pair] = present[station] && present[other]
-                                && (|(mask[36*station +: 36] & mask[36*other +: 36]));
+                                && (run_full[station] || run_full[other] || holds_other || held_by_other);
                 pair = pair + 1;
             end
     end

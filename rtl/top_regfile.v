@@ -156,6 +156,28 @@ module top_regfile (
         .value       (counter[16*15 +: 16])
     );
 
+    // REQUEST COPY
+    // The address and data are held from before the request rises, and the
+    // request reaches the core two edges later, so a copy taken every cycle
+    // is settled at the serve edge. This keeps the decode off the crossing.
+    reg [9:0] request_address;
+    reg       request_write;
+    reg [2:0] request_legal;    // the data fits THRESHOLD, LATENCY, SPREAD
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            request_address <= 10'd0;
+            request_write   <= 1'b0;
+            request_legal   <= 3'd0;
+        end else begin
+            request_address  <= address;
+            request_write    <= write;
+            request_legal[0] <= (write_data >= 32'd1) && (write_data <= 32'd7);
+            request_legal[1] <= (write_data >= 32'd8) && (write_data <= 32'd32);
+            request_legal[2] <= (write_data <= 32'd127);
+        end
+    end
+
     // ADDRESS DECODE
     reg        known;
     reg        read_only;
@@ -171,22 +193,22 @@ module top_regfile (
         counter_hit   = 1'b0;
         counter_index = 4'd0;
         value         = 32'd0;
-        case (address)
+        case (request_address)
             10'h000: begin
                 value     = ID_VALUE;
                 read_only = 1'b1;
             end
             10'h001: begin
                 value       = {29'd0, cfg_threshold};
-                value_legal = (write_data >= 32'd1) && (write_data <= 32'd7);
+                value_legal = request_legal[0];
             end
             10'h002: begin
                 value       = {26'd0, cfg_latency};
-                value_legal = (write_data >= 32'd8) && (write_data <= 32'd32);
+                value_legal = request_legal[1];
             end
             10'h003: begin
                 value       = {25'd0, cfg_spread};
-                value_legal = (write_data <= 32'd127);
+                value_legal = request_legal[2];
             end
             10'h004: begin
                 value     = {16'd0, window};
@@ -194,7 +216,7 @@ module top_regfile (
             end
             10'h008, 10'h009, 10'h00A, 10'h00B: begin
                 counter_hit   = 1'b1;
-                counter_index = {2'd0, address[1:0]};
+                counter_index = {2'd0, request_address[1:0]};
             end
             10'h00C: begin
                 counter_hit   = 1'b1;
@@ -202,15 +224,15 @@ module top_regfile (
             end
             10'h010, 10'h011, 10'h012, 10'h013: begin
                 counter_hit   = 1'b1;
-                counter_index = 4'd5 + {2'd0, address[1:0]};
+                counter_index = 4'd5 + {2'd0, request_address[1:0]};
             end
             10'h014, 10'h015, 10'h016, 10'h017: begin
                 counter_hit   = 1'b1;
-                counter_index = 4'd9 + {2'd0, address[1:0]};
+                counter_index = 4'd9 + {2'd0, request_address[1:0]};
             end
             10'h018, 10'h019, 10'h01A: begin
                 counter_hit   = 1'b1;
-                counter_index = 4'd13 + {2'd0, address[1:0]};
+                counter_index = 4'd13 + {2'd0, request_address[1:0]};
             end
             default: begin
                 known = 1'b0;
@@ -220,8 +242,8 @@ module top_regfile (
             value = {16'd0, counter[16*counter_index +: 16]};
     end
 
-    wire refused     = !known || (write && (read_only || !value_legal));
-    wire write_taken = serve && write && !refused;
+    wire refused     = !known || (request_write && (read_only || !value_legal));
+    wire write_taken = serve && request_write && !refused;
 
     always @* begin
         clear = 16'd0;
@@ -230,7 +252,8 @@ module top_regfile (
     end
 
     // CONFIGURATION
-    wire config_write = write_taken && (address == 10'h001 || address == 10'h002 || address == 10'h003);
+    wire config_write = write_taken && (request_address == 10'h001 || request_address == 10'h002
+                                     || request_address == 10'h003);
     wire config_clk;
 
     clock_gate u_config_gate (
@@ -246,11 +269,11 @@ module top_regfile (
             cfg_latency   <= 6'd20;
             cfg_spread    <= 7'd8;
         end else begin
-            if (address == 10'h001)
+            if (request_address == 10'h001)
                 cfg_threshold <= write_data[2:0];
-            if (address == 10'h002)
+            if (request_address == 10'h002)
                 cfg_latency <= write_data[5:0];
-            if (address == 10'h003)
+            if (request_address == 10'h003)
                 cfg_spread <= write_data[6:0];
         end
     end
@@ -268,7 +291,7 @@ module top_regfile (
     );
 
     always @(posedge response_clk) begin
-        read_data <= (write || refused) ? 32'd0 : value;
+        read_data <= (request_write || refused) ? 32'd0 : value;
         error     <= refused;
     end
 
