@@ -73,10 +73,31 @@ puts [format "floorplan: cells %.0f um2 at scan size, die %.2f x %.2f um (aspect
 # TRACKS
 source $::env(KIT_DIR)/tracks.tcl
 
+# STRIP WIDTHS
+# The west strip takes its modules' share of the flops, but no less than the
+# router's lanes to the two northern partitions need where they cross its
+# middle, on the vertical layers at the share given in the settings.
+set lane_pins 0
+foreach mterm [$partition_obj getMTerms] {
+    if {[$mterm getSigType] ni {POWER GROUND} && [[lindex [[lindex [$mterm getMPins] 0] getGeometry] 0] xMin] == 0} {
+        incr lane_pins
+    }
+}
+set tracks_per_um 0.0
+foreach layer [[$db getTech] getLayers] {
+    if {[$layer getType] eq "ROUTING" && [$layer getDirection] eq "VERTICAL" && [$layer getName] in $strip_vertical_layers} {
+        set tracks_per_um [expr {$tracks_per_um + $dbu / double([$layer getPitch])}]
+    }
+}
+set lane_width [expr {2 * $lane_pins / ($tracks_per_um * $strip_track_share)}]
+set west_width [expr {max($strip_min, $lane_width, $strips * $west_share)}]
+set west_width [expr {ceil($west_width / $site_width) * $site_width}]
+puts [format "floorplan: %d partition pins on the west edge need %.1f um of west strip, the flops %.1f um" \
+    $lane_pins $lane_width [expr {$strips * $west_share}]]
+
 # PARTITIONS
 # Station 0 is the northern one, and every partition is R0 between the west
 # and east strips.
-set west_width [expr {max($strip_min, round($strips * $west_share / $site_width) * $site_width)}]
 set east_width [expr {$strips - $west_width}]
 if {$east_width < $strip_min} {
     error [format "east strip of %.1f um is too narrow" $east_width]

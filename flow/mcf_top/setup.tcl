@@ -7,6 +7,8 @@ set channel_range     {11.34 37.8}          ;# the channel is found in this rang
 set partition_halo    4.8                   ;# strip rows kept off the partition pins
 set strip_min         55.2                  ;# a strap of each supply fits in every strip
 set west_strip_modules {u_input u_router u_timer}
+set strip_vertical_layers {Metal2 Metal4 TopMetal1}
+set strip_track_share 0.5                   ;# of the vertical tracks for the lanes
 set placed_utilization_max 0.68
 
 # PINS
