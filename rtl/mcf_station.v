@@ -1,6 +1,6 @@
 // Station partition of the cluster finder: binning, sweep, hit lists, totals and replay.
 module mcf_station #(
-    parameter N_SLOTS = 6
+    parameter N_SLOTS = 7
 ) (
     input  wire                        clk_core,
     input  wire                        rst_core_n,
@@ -83,13 +83,10 @@ module mcf_station #(
     assign scan_out = scan_tail;
 
     // FRAME
-    // The occupancy map and the label map are written in the buffer of the
-    // window in the input register and read in the other one.
     wire [4:0] slot;
     wire       sweep_live;
     wire [5:0] write_window;
     wire [5:0] reread_window;
-    wire       write_bank = in_window[0];
 
     station_frame u_frame (
         .clk           (clk),
@@ -140,7 +137,6 @@ module mcf_station #(
     endgenerate
 
     // OCCUPANCY MAP
-    wire        sweep_read = (slot == 5'd19) || (slot < 5'd17);
     wire [4:0]  sweep_pair = (slot == 5'd19) ? 5'd0 : slot + 5'd1;
     wire [23:0] pair_count;
     wire [7:0]  pair_unstored;
@@ -149,12 +145,11 @@ module mcf_station #(
         .clk           (clk),
         .rst_n         (rst_n),
         .scan_en       (scan_en),
-        .write_bank    (write_bank),
+        .hit_first     (in_start),
         .hit_valid     (in_valid),
         .hit_eta       ({in_data[61:60], in_data[29:28]}),
         .hit_phi       ({in_data[59:54], in_data[27:22]}),
         .hit_unstored  (hit_unstored),
-        .sweep_enable  (sweep_read),
         .sweep_pair    (sweep_pair),
         .pair_count    (pair_count),
         .pair_unstored (pair_unstored)
@@ -265,8 +260,8 @@ module mcf_station #(
         .clk          (clk),
         .rst_n        (rst_n),
         .scan_en      (scan_en),
-        .write_bank   (!write_bank),
         .write_enable (map_write),
+        .window_done  (slot == 5'd19),
         .write_pair   (map_pair),
         .write_valid  (map_valid),
         .write_label  (map_label),

@@ -5,8 +5,8 @@ module station_label_map #(
     input  wire                    clk,
     input  wire                    rst_n,
     input  wire                    scan_en,
-    input  wire                    write_bank,     // the totals read the other buffer
     input  wire                    write_enable,
+    input  wire                    window_done,    // the sweep has written its last pair
     input  wire [4:0]              write_pair,
     input  wire [7:0]              write_valid,
     input  wire [8*LABEL_BITS-1:0] write_label,
@@ -19,9 +19,10 @@ module station_label_map #(
     localparam CELLS = 144;
     localparam WIDTH = LABEL_BITS + 1;
 
-    wire [WIDTH*CELLS-1:0] buffer_entry [0:1];   // cell i: valid, then label
+    wire [WIDTH*CELLS-1:0] write_buffer;    // cell i: valid, then label
+    reg  [WIDTH*CELLS-1:0] read_buffer;
 
-    // BUFFERS
+    // WRITE BUFFER
     // Each pair of columns has its own clock gate and takes all eight labels
     // of the pair at once, so the entries need no hold multiplexer.
     reg [8*WIDTH-1:0] write_entry;
@@ -32,36 +33,50 @@ module station_label_map #(
             write_entry[WIDTH*position +: WIDTH] = {write_valid[position], write_label[LABEL_BITS*position +: LABEL_BITS]};
     end
 
-    genvar bank;
     genvar pair;
     generate
-        for (bank = 0; bank < 2; bank = bank + 1) begin : g_bank
-            for (pair = 0; pair < 18; pair = pair + 1) begin : g_pair
-                wire              pair_write = write_enable && (write_bank == bank) && (write_pair == pair);
-                wire              pair_clk;
-                reg [8*WIDTH-1:0] entry;
+        for (pair = 0; pair < 18; pair = pair + 1) begin : g_pair
+            wire              pair_clk;
+            reg [8*WIDTH-1:0] entry;
 
-                clock_gate u_gate (
-                    .clk         (clk),
-                    .enable      (pair_write),
-                    .test_enable (scan_en),
-                    .gclk        (pair_clk)
-                );
+            clock_gate u_gate (
+                .clk         (clk),
+                .enable      (write_enable && (write_pair == pair)),
+                .test_enable (scan_en),
+                .gclk        (pair_clk)
+            );
 
-                always @(posedge pair_clk or negedge rst_n) begin
-                    if (!rst_n)
-                        entry <= {(8*WIDTH){1'b0}};
-                    else
-                        entry <= write_entry;
-                end
-
-                assign buffer_entry[bank][8*WIDTH*pair +: 8*WIDTH] = entry;
+            always @(posedge pair_clk or negedge rst_n) begin
+                if (!rst_n)
+                    entry <= {(8*WIDTH){1'b0}};
+                else
+                    entry <= write_entry;
             end
+
+            assign write_buffer[8*WIDTH*pair +: 8*WIDTH] = entry;
         end
     endgenerate
 
+    // READ BUFFER
+    // The labels of a window move here once the sweep is done, after the last
+    // lookup of the window before and before the first lookup of this one.
+    wire read_clk;
+
+    clock_gate u_read_gate (
+        .clk         (clk),
+        .enable      (window_done),
+        .test_enable (scan_en),
+        .gclk        (read_clk)
+    );
+
+    always @(posedge read_clk or negedge rst_n) begin
+        if (!rst_n)
+            read_buffer <= {(WIDTH*CELLS){1'b0}};
+        else
+            read_buffer <= write_buffer;
+    end
+
     // LOOKUP
-    wire [WIDTH*CELLS-1:0] read_buffer = write_bank ? buffer_entry[0] : buffer_entry[1];
     reg  [4*WIDTH-1:0]     column_entry;
     reg  [WIDTH-1:0]       cell_entry;
     integer                lane;

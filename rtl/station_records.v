@@ -1,6 +1,6 @@
 // Record beats of the station, two per window.
 module station_records #(
-    parameter N_SLOTS = 6
+    parameter N_SLOTS = 7
 ) (
     input  wire                          clk,
     input  wire                          rst_n,

@@ -1,6 +1,6 @@
 // Connected-component labeling of the occupancy map, two phi columns per cycle.
 module station_sweep #(
-    parameter N_SLOTS    = 6,
+    parameter N_SLOTS    = 7,
     parameter LABEL_BITS = 3
 ) (
     input  wire                         clk,

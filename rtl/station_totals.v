@@ -1,6 +1,6 @@
 // Cluster totals of the re-read hits, accumulated into the window's records.
 module station_totals #(
-    parameter N_SLOTS    = 6,
+    parameter N_SLOTS    = 7,
     parameter LABEL_BITS = 3
 ) (
     input  wire                          clk,
