@@ -120,10 +120,12 @@ foreach net {VDD VSS} {
 report_worst_slack -max
 report_tns -max
 
-set stage 4_global
-source flow/lib/save.tcl
-
+# A failed stage leaves only a DEF to look at, so that make runs it again.
 if {[llength $faults]} {
+    write_def $::env(RESULTS_DIR)/4_global_failed.def
     error "global placement checks failed:\n[join $faults \n]"
 }
 puts "global placement checks passed"
+
+set stage 4_global
+source flow/lib/save.tcl
