@@ -25,7 +25,7 @@ module mcf_station #(
     output wire                        replay_done,
     output wire                        replay_truncated,
     output wire                        replay_overflow,
-    output reg  [2:0]                  slot_ovf_inc,
+    output wire [2:0]                  slot_ovf_inc,
     output reg  [1:0]                  list_ovf_inc
 );
 
@@ -344,12 +344,17 @@ module mcf_station #(
     );
 
     // COUNTER OUTPUTS
+    // A pair holds at most two components, so bit 2 of the slot count is always 0.
+    reg [1:0] slot_lost;
+
+    assign slot_ovf_inc = {1'b0, slot_lost};
+
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            slot_ovf_inc <= 3'd0;
+            slot_lost <= 2'd0;
             list_ovf_inc <= 2'd0;
         end else begin
-            slot_ovf_inc <= {1'b0, lost_count};
+            slot_lost <= lost_count;
             list_ovf_inc <= {1'b0, hit_unstored[0]} + {1'b0, hit_unstored[1]};
         end
     end

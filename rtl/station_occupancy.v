@@ -16,7 +16,7 @@ module station_occupancy (
     localparam CELLS = 144;
 
     wire [4*CELLS-1:0] window_state;    // cell i: unstored at 4i+3, count at 4i+2:4i
-    reg  [4*CELLS-1:0] sweep_state;
+    reg  [4*CELLS-1:32] sweep_state;    // pairs 1 to 17
 
     // HIT DECODE
     reg [3:0]  eta_hot [0:1];
@@ -90,9 +90,9 @@ module station_occupancy (
 
     always @(posedge sweep_clk or negedge rst_n) begin
         if (!rst_n)
-            sweep_state <= {(4*CELLS){1'b0}};
+            sweep_state <= {(4*CELLS-32){1'b0}};
         else
-            sweep_state <= window_state;
+            sweep_state <= window_state[4*CELLS-1:32];
     end
 
     // SWEEP READ

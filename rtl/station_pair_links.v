@@ -8,11 +8,11 @@ module station_pair_links (
     input  wire [23:0] cell_count,        // cell i = 4 * (column - 2 * pair) + eta
     input  wire [7:0]  cell_unstored,
     output reg  [7:0]  dense,
-    output reg  [7:0]  in_second,         // dense cell of the second component
+    output wire [7:0]  in_second,         // dense cell of the second component
     output reg         first_present,
     output reg         second_present,
     output reg  [3:0]  first_touch,       // rows of the previous column that it touches
-    output reg  [3:0]  second_touch,
+    output wire [3:0]  second_touch,
     output reg  [3:0]  first_rows,
     output reg  [3:0]  second_rows,
     output wire [5:0]  first_lo,
@@ -83,14 +83,22 @@ module station_pair_links (
     assign second_hi = {links_pair, second_hi_odd};
 
     // REGISTERS
+    // The second component never holds row 0 or 1 of the even column, so
+    // only the bits of the second component that can change are registered.
+    reg [7:2] second_cells;
+    reg       second_touch_high;            // rows 2 and 3 of the previous column
+
+    assign in_second = {second_cells, 2'b00};
+    assign second_touch = {second_touch_high, second_touch_high, second_cells[2], 1'b0};
+
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             dense <= 8'd0;
-            in_second <= 8'd0;
+            second_cells <= 6'd0;
             first_present <= 1'b0;
             second_present <= 1'b0;
             first_touch <= 4'd0;
-            second_touch <= 4'd0;
+            second_touch_high <= 1'b0;
             first_rows <= 4'd0;
             second_rows <= 4'd0;
             links_pair <= 5'd0;
@@ -102,11 +110,11 @@ module station_pair_links (
             second_unstored <= 1'b0;
         end else begin
             dense <= dense_now;
-            in_second <= dense_now & {rows_b, rows_b};
+            second_cells <= dense_now[7:2] & {rows_b, rows_b[3:2]};
             first_present <= rows_a != 4'd0;
             second_present <= rows_b != 4'd0;
             first_touch <= even_a | {even_a[2:0], 1'b0} | {1'b0, even_a[3:1]};
-            second_touch <= even_b | {even_b[2:0], 1'b0} | {1'b0, even_b[3:1]};
+            second_touch_high <= even_b[3:2] != 2'b00;
             first_rows <= rows_a;
             second_rows <= rows_b;
             links_pair <= pair;
