@@ -241,8 +241,8 @@ note "signals up to $top_routing_layer, nothing on TopMetal2"
 # SCAN CHAINS
 # Each chain is traced from its input port through buffers to its output
 # port. All its flops share the clock of the plan, and the last one is no
-# synchronizer's first stage.
-proc clock_port {iterm} {
+# synchronizer's first stage. Every scan enable comes from the enable port.
+proc source_port {iterm} {
     for {set depth 0} {$depth < 32} {incr depth} {
         set net [$iterm getNet]
         if {$net eq "NULL"} {
@@ -324,6 +324,16 @@ foreach inst [$block getInsts] {
         incr all_flops
     }
 }
+set unenabled 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] in $scan_masters && [source_port [$inst findITerm $scan_enable_pin]] ne $scan_enable_port} {
+        incr unenabled
+    }
+}
+if {$unenabled} {
+    miss "$unenabled scan flops take their enable from elsewhere than $scan_enable_port"
+}
+note "every scan enable is driven from $scan_enable_port"
 set chained 0
 set chain_count 0
 foreach plan $scan_chain_plan {
@@ -347,7 +357,7 @@ foreach plan $scan_chain_plan {
         } elseif {$kind eq "flop"} {
             incr flops
             set last $object
-            dict incr clocks [clock_port [$object findITerm CLK]]
+            dict incr clocks [source_port [$object findITerm CLK]]
             set net [[$object findITerm Q] getNet]
         } elseif {$kind eq "latch"} {
             set net [[$object findITerm Q] getNet]
