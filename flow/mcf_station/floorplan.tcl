@@ -55,7 +55,7 @@ set sram_height [expr {[$sram_master_obj getHeight] / double($dbu)}]
 set pair_width  [expr {2 * $sram_width + $sram_gap}]
 set pair_llx [expr {$core_llx + round(($core_width - $pair_width) / 2 / $site_width) * $site_width}]
 set pair_urx [expr {$pair_llx + $pair_width}]
-set sram_lly [expr {round(($core_ury - $sram_height) / $manufacturing_grid) * $manufacturing_grid}]
+set sram_lly [expr {floor(($core_ury - $sram_height) / $manufacturing_grid + 1e-6) * $manufacturing_grid}]
 set sram_x $pair_llx
 foreach sram $srams {
     place_macro -macro_name [$sram getName] -location [list $sram_x $sram_lly] -orientation R0 -exact
