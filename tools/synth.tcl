@@ -42,8 +42,8 @@ read_sdc -read_dir [setting SYNTH_SDC_DIR] [setting SYNTH_SDC]
 
 # The clock gates are placed by hand in the RTL, and one whose enable is
 # constant would otherwise be removed.
-set gate_cells [setting SYNTH_CLOCK_GATE none]
-set gates [get_cells -hierarchical -quiet -filter "ref_name == $gate_cells"]
+set gate_cell [setting SYNTH_CLOCK_GATE none]
+set gates [get_cells -hierarchical -quiet -filter "ref_name == $gate_cell"]
 if {[llength $gates]} { set_dont_touch $gates }
 
 # SYNTHESIS
@@ -69,7 +69,7 @@ foreach cell [get_cells *] {
     if {$area eq ""} { set area 0.0 }
     if {[get_property $cell is_macro] || [get_property $cell is_memory] || [get_property $cell is_hierarchical]} {
         set group macros
-    } elseif {[get_property $cell ref_name] eq $gate_cells} {
+    } elseif {[get_property $cell ref_name] eq $gate_cell} {
         set group clock_gates
     } else {
         set group logic
