@@ -29,3 +29,43 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+# Budgets the specification leaves to the design: rst_n is timed like the hits
+# because its release sets the window frame, the scan ports keep 40% of the
+# period in functional mode, and the functional ports keep their budgets in
+# shift mode.
+[[timing.port]]
+name = "rst_n"
+input_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = "hit_*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = "l1a_*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = "trig_*"
+modes = ["shift"]
+output_ns = [0.0, 4.5]
+
+[[timing.port]]
+name = "ro_*"
+modes = ["shift"]
+output_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = "apb_*"
+modes = ["shift"]
+input_ns = [0.0, 18.0]
+output_ns = [0.0, 18.0]
