@@ -6,7 +6,7 @@ set block [ord::get_db_block]
 
 # SCAN FLOPS
 # The twin has two more pins than the plain flop, so each flop is made anew
-# under its own name, on its own nets and at its own place.
+# under its own name, on its own nets, at its own place and in its own group.
 set enable [[$block findBTerm $scan_enable_port] getNet]
 set swapped 0
 foreach inst [$block getInsts] {
@@ -19,6 +19,7 @@ foreach inst [$block getInsts] {
     set location [$inst getLocation]
     set orient   [$inst getOrient]
     set status   [$inst getPlacementStatus]
+    set group    [$inst getGroup]
     set pins {}
     foreach iterm [$inst getITerms] {
         if {[$iterm getNet] ne "NULL"} {
@@ -34,6 +35,9 @@ foreach inst [$block getInsts] {
     $scan setOrient $orient
     $scan setLocation {*}$location
     $scan setPlacementStatus $status
+    if {$group ne "NULL"} {
+        $group addInst $scan
+    }
 
     # Until the chains are stitched, each flop shifts its own output back in.
     set q [$scan findITerm Q]
