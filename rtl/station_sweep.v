@@ -119,7 +119,7 @@ module station_sweep #(
     reg [N-1:0]   taken_now;
     reg [N-1:0]   touch_a;
     reg [N-1:0]   touch_b;
-    reg           shared;
+    reg           same_group;
     reg [N-1:0]   merge_a;
     reg [N-1:0]   merge_b;
     reg [N-1:0]   root_a;
@@ -146,9 +146,9 @@ module station_sweep #(
             if (second_touch[row])
                 touch_b = touch_b | prev_now[N*row +: N];
         end
-        shared = (touch_a & touch_b) != {N{1'b0}};
-        merge_a = shared ? (touch_a | touch_b) : touch_a;
-        merge_b = shared ? {N{1'b0}} : touch_b;
+        same_group = (touch_a & touch_b) != {N{1'b0}};
+        merge_a = same_group ? (touch_a | touch_b) : touch_a;
+        merge_b = same_group ? {N{1'b0}} : touch_b;
         root_a = lowest(merge_a);
         root_b = lowest(merge_b);
         need_a = first_present && (touch_a == {N{1'b0}});
@@ -158,19 +158,19 @@ module station_sweep #(
         new_a = need_a ? free_one : {N{1'b0}};
         new_b = need_b ? (need_a ? free_two : free_one) : {N{1'b0}};
         label_a = (merge_a != {N{1'b0}}) ? root_a : new_a;
-        label_b = shared ? root_a : ((merge_b != {N{1'b0}}) ? root_b : new_b);
+        label_b = same_group ? root_a : ((merge_b != {N{1'b0}}) ? root_b : new_b);
         lost = {1'b0, need_a && (new_a == {N{1'b0}})} + {1'b0, need_b && (new_b == {N{1'b0}})};
     end
 
     assign lost_count = label_step ? lost : 2'd0;
 
     // MERGED EXTENTS
-    wire [3:0] rows_a = masked_rows(rows, merge_a) | first_rows | (shared ? second_rows : 4'd0);
+    wire [3:0] rows_a = masked_rows(rows, merge_a) | first_rows | (same_group ? second_rows : 4'd0);
     wire [3:0] rows_b = masked_rows(rows, merge_b) | second_rows;
     wire [5:0] lo_a = masked_min(lo, merge_a);
     wire [5:0] lo_b = masked_min(lo, merge_b);
-    wire [5:0] hi_a = (shared && (second_hi > first_hi)) ? second_hi : first_hi;
-    wire       unstored_a = ((unstored & merge_a) != {N{1'b0}}) || first_unstored || (shared && second_unstored);
+    wire [5:0] hi_a = (same_group && (second_hi > first_hi)) ? second_hi : first_hi;
+    wire       unstored_a = ((unstored & merge_a) != {N{1'b0}}) || first_unstored || (same_group && second_unstored);
     wire       unstored_b = ((unstored & merge_b) != {N{1'b0}}) || second_unstored;
 
     // WRAP LINK
