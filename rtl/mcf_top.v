@@ -32,7 +32,7 @@ module mcf_top (
     output wire         apb_pslverr
 );
 
-    localparam N_SLOTS    = 6;               // the station default
+    localparam N_SLOTS    = 7;               // the station default
     localparam BEAT_WIDTH = 38 * ((N_SLOTS + 1) / 2) + 1;
 
     // RESETS
