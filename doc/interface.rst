@@ -205,7 +205,14 @@ bits  field        meaning
 ===== ============ ======================================================
 
 An out-of-range event has the header and the trailer only, with
-out_of_range set and the window and crossing fields as computed.
+out_of_range set and the window and crossing fields as computed. Its trailer
+follows its header in the next cycle.
+
+The header of an event leaves at the earliest 4 cycles after its accept is
+sampled, once the event before it has sent its trailer. The merge then takes
+one word a cycle from the stations that have words, in turn, starting after
+the station served last. The trailer leaves in the first cycle in which all
+four stations have ended their replay and no word of the event is left.
 
 Accepts
 -------
@@ -217,11 +224,15 @@ w - ceil((a - x) / 8), whose age is ceil((a - x) / 8) windows.
 
 - The accept is served when its age is from 2 to LATENCY + 4 windows, the
   window lies after the reset, and l1a_bx is below 3564. Otherwise it gives an
-  out-of-range event. The check is made when the accept is sampled, so a later
-  write of LATENCY does not change an accept already queued.
-- The queue holds 4 accepts, the one being served included. An accept that
-  finds 4 entries is dropped and counted (L1A_DROPPED), and the next accept to
-  enter the queue carries the dropped flag.
+  out-of-range event. The check uses the LATENCY held when the accept is
+  sampled, so a later write does not change an accept already queued. For an
+  l1a_bx of 3564 or more the age is still taken mod 3564 for the header.
+- The queue holds 4 accepts, the one being served included, and the served
+  entry leaves with its trailer. An accept that finds 4 entries, also in the
+  cycle of the head's trailer, is dropped and counted in L1ADROP, and the next
+  accept to enter the queue carries the dropped flag. L1AOOR counts the
+  out-of-range accepts that enter the queue, and TRUNCATED counts truncated
+  events as their trailers leave.
 - Two accepts for one crossing give two events with the same hit words.
 - A replay that is still reading when its window is 63 windows old stops, and
   its event carries the truncated flag with the hits read so far.
@@ -231,10 +242,14 @@ APB
 
 The bridge runs on pclk and passes each transfer to the register file on
 clk_core through a request and acknowledge handshake, so every transfer has
-wait states. apb_pready is high for exactly one pclk cycle at the end of each
-transfer. A transfer to an address outside the map, a write to a read-only
+wait states. A transfer's access phase normally lasts 8 pclk cycles (7 wait
+states), and one ended by the core-in-reset flag lasts 2. apb_pready is high
+for exactly one pclk cycle at the end of each transfer. A transfer may also
+start with its access phase in the first cycle after presetn rises. A transfer to an address outside the map, a write to a read-only
 register and a write of an out-of-range value end with apb_pslverr and change
-nothing. Reads of such addresses return 0.
+nothing. Reads of such addresses return 0, and apb_prdata is 0 for writes.
+The range of a written value is checked on all 32 bits, so a THRESHOLD write
+of 0x101 is out of range.
 
 Register map
 ~~~~~~~~~~~~
@@ -246,7 +261,7 @@ offset name        bits reset    meaning
 0x004  THRESHOLD   3    2        dense threshold, hits in a cell, 1 to 7
 0x008  LATENCY     6    20       level-1 latency in windows, 8 to 32
 0x00C  SPREAD      7    8        widest time spread of a narrow group
-0x010  WINDOW      16   0        windows since the reset, read only, wraps
+0x010  WINDOW      16   0        window of the latest sampled inputs, wraps
 0x020  EXCESS0     16   0        hits dropped by the router, station 0
 0x024  EXCESS1     16   0        station 1
 0x028  EXCESS2     16   0        station 2

@@ -123,7 +123,7 @@ cfg_threshold     3     in  west dense threshold, 1 to 7
 scan_out          2     out east chain outputs
 rec_valid         1     out east high for the two record beats
 rec_first         1     out east high on the first beat
-rec_data          153   out east slots 0 to 3, then slots 4 to 7 and the flag
+rec_data          153   out east slots 0 to 3, then slots 4 to 6 and the flag
 replay_req        1     in  east start a replay
 replay_window     6     in  east window of the replay mod 64
 replay_crossing   3     in  east crossing of the replay
@@ -149,19 +149,29 @@ Records
 
 A cluster record is 38 bits, most significant first: valid, unstored,
 phi_lo[5:0], phi_hi[5:0], eta_lo[1:0], eta_hi[1:0], size[5:0], tmin[6:0],
-tmax[6:0]. With N_SLOTS = 8, the first beat carries slots 0 to 3 (slot 0 in
-the low bits) and bit 152 as 0, and the second carries slots 4 to 7 and, in
-bit 152, the flag that a component found no free slot in this window. With
-more slots the beats grow by one record per two slots.
+tmax[6:0]. A beat is 38 ceil(N_SLOTS / 2) + 1 bits. With N_SLOTS = 7, the
+first beat carries slots 0 to 3 (slot 0 in the low bits) and bit 152 as 0,
+and the second carries slots 4 to 6, an all-zero fourth record and, in bit
+152, the flag that a component found no free slot in this window. The top
+counts a beat only with rec_valid high, rec_first high on the first beat and
+low on the second. A slot that is not a valid record is all zeros, and
+rec_data is 0 outside the two beats.
+
+N_SLOTS is 7. The first synthesis gave 17,748 cells at 7 slots and 18,900 at
+8, so 7 comes nearest the 18,000-cell estimate. The run records give the
+counts.
 
 Occupancy map
 ~~~~~~~~~~~~~
 
-Two buffers of 4 x 36 cells alternate by window. Each cell holds a 3-bit count
-that saturates at 7 and an unstored bit. Each kept hit adds one to the count of
-its cell (eta, phi), two hits of one cycle in one cell add two. A hit that is
-binned but not stored in its lane sets the cell's unstored bit. The sweep
-clears a column pair of the buffer as it reads it.
+Each cell holds a 3-bit count that saturates at 7 and an unstored bit. Hits
+accumulate in a write buffer of 4 x 36 cells. At the start of the next window
+the whole buffer moves into the sweep buffer and the write buffer starts again
+from that window's first hits, so the sweep of window w reads a copy that the
+hits of window w+1 never touch. Pair 0 is read from the write buffer in the
+cycle of the move. Each kept hit adds one to the count of its cell (eta, phi),
+and two hits of one cycle in one cell add two. A hit that is binned but not
+stored in its lane sets the cell's unstored bit.
 
 A cell is dense when its count is at least THRESHOLD. The threshold is taken
 once per window, at the start of the window's sweep.
@@ -237,21 +247,36 @@ Totals
 ~~~~~~
 
 For every stored hit of the re-read window, the totals look up the label of its
-cell in the label map of that window and the label's root. Hits in a cell
-without a label are skipped. The root's size grows by one (saturating at 63)
-and its tmin and tmax take the hit's time. A record whose size is 0 has tmin
-and tmax of 0. The label map is double-buffered, since the re-read of window w
-overlaps the sweep of window w+1.
+cell in the label map of that window (L+29) and the label's root (L+30). Hits
+in a cell without a label are skipped. The root's size grows by one
+(saturating at 63) and its tmin and tmax take the hit's time (L+31 to L+46).
+A record whose size is 0 has tmin and tmax of 0. The label map is
+double-buffered: the buffer that the sweep writes moves to the lookup buffer
+in the wrap cycle, since the re-read of window w overlaps the sweep of window
+w+1. The records take the resolved extents at L+28.
 
 Replay
 ~~~~~~
 
 On replay_req the station reads the entries of the requested region in both
 lanes, in the read port's replay slots, and keeps the words whose bx field
-equals the requested crossing. It may hold 4 words that the top has not
-credited, and starts with 4 credits after reset. It stops when both lanes
-are read, or when the requested window is 63 windows old, and then raises
-replay_done with replay_truncated and replay_overflow.
+equals the requested crossing. The fill counts are taken when the request
+arrives, and a request that arrives during a replay is ignored. Reads are
+issued only while the station's 8-word queue has room for every read in
+flight. The station may hold 4 words that the top has not credited, and
+starts with 4 credits after reset. It stops issuing reads when both lanes are
+read, or when (window of the lanes - requested window) mod 64 reaches 63;
+reads already in flight still deliver their words. One cycle after the last
+word it raises replay_done for one cycle with replay_truncated and
+replay_overflow. replay_data and the two flags are 0 when not valid.
+
+The partition's retime flop asserts its reset at once and releases it at the
+first edge after rst_core_n rises. The top sends window 0's win_start later
+than that. Records stay invalid for windows that started before the first
+win_start after reset. slot_ovf_inc is at most 2, because a column pair holds
+at most two local components that can need a slot, and list_ovf_inc at most
+2. Before the chains are stitched, scan_in passes through one flop to
+scan_out.
 
 Top
 ---
