@@ -61,7 +61,10 @@ bridge waits three more pclk edges with the flag clear before it ends the
 transfer normally, which covers a core reset that came before the
 acknowledge. The core's request synchronizer resets to 1, so a request that is
 still high after a core reset is not taken as new: the core serves a request
-only after it has seen the request low.
+only after it has seen the request low. For 20 cycles after its reset ends the
+core answers every request with an error and changes nothing, because the
+bridge sees a short core reset up to three pclk edges late and would end a
+transfer served in that time with an error although its write had landed.
 
 The reset behaviour at the ports is given in the interface note under Reset.
 

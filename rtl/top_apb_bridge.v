@@ -126,8 +126,12 @@ module top_apb_bridge (
                     end
                 end
 
-                default: begin
+                FINISH: begin
                     assert (psel && penable);
+                    state <= IDLE;
+                end
+
+                default: begin
                     state <= IDLE;
                 end
             endcase

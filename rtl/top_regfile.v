@@ -242,7 +242,21 @@ module top_regfile (
             value = {16'd0, counter[16*counter_index +: 16]};
     end
 
-    wire refused     = !known || (request_write && (read_only || !value_legal));
+    // RESET GUARD
+    // The bridge sees a core reset up to three pclk edges late, so for 20
+    // cycles after its reset ends the core refuses every request. A write
+    // served in that time would land and still end with an error.
+    reg [4:0] guard;
+    wire      guarded = (guard != 5'd0);
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            guard <= 5'd20;
+        else if (guarded)
+            guard <= guard - 5'd1;
+    end
+
+    wire refused     = guarded || !known || (request_write && (read_only || !value_legal));
     wire write_taken = serve && request_write && !refused;
 
     always @* begin
