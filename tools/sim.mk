@@ -1,0 +1,61 @@
+# SIMULATION
+
+SIM_DIR = build/tb
+SIM_KIT = $(PDK_ROOT)/ihp-sg13g2/libs.ref
+SIM_SKY = $(PDK_ROOT)/sky130A/libs.ref
+SIM_IHP_MODELS = $(SIM_KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_1024x32_c2_bm_bist.v \
+	$(SIM_KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
+SIM_CELLS = $(SIM_KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v $(SIM_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v
+SIM_SKY_MODELS = $(SIM_SKY)/sky130_sram_macros/verilog/sky130_sram_2kbyte_1rw1r_32x512_8.v
+SIM_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/mcf_top.json"))["files"]))')
+SIM_RUNS = $(shell python3 -c 'import json; print(" ".join(p.replace(" ", ",") for p in json.load(open("designs/mcf_top.json"))["bench"]["plusargs"]))')
+TB_FILES = tb/mcf_model.sv tb/mcf_tb.sv
+TEST ?= workload
+SEED ?= 1
+PERIOD_NS ?= 9.98
+HITLIST_LATENCY ?= 2
+
+# The last line of a run decides it
+SIM_VERDICT = tail -1 $(1) | grep -qx 'BENCH PASS' || { grep -E 'MISMATCH|FAIL|mismatches' $(1) | head -20; exit 1; }
+
+.PHONY: sim sim-bench sim-hitlist sim-model
+
+$(SIM_DIR)/mcf_tb.f: designs/mcf_top.json tools/sim.mk
+	mkdir -p $(@D)
+	printf '%s\n' $(TB_FILES) $(SIM_RTL) $(SIM_IHP_MODELS) $(SIM_CELLS) > $@
+
+# One run of the top-level bench: make sim TEST=workload
+sim: $(SIM_DIR)/mcf_tb.f
+	$(SIM) sim -f $< --top mcf_tb --seed $(SEED) +test=$(TEST) +seed=$(SEED) +period_ns=$(PERIOD_NS) \
+		> $(SIM_DIR)/$(TEST).log 2>&1 || true
+	@$(call SIM_VERDICT,$(SIM_DIR)/$(TEST).log)
+	@grep FIGURE $(SIM_DIR)/$(TEST).log || true
+
+# Every run of the design's bench list, built once, as the sign-off check does
+$(SIM_DIR)/verilator/Vmcf_tb: $(SIM_DIR)/mcf_tb.f $(TB_FILES) $(SIM_RTL)
+	rm -rf $(@D)
+	verilator --binary --timing -j $(THREADS) -Wno-fatal -Wno-lint -Wno-style --top-module mcf_tb \
+		--Mdir $(@D) -f $< > $(SIM_DIR)/verilator.log 2>&1 || { tail -20 $(SIM_DIR)/verilator.log; exit 1; }
+
+sim-bench: $(SIM_DIR)/verilator/Vmcf_tb
+	@status=0; for run in $(SIM_RUNS); do \
+		log=$(SIM_DIR)/$$(echo $$run | tr -d '+' | tr ',=' '__').log; \
+		$< $$(echo $$run | tr ',' ' ') +period_ns=$(PERIOD_NS) > $$log 2>&1; \
+		if tail -1 $$log | grep -qx 'BENCH PASS'; then echo "PASS $$run"; else echo "FAIL $$run"; status=1; fi; \
+	done; exit $$status
+
+# Read timing of the hit-list wrapper in both builds
+sim-hitlist:
+	mkdir -p $(SIM_DIR)
+	$(SIM) sim tb/hitlist_ram_tb.sv rtl/ihp/hitlist_ram.v $(SIM_IHP_MODELS) --top hitlist_ram_tb \
+		+latency=$(HITLIST_LATENCY) +period_ns=$(PERIOD_NS) > $(SIM_DIR)/hitlist_ihp.log 2>&1 || true
+	@$(call SIM_VERDICT,$(SIM_DIR)/hitlist_ihp.log)
+	$(SIM) sim tb/hitlist_ram_tb.sv rtl/sky130/hitlist_ram.v $(SIM_SKY_MODELS) --top hitlist_ram_tb \
+		+latency=$(HITLIST_LATENCY) +period_ns=$(PERIOD_NS) > $(SIM_DIR)/hitlist_sky130.log 2>&1 || true
+	@$(call SIM_VERDICT,$(SIM_DIR)/hitlist_sky130.log)
+
+# Hand-worked cases of the reference model alone
+sim-model:
+	mkdir -p $(SIM_DIR)
+	$(SIM) sim tb/mcf_model.sv tb/mcf_model_check.sv --top mcf_model_check > $(SIM_DIR)/model_check.log 2>&1 || true
+	@tail -1 $(SIM_DIR)/model_check.log | grep -qx 'MODEL CHECK PASS' || { cat $(SIM_DIR)/model_check.log; exit 1; }
