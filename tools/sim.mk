@@ -15,9 +15,10 @@ SEED ?= 1
 PERIOD_NS ?= 9.98
 HITLIST_LATENCY ?= 2
 
-# The last line of a run decides it, after the simulator's own warnings
-SIM_VERDICT = grep -v ': warning: ' $(1) | tail -1 | grep -qx 'BENCH PASS' || \
-	{ grep -E 'MISMATCH|FAIL|mismatches' $(1) | head -20; exit 1; }
+# The last line of a run decides it, after the simulators' own warnings and
+# run summaries
+SIM_LAST = grep -v -e ': warning: ' -e '^- ' $(1) | tail -1
+SIM_VERDICT = $(SIM_LAST) | grep -qx 'BENCH PASS' || { grep -E 'MISMATCH|FAIL|mismatches' $(1) | head -20; exit 1; }
 
 .PHONY: sim sim-bench sim-hitlist sim-model
 
@@ -42,7 +43,7 @@ sim-bench: $(SIM_DIR)/verilator/Vmcf_tb
 	@status=0; for run in $(SIM_RUNS); do \
 		log=$(SIM_DIR)/$$(echo $$run | tr -d '+' | tr ',=' '__').log; \
 		$< $$(echo $$run | tr ',' ' ') +period_ns=$(PERIOD_NS) > $$log 2>&1; \
-		if tail -1 $$log | grep -qx 'BENCH PASS'; then echo "PASS $$run"; else echo "FAIL $$run"; status=1; fi; \
+		if $(call SIM_LAST,$$log) | grep -qx 'BENCH PASS'; then echo "PASS $$run"; else echo "FAIL $$run"; status=1; fi; \
 	done; exit $$status
 
 # Read timing of the hit-list wrapper in both builds
