@@ -46,14 +46,14 @@ module station_sweep #(
 
     localparam N = N_SLOTS;
 
-    function [N-1:0] lowest;
+    function automatic [N-1:0] lowest;
         input [N-1:0] value;
         begin
             lowest = value & (~value + {{(N-1){1'b0}}, 1'b1});
         end
     endfunction
 
-    function [LABEL_BITS-1:0] index_of;
+    function automatic [LABEL_BITS-1:0] index_of;
         input [N-1:0] hot;
         integer i;
         begin
@@ -65,7 +65,7 @@ module station_sweep #(
     endfunction
 
     // Masked minimum as a balanced tree: entries outside the mask read as 63.
-    function [5:0] masked_min;
+    function automatic [5:0] masked_min;
         input [6*N-1:0] values;
         input [N-1:0]   mask;
         reg   [6*16-1:0] level;
@@ -83,7 +83,7 @@ module station_sweep #(
         end
     endfunction
 
-    function [3:0] masked_rows;
+    function automatic [3:0] masked_rows;
         input [4*N-1:0] values;
         input [N-1:0]   mask;
         integer i;

@@ -44,7 +44,7 @@ module top_combiner #(
     // eta_hi, size, tmin, tmax
     localparam CW = 37;
 
-    function [CW-1:0] summary;
+    function automatic [CW-1:0] summary;
         input [35:0] fields;
         begin
             summary = {1'b1, fields};
@@ -54,7 +54,7 @@ module top_combiner #(
     // Largest valid record of eight in slot order, lowest slot among equal
     // sizes. Every pair is compared at once and the winner selected one-hot,
     // which is shallower than a tree of compare and select steps.
-    function [CW-1:0] largest;
+    function automatic [CW-1:0] largest;
         input [8*CW-1:0] records;
         reg   [7:0]      wins;
         reg   [CW-1:0]   chosen;
@@ -291,7 +291,7 @@ module top_combiner #(
     // MATCHES
     // Each phi run is widened by one column on both sides. Two cyclic runs
     // share a column when one of them holds the first column of the other.
-    function [5:0] column_distance;
+    function automatic [5:0] column_distance;
         input [5:0] to;
         input [5:0] from;
         reg   [6:0] raw;
@@ -337,7 +337,7 @@ module top_combiner #(
             match <= match_next;
     end
 
-    function matched;
+    function automatic matched;
         input [5:0] pairs;
         input [1:0] first;
         input [1:0] second;
@@ -395,7 +395,7 @@ module top_combiner #(
 
     // CHOICE
     // Most stations, then the largest total size, then the lowest seed
-    function better;
+    function automatic better;
         input [2:0] count_a;
         input [7:0] size_a;
         input [2:0] count_b;

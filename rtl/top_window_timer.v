@@ -14,7 +14,7 @@ module top_window_timer (
     localparam [11:0] LAST_BUNCH = 12'd3563;
 
     // floor(2s / 5) steps up at slots 3, 5, 8, 10, 13, 15 and 18
-    function [2:0] crossing_of;
+    function automatic [2:0] crossing_of;
         input [4:0] slot_number;
         begin
             crossing_of = {2'd0, slot_number >= 5'd3}  + {2'd0, slot_number >= 5'd5}
