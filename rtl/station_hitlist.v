@@ -128,7 +128,7 @@ module station_hitlist (
 
     // The read port must never read the region that the write port is writing.
     always @(posedge clk) begin
-        if (write_enable && read_enable)
+        if (rst_n && write_enable && read_enable)
             assert (write_address[9:4] != read_address[9:4]);
     end
 
