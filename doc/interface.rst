@@ -243,7 +243,8 @@ APB
 The bridge runs on pclk and passes each transfer to the register file on
 clk_core through a request and acknowledge handshake, so every transfer has
 wait states. A transfer's access phase normally lasts 8 pclk cycles (7 wait
-states), and one ended by the core-in-reset flag lasts 2. apb_pready is high
+states), or 9 when the transfer starts within 4 pclk cycles after presetn
+rises, and one ended by the core-in-reset flag lasts 2. apb_pready is high
 for exactly one pclk cycle at the end of each transfer. A transfer may also
 start with its access phase in the first cycle after presetn rises. A transfer to an address outside the map, a write to a read-only
 register and a write of an out-of-range value end with apb_pslverr and change
