@@ -6,4 +6,4 @@ if {[info exists ::env(PICTURE_LEFS)]} {
 }
 read_def $::env(PICTURE_DEF)
 
-save_image -width 1600 $::env(PICTURE)
+save_image -width 1000 $::env(PICTURE)
