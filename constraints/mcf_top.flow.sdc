@@ -72,6 +72,9 @@ set_output_delay {*}$apb -min 0.0 [get_ports {scan_out[8]}]
 set_max_delay 9.0 -ignore_clock_latency -from [get_ports presetn]
 # The synchronizer gives the reset its hold margin, not the port.
 set_false_path -hold -from [get_ports presetn]
+# The placement checks want every input under a clock. The bound above still
+# decides these paths, so the delay only names the clock.
+set_input_delay 0.0 -clock pclk [get_ports presetn]
 
 # CROSSINGS
 

@@ -136,7 +136,7 @@ replay_data       32    out east replay hit word
 replay_done       1     out east replay ended, with the two flags below
 replay_truncated  1     out east stopped by the age guard
 replay_overflow   1     out east a lane of that window held over 16 hits
-slot_ovf_inc      3     out east components that found no slot this cycle
+slot_ovf_inc      2     out east components that found no slot this cycle
 list_ovf_inc      2     out east hits not stored this cycle
 ================= ===== === ==== ===============================================
 

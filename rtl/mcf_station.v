@@ -25,7 +25,7 @@ module mcf_station #(
     output wire                        replay_done,
     output wire                        replay_truncated,
     output wire                        replay_overflow,
-    output wire [2:0]                  slot_ovf_inc,
+    output wire [1:0]                  slot_ovf_inc,
     output reg  [1:0]                  list_ovf_inc
 );
 
@@ -347,7 +347,7 @@ module mcf_station #(
     // A pair holds at most two components, so bit 2 of the slot count is always 0.
     reg [1:0] slot_lost;
 
-    assign slot_ovf_inc = {1'b0, slot_lost};
+    assign slot_ovf_inc = slot_lost;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin

@@ -141,7 +141,7 @@ module mcf_top (
     wire [3:0]              replay_done;
     wire [3:0]              replay_truncated;
     wire [3:0]              replay_overflow;
-    wire [11:0]             slot_ovf_inc;
+    wire [7:0]              slot_ovf_inc;
     wire [7:0]              list_ovf_inc;
 
     mcf_station u_station0 (
@@ -168,7 +168,7 @@ module mcf_top (
         .replay_done      (replay_done[0]),
         .replay_truncated (replay_truncated[0]),
         .replay_overflow  (replay_overflow[0]),
-        .slot_ovf_inc     (slot_ovf_inc[2:0]),
+        .slot_ovf_inc     (slot_ovf_inc[1:0]),
         .list_ovf_inc     (list_ovf_inc[1:0])
     );
 
@@ -196,7 +196,7 @@ module mcf_top (
         .replay_done      (replay_done[1]),
         .replay_truncated (replay_truncated[1]),
         .replay_overflow  (replay_overflow[1]),
-        .slot_ovf_inc     (slot_ovf_inc[5:3]),
+        .slot_ovf_inc     (slot_ovf_inc[3:2]),
         .list_ovf_inc     (list_ovf_inc[3:2])
     );
 
@@ -224,7 +224,7 @@ module mcf_top (
         .replay_done      (replay_done[2]),
         .replay_truncated (replay_truncated[2]),
         .replay_overflow  (replay_overflow[2]),
-        .slot_ovf_inc     (slot_ovf_inc[8:6]),
+        .slot_ovf_inc     (slot_ovf_inc[5:4]),
         .list_ovf_inc     (list_ovf_inc[5:4])
     );
 
@@ -252,7 +252,7 @@ module mcf_top (
         .replay_done      (replay_done[3]),
         .replay_truncated (replay_truncated[3]),
         .replay_overflow  (replay_overflow[3]),
-        .slot_ovf_inc     (slot_ovf_inc[11:9]),
+        .slot_ovf_inc     (slot_ovf_inc[7:6]),
         .list_ovf_inc     (list_ovf_inc[7:6])
     );
 

@@ -127,10 +127,13 @@ module station_hitlist (
     assign replay_return = replay_stage[2];
 
     // The read port must never read the region that the write port is writing.
+    // The check waits for reset, since a start from all ones enables both ports.
+    /* verilator lint_off SYNCASYNCNET */
     always @(posedge clk) begin
         if (rst_n && write_enable && read_enable)
             assert (write_address[9:4] != read_address[9:4]);
     end
+    /* verilator lint_on SYNCASYNCNET */
 
     hitlist_ram u_ram (
         .clk           (clk),

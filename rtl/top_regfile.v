@@ -13,7 +13,7 @@ module top_regfile (
     input  wire [15:0] window,
     input  wire [11:0] excess_inc,
     input  wire [3:0]  illegal_inc,
-    input  wire [11:0] slot_ovf_inc,     // station pins
+    input  wire [7:0]  slot_ovf_inc,     // station pins
     input  wire [7:0]  list_ovf_inc,     // station pins
     input  wire        drop_inc,
     input  wire        out_of_range_inc,
@@ -55,12 +55,12 @@ module top_regfile (
     end
 
     // STATION COUNT LANDING
-    reg [11:0] slot_ovf_landed;
+    reg [7:0]  slot_ovf_landed;
     reg [7:0]  list_ovf_landed;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            slot_ovf_landed <= 12'd0;
+            slot_ovf_landed <= 8'd0;
             list_ovf_landed <= 8'd0;
         end else begin
             slot_ovf_landed <= slot_ovf_inc;
@@ -89,13 +89,13 @@ module top_regfile (
             );
 
             top_counter #(
-                .INC_WIDTH (3)
+                .INC_WIDTH (2)
             ) u_slot_overflow (
                 .clk         (clk),
                 .rst_n       (rst_n),
                 .test_enable (test_enable),
                 .clear       (clear[5+station]),
-                .increment   (slot_ovf_landed[3*station +: 3]),
+                .increment   (slot_ovf_landed[2*station +: 2]),
                 .value       (counter[16*(5+station) +: 16])
             );
 
