@@ -1,7 +1,28 @@
 # Rhodizite-MCF build
 
 .PHONY: all
-all: place
+all: place-station place-top
 
 -include tools/*.mk
 -include flow/*.mk
+
+# CONTINUOUS INTEGRATION
+
+CI_DIR = build/ci
+
+.PHONY: ci-place-station ci-eq-station ci-place-top ci-check-floorplan ci-early-station ci-early-top
+ci-place-station: place-station
+
+# The last netlist of the station flow against the RTL
+ci-eq-station: place-station
+	$(MAKE) eq-station NETLIST=build/pnr/mcf_station/7_place.v
+
+ci-place-top: place-top
+
+ci-check-floorplan: check-floorplan
+
+ci-early-station: place-station
+	signoff run signoff/mcf_station.toml --early build/pnr/mcf_station/7_place.def --out $(CI_DIR)/early_station
+
+ci-early-top: place-top
+	signoff run signoff/mcf_top.toml --early build/pnr/mcf_top/7_place.def --out $(CI_DIR)/early_top
