@@ -21,12 +21,12 @@ One station partition, ``mcf_station``, is hardened and placed four times in
 the top level, ``mcf_top``, as ``u_station0`` to ``u_station3`` from north to
 south.
 
-======== ============================== ======== =============================
-clock    period                         pin      clocks
-======== ============================== ======== =============================
+======== =============================== ======== =============================
+clock    period                          pin      clocks
+======== =============================== ======== =============================
 clk_core 9.98 ns in func, 40 ns in shift west     data path and partitions
-pclk     40 ns in both modes            south    APB bridge only
-======== ============================== ======== =============================
+pclk     40 ns in both modes             south    APB bridge only
+======== =============================== ======== =============================
 
 The clocks are asynchronous. Uncertainty is 0.30 ns for setup and 0.05 ns for
 hold. Setup is closed at slow_1p08V_125C and hold at fast_1p32V_m40C and
