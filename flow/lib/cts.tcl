@@ -1,0 +1,60 @@
+source flow/lib/open.tcl
+read_db $::env(RESULTS_DIR)/7_place.odb
+source flow/lib/timing.tcl
+source flow/$::env(DESIGN_NAME)/clock.tcl
+
+set block [ord::get_db_block]
+
+# Delay cells are kept out of synthesis and placement, and serve hold repair
+# from here on.
+unset_dont_use [get_lib_cells $hold_cells]
+
+# CLOCK TREE
+estimate_parasitics -placement
+clock_tree_synthesis -sink_clustering_size $cts_cluster_size -max_skew $cts_max_skew
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_clock_skew -digits 3
+
+# PORT BUDGETS BEHIND THE TREE
+# The port delays count from the mean clock arrival at the registers, which
+# is known only now.
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+
+# HOLD MARGIN AT THE SRAMS
+# Raised for this session alone, so that hold repair pads the macro inputs.
+set srams [get_cells -filter "ref_name == $sram_master" *]
+set sram_clocks [get_pins -of_objects $srams -filter "direction == input"]
+set sram_clocks [lmap pin $sram_clocks {expr {[get_property $pin lib_pin_name] in $sram_clock_pins ? $pin : [continue]}}]
+set_clock_uncertainty -hold [expr {0.05 + $sram_hold_margin}] $sram_clocks
+puts "cts: [llength $sram_clocks] SRAM clock pins with [expr {0.05 + $sram_hold_margin}] ns of hold uncertainty"
+
+# TIMING REPAIR
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement -verbose
+global_connect
+
+# REPORTS
+# The functional constraints hold scan_en and test_mode, as sign-off does.
+set_clock_uncertainty -hold 0.05 $sram_clocks
+read_sdc $::env(REPORT_SDC_FILE)
+estimate_parasitics -placement
+report_clock_skew -digits 3
+report_checks -path_delay max -corner slow -group_path_count 10 -sort_by_slack -format full_clock_expanded \
+    -fields {slew capacitance fanout} -digits 3 > $::env(REPORTS_DIR)/cts_setup_slow.rpt
+report_checks -path_delay min -corner fast -group_path_count 10 -sort_by_slack -format full_clock_expanded \
+    -digits 3 > $::env(REPORTS_DIR)/cts_hold_fast.rpt
+foreach scene [sta::scenes] {
+    puts [format "cts %s: setup %.3f ns, tns %.3f ns, hold %.3f ns, tns %.3f ns" [$scene name] \
+        [sta::time_sta_ui [sta::worst_slack_scene $scene max]] [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene max]] \
+        [sta::time_sta_ui [sta::worst_slack_scene $scene min]] [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene min]]]
+}
+report_design_area
+
+set stage 8_cts
+source flow/lib/save.tcl
