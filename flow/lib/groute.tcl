@@ -1,0 +1,72 @@
+source flow/lib/open.tcl
+read_db $::env(RESULTS_DIR)/8_cts.odb
+set ::clock_tree_built 1
+source flow/lib/timing.tcl
+set_propagated_clock [all_clocks]
+source flow/$::env(DESIGN_NAME)/clock.tcl
+source flow/$::env(DESIGN_NAME)/route.tcl
+unset_dont_use [get_lib_cells $hold_cells]
+
+# LAYER CAPACITY
+foreach {layer share} $layer_adjustments {
+    set_global_routing_layer_adjustment $layer $share
+}
+
+# GLOBAL ROUTE
+# A route that overflows leaves its DEF and the congestion report to look at.
+set congestion $::env(REPORTS_DIR)/groute_congestion.rpt
+if {[catch {global_route -congestion_report_file $congestion -verbose} message]} {
+    write_def $::env(RESULTS_DIR)/9_groute_failed.def
+    error "global route overflows, see $congestion:\n$message"
+}
+
+# HOLD ON THE GLOBAL ROUTES
+# The clock wires to the SRAMs come out longer than estimated, so hold at
+# their inputs is repaired again with the extra margin.
+set srams [get_cells -filter "ref_name == $sram_master" *]
+set sram_clocks [get_pins -of_objects $srams -filter "direction == input"]
+set sram_clocks [lmap pin $sram_clocks {expr {[get_property $pin lib_pin_name] in $sram_clock_pins ? $pin : [continue]}}]
+set_clock_uncertainty -hold [expr {0.05 + $sram_hold_margin}] $sram_clocks
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+global_route -end_incremental
+set_clock_uncertainty -hold 0.05 $sram_clocks
+
+# ANTENNAS
+repair_antennas $antenna_cell -ratio_margin $antenna_margin
+check_placement -verbose
+global_connect
+set antennas [check_antennas -report_file $::env(REPORTS_DIR)/groute_antennas.rpt]
+puts "groute: $antennas antenna violations left"
+
+# TIMING ON THE GLOBAL ROUTES
+# The functional constraints hold scan_en and test_mode, as sign-off does.
+read_sdc $::env(REPORT_SDC_FILE)
+estimate_parasitics -global_routing
+report_clock_skew -digits 3
+report_checks -path_delay max -corner slow -group_path_count 10 -sort_by_slack -format full_clock_expanded \
+    -fields {slew capacitance fanout} -digits 3 > $::env(REPORTS_DIR)/groute_setup_slow.rpt
+report_checks -path_delay min -corner fast -group_path_count 10 -sort_by_slack -format full_clock_expanded \
+    -digits 3 > $::env(REPORTS_DIR)/groute_hold_fast.rpt
+set setup_slow 0.0
+foreach scene [sta::scenes] {
+    set setup [sta::time_sta_ui [sta::worst_slack_scene $scene max]]
+    if {[$scene name] eq "slow"} {
+        set setup_slow $setup
+    }
+    puts [format "groute %s: setup %.3f ns, tns %.3f ns, hold %.3f ns, tns %.3f ns" [$scene name] $setup \
+        [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene max]] \
+        [sta::time_sta_ui [sta::worst_slack_scene $scene min]] [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene min]]]
+}
+report_design_area
+
+# READY FOR DETAILED ROUTING
+if {$setup_slow < $setup_slack_min} {
+    write_def $::env(RESULTS_DIR)/9_groute_failed.def
+    error [format "setup slack %.3f ns at the slow corner is under %.3f ns" $setup_slow $setup_slack_min]
+}
+
+set stage 9_groute
+source flow/lib/save.tcl
