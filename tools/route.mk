@@ -1,0 +1,87 @@
+# ROUTING TOOLS
+
+include flow/kit/kit.mk
+
+PNR_DIR ?= build/pnr
+STAGE_THREADS ?= 4
+ROUTE_THREADS ?= 8
+KIT_CELL_GDS ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds
+KIT_SRAM_GDS ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/gds/$(KIT_SRAM).gds
+
+RC_RULES ?= $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+
+# Each stage from the clock tree on runs as run_stage does, with the
+# extraction rules and a thread count of its own, since detailed routing takes
+# more threads than the other stages.
+# run_route_stage: level, stage script, stage name, threads
+define run_route_stage
+	@mkdir -p $(PNR_DIR)/$(1)/logs $(PNR_DIR)/$(1)/reports
+	@echo "$(1): $(3)"
+	@$(call PNR_ENV,$(1)) RC_RULES=$(RC_RULES) /usr/bin/time -f "$(1) $(3): %e s, %M kB" -o $(PNR_DIR)/$(1)/logs/$(3).time \
+		laypnr -threads $(4) -no_splash -exit -log $(PNR_DIR)/$(1)/logs/$(3).log flow/lib/$(2).tcl > /dev/null \
+		|| { tail -30 $(PNR_DIR)/$(1)/logs/$(3).log; exit 1; }
+	@cat $(PNR_DIR)/$(1)/logs/$(3).time
+endef
+
+# The cells and the SRAMs come from the kit's own GDS, and the routed DEF
+# gives the wires, vias and pins.
+# run_stream: level
+define run_stream
+	@echo "$(1): GDS"
+	@strm2gds --lefdef-map $(KIT_PLATFORM)/sg13g2.map --lefdef-no-implicit-lef \
+		--lefdef-lefs $(KIT_TECH_LEF),$(KIT_CELL_LEF),$(KIT_SRAM_LEF) \
+		--lefdef-macro-resolution-mode 2 --lefdef-lef-layouts $(KIT_CELL_GDS),$(KIT_SRAM_GDS) \
+		$(PNR_DIR)/$(1)/final.def $(PNR_DIR)/$(1)/final.gds > $(PNR_DIR)/$(1)/logs/stream.log 2>&1 \
+		|| { tail -20 $(PNR_DIR)/$(1)/logs/stream.log; exit 1; }
+endef
+
+# Each timing view of the routed partition is written in a session that loads
+# its corner alone.
+# run_final_view: level, corner
+define run_final_view
+	@echo "$(1): routed views at $(2)"
+	@mkdir -p $(PNR_DIR)/$(1)/final
+	@$(call PNR_ENV,$(1)) RC_RULES=$(RC_RULES) VIEW_CORNER=$(2) VIEW_DIR=$(PNR_DIR)/$(1)/final \
+		laypnr -threads $(STAGE_THREADS) -no_splash -exit -log $(PNR_DIR)/$(1)/logs/final_view_$(2).log flow/lib/finish.tcl > /dev/null \
+		|| { tail -30 $(PNR_DIR)/$(1)/logs/final_view_$(2).log; exit 1; }
+endef
+
+# STATION
+
+STATION_DIR ?= $(PNR_DIR)/mcf_station
+STATION_FINAL_VIEWS = $(addprefix $(STATION_DIR)/final/mcf_station,.lef _slow.lib _typ.lib _fast.lib)
+
+.PHONY: cts-station route-station finish-station
+cts-station: $(STATION_DIR)/8_cts.odb
+route-station: $(STATION_DIR)/10_droute.odb
+finish-station: $(STATION_DIR)/final.gds $(STATION_FINAL_VIEWS) $(PNR_DIR)/mcf_station_final.png
+
+$(STATION_DIR)/8_cts.odb: $(STATION_DIR)/7_place.odb flow/lib/cts.tcl flow/mcf_station/clock.tcl constraints/mcf_station.func.sdc
+	$(call run_route_stage,mcf_station,cts,8_cts,$(STAGE_THREADS))
+
+$(STATION_DIR)/9_groute.odb: $(STATION_DIR)/8_cts.odb flow/lib/groute.tcl flow/mcf_station/route.tcl
+	$(call run_route_stage,mcf_station,groute,9_groute,$(STAGE_THREADS))
+
+$(STATION_DIR)/10_droute.odb: $(STATION_DIR)/9_groute.odb flow/lib/droute.tcl
+	$(call run_route_stage,mcf_station,droute,10_droute,$(ROUTE_THREADS))
+
+$(STATION_DIR)/final.odb $(STATION_DIR)/final.def &: $(STATION_DIR)/10_droute.odb flow/lib/finish.tcl
+	$(call run_route_stage,mcf_station,finish,11_finish,$(STAGE_THREADS))
+
+$(STATION_DIR)/final.gds: $(STATION_DIR)/final.def
+	$(call run_stream,mcf_station)
+
+$(STATION_DIR)/final/mcf_station.lef $(STATION_DIR)/final/mcf_station_slow.lib &: $(STATION_DIR)/final.odb
+	$(call run_final_view,mcf_station,slow)
+
+$(STATION_DIR)/final/mcf_station_typ.lib: $(STATION_DIR)/final.odb
+	$(call run_final_view,mcf_station,typ)
+
+$(STATION_DIR)/final/mcf_station_fast.lib: $(STATION_DIR)/final.odb
+	$(call run_final_view,mcf_station,fast)
+
+$(PNR_DIR)/mcf_station_final.png: $(STATION_DIR)/final.def flow/lib/picture.tcl
+	@$(call PNR_ENV,mcf_station) PICTURE_DEF=$< PICTURE=$@ QT_QPA_PLATFORM=offscreen \
+		$(OPENROAD) flow/lib/picture.tcl > $(STATION_DIR)/logs/final_picture.log 2>&1 \
+		|| { tail -20 $(STATION_DIR)/logs/final_picture.log; exit 1; }
+	@echo "mcf_station: $@"
