@@ -23,26 +23,33 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 
-# HOLD MARGIN AT THE SRAMS
-# Raised for this session alone, so that hold repair pads the macro inputs.
+# SETUP REPAIR
+# scan_en and test_mode are held as in the functional mode, so that no cell
+# is spent on paths that sign-off never times. Buffer removal stays off, as
+# in the placement repair, because it can drive scan links through inverter
+# pairs.
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal
+
+# HOLD REPAIR
+# The scan enable and the reset bypass are set free again, so that the shift
+# paths get their hold repair too. The SRAM inputs get their extra margin as
+# a larger hold uncertainty for this session alone.
+unset_case_analysis [get_ports {scan_en test_mode}]
 set srams [get_cells -filter "ref_name == $sram_master" *]
 set sram_clocks [get_pins -of_objects $srams -filter "direction == input"]
 set sram_clocks [lmap pin $sram_clocks {expr {[get_property $pin lib_pin_name] in $sram_clock_pins ? $pin : [continue]}}]
 set_clock_uncertainty -hold [expr {0.05 + $sram_hold_margin}] $sram_clocks
-puts "cts: [llength $sram_clocks] SRAM clock pins with [expr {0.05 + $sram_hold_margin}] ns of hold uncertainty"
-
-# TIMING REPAIR
-estimate_parasitics -placement
-repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
+set_clock_uncertainty -hold 0.05 $sram_clocks
 detailed_placement
 check_placement -verbose
 global_connect
 
 # REPORTS
 # The functional constraints hold scan_en and test_mode, as sign-off does.
-set_clock_uncertainty -hold 0.05 $sram_clocks
-read_sdc $::env(REPORT_SDC_FILE)
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 estimate_parasitics -placement
 report_clock_skew -digits 3
 report_checks -path_delay max -corner slow -group_path_count 10 -sort_by_slack -format full_clock_expanded \
