@@ -53,23 +53,46 @@ module mcf_top (
         .rst_sync_n (rst_apb_n)
     );
 
-    // WINDOW TIMER
+    // WINDOW TIMERS
+    // The east strip runs its own copy of the timer from the same reset, so
+    // that no frame signal has to cross the die. The west copy keeps only the
+    // slot and window number that the router needs.
     wire        running;
     wire [4:0]  slot;
-    wire [2:0]  crossing;
-    wire [15:0] window;
-    wire [5:0]  window_count;
-    wire [11:0] bunch;
+    wire [5:0]  window;
 
-    top_window_timer u_timer (
+    /* verilator lint_off PINCONNECTEMPTY */
+    top_window_timer #(
+        .WINDOW_BITS (6),
+        .BUNCHES     (0)
+    ) u_timer (
         .clk          (clk_core),
         .rst_n        (rst_core_n),
         .running      (running),
         .slot         (slot),
-        .crossing     (crossing),
+        .crossing     (),
         .window       (window),
-        .window_count (window_count),
-        .bunch        (bunch)
+        .window_count (),
+        .bunch        ()
+    );
+    /* verilator lint_on PINCONNECTEMPTY */
+
+    wire        east_running;
+    wire [4:0]  east_slot;
+    wire [2:0]  east_crossing;
+    wire [15:0] east_window;
+    wire [5:0]  east_window_count;
+    wire [11:0] east_bunch;
+
+    top_window_timer u_east_timer (
+        .clk          (clk_core),
+        .rst_n        (rst_core_n),
+        .running      (east_running),
+        .slot         (east_slot),
+        .crossing     (east_crossing),
+        .window       (east_window),
+        .window_count (east_window_count),
+        .bunch        (east_bunch)
     );
 
     // INPUT REGISTERS
@@ -111,7 +134,7 @@ module mcf_top (
         .rst_n             (rst_core_n),
         .running           (running),
         .slot              (slot),
-        .window            (window[5:0]),
+        .window            (window),
         .hit_valid         (hit_valid_q),
         .hit_data          (hit_data_q),
         .cfg_threshold     (cfg_threshold),
@@ -272,10 +295,10 @@ module mcf_top (
         .clk            (clk_core),
         .rst_n          (rst_core_n),
         .test_enable    (scan_en),
-        .running        (running),
-        .slot           (slot),
-        .window         (window[5:0]),
-        .window_count   (window_count),
+        .running        (east_running),
+        .slot           (east_slot),
+        .window         (east_window[5:0]),
+        .window_count   (east_window_count),
         .cfg_spread     (cfg_spread),
         .window_done    (window_done),
         .window_excess  (window_excess),
@@ -301,10 +324,10 @@ module mcf_top (
         .test_enable      (scan_en),
         .l1a_valid        (l1a_valid_q),
         .l1a_bx           (l1a_bx_q),
-        .crossing         (crossing),
-        .bunch            (bunch),
-        .window           (window[5:0]),
-        .window_count     (window_count),
+        .crossing         (east_crossing),
+        .bunch            (east_bunch),
+        .window           (east_window[5:0]),
+        .window_count     (east_window_count),
         .cfg_latency      (cfg_latency),
         .pop              (pop),
         .head_valid       (head_valid),
@@ -378,7 +401,7 @@ module mcf_top (
         .acknowledge      (acknowledge),
         .read_data        (response_data),
         .error            (response_error),
-        .window           (window),
+        .window           (east_window),
         .excess_inc       (excess_inc),
         .illegal_inc      (illegal_inc),
         .slot_ovf_inc     (slot_ovf_inc),

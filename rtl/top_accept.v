@@ -19,10 +19,42 @@ module top_accept (
 
     localparam [12:0] ORBIT = 13'd3564;
 
+    // LANDING
+    // The accept is sampled at the west pins and lands here, in the east
+    // strip, before any logic. The frame and the latency of its sampling
+    // cycle are taken at the same edge, so the decode is that of the sample.
+    reg         landed_valid;
+    reg  [11:0] landed_bx;
+    reg  [2:0]  landed_crossing;
+    reg  [11:0] landed_bunch;
+    reg  [5:0]  landed_window;
+    reg  [5:0]  landed_window_count;
+    reg  [5:0]  landed_oldest;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            landed_valid        <= 1'b0;
+            landed_bx           <= 12'd0;
+            landed_crossing     <= 3'd0;
+            landed_bunch        <= 12'd0;
+            landed_window       <= 6'd0;
+            landed_window_count <= 6'd0;
+            landed_oldest       <= 6'd0;
+        end else begin
+            landed_valid        <= l1a_valid;
+            landed_bx           <= l1a_bx;
+            landed_crossing     <= crossing;
+            landed_bunch        <= bunch;
+            landed_window       <= window;
+            landed_window_count <= window_count;
+            landed_oldest       <= cfg_latency + 6'd4;
+        end
+    end
+
     // AGE IN CROSSINGS
     // An l1a_bx of 3564 or more can need two orbits added, and still gives
     // the header fields of its out-of-range event.
-    wire [12:0] bunch_difference = {1'b0, bunch} - {1'b0, l1a_bx};
+    wire [12:0] bunch_difference = {1'b0, landed_bunch} - {1'b0, landed_bx};
     wire [12:0] one_orbit        = bunch_difference + ORBIT;
     wire [11:0] two_orbits       = one_orbit[11:0] + ORBIT[11:0];
     reg  [11:0] age_crossings;
@@ -56,14 +88,14 @@ module top_accept (
             decode_window_count <= 6'd0;
             decode_oldest       <= 6'd0;
         end else begin
-            decode_valid        <= l1a_valid;
-            decode_bx           <= l1a_bx;
-            decode_bx_legal     <= (l1a_bx < ORBIT[11:0]);
+            decode_valid        <= landed_valid;
+            decode_bx           <= landed_bx;
+            decode_bx_legal     <= (landed_bx < ORBIT[11:0]);
             decode_age          <= age_crossings;
-            decode_crossing     <= crossing;
-            decode_window       <= window;
-            decode_window_count <= window_count;
-            decode_oldest       <= cfg_latency + 6'd4;
+            decode_crossing     <= landed_crossing;
+            decode_window       <= landed_window;
+            decode_window_count <= landed_window_count;
+            decode_oldest       <= landed_oldest;
         end
     end
 

@@ -549,15 +549,31 @@ module top_combiner #(
     end
 
     // ROUTER FLAGS
-    // The flags of window w arrive in cycle L+3 and are read at L+55, so they
-    // pass two later windows' flags in a three-deep shift.
+    // The flags cross the die from the west strip and are landed first. Those
+    // of window w are landed in cycle L+4 and read at L+55, so they pass two
+    // later windows' flags in a three-deep shift.
+    reg       landed_done;
+    reg       landed_excess;
+    reg       landed_illegal;
     reg [5:0] window_flags;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            landed_done    <= 1'b0;
+            landed_excess  <= 1'b0;
+            landed_illegal <= 1'b0;
+        end else begin
+            landed_done    <= window_done;
+            landed_excess  <= window_excess;
+            landed_illegal <= window_illegal;
+        end
+    end
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n)
             window_flags <= 6'd0;
-        else if (window_done)
-            window_flags <= {window_flags[3:0], window_excess, window_illegal};
+        else if (landed_done)
+            window_flags <= {window_flags[3:0], landed_excess, landed_illegal};
     end
 
     // TRIGGER WORD

@@ -54,15 +54,23 @@ module top_regfile (
         end
     end
 
-    // STATION COUNT LANDING
+    // COUNT LANDING
+    // The router's counts cross the die from the west strip, so they are
+    // registered before they gate a counter, like the stations' counts.
+    reg [11:0] excess_landed;
+    reg [3:0]  illegal_landed;
     reg [7:0]  slot_ovf_landed;
     reg [7:0]  list_ovf_landed;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
+            excess_landed   <= 12'd0;
+            illegal_landed  <= 4'd0;
             slot_ovf_landed <= 8'd0;
             list_ovf_landed <= 8'd0;
         end else begin
+            excess_landed   <= excess_inc;
+            illegal_landed  <= illegal_inc;
             slot_ovf_landed <= slot_ovf_inc;
             list_ovf_landed <= list_ovf_inc;
         end
@@ -84,7 +92,7 @@ module top_regfile (
                 .rst_n       (rst_n),
                 .test_enable (test_enable),
                 .clear       (clear[station]),
-                .increment   (excess_inc[3*station +: 3]),
+                .increment   (excess_landed[3*station +: 3]),
                 .value       (counter[16*station +: 16])
             );
 
@@ -119,7 +127,7 @@ module top_regfile (
         .rst_n       (rst_n),
         .test_enable (test_enable),
         .clear       (clear[4]),
-        .increment   (illegal_inc),
+        .increment   (illegal_landed),
         .value       (counter[16*4 +: 16])
     );
 
