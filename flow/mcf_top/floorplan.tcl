@@ -114,8 +114,19 @@ puts [format "floorplan: west strip %.2f um, east strip %.2f um, partitions at x
     $west_width $east_width $partition_x]
 
 # CHANNELS
-# The channels stay plain, so the rows are cut across them.
-cut_rows -halo_width_x $partition_halo -halo_width_y [expr {$channel / 2}]
+# Every crossing between the strips runs along a channel, so the channels
+# keep rows for its repeaters, one row clear of the partitions on each side.
+# A soft blockage over each channel keeps global placement out of it and
+# leaves the rows to the buffers of the repairs.
+cut_rows -halo_width_x $partition_halo -halo_width_y $channel_row_halo
+set channel_dbu [expr {round($channel * $dbu)}]
+set partition_llx [expr {round($partition_x * $dbu)}]
+set partition_urx [expr {round(($partition_x + $partition_width) * $dbu)}]
+for {set k 1} {$k < 4} {incr k} {
+    set top [expr {round(($core_ury - $k * $partition_height - ($k - 1) * $channel) * $dbu)}]
+    set blockage [odb::dbBlockage_create $block $partition_llx [expr {$top - $channel_dbu}] $partition_urx $top]
+    $blockage setSoft
+}
 
 # TIE CELLS
 repair_tie_fanout -separation 1.0 $tie_low_port

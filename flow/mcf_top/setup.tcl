@@ -5,6 +5,7 @@ set core_space        {3.78 3.78 4.8 4.8}   ;# bottom top left right
 set partition_master  mcf_station
 set channel_range     {11.34 37.8}          ;# the channel is found in this range
 set partition_halo    4.8                   ;# strip rows kept off the partition pins
+set channel_row_halo  3.78                  ;# channel rows kept off the partitions
 set strip_min         55.2                  ;# a strap of each supply fits in every strip
 set west_strip_modules {u_input u_router u_timer}
 set strip_vertical_layers {Metal2 Metal4 TopMetal1}
