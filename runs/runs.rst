@@ -16,4 +16,10 @@ run   level                        stage        WNS ns  TNS ns    hold ns   over
 03    mcf_top                      synthesis    +1.24   0         n/a       n/a      n/a    12,261      236,292
 04    mcf_station                  placement    +1.128  0         -0.309    n/a      n/a    21,533      n/a
 05    mcf_top                      placement    -5.90   -220.5    n/a       n/a      n/a    n/a         n/a
+10    mcf_station                  placement    +0.446  0         -0.408    n/a      n/a    21,849      448,407
+10    mcf_top                      placement    -0.082  -0.082    +0.087    n/a      n/a    15,678      321,953
+11    mcf_station                  placement    +1.392  0         -0.375    n/a      n/a    22,026      444,671
+11    mcf_top                      placement    +0.589  0         +0.087    n/a      n/a    16,034      329,669
+12    mcf_top, landing fixed       placement    -2.809  -260.8    +0.087    n/a      n/a    17,999      353,314
+12    mcf_top, both ends fixed     placement    -4.796  -425.9    +0.088    n/a      n/a    20,243      380,505
 ===== ============================ ============ ======= ========= ========= ======== ====== =========== ================

@@ -23,8 +23,8 @@ repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal
 # the chain trace does not follow. Each such link gets a buffer of its own
 # from the net that the inverters repeat, placed at the inverter next to that
 # net so that the functional net takes no more wire. The electrical repair
-# is not run again here, since its second pass spent buffers on the reset
-# nets and cost them their recovery slack.
+# is not run again here, since a second pass cost the reset paths their
+# recovery slack.
 set db    [ord::get_db]
 set block [ord::get_db_block]
 set link_buffer [$db findMaster sg13g2_buf_1]
