@@ -5,6 +5,32 @@ source flow/$::env(DESIGN_NAME)/clock.tcl
 
 set block [ord::get_db_block]
 
+# CELLS THAT DRIVE NOTHING
+# Stitching moves each scan output port onto its chain and leaves the port's
+# old buffer on a net that still bears the port's name. Sign-off reads that
+# net as a second driver of the port, so such cells go with their nets.
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        continue
+    }
+    set outputs {}
+    set loaded 0
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+            set net [$iterm getNet]
+            lappend outputs $net
+            incr loaded [expr {[llength [$net getITerms]] + [llength [$net getBTerms]] - 1}]
+        }
+    }
+    if {[llength $outputs] && !$loaded} {
+        puts "cts: [$inst getName] drives nothing and is removed"
+        odb::dbInst_destroy $inst
+        foreach net $outputs {
+            odb::dbNet_destroy $net
+        }
+    }
+}
+
 # Delay cells are kept out of synthesis and placement, and serve hold repair
 # from here on.
 unset_dont_use [get_lib_cells $hold_cells]
