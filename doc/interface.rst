@@ -208,7 +208,7 @@ An out-of-range event has the header and the trailer only, with
 out_of_range set and the window and crossing fields as computed. Its trailer
 follows its header in the next cycle.
 
-The header of an event leaves at the earliest 4 cycles after its accept is
+The header of an event leaves at the earliest 5 cycles after its accept is
 sampled, once the event before it has sent its trailer. The merge then takes
 one word a cycle from the stations that have words, in turn, starting after
 the station served last. The trailer leaves in the first cycle in which all
@@ -228,8 +228,9 @@ w - ceil((a - x) / 8), whose age is ceil((a - x) / 8) windows.
   sampled, so a later write does not change an accept already queued. For an
   l1a_bx of 3564 or more the age is still taken mod 3564 for the header.
 - The queue holds 4 accepts, the one being served included, and the served
-  entry leaves with its trailer. An accept that finds 4 entries, also in the
-  cycle of the head's trailer, is dropped and counted in L1ADROP, and the next
+  entry leaves with its trailer. The queue is checked two cycles after the
+  accept is sampled. An accept that finds 4 entries there, also in the cycle
+  of the head's trailer, is dropped and counted in L1ADROP, and the next
   accept to enter the queue carries the dropped flag. L1AOOR counts the
   out-of-range accepts that enter the queue, and TRUNCATED counts truncated
   events as their trailers leave.
