@@ -228,8 +228,8 @@ w - ceil((a - x) / 8), whose age is ceil((a - x) / 8) windows.
   sampled, so a later write does not change an accept already queued. For an
   l1a_bx of 3564 or more the age is still taken mod 3564 for the header.
 - The queue holds 4 accepts, the one being served included, and the served
-  entry leaves with its trailer. The queue is checked two cycles after the
-  accept is sampled. An accept that finds 4 entries there, also in the cycle
+  entry leaves with its trailer. The queue is checked in the third cycle after
+  the accept is sampled. An accept that finds 4 entries there, also in the cycle
   of the head's trailer, is dropped and counted in L1ADROP, and the next
   accept to enter the queue carries the dropped flag. L1AOOR counts the
   out-of-range accepts that enter the queue, and TRUNCATED counts truncated
