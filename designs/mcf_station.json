@@ -27,7 +27,7 @@
   "reset": {
     "port": "rst_core_n",
     "active": "low",
-    "sync": true
+    "sync": false
   },
   "bench": {
     "top": "mcf_tb",
