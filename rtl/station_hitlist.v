@@ -127,13 +127,20 @@ module station_hitlist (
     assign replay_return = replay_stage[2];
 
     // The read port must never read the region that the write port is writing.
-    // The check waits for reset, since a start from all ones enables both ports.
-    /* verilator lint_off SYNCASYNCNET */
+    // The check starts at the first reset, because a random start state can
+    // enable both ports on one region before it. Nothing but the assertion
+    // reads checking, so synthesis keeps no flop for it.
+    reg checking;
+
+    initial checking = 1'b0;
+
+    always @(negedge rst_n)
+        checking <= 1'b1;
+
     always @(posedge clk) begin
-        if (rst_n && write_enable && read_enable)
+        if (checking && write_enable && read_enable)
             assert (write_address[9:4] != read_address[9:4]);
     end
-    /* verilator lint_on SYNCASYNCNET */
 
     hitlist_ram u_ram (
         .clk           (clk),

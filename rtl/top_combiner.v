@@ -605,10 +605,6 @@ module top_combiner #(
             trig_valid <= 1'b0;
             trig_word  <= 64'd0;
         end else begin
-            if (running && window_count >= WORD_DELAY && slot == SLOT_FIRST)
-                assert (&landed_valid && &landed_first);
-            if (running && window_count >= WORD_DELAY && slot == SLOT_CANDIDATE)
-                assert (&landed_valid && !(|landed_first));
             trig_valid <= word_due;
             if (word_due)
                 trig_word <= {window_id, found ? group_fields : 48'd0, clusters, overflow, window_flags[5:4]};

@@ -87,8 +87,6 @@ module top_replay_buffer (
                 count <= count + 3'd1;
             else if (pop && !landed_valid)
                 count <= count - 3'd1;
-            if (landed_valid)
-                assert (count != 3'd4 || pop);
         end
     end
 

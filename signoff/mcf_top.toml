@@ -69,3 +69,8 @@ name = "apb_*"
 modes = ["shift"]
 input_ns = [0.0, 18.0]
 output_ns = [0.0, 18.0]
+
+[[allow]]
+what = "unread_input"
+names = ["apb_penable"]
+reason = "the bridge starts a transfer on apb_psel, and its handshake takes at least seven wait states, so the access phase has always begun when apb_pready rises"
