@@ -184,8 +184,9 @@ bits  field        meaning
 ===== ============ ======================================================
 
 Hit words are the stored 32-bit hit words whose bx field equals the accepted
-crossing, from both lanes of all four stations. Their order within an event is
-free, and so is their interleaving across stations.
+crossing, from both lanes of all four stations. The order of one station's
+words and the exact interleaving of stations are not specified, but the merge
+is fair, as the next paragraphs state.
 
 Trailer:
 
@@ -211,8 +212,10 @@ follows its header in the next cycle.
 The header of an event leaves at the earliest 5 cycles after its accept is
 sampled, once the event before it has sent its trailer. The merge then takes
 one word a cycle from the stations that have words, in turn, starting after
-the station served last. The trailer leaves in the first cycle in which all
-four stations have ended their replay and no word of the event is left.
+the station served last. A station with words waiting in the merge is
+therefore served within four words, and no station waits for another to send
+all of its words. The trailer leaves in the first cycle in which all four
+stations have ended their replay and no word of the event is left.
 
 Accepts
 -------
