@@ -25,4 +25,18 @@ ci-early-station: place-station
 	signoff run signoff/mcf_station.toml --early build/pnr/mcf_station/7_place.def --out $(CI_DIR)/early_station
 
 ci-early-top: place-top
-	signoff run signoff/mcf_top.toml --early build/pnr/mcf_top/7_place.def --out $(CI_DIR)/early_top
+	signoff run signoff/mcf_top.toml --early build/pnr/mcf_top/7_place.def -D station_views=build/pnr/mcf_station --out $(CI_DIR)/early_top
+
+# SIGN-OFF
+# Every level from the RTL to GDS, the whole sign-off run of each (the
+# station first, since the top's levels check reads its run), then the
+# project's own checks.
+
+.PHONY: signoff signoff-station signoff-top
+signoff: signoff-station signoff-top verify
+
+signoff-station: finish-station
+	signoff run signoff/mcf_station.toml -j 8
+
+signoff-top: signoff-station finish-top
+	signoff run signoff/mcf_top.toml -j 8

@@ -2,6 +2,11 @@ include = "signoff/mcf_top.limits.toml"
 design = "designs/mcf_top.json"
 patience = 3
 
+# The routed station's views; the early check of a placed top takes the
+# placed station's with -D station_views=build/pnr/mcf_station.
+[vars]
+station_views = "build/pnr/mcf_station/final"
+
 [files]
 synth = "build/synth/mcf_top/synth.v"
 def = "build/pnr/mcf_top/final.def"
@@ -20,9 +25,9 @@ name = "RM_IHPSG13_2P_1024x32_c2_bm_bist"
 
 [[macro]]
 name = "mcf_station"
-lef = "build/pnr/mcf_station/mcf_station.lef"
+lef = "$station_views/mcf_station.lef"
 gds = "build/pnr/mcf_station/final.gds"
-lib = { slow = "build/pnr/mcf_station/mcf_station_slow.lib", typical = "build/pnr/mcf_station/mcf_station_typ.lib", fast = "build/pnr/mcf_station/mcf_station_fast.lib" }
+lib = { slow = "$station_views/mcf_station_slow.lib", typical = "$station_views/mcf_station_typ.lib", fast = "$station_views/mcf_station_fast.lib" }
 
 [[inserted]]
 hold = { scan_en = 0 }
