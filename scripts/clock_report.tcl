@@ -1,0 +1,171 @@
+source flow/lib/area.tcl
+
+set level $::env(CLOCK_LEVEL)
+set clock clk_core
+set misses {}
+proc miss {text} {
+    lappend ::misses $text
+    puts "MISS $text"
+}
+
+# Bounds of the level's own flow settings
+proc flow_setting {file name} {
+    set channel [open $file]
+    set text [read $channel]
+    close $channel
+    if {![regexp -line "^set\\s+$name\\s+(\\S+)" $text -> value]} {
+        error "$name is not set in $file"
+    }
+    return $value
+}
+
+# Clock arrival at a set of clock pins, late and without derates, in ns
+proc arrival_figures {pins} {
+    set arrivals {}
+    foreach pin $pins {
+        lappend arrivals [get_property $pin arrival_max_rise]
+    }
+    set arrivals [lsort -real $arrivals]
+    set total 0.0
+    foreach arrival $arrivals {
+        set total [expr {$total + $arrival}]
+    }
+    set count [llength $arrivals]
+    return [list count $count min [lindex $arrivals 0] max [lindex $arrivals end] \
+        mean [expr {$total / $count}] skew [expr {[lindex $arrivals end] - [lindex $arrivals 0]}]]
+}
+
+proc print_arrivals {name figures {noun registers}} {
+    puts [format "%-12s %6d $noun, insertion delay %.3f to %.3f ns (mean %.3f), skew %.3f ns" $name \
+        [dict get $figures count] [dict get $figures min] [dict get $figures max] [dict get $figures mean] \
+        [dict get $figures skew]]
+}
+
+# Edge-triggered registers of the clock, macros apart
+proc register_clock_pins {clock pattern {exclude ""}} {
+    set pins {}
+    foreach pin [get_pins -of_objects [all_registers -edge_triggered -clock $clock] -filter "direction == input && is_clock == 1"] {
+        set cell [get_cells -of_objects $pin]
+        if {![string match RM_* [get_property [get_lib_cells -of_objects $cell] name]]
+                && [string match $pattern [get_full_name $pin]]
+                && ($exclude eq "" || ![string match $exclude [get_full_name $pin]])} {
+            lappend pins $pin
+        }
+    }
+    return $pins
+}
+
+# LIBRARIES
+read_liberty $::env(CLOCK_CELL_LIB)
+read_liberty $::env(CLOCK_SRAM_LIB)
+
+if {$level ne "flat"} {
+    # DATABASE
+    read_db $::env(CLOCK_DB)
+    set block [ord::get_db_block]
+    if {[info exists ::env(CLOCK_PARTITION_LIB)]} {
+        read_liberty $::env(CLOCK_PARTITION_LIB)
+    }
+    puts "$level from $::env(CLOCK_DB)"
+
+    # UTILIZATION
+    # Fill cells are left out of the cell area, and the free area is the one
+    # that the floorplan check uses.
+    set dbu [$block getDbUnitsPerMicron]
+    set cells 0.0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {![$master isBlock] && [$master getType] ne "CORE_SPACER"} {
+            set cells [expr {$cells + [$master getWidth] * double([$master getHeight]) / ($dbu * $dbu)}]
+        }
+    }
+    set free [free_area $block]
+    set utilization [expr {$cells / $free}]
+    set utilization_max [flow_setting flow/$level/setup.tcl placed_utilization_max]
+    puts [format "utilization %.1f%%: %.0f um2 of cells over %.0f um2 free of macros, partitions and channels" \
+        [expr {100 * $utilization}] $cells $free]
+    if {$utilization > $utilization_max} {
+        miss [format "utilization %.1f%% is over %.0f%%" [expr {100 * $utilization}] [expr {100 * $utilization_max}]]
+    }
+
+    # PARASITICS
+    if {[file exists $::env(CLOCK_SPEF)]} {
+        read_spef $::env(CLOCK_SPEF)
+    } else {
+        source $::env(KIT_DIR)/rc.tcl
+        estimate_parasitics -placement
+        puts "note: no extraction for $level, so wires are estimated from the placement"
+    }
+} else {
+    # FLAT NETLIST
+    read_verilog $::env(CLOCK_STATION_NETLIST)
+    read_verilog $::env(CLOCK_TOP_NETLIST)
+    link_design mcf_top
+    puts "flat mcf_top from $::env(CLOCK_TOP_NETLIST) and $::env(CLOCK_STATION_NETLIST)"
+    if {[file exists $::env(CLOCK_SPEF)]} {
+        read_spef $::env(CLOCK_SPEF)
+    } else {
+        puts "note: no extraction for mcf_top, so its wires are ideal"
+    }
+    if {[file exists $::env(CLOCK_STATION_SPEF)]} {
+        foreach partition [get_cells u_station*] {
+            read_spef -path [get_full_name $partition] $::env(CLOCK_STATION_SPEF)
+        }
+    } else {
+        puts "note: no extraction for mcf_station, so its wires are ideal"
+    }
+}
+
+# CLOCK ARRIVALS
+read_sdc $::env(CLOCK_SDC)
+set_propagated_clock [all_clocks]
+unset_timing_derate
+
+set pins [register_clock_pins $clock *]
+if {![llength $pins]} {
+    miss "no register is clocked by $clock"
+} else {
+    # A clock net that still drives a large share of the registers has no
+    # tree behind it, and its arrivals say nothing about one.
+    set widest 0
+    foreach net [get_nets -of_objects $pins] {
+        set sinks [llength [get_pins -of_objects $net -filter "direction == input"]]
+        if {$sinks > $widest} {
+            set widest $sinks
+        }
+    }
+    puts "largest clock net drives $widest pins"
+    if {$widest > 64} {
+        miss "$clock has no tree in $level: one net drives $widest pins"
+    }
+
+    if {$level ne "flat"} {
+        set figures [arrival_figures $pins]
+        print_arrivals $level $figures
+        set skew_max [flow_setting flow/$level/clock.tcl cts_max_skew]
+        if {[dict get $figures skew] > $skew_max} {
+            miss [format "$clock skew %.3f ns in $level is over the tree's bound of %.3f ns" [dict get $figures skew] $skew_max]
+        }
+    } else {
+        print_arrivals "top" [arrival_figures [register_clock_pins $clock * u_station*]]
+        foreach partition [get_cells u_station*] {
+            set name [get_full_name $partition]
+            print_arrivals $name [arrival_figures [register_clock_pins $clock $name/*]]
+        }
+        print_arrivals "flat" [arrival_figures $pins]
+    }
+}
+
+# MACRO CLOCK PINS
+set macro_pins [get_pins -quiet -hierarchical {*/A_CLK */B_CLK}]
+if {[llength $macro_pins]} {
+    print_arrivals "SRAM" [arrival_figures $macro_pins] "clock pins"
+}
+
+# VERDICT
+if {[llength $misses]} {
+    puts "CLOCK REPORT FAILED: [llength $misses] misses"
+    exit 1
+}
+puts "CLOCK REPORT PASSED"
+exit 0
