@@ -1,0 +1,151 @@
+# PROJECT CHECKS
+# Bad inputs that must make each check fail:
+#   make scan-shift-station SCAN_ARGS="+flip_chain=1 +flip_cycle=100"   expects one bit inverted
+#   make scan-shift-station SCAN_CUT=1000                               ties the 1001st scan data pin of a netlist copy low
+#   make four-state FOUR_STATE_ARGS=+skip_resets                        never asserts either reset
+#   make compare-ref COMPARE_ARGS=+flip_trigger=5                       inverts a bit of the reference's sixth trigger word
+#   make compare-ref REF_NETLIST=build/ref/mcf_top.sky130.v             compares with a reference built from older RTL
+#   make flat-timing FLAT_PROPAGATED=1                                  propagates clocks through a top without its tree
+#   make clock-report CLOCK_STATION_DB=build/pnr/mcf_station/7_place.odb   measures the station before its tree
+
+VERIFY_DIR = build/verify
+VERIFY_CELLS = $(SIM_CELLS) $(SIM_IHP_MODELS)
+VERIFY_SKY_CELLS = $(SIM_SKY)/sky130_fd_sc_hd/verilog/primitives.v $(SIM_SKY)/sky130_fd_sc_hd/verilog/sky130_fd_sc_hd.v \
+	$(SIM_SKY_MODELS)
+VERIFY_BENCH = tb/mcf_model.sv tb/mcf_tb.sv tests/mcf_drive.svh
+VERIFY_VERDICT = grep -v -e ': warning: ' -e '^poppy: ' $(1) | tail -1 | grep -qx '$(2)' || { grep -v ': warning: ' $(1) | tail -25; exit 1; }
+
+# Netlists, databases and reports of the flow are read as they stand and
+# never rebuilt from here, so a check fails at once where one is missing.
+VERIFY_INPUTS = @for file in $(1); do test -f $$file || { echo "missing $$file"; exit 1; }; done
+
+STATION_FINAL = build/pnr/mcf_station/final.v
+TOP_LATEST = $(or $(lastword $(wildcard build/pnr/mcf_top/7_place.v build/pnr/mcf_top/final.v)),build/pnr/mcf_top/final.v)
+STATION_CHAINS = build/pnr/mcf_station/reports/scan_chains.rpt
+TOP_CHAINS = build/pnr/mcf_top/reports/scan_chains.rpt
+
+.PHONY: verify scan-shift-station scan-shift-top four-state compare-ref flat-timing clock-report
+verify: scan-shift-station scan-shift-top four-state compare-ref flat-timing clock-report
+
+# SCAN SHIFT
+
+SCAN_ARGS ?=
+SCAN_CUT ?=
+SCAN_STATION = $(if $(SCAN_CUT),$(VERIFY_DIR)/scan_station/cut.v,$(STATION_FINAL))
+
+scan-shift-station: tests/scan_shift_tb.sv
+	$(call VERIFY_INPUTS,$(STATION_FINAL) $(STATION_CHAINS))
+	mkdir -p $(VERIFY_DIR)/scan_station
+	$(if $(SCAN_CUT),python3 scripts/cut_scan_link.py $(STATION_FINAL) $(SCAN_STATION) $(SCAN_CUT))
+	$(SIM) sim tests/scan_shift_tb.sv $(SCAN_STATION) $(VERIFY_CELLS) --top scan_shift_tb -nospecify --threads $(THREADS) \
+		$$(python3 scripts/scan_lengths.py $(STATION_CHAINS)) $(SCAN_ARGS) > $(VERIFY_DIR)/scan_station/shift.log 2>&1 || true
+	@grep -E '^chain|compared' $(VERIFY_DIR)/scan_station/shift.log
+	@$(call VERIFY_VERDICT,$(VERIFY_DIR)/scan_station/shift.log,SCAN PASS)
+
+scan-shift-top: tests/scan_shift_tb.sv
+	$(call VERIFY_INPUTS,$(TOP_LATEST) $(STATION_FINAL) $(STATION_CHAINS) $(TOP_CHAINS))
+	mkdir -p $(VERIFY_DIR)/scan_top
+	$(if $(SCAN_CUT),python3 scripts/cut_scan_link.py $(TOP_LATEST) $(VERIFY_DIR)/scan_top/cut.v $(SCAN_CUT))
+	$(SIM) sim +define+SCAN_TOP tests/scan_shift_tb.sv $(if $(SCAN_CUT),$(VERIFY_DIR)/scan_top/cut.v,$(TOP_LATEST)) \
+		$(STATION_FINAL) $(VERIFY_CELLS) --top scan_shift_tb -nospecify --threads $(THREADS) \
+		$$(python3 scripts/scan_lengths.py $(STATION_CHAINS) $(TOP_CHAINS)) $(SCAN_ARGS) > $(VERIFY_DIR)/scan_top/shift.log 2>&1 || true
+	@grep -E '^chain|compared' $(VERIFY_DIR)/scan_top/shift.log
+	@$(call VERIFY_VERDICT,$(VERIFY_DIR)/scan_top/shift.log,SCAN PASS)
+
+# FOUR-STATE RESET CHECK
+
+FOUR_STATE_ARGS ?=
+FOUR_STATE_NETLISTS = $(SYNTH_DIR)/mcf_top/synth.v $(SYNTH_DIR)/mcf_station/synth.v
+
+four-state: tests/four_state_tb.sv $(VERIFY_BENCH) $(SIM_RTL)
+	$(call VERIFY_INPUTS,$(FOUR_STATE_NETLISTS))
+	mkdir -p $(VERIFY_DIR)/four_state
+	$(SIM) sim -Itests $(VERIFY_BENCH:%.svh=) tests/four_state_tb.sv $(SIM_RTL) $(VERIFY_CELLS) --top four_state_tb \
+		-nospecify $(FOUR_STATE_ARGS) > $(VERIFY_DIR)/four_state/rtl.log 2>&1 || true
+	@echo "RTL: $$(grep 'cycles checked' $(VERIFY_DIR)/four_state/rtl.log)"
+	@$(call VERIFY_VERDICT,$(VERIFY_DIR)/four_state/rtl.log,FOUR-STATE PASS)
+	$(SIM) sim -Itests $(VERIFY_BENCH:%.svh=) tests/four_state_tb.sv $(FOUR_STATE_NETLISTS) $(VERIFY_CELLS) --top four_state_tb \
+		-nospecify --threads $(THREADS) $(FOUR_STATE_ARGS) > $(VERIFY_DIR)/four_state/synth.log 2>&1 || true
+	@echo "synthesized: $$(grep 'cycles checked' $(VERIFY_DIR)/four_state/synth.log)"
+	@$(call VERIFY_VERDICT,$(VERIFY_DIR)/four_state/synth.log,FOUR-STATE PASS)
+
+# SKY130 REFERENCE AGAINST THE IHP NETLISTS
+
+REF_NETLIST ?= $(VERIFY_DIR)/ref/mcf_top.sky130.v
+COMPARE_ARGS ?=
+COMPARE_TOP ?= $(TOP_LATEST)
+COMPARE_STATION ?= $(STATION_FINAL)
+
+$(VERIFY_DIR)/ref/mcf_top.sky130.v: $(REF_SOURCES) constraints/mcf_top.flow.sdc tools/synth.tcl
+	$(MAKE) synth-ref REF_DIR=$(VERIFY_DIR)/ref
+
+# The reference's own modules get a prefix so that both designs stand side
+# by side, and its SRAMs are taken through the sampling shell.
+compare-ref: tests/compare_ref_tb.sv tests/sky130_sram_sampled.v $(VERIFY_BENCH) $(filter $(VERIFY_DIR)/%,$(REF_NETLIST))
+	$(call VERIFY_INPUTS,$(REF_NETLIST) $(COMPARE_TOP) $(COMPARE_STATION))
+	mkdir -p $(VERIFY_DIR)/compare
+	python3 scripts/prefix_netlist.py $(REF_NETLIST) $(VERIFY_DIR)/compare/reference.v --prefix ref_ \
+		--map sky130_sram_2kbyte_1rw1r_32x512_8=sky130_sram_sampled
+	$(SIM) sim -Itests +define+FUNCTIONAL +define+UNIT_DELAY= $(VERIFY_BENCH:%.svh=) tests/compare_ref_tb.sv \
+		$(COMPARE_TOP) $(COMPARE_STATION) $(VERIFY_CELLS) \
+		$(VERIFY_DIR)/compare/reference.v tests/sky130_sram_sampled.v $(VERIFY_SKY_CELLS) \
+		--top compare_ref_tb -nospecify --threads $(THREADS) $(COMPARE_ARGS) > $(VERIFY_DIR)/compare/compare.log 2>&1 || true
+	@grep -E -A2 '^FIRST DIFFERENCE|cycles compared' $(VERIFY_DIR)/compare/compare.log
+	@$(call VERIFY_VERDICT,$(VERIFY_DIR)/compare/compare.log,COMPARE PASS)
+
+# FLAT TIMING
+
+FLAT_CORNERS = slow fast
+FLAT_MODES = func shift
+FLAT_TOP ?= $(TOP_LATEST)
+FLAT_STATION ?= $(STATION_FINAL)
+FLAT_PROPAGATED ?=
+VERIFY_CORNER_slow = slow_1p08V_125C
+VERIFY_CORNER_fast = fast_1p32V_m40C
+VERIFY_CELL_LIB_slow = $(KIT_CELL_LIB_SLOW)
+VERIFY_CELL_LIB_fast = $(KIT_CELL_LIB_FAST)
+VERIFY_SRAM_LIB_slow = $(KIT_SRAM_LIB_SLOW)
+VERIFY_SRAM_LIB_fast = $(KIT_SRAM_LIB_FAST)
+
+flat-timing: scripts/flat_timing.tcl
+	$(call VERIFY_INPUTS,$(FLAT_TOP) $(FLAT_STATION) $(KIT_OUTPUTS))
+	@mkdir -p $(VERIFY_DIR)/flat
+	@status=0; for corner in $(FLAT_CORNERS); do for mode in $(FLAT_MODES); do \
+		log=$(VERIFY_DIR)/flat/$$corner.$$mode.log; \
+		case $$corner in slow) cells=$(VERIFY_CELL_LIB_slow); sram=$(VERIFY_SRAM_LIB_slow); name=$(VERIFY_CORNER_slow);; \
+			*) cells=$(VERIFY_CELL_LIB_fast); sram=$(VERIFY_SRAM_LIB_fast); name=$(VERIFY_CORNER_fast);; esac; \
+		FLAT_CORNER=$$corner FLAT_MODE=$$mode FLAT_CELL_LIB=$$cells FLAT_SRAM_LIB=$$sram \
+			FLAT_TOP_NETLIST=$(FLAT_TOP) FLAT_STATION_NETLIST=$(FLAT_STATION) \
+			FLAT_TOP_SPEF=build/signoff/mcf_top/parasitics/$$name.spef \
+			FLAT_STATION_SPEF=build/signoff/mcf_station/parasitics/$$name.spef \
+			$(if $(FLAT_PROPAGATED),FLAT_PROPAGATED=1) \
+			$(LAYPNR) -log $$log scripts/flat_timing.tcl > /dev/null 2>&1 || status=1; \
+		grep -E '^(note|setup|hold|boundary|FLAT)' $$log || { tail -20 $$log; status=1; }; \
+		tail -1 $$log | grep -q '^FLAT TIMING PASS' || status=1; \
+	done; done; exit $$status
+
+# CLOCK REPORT
+
+CLOCK_STATION_DB ?= build/pnr/mcf_station/final.odb
+CLOCK_TOP_DB ?= $(or $(lastword $(wildcard build/pnr/mcf_top/7_place.odb build/pnr/mcf_top/final.odb)),build/pnr/mcf_top/final.odb)
+CLOCK_ENV = KIT_DIR=$(KIT_DIR) CLOCK_CELL_LIB=$(KIT_CELL_LIB_SLOW) CLOCK_SRAM_LIB=$(KIT_SRAM_LIB_SLOW)
+CLOCK_SPEF_DIR = parasitics/$(VERIFY_CORNER_slow).spef
+
+clock-report: scripts/clock_report.tcl
+	$(call VERIFY_INPUTS,$(CLOCK_STATION_DB) $(CLOCK_TOP_DB) $(FLAT_TOP) $(FLAT_STATION) build/pnr/mcf_station/mcf_station_slow.lib $(KIT_OUTPUTS))
+	@mkdir -p $(VERIFY_DIR)/clock
+	@status=0; \
+	$(CLOCK_ENV) CLOCK_LEVEL=mcf_station CLOCK_DB=$(CLOCK_STATION_DB) CLOCK_SDC=constraints/mcf_station.func.sdc \
+		CLOCK_SPEF=build/signoff/mcf_station/$(CLOCK_SPEF_DIR) \
+		$(LAYPNR) -log $(VERIFY_DIR)/clock/mcf_station.log scripts/clock_report.tcl > /dev/null 2>&1 || status=1; \
+	$(CLOCK_ENV) CLOCK_LEVEL=mcf_top CLOCK_DB=$(CLOCK_TOP_DB) CLOCK_SDC=constraints/mcf_top.func.sdc \
+		CLOCK_PARTITION_LIB=build/pnr/mcf_station/mcf_station_slow.lib CLOCK_SPEF=build/signoff/mcf_top/$(CLOCK_SPEF_DIR) \
+		$(LAYPNR) -log $(VERIFY_DIR)/clock/mcf_top.log scripts/clock_report.tcl > /dev/null 2>&1 || status=1; \
+	$(CLOCK_ENV) CLOCK_LEVEL=flat CLOCK_TOP_NETLIST=$(FLAT_TOP) CLOCK_STATION_NETLIST=$(FLAT_STATION) \
+		CLOCK_SDC=constraints/mcf_top.func.sdc CLOCK_SPEF=build/signoff/mcf_top/$(CLOCK_SPEF_DIR) \
+		CLOCK_STATION_SPEF=build/signoff/mcf_station/$(CLOCK_SPEF_DIR) \
+		$(LAYPNR) -log $(VERIFY_DIR)/clock/flat.log scripts/clock_report.tcl > /dev/null 2>&1 || status=1; \
+	for level in mcf_station mcf_top flat; do \
+		grep -E '^(mcf_|flat|top |u_station|SRAM|utilization|largest|note|MISS|CLOCK)' $(VERIFY_DIR)/clock/$$level.log; \
+		tail -1 $(VERIFY_DIR)/clock/$$level.log | grep -q '^CLOCK REPORT PASSED' || status=1; \
+	done; exit $$status
