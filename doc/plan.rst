@@ -407,21 +407,45 @@ the label map, totals, records and replay.
 
 Utilization is standard-cell area of the scan-inserted netlist over the core
 area less macro footprints, plain channels and partition footprints. Both
-levels start at 52%. The estimate below counts flops at 63.5 um2
-(sg13g2_sdfrbpq_1) and other cells at about 10 um2, and is replaced by the
-first scan-inserted synthesis, after which the outline is fixed at RTL
-freeze.
+levels start at 52%. The plan's estimate (flops at 63.5 um2, other cells at
+10 um2, 3,050 flops a partition) was replaced by the first synthesis, which
+gave the sizes below with every flop counted as its scan twin.
 
-========= ===== ============ ============== ========= ===========
-level     flops other cells  cell area um2  rows um2  macros um2
-========= ===== ============ ============== ========= ===========
-station   3,050 14,950       343,000        660,000   528,000
-top       1,950 11,050       234,000        450,000   (4 stations)
-========= ===== ============ ============== ========= ===========
+=========== ======= ====== ================== ================
+level       cells   flops  scan cell area um2 start util.
+=========== ======= ====== ================== ================
+mcf_station 17,783  4,579  412,426            52.5%
+mcf_top     12,261  3,090  294,782            53.4%
+=========== ======= ====== ================== ================
 
-With 40 um channels, partitions of about 2,450 x 485 um (a pin band of about
-85 um) give a die of about 2,690 x 2,070 um. The pin band must stay at least
-60 um, so a partition must stay at least 460 um tall.
+The station's core is 412,426 / 0.52 + 528,335 um2 of SRAM = 1,321,462 um2.
+The partition's height closes the outline, so it was chosen in whole rows as
+the lowest partition for which the 1.3:1 top still reaches 52% with channels
+of at most 40 um:
+
+==== ================= ============ ==========
+rows partition um      channel um   top util.
+==== ================= ============ ==========
+135  2599.2 x 517.9    37.8         55.9%
+136  2580.5 x 521.6    30.2         54.1%
+137  2561.8 x 525.4    22.7         52.4%
+138  2543.0 x 529.2    11.3         54.1%
+==== ================= ============ ==========
+
+At 137 rows the station's core is 2552.16 x 517.86 um inside a die of
+2561.76 x 525.42 um. The SRAMs sit at the north edge of the core with a
+20.16 um gap and halos of 10.08 um (east, west, gap) and 4.2 um (south). The
+pin band under them is 128.29 um (33 rows), well over the 60 um minimum, and
+its top two rows hold the 64 read-data capture flops, each under its B_DOUT
+pin. Pins are on Metal3 at a 1.26 um pitch, centred at mid-height on the west
+and east edges.
+
+The top's die is 2830.56 x 2177.28 um (1.300:1). The channels are 22.68 um
+wide and each holds four rows under a soft blockage, so repeaters can sit on
+the wires between the strips. The west strip is 71.52 um, set by the vertical
+tracks that the router's lanes to two partitions need at half use, and the
+east strip is 178.08 um. The top started at 53.4% once the landing registers
+of the strip crossings were added, with the same die and channels.
 
 Power
 -----
@@ -429,8 +453,14 @@ Power
 The 3% static drop per rail is shared: 1.5% inside a partition and 1.5% in the
 top. A partition's grid has Metal1 rails, Metal5 straps across the SRAMs'
 Metal4 supply pins (VDD!, VDDARRAY! and VSS!, with VDDARRAY! on VDD), and
-vertical TopMetal1 straps that are its supply pins. The top's TopMetal1 straps
-keep the partitions' pitch and offset, and Metal5 straps run in the strips.
+vertical TopMetal1 straps that are its supply pins. The straps are 4 um wide
+at a 50.4 um pitch, VDD and VSS alternating every 25.2 um, so that every
+strip of 55.2 um or more holds a strap of each supply. Over each SRAM, Metal5
+straps 4 um wide at a 40.32 um pitch cross its Metal4 pins. The top's
+TopMetal1 straps keep the partitions' pitch and offset. Metal5 runs
+horizontally, as the Metal1 rails do, so it cannot reach the rails in the
+strips, and the top's Metal5 straps are the joints in the channels, one per
+supply, that tie the partition straps together.
 The chip's TopMetal2 straps feed the block from above. Partitions route
 signals on Metal1 to Metal5 and the top on Metal1 to TopMetal1. TopMetal2
 belongs to the chip.
