@@ -1,5 +1,16 @@
 source flow/lib/open.tcl
-read_db $::env(RESULTS_DIR)/7_place.odb
+
+# A database keeps the partition views that it was made with, so a level
+# with partitions reads its placement as DEF, on the views that open.tcl has
+# just read from the routed partition. DEF carries no supply rules, so the
+# grid stage's are set again.
+if {[info exists partition_master]} {
+    read_def $::env(RESULTS_DIR)/7_place.def
+    add_global_connection -net VDD -pin_pattern {^VDD$} -power
+    add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+} else {
+    read_db $::env(RESULTS_DIR)/7_place.odb
+}
 source flow/lib/timing.tcl
 source flow/$::env(DESIGN_NAME)/clock.tcl
 
@@ -63,12 +74,18 @@ repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal
 # paths get their hold repair too. The SRAM inputs get their extra margin as
 # a larger hold uncertainty for this session alone.
 unset_case_analysis [get_ports {scan_en test_mode}]
-set srams [get_cells -filter "ref_name == $sram_master" *]
-set sram_clocks [get_pins -of_objects $srams -filter "direction == input"]
-set sram_clocks [lmap pin $sram_clocks {expr {[get_property $pin lib_pin_name] in $sram_clock_pins ? $pin : [continue]}}]
-set_clock_uncertainty -hold [expr {0.05 + $sram_hold_margin}] $sram_clocks
+# The top holds no SRAM of its own.
+set sram_clocks {}
+if {[info exists sram_master]} {
+    set srams [get_cells -filter "ref_name == $sram_master" *]
+    set sram_clocks [get_pins -of_objects $srams -filter "direction == input"]
+    set sram_clocks [lmap pin $sram_clocks {expr {[get_property $pin lib_pin_name] in $sram_clock_pins ? $pin : [continue]}}]
+    set_clock_uncertainty -hold [expr {0.05 + $sram_hold_margin}] $sram_clocks
+}
 repair_timing -hold -hold_margin $hold_margin
-set_clock_uncertainty -hold 0.05 $sram_clocks
+if {[llength $sram_clocks]} {
+    set_clock_uncertainty -hold 0.05 $sram_clocks
+}
 detailed_placement
 check_placement -verbose
 global_connect

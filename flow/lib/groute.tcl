@@ -7,6 +7,61 @@ source flow/$::env(DESIGN_NAME)/clock.tcl
 source flow/$::env(DESIGN_NAME)/route.tcl
 unset_dont_use [get_lib_cells $hold_cells]
 
+# PARTITION ANTENNAS
+# The router cannot see the gates and drivers behind a partition's pins, so
+# a diode is placed beside every partition input, and beside every gate that
+# a partition drives, before the nets are routed.
+if {[info exists partition_master]} {
+    set db    [ord::get_db]
+    set block [ord::get_db_block]
+    set dbu   [$block getDbUnitsPerMicron]
+    set diode_master [$db findMaster $antenna_cell]
+    set gap [expr {round($partition_diode_gap * $dbu)}]
+    set places {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ne $partition_master} {
+            continue
+        }
+        set outline [$inst getBBox]
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+                continue
+            }
+            if {[$iterm isInputSignal]} {
+                set pin [$iterm getBBox]
+                if {[$pin xMin] - [$outline xMin] < [$outline xMax] - [$pin xMax]} {
+                    set x [expr {[$outline xMin] - $gap - [$diode_master getWidth]}]
+                } else {
+                    set x [expr {[$outline xMax] + $gap}]
+                }
+                lappend places [list $net $x [$pin yMin]]
+            } elseif {[$iterm isOutputSignal]} {
+                foreach load [$net getITerms] {
+                    set cell [$load getInst]
+                    if {[$load isInputSignal] && ![[$cell getMaster] isBlock]} {
+                        lassign [$cell getLocation] x y
+                        lappend places [list $net [expr {$x + [[$cell getMaster] getWidth]}] $y]
+                    }
+                }
+            }
+        }
+    }
+    set count 0
+    foreach place $places {
+        lassign $place net x y
+        set diode [odb::dbInst_create $block $diode_master partition_diode_$count]
+        [$diode findITerm A] connect $net
+        $diode setLocation $x $y
+        $diode setPlacementStatus PLACED
+        incr count
+    }
+    global_connect
+    detailed_placement
+    check_placement -verbose
+    puts "groute: $count diodes beside partition pins and the gates they drive"
+}
+
 # LAYER CAPACITY
 foreach {layer share} $layer_adjustments {
     set_global_routing_layer_adjustment $layer $share
@@ -20,19 +75,38 @@ if {[catch {global_route -congestion_report_file $congestion -verbose} message]}
     error "global route overflows, see $congestion:\n$message"
 }
 
+# SETUP ON THE GLOBAL ROUTES
+# A level whose settings give a margin here has setup repaired once more on
+# the global routes, in the functional mode as behind the tree, before hold.
+if {[info exists groute_setup_margin]} {
+    set_case_analysis 0 [get_ports {scan_en test_mode}]
+    estimate_parasitics -global_routing
+    global_route -start_incremental
+    repair_timing -setup -setup_margin $groute_setup_margin -skip_buffer_removal
+    detailed_placement
+    global_route -end_incremental
+    unset_case_analysis [get_ports {scan_en test_mode}]
+}
+
 # HOLD ON THE GLOBAL ROUTES
 # The clock wires to the SRAMs come out longer than estimated, so hold at
-# their inputs is repaired again with the extra margin.
-set srams [get_cells -filter "ref_name == $sram_master" *]
-set sram_clocks [get_pins -of_objects $srams -filter "direction == input"]
-set sram_clocks [lmap pin $sram_clocks {expr {[get_property $pin lib_pin_name] in $sram_clock_pins ? $pin : [continue]}}]
-set_clock_uncertainty -hold [expr {0.05 + $sram_hold_margin}] $sram_clocks
+# their inputs is repaired again with the extra margin. The top holds no SRAM
+# of its own.
+set sram_clocks {}
+if {[info exists sram_master]} {
+    set srams [get_cells -filter "ref_name == $sram_master" *]
+    set sram_clocks [get_pins -of_objects $srams -filter "direction == input"]
+    set sram_clocks [lmap pin $sram_clocks {expr {[get_property $pin lib_pin_name] in $sram_clock_pins ? $pin : [continue]}}]
+    set_clock_uncertainty -hold [expr {0.05 + $sram_hold_margin}] $sram_clocks
+}
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental
-set_clock_uncertainty -hold 0.05 $sram_clocks
+if {[llength $sram_clocks]} {
+    set_clock_uncertainty -hold 0.05 $sram_clocks
+}
 
 # ANTENNAS
 repair_antennas $antenna_cell -ratio_margin $antenna_margin

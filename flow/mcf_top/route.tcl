@@ -1,0 +1,21 @@
+# GLOBAL ROUTE
+# The router's lanes and the hit bits that feed them run north and south in
+# the west strip, so the vertical layers there bind, not pin access. Metal2
+# and Metal3 keep a smaller reserve than in the station, and the upper layers
+# none.
+set layer_adjustments {Metal2 0.3 Metal3 0.3 Metal4 0.0 Metal5 0.0 TopMetal1 0.0}
+set setup_slack_min  -0.1                   ;# ns at global route, for detailed routing to start
+set groute_setup_margin 0.05                ;# setup repair on the global routes
+
+# ANTENNAS
+set antenna_cell     sg13g2_antennanp
+set antenna_margin   10                     ;# percent under the allowed ratios
+set partition_diode_gap 2.0                 ;# um between a station pin and its diode
+
+# DETAILED ROUTE
+set droute_iterations 64
+
+# FILL
+# Decap cells break Metal1 spacing (M1.b) in the kit's deck, so the rows are
+# filled with plain fill cells alone.
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
