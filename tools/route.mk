@@ -85,3 +85,57 @@ $(PNR_DIR)/mcf_station_final.png: $(STATION_DIR)/final.def flow/lib/picture.tcl
 		$(OPENROAD) flow/lib/picture.tcl > $(STATION_DIR)/logs/final_picture.log 2>&1 \
 		|| { tail -20 $(STATION_DIR)/logs/final_picture.log; exit 1; }
 	@echo "mcf_station: $@"
+
+# TOP
+
+# The top's stages from the clock tree on read the routed station's views,
+# and its GDS takes the station's own layout for the four instances.
+TOP_DIR ?= $(PNR_DIR)/mcf_top
+TOP_PARTITION_DIR = $(STATION_DIR)/final
+TOP_ROUTE_DEPS = flow/mcf_top/setup.tcl flow/mcf_top/clock.tcl flow/mcf_top/route.tcl $(STATION_FINAL_VIEWS)
+
+# run_top_stage: stage script, stage name, threads
+define run_top_stage
+	@mkdir -p $(TOP_DIR)/logs $(TOP_DIR)/reports
+	@echo "mcf_top: $(2)"
+	@$(call PNR_ENV,mcf_top) PARTITION_DIR=$(TOP_PARTITION_DIR) RC_RULES=$(RC_RULES) \
+		/usr/bin/time -f "mcf_top $(2): %e s, %M kB" -o $(TOP_DIR)/logs/$(2).time \
+		laypnr -threads $(3) -no_splash -exit -log $(TOP_DIR)/logs/$(2).log flow/lib/$(1).tcl > /dev/null \
+		|| { tail -30 $(TOP_DIR)/logs/$(2).log; exit 1; }
+	@cat $(TOP_DIR)/logs/$(2).time
+endef
+
+.PHONY: cts-top route-top finish-top
+cts-top: $(TOP_DIR)/8_cts.odb
+route-top: $(TOP_DIR)/10_droute.odb
+finish-top: $(TOP_DIR)/final.gds $(PNR_DIR)/mcf_top_final.png
+
+$(TOP_DIR)/8_cts.odb: $(TOP_DIR)/7_place.odb flow/lib/cts.tcl constraints/mcf_top.flow.sdc constraints/mcf_top.func.sdc $(TOP_ROUTE_DEPS)
+	$(call run_top_stage,cts,8_cts,$(STAGE_THREADS))
+
+$(TOP_DIR)/9_groute.odb: $(TOP_DIR)/8_cts.odb flow/lib/groute.tcl $(TOP_ROUTE_DEPS)
+	$(call run_top_stage,groute,9_groute,$(STAGE_THREADS))
+
+$(TOP_DIR)/10_droute.odb: $(TOP_DIR)/9_groute.odb flow/lib/droute.tcl $(TOP_ROUTE_DEPS)
+	$(call run_top_stage,droute,10_droute,$(ROUTE_THREADS))
+
+$(TOP_DIR)/final.odb $(TOP_DIR)/final.def $(TOP_DIR)/final.v &: $(TOP_DIR)/10_droute.odb flow/lib/finish.tcl $(TOP_ROUTE_DEPS)
+	$(call run_top_stage,finish,11_finish,$(STAGE_THREADS))
+
+# The station's GDS is read first, and the routed DEF after it with blend
+# mode 2, which skips the cells that the station already holds. Every kit
+# cell then stands once under its own name, where a plain merge adds renamed
+# copies ($$1) of those inside the station.
+$(TOP_DIR)/final.gds: $(TOP_DIR)/final.def $(STATION_DIR)/final.gds $(TOP_PARTITION_DIR)/mcf_station.lef
+	@echo "mcf_top: GDS"
+	@strm2gds --blend-mode=2 --lefdef-map $(KIT_PLATFORM)/sg13g2.map --lefdef-no-implicit-lef \
+		--lefdef-lefs $(KIT_TECH_LEF),$(KIT_CELL_LEF),$(KIT_SRAM_LEF),$(TOP_PARTITION_DIR)/mcf_station.lef \
+		--lefdef-macro-resolution-mode 2 --lefdef-lef-layouts $(KIT_CELL_GDS),$(KIT_SRAM_GDS) \
+		$(STATION_DIR)/final.gds+$(TOP_DIR)/final.def $@ > $(TOP_DIR)/logs/stream.log 2>&1 \
+		|| { tail -20 $(TOP_DIR)/logs/stream.log; exit 1; }
+
+$(PNR_DIR)/mcf_top_final.png: $(TOP_DIR)/final.def flow/lib/picture.tcl
+	@$(call PNR_ENV,mcf_top) PARTITION_DIR=$(TOP_PARTITION_DIR) PICTURE_DEF=$< PICTURE=$@ QT_QPA_PLATFORM=offscreen \
+		$(OPENROAD) flow/lib/picture.tcl > $(TOP_DIR)/logs/final_picture.log 2>&1 \
+		|| { tail -20 $(TOP_DIR)/logs/final_picture.log; exit 1; }
+	@echo "mcf_top: $@"
