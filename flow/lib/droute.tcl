@@ -11,10 +11,18 @@ set violations [detailed_route_num_drvs]
 set antennas [check_antennas -report_file $::env(REPORTS_DIR)/droute_antennas.rpt]
 puts "droute: $violations router violations, $antennas antenna violations"
 
+# SAVE BEFORE EXTRACTION
+# Extraction drops the router's patches, so the database and the DEF are
+# written first.
+set stage 10_droute
+source flow/lib/save.tcl
+
 # TIMING ON EXTRACTED WIRES
 # The functional constraints hold scan_en and test_mode, as sign-off does.
 read_sdc $::env(REPORT_SDC_FILE)
-extract_parasitics -ext_model_file $::env(RC_RULES) -for_timing
+extract_parasitics -ext_model_file $::env(RC_RULES)
+write_spef $::env(RESULTS_DIR)/10_droute.spef
+read_spef $::env(RESULTS_DIR)/10_droute.spef
 report_clock_skew -digits 3
 report_checks -path_delay max -corner slow -group_path_count 10 -sort_by_slack -format full_clock_expanded \
     -fields {slew capacitance fanout} -digits 3 > $::env(REPORTS_DIR)/droute_setup_slow.rpt
@@ -25,6 +33,3 @@ foreach scene [sta::scenes] {
         [sta::time_sta_ui [sta::worst_slack_scene $scene max]] [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene max]] \
         [sta::time_sta_ui [sta::worst_slack_scene $scene min]] [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene min]]]
 }
-
-set stage 10_droute
-source flow/lib/save.tcl

@@ -22,7 +22,9 @@ if {[info exists ::env(VIEW_CORNER)]} {
     set ::clock_tree_built 1
     read_sdc $view_sdc
     set_propagated_clock [all_clocks]
-    extract_parasitics -ext_model_file $::env(RC_RULES) -for_timing
+    extract_parasitics -ext_model_file $::env(RC_RULES)
+    write_spef $::env(VIEW_DIR)/$::env(DESIGN_NAME)_$corner.spef
+    read_spef $::env(VIEW_DIR)/$::env(DESIGN_NAME)_$corner.spef
     write_timing_model -library_name $::env(DESIGN_NAME)_$corner $::env(VIEW_DIR)/$::env(DESIGN_NAME)_$corner.lib
 
     # ABSTRACT
@@ -77,10 +79,18 @@ foreach net {VDD VSS} {
 set antennas [check_antennas -report_file $::env(REPORTS_DIR)/final_antennas.rpt]
 puts "finish: $antennas antenna violations"
 
+# SAVE BEFORE EXTRACTION
+# Extraction drops the router's patches, so the database and the DEF are
+# written first.
+set stage final
+source flow/lib/save.tcl
+
 # TIMING ON EXTRACTED WIRES
 # The functional constraints hold scan_en and test_mode, as sign-off does.
 read_sdc $::env(REPORT_SDC_FILE)
-extract_parasitics -ext_model_file $::env(RC_RULES) -for_timing
+extract_parasitics -ext_model_file $::env(RC_RULES)
+write_spef $::env(RESULTS_DIR)/final.spef
+read_spef $::env(RESULTS_DIR)/final.spef
 report_clock_skew -digits 3
 report_checks -path_delay max -corner slow -group_path_count 10 -sort_by_slack -format full_clock_expanded \
     -fields {slew capacitance fanout} -digits 3 > $::env(REPORTS_DIR)/final_setup_slow.rpt
@@ -93,6 +103,3 @@ foreach scene [sta::scenes] {
         [sta::time_sta_ui [sta::worst_slack_scene $scene min]] [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene min]]]
 }
 report_design_area
-
-set stage final
-source flow/lib/save.tcl
