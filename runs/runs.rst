@@ -22,4 +22,7 @@ run   level                        stage        WNS ns  TNS ns    hold ns   over
 11    mcf_top                      placement    +0.589  0         +0.087    n/a      n/a    16,034      329,669
 12    mcf_top, landing fixed       placement    -2.809  -260.8    +0.087    n/a      n/a    17,999      353,314
 12    mcf_top, both ends fixed     placement    -4.796  -425.9    +0.088    n/a      n/a    20,243      380,505
+30    mcf_top                      clock tree   +0.459  0         +0.051    n/a      n/a    n/a         n/a
+30    mcf_top                      global route n/a     n/a       n/a       24,820   n/a    n/a         n/a
+30    mcf_top, trial floorplan     finish       -1.153  -2.306    -0.007    0 short  0      n/a         n/a
 ===== ============================ ============ ======= ========= ========= ======== ====== =========== ================
