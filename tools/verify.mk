@@ -5,7 +5,7 @@
 #   make four-state FOUR_STATE_ARGS=+skip_resets                        never asserts either reset
 #   make compare-ref COMPARE_ARGS=+flip_trigger=5                       inverts a bit of the reference's sixth trigger word
 #   make compare-ref REF_NETLIST=build/ref/mcf_top.sky130.v             compares with a reference built from older RTL
-#   make flat-timing FLAT_PROPAGATED=1                                  propagates clocks through a top without its tree
+#   make flat-timing FLAT_TOP=build/pnr/mcf_top/7_place.v FLAT_PROPAGATED=1   propagates clocks through a top without its tree
 #   make clock-report CLOCK_STATION_DB=build/pnr/mcf_station/7_place.odb   measures the station before its tree
 
 VERIFY_DIR = build/verify
@@ -20,7 +20,8 @@ VERIFY_VERDICT = grep -v -e ': warning: ' -e '^poppy: ' $(1) | tail -1 | grep -q
 VERIFY_INPUTS = @for file in $(1); do test -f $$file || { echo "missing $$file"; exit 1; }; done
 
 STATION_FINAL = build/pnr/mcf_station/final.v
-TOP_LATEST = $(or $(lastword $(wildcard build/pnr/mcf_top/7_place.v build/pnr/mcf_top/final.v)),build/pnr/mcf_top/final.v)
+TOP_STAGES = 7_place 8_cts 9_groute 10_droute final
+TOP_LATEST = $(or $(lastword $(wildcard $(TOP_STAGES:%=build/pnr/mcf_top/%.v))),build/pnr/mcf_top/final.v)
 STATION_CHAINS = build/pnr/mcf_station/reports/scan_chains.rpt
 TOP_CHAINS = build/pnr/mcf_top/reports/scan_chains.rpt
 
@@ -127,7 +128,7 @@ flat-timing: scripts/flat_timing.tcl
 # CLOCK REPORT
 
 CLOCK_STATION_DB ?= build/pnr/mcf_station/final.odb
-CLOCK_TOP_DB ?= $(or $(lastword $(wildcard build/pnr/mcf_top/7_place.odb build/pnr/mcf_top/final.odb)),build/pnr/mcf_top/final.odb)
+CLOCK_TOP_DB ?= $(or $(lastword $(wildcard $(TOP_STAGES:%=build/pnr/mcf_top/%.odb))),build/pnr/mcf_top/final.odb)
 CLOCK_ENV = KIT_DIR=$(KIT_DIR) CLOCK_CELL_LIB=$(KIT_CELL_LIB_SLOW) CLOCK_SRAM_LIB=$(KIT_SRAM_LIB_SLOW)
 CLOCK_SPEF_DIR = parasitics/$(VERIFY_CORNER_slow).spef
 
