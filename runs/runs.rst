@@ -5,7 +5,8 @@ Each row is one run of the flow that decided something. Figures are at
 slow_1p08V_125C in func mode, with 5% derates and 0.3 ns setup uncertainty,
 unless the record says otherwise. Placed figures use estimated wires and ideal
 clocks. "n/a" marks a stage that the run did not reach. The record of each run
-gives the paths behind its figures.
+gives the paths behind its figures. Hold from the clock tree on is the worst
+of all corners, which is the fast one in every row here.
 
 ===== ============================ ============ ======= ========= ========= ======== ====== =========== ================
 run   level                        stage        WNS ns  TNS ns    hold ns   overflow DRC    cells       cell area um2
@@ -22,6 +23,9 @@ run   level                        stage        WNS ns  TNS ns    hold ns   over
 11    mcf_top                      placement    +0.589  0         +0.087    n/a      n/a    16,034      329,669
 12    mcf_top, landing fixed       placement    -2.809  -260.8    +0.087    n/a      n/a    17,999      353,314
 12    mcf_top, both ends fixed     placement    -4.796  -425.9    +0.088    n/a      n/a    20,243      380,505
+20    mcf_station                  finish       +1.25   0         +0.07     0        0      n/a         n/a
+24    mcf_station                  sign-off     +0.774  0         +0.059    0        0      n/a         n/a
+25    mcf_station                  sign-off     +0.774  0         +0.059    0        0      23,117      464,018
 30    mcf_top                      clock tree   +0.459  0         +0.051    n/a      n/a    n/a         n/a
 30    mcf_top                      global route n/a     n/a       n/a       24,820   n/a    n/a         n/a
 30    mcf_top, trial floorplan     finish       -1.153  -2.306    -0.007    0 short  0      n/a         n/a
