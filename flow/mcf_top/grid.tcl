@@ -115,6 +115,21 @@ foreach net {VDD VSS} {
     foreach x [dict get $straps $net] {
         lappend columns [expr {$partition_x + $x}]
     }
+    set top_vias {}
+    foreach existing [$supply getSWires] {
+        foreach box [$existing getWires] {
+            if {![$box isVia]} {
+                continue
+            }
+            set via [$box getTechVia]
+            if {$via eq "NULL"} {
+                set via [$box getBlockVia]
+            }
+            if {[[$via getTopLayer] getName] eq "TopMetal1"} {
+                lappend top_vias [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            }
+        }
+    }
     set swire [odb::dbSWire_create $supply ROUTED]
     for {set k 0} {$k < 3} {incr k} {
         set low  [lindex $tops $k]
@@ -123,15 +138,34 @@ foreach net {VDD VSS} {
             set x [expr {$partition_x + $x}]
             odb::dbSBox_create $swire $tm1 $x $low [expr {$x + $strap_width}] $high STRIPE
         }
-        set target [expr {$low + ($high - $low) * ($net eq "VDD" ? 1 : 2) / 3}]
-        set rail [expr {[$core yMin] + round(($target - [$core yMin]) / double($row)) * $row}]
-        if {[dict get $rail_nets $rail] ne $net} {
-            set rail [expr {$rail + $row}]
+        # The VDD strap takes the lowest VDD rail that keeps it in the
+        # channel, and the VSS strap the first VSS rail three rows above it.
+        if {$net eq "VDD"} {
+            set rail [expr {[$core yMin] + int(ceil(($low + $m5_width / 2 + 500 - [$core yMin]) / double($row))) * $row}]
+            if {[dict get $rail_nets $rail] ne $net} {
+                set rail [expr {$rail + $row}]
+            }
+            dict set vdd_rails $k $rail
+        } else {
+            set rail [expr {[dict get $vdd_rails $k] + 3 * $row}]
+        }
+        if {$rail + $m5_width / 2 > $high} {
+            error "channel $k has no room for both Metal5 straps"
         }
         set y [expr {$rail - $m5_width / 2}]
         odb::dbSBox_create $swire $m5 [$core xMin] $y [$core xMax] [expr {$y + $m5_width}] STRIPE
         foreach x [lsort -unique -integer $columns] {
-            odb::dbSBox_create $swire $joint [expr {$x + $strap_width / 2}] $rail STRIPE
+            set centre [expr {$x + $strap_width / 2}]
+            set taken 0
+            foreach box $top_vias {
+                lassign $box x0 y0 x1 y1
+                if {$x0 <= $centre && $centre <= $x1 && $y0 <= $rail && $rail <= $y1} {
+                    set taken 1
+                }
+            }
+            if {!$taken} {
+                odb::dbSBox_create $swire $joint $centre $rail STRIPE
+            }
         }
     }
 }
