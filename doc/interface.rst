@@ -15,8 +15,11 @@ Ports
 -----
 
 Pins are listed in their order along each edge: west and east from north to
-south, south from west to east. The sky130 part and the IHP part share this
-order.
+south, south from west to east, bits of a bus in rising index. The sky130
+part and the IHP part share this order. The bits of hit_data are the one
+exception: they are ordered bit by bit across the streams, hit_data[0],
+hit_data[32], ..., hit_data[224], then hit_data[1], hit_data[33], and so on
+to hit_data[255], so that bit b of all eight streams lies together.
 
 West edge
 ~~~~~~~~~

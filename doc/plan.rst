@@ -442,10 +442,35 @@ and east edges.
 
 The top's die is 2830.56 x 2177.28 um (1.300:1). The channels are 22.68 um
 wide and each holds four rows under a soft blockage, so repeaters can sit on
-the wires between the strips. The west strip is 71.52 um, set by the vertical
-tracks that the router's lanes to two partitions need at half use, and the
-east strip is 178.08 um. The top started at 53.4% once the landing registers
-of the strip crossings were added, with the same die and channels.
+the wires between the strips. The top starts at 53.4% (53.2% as the
+floorplan counts it, on the scan-size area of 299,900 um2).
+
+The two strips share 250.08 um of width. The west strip is sized by its
+wires, not its cells. At its middle the router's input bus (264 bits) and the
+lanes of the two northern partitions (82 pins each) run north and south side
+by side, 428 wires, and the vertical layers Metal2, Metal4 and TopMetal1
+give about 4.6 tracks per um. At 80% use of those tracks the strip needs 116.2 um,
+rounded to 116.64 um in sites, and the east strip takes the remaining
+133.44 um. The west strip's flops alone would need 46.6 um. The east strip
+then holds most of the cells at a higher density, so global placement runs
+at a target density of 0.85.
+
+The hit pins are placed bit by bit across the streams (see the interface
+note), so that the router chooses each lane bit beside the eight pins it
+picks from, and only the lanes, not the input bus, run the length of the
+strip. In the first layout the streams' pins were placed one stream after
+another, and the input bus spanned the strip: about 500 wires crossed its
+middle, against some 300 tracks.
+
+Two groups of registers are fixed in the floorplan, at mid-height:
+
+- the accept's landing registers and the timer copy beside them, in the east
+  strip at the middle channel's east mouth, so that the accept queue and its
+  decode are placed in the east strip with them (in the first layout they
+  were placed in the west strip, and the queue spread across the channel);
+- the core reset synchronizer and its test-mode bypass, in the west strip at
+  the middle channel's west mouth, from where the reset reaches the farthest
+  register of either strip in about 3.7 mm of wire.
 
 Power
 -----

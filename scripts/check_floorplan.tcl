@@ -146,6 +146,20 @@ if {[info exists south_pins]} {
     dict set edge_layers south $pin_layer_south
     dict set edge_groups south $south_pins
 }
+# A bus given as {name width} is placed slice by slice: bit b of every
+# slice of that width together.
+set slices {}
+dict for {edge entries} $edge_groups {
+    set names {}
+    foreach entry $entries {
+        lassign $entry name slice
+        lappend names $name
+        if {$slice ne ""} {
+            dict set slices $name $slice
+        }
+    }
+    dict set edge_groups $edge $names
+}
 set placed_pins {}
 foreach bterm [$block getBTerms] {
     if {[$bterm getSigType] in {POWER GROUND}} {
@@ -155,6 +169,9 @@ foreach bterm [$block getBTerms] {
     regexp {^([^\[]+)(?:\[(\d+)\])?$} $name -> base index
     if {$index eq ""} {
         set index -1
+    } elseif {[dict exists $slices $base]} {
+        set slice [dict get $slices $base]
+        set index [expr {($index % $slice) * 100000 + $index / $slice}]
     }
     set box [$bterm getBBox]
     set pins [$bterm getBPins]
@@ -243,7 +260,7 @@ note "signals up to $top_routing_layer, nothing on TopMetal2"
 # port. All its flops share the clock of the plan, and the last one is no
 # synchronizer's first stage. Every scan enable comes from the enable port.
 proc source_port {iterm} {
-    for {set depth 0} {$depth < 32} {incr depth} {
+    for {set depth 0} {$depth < 1000} {incr depth} {
         set net [$iterm getNet]
         if {$net eq "NULL"} {
             return ""

@@ -2,11 +2,14 @@
 # Places the bits of the named ports in the order given, bits of a bus in
 # rising index, north to south on the west and east edges and west to east on
 # the south and north edges, centred on the given coordinate along the edge.
+# A name given with a slice width, as {name width}, places its bits slice
+# by slice: bit b of every slice of that width together, in rising b.
 proc place_edge_pins {names edge layer pitch centre} {
     set block [ord::get_db_block]
     set dbu   [$block getDbUnitsPerMicron]
     set bits {}
-    foreach name $names {
+    foreach entry $names {
+        lassign $entry name slice
         set group {}
         foreach bterm [$block getBTerms] {
             set term [$bterm getName]
@@ -18,6 +21,12 @@ proc place_edge_pins {names edge layer pitch centre} {
         }
         if {$group eq ""} {
             error "no port matches $name"
+        }
+        if {$slice ne ""} {
+            set group [lmap bit $group {
+                lassign $bit index term
+                list [expr {($index % $slice) * 100000 + $index / $slice}] $term
+            }]
         }
         foreach bit [lsort -integer -index 0 $group] {
             lappend bits [lindex $bit 1]

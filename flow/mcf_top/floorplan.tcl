@@ -74,14 +74,19 @@ puts [format "floorplan: cells %.0f um2 at scan size, die %.2f x %.2f um (aspect
 source $::env(KIT_DIR)/tracks.tcl
 
 # STRIP WIDTHS
-# The west strip takes its modules' share of the flops, but no less than the
-# router's lanes to the two northern partitions need where they cross its
-# middle, on the vertical layers at the share given in the settings.
+# At the middle of the west strip the router's input bus and the lanes of
+# the two northern partitions run north and south side by side. The west
+# strip is made wide enough for both on the vertical layers at the share of
+# the tracks given in the settings, and never narrower than its flops' share.
 set lane_pins 0
 foreach mterm [$partition_obj getMTerms] {
     if {[$mterm getSigType] ni {POWER GROUND} && [[lindex [[lindex [$mterm getMPins] 0] getGeometry] 0] xMin] == 0} {
         incr lane_pins
     }
+}
+set bus_bits 0
+foreach port $router_bus_ports {
+    incr bus_bits [llength [get_ports $port]]
 }
 set tracks_per_um 0.0
 foreach layer [[$db getTech] getLayers] {
@@ -89,11 +94,11 @@ foreach layer [[$db getTech] getLayers] {
         set tracks_per_um [expr {$tracks_per_um + $dbu / double([$layer getPitch])}]
     }
 }
-set lane_width [expr {2 * $lane_pins / ($tracks_per_um * $strip_track_share)}]
+set lane_width [expr {($bus_bits + 2 * $lane_pins) / ($tracks_per_um * $strip_track_share)}]
 set west_width [expr {max($strip_min, $lane_width, $strips * $west_share)}]
 set west_width [expr {ceil($west_width / $site_width) * $site_width}]
-puts [format "floorplan: %d partition pins on the west edge need %.1f um of west strip, the flops %.1f um" \
-    $lane_pins $lane_width [expr {$strips * $west_share}]]
+puts [format "floorplan: %d bus bits and %d partition pins on the west edge need %.1f um of west strip, the flops %.1f um" \
+    $bus_bits $lane_pins $lane_width [expr {$strips * $west_share}]]
 
 # PARTITIONS
 # Station 0 is the northern one, and every partition is R0 between the west
@@ -138,9 +143,121 @@ repair_tie_fanout -separation 1.0 $tie_high_port
 source flow/lib/pins.tcl
 set mid_height [expr {$die_height / 2}]
 set pitch_west_east [expr {$pin_pitch_tracks * $track_pitch_y}]
-set pitch_south [expr {$pin_pitch_tracks * $track_pitch_x}]
+set pitch_south [expr {$pin_pitch_tracks_south * $track_pitch_x}]
 set east_strip_centre [expr {($partition_x + $partition_width + $partition_halo + $core_urx) / 2}]
+set south_span [expr {[llength [get_ports -quiet [lmap name $south_pins {string cat $name *}]]] * $pitch_south}]
+if {$south_span > $core_urx - ($partition_x + $partition_width + $partition_halo)} {
+    error [format "the south pins span %.1f um, more than the east strip" $south_span]
+}
 set west_count  [place_edge_pins $west_pins west $pin_layer_west_east $pitch_west_east $mid_height]
 set east_count  [place_edge_pins $east_pins east $pin_layer_west_east $pitch_west_east $mid_height]
 set south_count [place_edge_pins $south_pins south $pin_layer_south $pitch_south $east_strip_centre]
 puts "floorplan: $west_count pins on the west edge, $east_count on the east edge, $south_count on the south edge"
+
+# FIXED REGISTERS
+# fix_near_middle fixes the flops that match the patterns in the rows
+# between llx and urx (um) nearest mid-height, on every other site, filling
+# each row from its edge on the given side (west or east).
+proc fix_near_middle {patterns llx urx side} {
+    upvar #0 scan_twin scan_twin site_width site_width mid_height mid_height
+    set db    [ord::get_db]
+    set block [ord::get_db_block]
+    set dbu   [$block getDbUnitsPerMicron]
+    set flops {}
+    foreach inst [$block getInsts] {
+        if {![dict exists $scan_twin [[$inst getMaster] getName]]} {
+            continue
+        }
+        foreach pattern $patterns {
+            if {[string match $pattern [$inst getName]]} {
+                lappend flops $inst
+                break
+            }
+        }
+    }
+    if {[llength $flops] == 0} {
+        error "no flop matches $patterns"
+    }
+    set flops [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $flops]
+    set site [expr {round($site_width * $dbu)}]
+    set llx [expr {round($llx * $dbu)}]
+    set urx [expr {round($urx * $dbu)}]
+    set rows {}
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        if {[$box xMin] >= $llx - $site && [$box xMax] <= $urx + $site} {
+            lappend rows [list [expr {abs(([$box yMin] + [$box yMax]) / 2.0 - $mid_height * $dbu)}] $row]
+        }
+    }
+    set rows [lmap item [lsort -real -index 0 $rows] {lindex $item 1}]
+    set next_row 0
+    set used 0
+    set room 0
+    foreach flop $flops {
+        set width [[$db findMaster [dict get $scan_twin [[$flop getMaster] getName]]] getWidth]
+        set width [expr {(($width + $site - 1) / $site) * $site}]
+        if {$used + $width > $room} {
+            if {$next_row >= [llength $rows]} {
+                error "no rows left for the flops of $patterns"
+            }
+            set box [[lindex $rows $next_row] getBBox]
+            set orient [[lindex $rows $next_row] getOrient]
+            incr next_row
+            set used 0
+            set room [expr {[$box xMax] - [$box xMin]}]
+        }
+        if {$side eq "west"} {
+            set x [expr {[$box xMin] + $used}]
+        } else {
+            set x [expr {[$box xMax] - $used - $width}]
+        }
+        $flop setOrient $orient
+        $flop setLocation $x [$box yMin]
+        $flop setPlacementStatus FIRM
+        set used [expr {$used + 2 * $width}]
+    }
+    puts "floorplan: [llength $flops] flops of $patterns fixed in $next_row rows at mid-height"
+}
+
+# The accept crosses to the east strip through the middle channel and is
+# registered at both ends. Its landing registers, and the timer copy that
+# the accept's decode reads beside them, are fixed in the east strip at the
+# channel's mouth, so that the queue and its decode follow them there.
+set east_llx [expr {$partition_x + $partition_width + $partition_halo}]
+fix_near_middle $east_landing_patterns $east_llx $core_urx west
+
+# The core reset synchronizer drives the reset pins of the top's registers in
+# both strips and of the four partitions, whose reset pins are on their west
+# edges. It is fixed at the west mouth of the middle channel, from where the
+# farthest register is reached across the channel.
+fix_near_middle $core_reset_patterns $core_llx [expr {$partition_x - $partition_halo}] east
+
+# The test-mode bypass behind the synchronizer's last stage is fixed in the
+# same row, just west of the synchronizer's flops.
+set last_stage [lindex [lsort [lmap inst [$block getInsts] {
+    expr {[string match $core_reset_last_stage [$inst getName]] ? [$inst getName] : [continue]}
+}]] end]
+if {$last_stage eq ""} {
+    error "no flop matches $core_reset_last_stage"
+}
+set last_stage [$block findInst $last_stage]
+set west_x [[$last_stage getBBox] xMin]
+foreach inst [$block getInsts] {
+    if {[string match $core_reset_patterns [$inst getName]] && [$inst isFixed]} {
+        set west_x [expr {min($west_x, [[$inst getBBox] xMin])}]
+    }
+}
+set bypass 0
+foreach load [[[$last_stage findITerm Q] getNet] getITerms] {
+    set cell [$load getInst]
+    if {![$load isInputSignal] || [[$cell getMaster] isSequential] || [[$cell getMaster] getType] ne "CORE"} {
+        continue
+    }
+    set site [expr {round($site_width * $dbu)}]
+    set west_x [expr {$west_x - 2 * (([[$cell getMaster] getWidth] + $site - 1) / $site) * $site}]
+    $cell setOrient [$last_stage getOrient]
+    $cell setLocation $west_x [lindex [$last_stage getLocation] 1]
+    $cell setPlacementStatus FIRM
+    incr bypass
+}
+puts "floorplan: $bypass cells behind the reset synchronizer fixed beside it"

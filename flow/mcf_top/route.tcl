@@ -2,8 +2,9 @@
 # The router's lanes and the hit bits that feed them run north and south in
 # the west strip, so the vertical layers there bind, not pin access. Metal2
 # and Metal3 keep a smaller reserve than in the station, and the upper layers
-# none.
-set layer_adjustments {Metal2 0.3 Metal3 0.3 Metal4 0.0 Metal5 0.0 TopMetal1 0.0}
+# none. On one trial placement, reserves of 0.3 on Metal2 and Metal3 left
+# 1,916 tracks of demand over them in the west strip, and 0.15 left 670.
+set layer_adjustments {Metal2 0.15 Metal3 0.15 Metal4 0.0 Metal5 0.0 TopMetal1 0.0}
 set setup_slack_min  -0.1                   ;# ns at global route, for detailed routing to start
 set groute_setup_margin 0.05                ;# setup repair on the global routes
 

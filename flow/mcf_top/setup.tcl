@@ -9,14 +9,21 @@ set channel_row_halo  3.78                  ;# channel rows kept off the partiti
 set strip_min         55.2                  ;# a strap of each supply fits in every strip
 set west_strip_modules {u_input u_router u_timer}
 set strip_vertical_layers {Metal2 Metal4 TopMetal1}
-set strip_track_share 0.5                   ;# of the vertical tracks for the lanes
+set strip_track_share 0.8                   ;# of the vertical tracks for the input bus and lanes
+set router_bus_ports  {hit_valid* hit_data*}
+set east_landing_patterns {u_accept.landed_* u_east_timer.*}
+set core_reset_patterns {u_core_reset.*}
+set core_reset_last_stage {u_core_reset.u_sync.stage2*}
 set placed_utilization_max 0.68
 
 # PINS
 set pin_layer_west_east Metal3
 set pin_layer_south     Metal2
 set pin_pitch_tracks    3
-set west_pins  {clk_core rst_n hit_valid hit_data l1a_valid l1a_bx}
+set pin_pitch_tracks_south 2                ;# the south pins stay under the east strip
+# The hit bits are placed slice by slice, bit b of all eight streams
+# together, so that each bit of the router's lanes is chosen beside its pins.
+set west_pins  {clk_core rst_n hit_valid {hit_data 32} l1a_valid l1a_bx}
 set east_pins  {trig_valid trig_word ro_valid ro_last ro_data}
 set south_pins {
     scan_en test_mode scan_in scan_out pclk presetn
@@ -34,7 +41,9 @@ set kit_routing       route_top.tcl
 set top_routing_layer TopMetal1
 
 # PLACEMENT
-set place_density 0.60
+# The strips are filled unevenly (the east one is the denser), so the
+# placement density is set above the starting utilization of either.
+set place_density 0.85
 
 # SCAN
 # Chains 2k and 2k+1 run through a top segment and then station k, and the
