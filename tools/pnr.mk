@@ -123,7 +123,7 @@ $(TOP_DIR)/4_global.odb: $(TOP_DIR)/3_grid.odb flow/lib/global_place.tcl constra
 $(TOP_DIR)/5_stitch.odb: $(TOP_DIR)/4_global.odb flow/lib/scan_stitch.tcl
 	$(call run_stage,mcf_top,scan_stitch,5_stitch)
 
-$(TOP_DIR)/6_resize.odb: $(TOP_DIR)/5_stitch.odb flow/lib/resize.tcl
+$(TOP_DIR)/6_resize.odb: $(TOP_DIR)/5_stitch.odb flow/lib/resize.tcl flow/mcf_top/resize.tcl
 	$(call run_stage,mcf_top,resize,6_resize)
 
 $(TOP_DIR)/7_place.odb: $(TOP_DIR)/6_resize.odb flow/lib/detail_place.tcl constraints/mcf_top.func.sdc

@@ -98,7 +98,7 @@ TOP_ROUTE_DEPS = flow/mcf_top/setup.tcl flow/mcf_top/clock.tcl flow/mcf_top/rout
 define run_top_stage
 	@mkdir -p $(TOP_DIR)/logs $(TOP_DIR)/reports
 	@echo "mcf_top: $(2)"
-	@$(call PNR_ENV,mcf_top) PARTITION_DIR=$(TOP_PARTITION_DIR) RC_RULES=$(RC_RULES) \
+	@$(call PNR_ENV,mcf_top) PARTITION_DIR=$(TOP_PARTITION_DIR) RC_RULES=$(RC_RULES) ROUTED_STAGE=10_eco \
 		/usr/bin/time -f "mcf_top $(2): %e s, %M kB" -o $(TOP_DIR)/logs/$(2).time \
 		laypnr -threads $(3) -no_splash -exit -log $(TOP_DIR)/logs/$(2).log flow/lib/$(1).tcl > /dev/null \
 		|| { tail -30 $(TOP_DIR)/logs/$(2).log; exit 1; }
@@ -119,7 +119,10 @@ $(TOP_DIR)/9_groute.odb: $(TOP_DIR)/8_cts.odb flow/lib/groute.tcl $(TOP_ROUTE_DE
 $(TOP_DIR)/10_droute.odb: $(TOP_DIR)/9_groute.odb flow/lib/droute.tcl $(TOP_ROUTE_DEPS)
 	$(call run_top_stage,droute,10_droute,$(ROUTE_THREADS))
 
-$(TOP_DIR)/final.odb $(TOP_DIR)/final.def $(TOP_DIR)/final.v &: $(TOP_DIR)/10_droute.odb flow/lib/finish.tcl $(TOP_ROUTE_DEPS)
+$(TOP_DIR)/10_eco.odb: $(TOP_DIR)/10_droute.odb flow/lib/eco.tcl $(TOP_ROUTE_DEPS)
+	$(call run_top_stage,eco,10_eco,$(ROUTE_THREADS))
+
+$(TOP_DIR)/final.odb $(TOP_DIR)/final.def $(TOP_DIR)/final.v &: $(TOP_DIR)/10_eco.odb flow/lib/finish.tcl $(TOP_ROUTE_DEPS)
 	$(call run_top_stage,finish,11_finish,$(STAGE_THREADS))
 
 # The station's GDS is read first, and the routed DEF after it with blend

@@ -101,3 +101,21 @@ eq-station: $(NETLIST) tools/eqcheck/job.yaml.in tools/eqcheck/strip_ports.tcl $
 		tools/eqcheck/job.yaml.in > $(EQ_DIR)/mcf_station/job.yaml
 	cd $$(realpath $(EQ_DIR)/mcf_station) && $(EQCHECK) --config job.yaml > eqcheck.out 2>&1; \
 		status=$$?; tail -3 eqcheck.out; echo "equivalence exit $$status"; exit $$status
+
+# The top is proved with the stations as black boxes on both sides, and with
+# both clocks listed; crossings between them are left to sign-off.
+.PHONY: eq-top
+eq-top: $(SYNTH_DIR)/mcf_top/synth.v tools/eqcheck/job.yaml.in tools/eqcheck/strip_ports.tcl $(KIT_OUTPUTS)
+	rm -rf $(EQ_DIR)/mcf_top
+	mkdir -p $(EQ_DIR)/mcf_top/in
+	$(SYNTH) ref --top mcf_top --blackbox mcf_station $(addprefix --lib ,$(EQ_IHP_LIBS)) --remove-port scan_out \
+		--findings $(EQ_DIR)/mcf_top/in/ref.findings -o $(EQ_DIR)/mcf_top/in/ref.v $(TOP_SOURCES) \
+		> $(EQ_DIR)/mcf_top/ref.log 2>&1 || { tail -20 $(EQ_DIR)/mcf_top/ref.log; exit 1; }
+	tclsh tools/eqcheck/strip_ports.tcl $(SYNTH_DIR)/mcf_top/synth.v $(EQ_DIR)/mcf_top/in/net.v mcf_top scan_out
+	cp -rL $(SYNTH_DIR)/mcf_top/stages $(EQ_DIR)/mcf_top/in/stages
+	sed -e "s|@TOP@|mcf_top|" -e "s|@CLOCKS@|'clk_core', 'pclk'|" -e "s|@CONSTANTS@|scan_en: 0, test_mode: 0|" \
+		-e "s|@BUDGET@|$(EQ_BUDGET)|" -e "s|@THREADS@|$(THREADS)|" -e "s|@LIBS@|$(foreach lib,$(EQ_IHP_LIBS),'$(lib)',)|" -e "s|,\]|]|" \
+		tools/eqcheck/job.yaml.in > $(EQ_DIR)/mcf_top/job.yaml
+	echo "control_rule: off" >> $(EQ_DIR)/mcf_top/job.yaml
+	cd $$(realpath $(EQ_DIR)/mcf_top) && $(EQCHECK) --config job.yaml > eqcheck.out 2>&1; \
+		status=$$?; tail -3 eqcheck.out; echo "equivalence exit $$status"; exit $$status

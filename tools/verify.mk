@@ -77,8 +77,10 @@ COMPARE_ARGS ?=
 COMPARE_TOP ?= $(TOP_LATEST)
 COMPARE_STATION ?= $(STATION_FINAL)
 
-$(VERIFY_DIR)/ref/mcf_top.sky130.v: $(REF_SOURCES) constraints/mcf_top.flow.sdc tools/synth.tcl
-	$(MAKE) synth-ref REF_DIR=$(VERIFY_DIR)/ref
+# The reference is the one that synth-ref builds, copied beside the checks.
+$(VERIFY_DIR)/ref/mcf_top.sky130.v: $(REF_DIR)/mcf_top.sky130.v
+	mkdir -p $(dir $@)
+	cp $< $@
 
 # The reference's own modules get a prefix so that both designs stand side
 # by side, and its SRAMs are taken through the sampling shell.
