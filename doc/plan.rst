@@ -462,15 +462,34 @@ strip. In the first layout the streams' pins were placed one stream after
 another, and the input bus spanned the strip: about 500 wires crossed its
 middle, against some 300 tracks.
 
-Two groups of registers are fixed in the floorplan, at mid-height:
+Three groups of registers are fixed in the floorplan:
 
 - the accept's landing registers and the timer copy beside them, in the east
   strip at the middle channel's east mouth, so that the accept queue and its
   decode are placed in the east strip with them (in the first layout they
   were placed in the west strip, and the queue spread across the channel);
-- the core reset synchronizer and its test-mode bypass, in the west strip at
-  the middle channel's west mouth, from where the reset reaches the farthest
-  register of either strip in about 3.7 mm of wire.
+- the core reset synchronizer, its test-mode bypass and the bridge's flag of
+  a core in reset, in the west strip at the middle channel's west mouth. The
+  flag is cleared by the raw rst_n within the 9 ns bound on asynchronous
+  inputs, and from there the reset reaches the farthest register of either
+  strip in about 3.7 mm of wire;
+- the APB reset synchronizer and the bridge's control flops, in the east
+  strip's southern rows beside the APB pins, since in scan shift the
+  test-mode bypass passes presetn to them raw, within the same bound. The
+  flag reaches them through the bridge's pclk synchronizer, on a path of a
+  whole pclk period.
+
+The core reset is given a tree of its own before the electrical repair: its
+3,198 loads are grouped in 150 um bins, each under a buffer at the centre of
+its loads, and those buffers in 700 um bins under a second level, which the
+bypass drives. Repair had otherwise buffered the net as a chain that visited
+its loads group after group, 12.8 mm long to the farthest register, and the
+recovery checks failed by up to 5.9 ns.
+
+After detailed routing, an ECO stage repairs setup and hold in rounds on the
+extracted routes. Sign-off's extraction reads more load on long nets than the
+flow's (0.46 ns less slack on the worst path of the first routed top), so the
+ECO aims at 0.6 ns of setup slack.
 
 Power
 -----

@@ -30,10 +30,10 @@ gds = "build/pnr/mcf_station/final.gds"
 lib = { slow = "$station_views/mcf_station_slow.lib", typical = "$station_views/mcf_station_typ.lib", fast = "$station_views/mcf_station_fast.lib" }
 
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, "u_station*/scan_in*" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement; the stations' scan inputs, which the RTL ties, take the top's chains then, and are held at 0 here as scan_en = 0 leaves them unread"
 
 # Budgets the specification leaves to the design: rst_n is timed like the hits
 # because its release sets the window frame, the scan ports keep 40% of the
@@ -79,3 +79,52 @@ output_ns = [0.0, 18.0]
 what = "unread_input"
 names = ["apb_penable"]
 reason = "the bridge starts a transfer on apb_psel, and its handshake takes at least seven wait states, so the access phase has always begun when apb_pready rises"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]"]
+reason = "the registers are 32-bit words, so the byte-lane bits of the APB address are ignored, as the interface note's register map says"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches at the start of the clk_core chains, inserted with the scan chains after global placement"
+
+# Crossings between pclk and clk_core, and the asynchronous resets (the plan,
+# Clocks, resets and modes).
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_bridge.request", "u_regfile.acknowledge"]
+reason = "request and acknowledge of the bridge's four-phase handshake, each taken through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_bridge.u_core_flag.stage1", "u_bridge.u_core_flag.stage2"]
+modes = ["func"]
+reason = "the raw core reset clears the bridge's flag of a core in reset, a two-flop pclk synchronizer whose release follows rst_n"
+
+[[crossing]]
+scheme = "reset"
+from = ["presetn"]
+to = ["u_apb_reset.u_sync.stage1", "u_apb_reset.u_sync.stage2"]
+modes = ["func"]
+reason = "the APB reset is asserted asynchronously and released through its two-flop synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["u_bridge.address", "u_bridge.write", "u_bridge.write_data"]
+reason = "held by the bridge from before its request rises until the acknowledge; the register file registers them every cycle and acts on them only once its request synchronizer has passed the request, two or more cycles after they settled (bench runs registers and reset_apb)"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regfile.read_data", "u_regfile.error"]
+reason = "held by the register file from its acknowledge until the next request; the bridge takes them behind its acknowledge synchronizer"
+
+# Synthesis pairs the combiner's match and group registers differently from
+# the RTL, which the register-by-register check cannot follow. The
+# synthesized top is proved equal to the RTL by the equivalence checker, with
+# the stations as black boxes (make eq-top, exit 0).
+[[retimed]]
+registers = ["u_combiner.*"]
+reason = "synthesis re-encodes the combiner's match and group registers; the whole synthesized top is proved equal to the RTL by the equivalence checker"

@@ -60,7 +60,10 @@ if {[info exists ::env(VIEW_CORNER)]} {
 }
 
 source $::env(KIT_DIR)/setup.tcl
-read_db $::env(RESULTS_DIR)/10_droute.odb
+# A level with an ECO stage finishes from its database, others from the
+# detailed route.
+set routed_stage [expr {[info exists ::env(ROUTED_STAGE)] ? $::env(ROUTED_STAGE) : "10_droute"}]
+read_db $::env(RESULTS_DIR)/$routed_stage.odb
 set ::clock_tree_built 1
 source flow/lib/timing.tcl
 set_propagated_clock [all_clocks]

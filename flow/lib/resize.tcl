@@ -5,6 +5,9 @@ source flow/lib/timing.tcl
 # PORT BUFFERS AND ELECTRICAL REPAIR
 estimate_parasitics -placement
 buffer_ports
+if {[file exists flow/$::env(DESIGN_NAME)/resize.tcl]} {
+    source flow/$::env(DESIGN_NAME)/resize.tcl
+}
 repair_design
 report_design_area
 

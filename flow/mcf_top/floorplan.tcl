@@ -155,17 +155,18 @@ set south_count [place_edge_pins $south_pins south $pin_layer_south $pitch_south
 puts "floorplan: $west_count pins on the west edge, $east_count on the east edge, $south_count on the south edge"
 
 # FIXED REGISTERS
-# fix_near_middle fixes the flops that match the patterns in the rows
-# between llx and urx (um) nearest mid-height, on every other site, filling
-# each row from its edge on the given side (west or east).
-proc fix_near_middle {patterns llx urx side} {
-    upvar #0 scan_twin scan_twin site_width site_width mid_height mid_height
+# fix_near fixes the flops that match the patterns and are not fixed yet in
+# the rows between llx and urx (um) nearest the height y (um), on every other
+# site, filling each row from its edge on the given side (west or east).
+set fixed_used {}
+proc fix_near {patterns llx urx side y} {
+    upvar #0 scan_twin scan_twin site_width site_width fixed_used fixed_used
     set db    [ord::get_db]
     set block [ord::get_db_block]
     set dbu   [$block getDbUnitsPerMicron]
     set flops {}
     foreach inst [$block getInsts] {
-        if {![dict exists $scan_twin [[$inst getMaster] getName]]} {
+        if {![dict exists $scan_twin [[$inst getMaster] getName]] || [$inst isFixed]} {
             continue
         }
         foreach pattern $patterns {
@@ -186,7 +187,7 @@ proc fix_near_middle {patterns llx urx side} {
     foreach row [$block getRows] {
         set box [$row getBBox]
         if {[$box xMin] >= $llx - $site && [$box xMax] <= $urx + $site} {
-            lappend rows [list [expr {abs(([$box yMin] + [$box yMax]) / 2.0 - $mid_height * $dbu)}] $row]
+            lappend rows [list [expr {abs(([$box yMin] + [$box yMax]) / 2.0 - $y * $dbu)}] $row]
         }
     }
     set rows [lmap item [lsort -real -index 0 $rows] {lindex $item 1}]
@@ -200,10 +201,11 @@ proc fix_near_middle {patterns llx urx side} {
             if {$next_row >= [llength $rows]} {
                 error "no rows left for the flops of $patterns"
             }
-            set box [[lindex $rows $next_row] getBBox]
-            set orient [[lindex $rows $next_row] getOrient]
+            set row [lindex $rows $next_row]
+            set box [$row getBBox]
+            set orient [$row getOrient]
             incr next_row
-            set used 0
+            set used [expr {[dict exists $fixed_used [$row getName]] ? [dict get $fixed_used [$row getName]] : 0}]
             set room [expr {[$box xMax] - [$box xMin]}]
         }
         if {$side eq "west"} {
@@ -215,8 +217,9 @@ proc fix_near_middle {patterns llx urx side} {
         $flop setLocation $x [$box yMin]
         $flop setPlacementStatus FIRM
         set used [expr {$used + 2 * $width}]
+        dict set fixed_used [$row getName] $used
     }
-    puts "floorplan: [llength $flops] flops of $patterns fixed in $next_row rows at mid-height"
+    puts [format "floorplan: %d flops of %s fixed in %d rows near y %.1f um" [llength $flops] $patterns $next_row $y]
 }
 
 # The accept crosses to the east strip through the middle channel and is
@@ -224,13 +227,13 @@ proc fix_near_middle {patterns llx urx side} {
 # the accept's decode reads beside them, are fixed in the east strip at the
 # channel's mouth, so that the queue and its decode follow them there.
 set east_llx [expr {$partition_x + $partition_width + $partition_halo}]
-fix_near_middle $east_landing_patterns $east_llx $core_urx west
+fix_near $east_landing_patterns $east_llx $core_urx west $mid_height
 
 # The core reset synchronizer drives the reset pins of the top's registers in
 # both strips and of the four partitions, whose reset pins are on their west
 # edges. It is fixed at the west mouth of the middle channel, from where the
 # farthest register is reached across the channel.
-fix_near_middle $core_reset_patterns $core_llx [expr {$partition_x - $partition_halo}] east
+fix_near $core_reset_patterns $core_llx [expr {$partition_x - $partition_halo}] east $mid_height
 
 # The test-mode bypass behind the synchronizer's last stage is fixed in the
 # same row, just west of the synchronizer's flops.
@@ -241,10 +244,11 @@ if {$last_stage eq ""} {
     error "no flop matches $core_reset_last_stage"
 }
 set last_stage [$block findInst $last_stage]
-set west_x [[$last_stage getBBox] xMin]
-foreach inst [$block getInsts] {
-    if {[string match $core_reset_patterns [$inst getName]] && [$inst isFixed]} {
-        set west_x [expr {min($west_x, [[$inst getBBox] xMin])}]
+set stage_y [lindex [$last_stage getLocation] 1]
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMin] == $stage_y && [$box xMin] <= [lindex [$last_stage getLocation] 0] && [lindex [$last_stage getLocation] 0] < [$box xMax]} {
+        set stage_row $row
     }
 }
 set bypass 0
@@ -254,10 +258,23 @@ foreach load [[[$last_stage findITerm Q] getNet] getITerms] {
         continue
     }
     set site [expr {round($site_width * $dbu)}]
-    set west_x [expr {$west_x - 2 * (([[$cell getMaster] getWidth] + $site - 1) / $site) * $site}]
-    $cell setOrient [$last_stage getOrient]
-    $cell setLocation $west_x [lindex [$last_stage getLocation] 1]
+    set width [expr {(([[$cell getMaster] getWidth] + $site - 1) / $site) * $site}]
+    set used [dict get $fixed_used [$stage_row getName]]
+    $cell setOrient [$stage_row getOrient]
+    $cell setLocation [expr {[[$stage_row getBBox] xMax] - $used - $width}] $stage_y
     $cell setPlacementStatus FIRM
+    dict set fixed_used [$stage_row getName] [expr {$used + 2 * $width}]
     incr bypass
 }
 puts "floorplan: $bypass cells behind the reset synchronizer fixed beside it"
+
+# The bridge's flag of a core in reset is cleared by the raw rst_n, within
+# the bound on asynchronous inputs, so its two flops stand beside the core
+# reset synchronizer. It reaches the bridge through a pclk synchronizer, on a
+# path of a whole pclk period. The APB reset synchronizer and the bridge's
+# control flops are fixed in the east strip's southern rows, beside the APB
+# pins, since presetn clears them within the same bound in scan shift, where
+# the test-mode bypass passes it on raw; the bridge's data registers follow
+# their pins.
+fix_near $core_flag_patterns $core_llx [expr {$partition_x - $partition_halo}] east $mid_height
+fix_near $bridge_patterns $east_llx $core_urx east $core_lly

@@ -11,9 +11,20 @@ set west_strip_modules {u_input u_router u_timer}
 set strip_vertical_layers {Metal2 Metal4 TopMetal1}
 set strip_track_share 0.8                   ;# of the vertical tracks for the input bus and lanes
 set router_bus_ports  {hit_valid* hit_data*}
+# The landing registers of every crossing from the west strip to the east
+# one, and the timer copy beside them.
 set east_landing_patterns {u_accept.landed_* u_east_timer.*}
 set core_reset_patterns {u_core_reset.*}
 set core_reset_last_stage {u_core_reset.u_sync.stage2*}
+set reset_leaf_bin    150.0                 ;# um, a buffer for each bin of reset loads
+set reset_leaf_buffer sg13g2_buf_4
+set reset_trunk_bin   700.0                 ;# um, a buffer for each bin of leaf buffers
+set reset_trunk_buffer sg13g2_buf_16
+set core_flag_patterns {u_bridge.u_core_flag.*}
+set bridge_patterns {
+    u_apb_reset.* u_bridge.u_core_flag_sync.* u_bridge.u_acknowledge_sync.*
+    u_bridge.state* u_bridge.request* u_bridge.settle_count* u_bridge.pready* u_bridge.pslverr*
+}
 set placed_utilization_max 0.68
 
 # PINS
