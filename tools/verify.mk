@@ -135,14 +135,14 @@ CLOCK_ENV = KIT_DIR=$(KIT_DIR) CLOCK_CELL_LIB=$(KIT_CELL_LIB_SLOW) CLOCK_SRAM_LI
 CLOCK_SPEF_DIR = parasitics/$(VERIFY_CORNER_slow).spef
 
 clock-report: scripts/clock_report.tcl
-	$(call VERIFY_INPUTS,$(CLOCK_STATION_DB) $(CLOCK_TOP_DB) $(FLAT_TOP) $(FLAT_STATION) build/pnr/mcf_station/mcf_station_slow.lib $(KIT_OUTPUTS))
+	$(call VERIFY_INPUTS,$(CLOCK_STATION_DB) $(CLOCK_TOP_DB) $(FLAT_TOP) $(FLAT_STATION) build/pnr/mcf_station/final/mcf_station_slow.lib $(KIT_OUTPUTS))
 	@mkdir -p $(VERIFY_DIR)/clock
 	@status=0; \
 	$(CLOCK_ENV) CLOCK_LEVEL=mcf_station CLOCK_DB=$(CLOCK_STATION_DB) CLOCK_SDC=constraints/mcf_station.func.sdc \
 		CLOCK_SPEF=build/signoff/mcf_station/$(CLOCK_SPEF_DIR) \
 		$(LAYPNR) -log $(VERIFY_DIR)/clock/mcf_station.log scripts/clock_report.tcl > /dev/null 2>&1 || status=1; \
 	$(CLOCK_ENV) CLOCK_LEVEL=mcf_top CLOCK_DB=$(CLOCK_TOP_DB) CLOCK_SDC=constraints/mcf_top.func.sdc \
-		CLOCK_PARTITION_LIB=build/pnr/mcf_station/mcf_station_slow.lib CLOCK_SPEF=build/signoff/mcf_top/$(CLOCK_SPEF_DIR) \
+		CLOCK_PARTITION_LIB=build/pnr/mcf_station/final/mcf_station_slow.lib CLOCK_SPEF=build/signoff/mcf_top/$(CLOCK_SPEF_DIR) \
 		$(LAYPNR) -log $(VERIFY_DIR)/clock/mcf_top.log scripts/clock_report.tcl > /dev/null 2>&1 || status=1; \
 	$(CLOCK_ENV) CLOCK_LEVEL=flat CLOCK_TOP_NETLIST=$(FLAT_TOP) CLOCK_STATION_NETLIST=$(FLAT_STATION) \
 		CLOCK_SDC=constraints/mcf_top.func.sdc CLOCK_SPEF=build/signoff/mcf_top/$(CLOCK_SPEF_DIR) \
