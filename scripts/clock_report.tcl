@@ -46,7 +46,8 @@ proc register_clock_pins {clock pattern {exclude ""}} {
     set pins {}
     foreach pin [get_pins -of_objects [all_registers -edge_triggered -clock $clock] -filter "direction == input && is_clock == 1"] {
         set cell [get_cells -of_objects $pin]
-        if {![string match RM_* [get_property [get_lib_cells -of_objects $cell] name]]
+        set lib_cell [get_property [get_lib_cells -of_objects $cell] name]
+        if {![string match RM_* $lib_cell] && $lib_cell ne "mcf_station"
                 && [string match $pattern [get_full_name $pin]]
                 && ($exclude eq "" || ![string match $exclude [get_full_name $pin]])} {
             lappend pins $pin
