@@ -40,3 +40,10 @@ signoff-station: finish-station
 
 signoff-top: signoff-station finish-top
 	signoff run signoff/mcf_top.toml -j 8
+
+# The pictures in doc/images are the routed levels' pictures, scaled to 600
+# pixels wide by ImageMagick.
+.PHONY: doc-images
+doc-images: $(PNR_DIR)/mcf_top_final.png $(PNR_DIR)/mcf_station_final.png
+	convert -resize 600x $(PNR_DIR)/mcf_top_final.png doc/images/mcf_top.png
+	convert -resize 600x $(PNR_DIR)/mcf_station_final.png doc/images/mcf_station.png

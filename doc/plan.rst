@@ -432,8 +432,8 @@ rows partition um      channel um   top util.
 138  2543.0 x 529.2    11.3         54.1%
 ==== ================= ============ ==========
 
-At 137 rows the station's core is 2552.16 x 517.86 um inside a die of
-2561.76 x 525.42 um. The SRAMs sit at the north edge of the core with a
+At 137 rows the station's core is 2551.68 x 517.86 um inside a die of
+2561.28 x 525.42 um. The SRAMs sit at the north edge of the core with a
 20.16 um gap and halos of 10.08 um (east, west, gap) and 4.2 um (south). The
 pin band under them is 128.29 um (33 rows), well over the 60 um minimum, and
 its top two rows hold the 64 read-data capture flops, each under its B_DOUT
@@ -490,6 +490,29 @@ After detailed routing, an ECO stage repairs setup and hold in rounds on the
 extracted routes. Sign-off's extraction reads more load on long nets than the
 flow's (0.46 ns less slack on the worst path of the first routed top), so the
 ECO aims at 0.6 ns of setup slack.
+
+Outline at RTL freeze
+~~~~~~~~~~~~~~~~~~~~~
+
+The RTL was frozen at commit 7ead0d9, the last commit that changed rtl/.
+Later RTL changes need a reason from a report, a review or a failing test.
+The outline below is fixed with it. It is derived, as above, from the
+scan-inserted netlists of that RTL at 52% starting utilization (the
+floorplan check counts 52.5% in the station and 53.4% in the top):
+
+=============================== ==========================================
+item                            size
+=============================== ==========================================
+top die                         2830.56 x 2177.28 um, 6,162,922 um2, 1.300:1
+top core                        2820.96 x 2169.72 um (3.78 um north and
+                                south, 4.8 um west and east)
+partition (mcf_station) die     2561.28 x 525.42 um, four, R0, stacked
+partition core                  2551.68 x 517.86 um
+west strip                      116.64 um
+east strip                      133.44 um
+channels                        three plain channels of 22.68 um
+partition halo in the strips    4.8 um
+=============================== ==========================================
 
 Power
 -----

@@ -6,7 +6,7 @@ slow_1p08V_125C in func mode, with 5% derates and 0.3 ns setup uncertainty,
 unless the record says otherwise. Placed figures use estimated wires and ideal
 clocks. "n/a" marks a stage that the run did not reach. The record of each run
 gives the paths behind its figures. Hold from the clock tree on is the worst
-of all corners, which is the fast one in every row here.
+of all corners; the record names its corner.
 
 ===== ============================ ============ ======= ========= ========= ======== ====== =========== ================
 run   level                        stage        WNS ns  TNS ns    hold ns   overflow DRC    cells       cell area um2
@@ -26,7 +26,15 @@ run   level                        stage        WNS ns  TNS ns    hold ns   over
 20    mcf_station                  finish       +1.25   0         +0.07     0        0      n/a         n/a
 24    mcf_station                  sign-off     +0.774  0         +0.059    0        0      n/a         n/a
 25    mcf_station                  sign-off     +0.774  0         +0.059    0        0      23,117      464,018
+26    mcf_station                  sign-off     +0.774  0         +0.059    0        0      23,117      464,018
 30    mcf_top                      clock tree   +0.459  0         +0.051    n/a      n/a    n/a         n/a
 30    mcf_top                      global route n/a     n/a       n/a       24,820   n/a    n/a         n/a
 30    mcf_top, trial floorplan     finish       -1.153  -2.306    -0.007    0 short  0      n/a         n/a
+31    mcf_top, router fence        global route n/a     n/a       n/a       31,723   n/a    n/a         n/a
+31    mcf_top, hit pins bit by bit global route n/a     n/a       n/a       670      n/a    n/a         n/a
+31    mcf_top                      placement    +2.653  0         +0.091    n/a      n/a    n/a         n/a
+31    mcf_top                      global route +0.161  0         +0.044    0 short  n/a    n/a         n/a
+31    mcf_top                      detail route -0.368  -0.889    -0.037    0        0      n/a         n/a
+31    mcf_top                      ECO          +0.646  0         +0.042    0        0      n/a         n/a
+31    mcf_top                      sign-off     +0.040  0         +0.065    0        0      19,202      373,050
 ===== ============================ ============ ======= ========= ========= ======== ====== =========== ================
