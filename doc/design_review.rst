@@ -26,7 +26,7 @@ where that test does not exist yet.
      - In test_mode the partition's reset retime flop became a scan flop, and a 0 shifting through it reset the station.
      - serious
      - test_mode bypasses the partition's retime stage as well as the top's synchronizers.
-     - scan shift simulation through every chain (not written yet)
+     - scan shift simulation through every chain with rst_n high, alternating and walking-zero patterns (make verify: 2 station and 9 top chains, 0 mismatches after run 31)
    * - R3
      - Accepts up to 48 windows old were served, and four full events read a region that had been rewritten.
      - serious
@@ -41,7 +41,7 @@ where that test does not exist yet.
      - The area estimate left out the flops that the plan itself needs, so the 1.3:1 outline needed channels over 40 um.
      - serious
      - Flops at 63.5 um2 and other cells at 10 um2; the outline is fixed after the first scan-inserted synthesis.
-     - area report of the first synthesis (run 02) and the floorplan check
+     - area report of the first synthesis (run 02), the floorplan check in CI, and the outline at RTL freeze (run 31)
    * - R6
      - The latency table was one edge short on the SRAM read, giving L+57.
      - minor
@@ -51,7 +51,7 @@ where that test does not exist yet.
      - The SRAM has no view at fast_1p32V_m40C.
      - minor
      - The fast_1p32V_m55C view stands in, and hold on the macro inputs is padded.
-     - fast-corner hold in the first routed run (not run yet)
+     - fast-corner hold at sign-off with the m55C view (station +0.059 ns, run 26; top +0.065 ns, run 31)
    * - R8
      - rst_n had no input timing, so the frame could start one cycle off from the hit source after some start-ups.
      - serious
