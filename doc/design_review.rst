@@ -66,7 +66,7 @@ where that test does not exist yet.
      - The core-in-reset flag changed asynchronously in front of several bridge flops, which could hang the bus.
      - serious
      - The flag passes a two-flop pclk synchronizer that rst_n does not set; completion waits three edges after the acknowledge.
-     - bench run ``test=reset_apb``; crossing check of the sign-off run (not run yet)
+     - bench run ``test=reset_apb``; crossing check of the top's sign-off run (run 31, passes)
    * - R11
      - A cluster with no stored hit set its group's time spread from 0, and the overflow flag had no bit in the record.
      - serious
