@@ -91,8 +91,9 @@ rounds on the extraction, then routing of the touched nets) brought it to
 +0.117 ns and +0.043 ns with a 0.05 ns margin, but sign-off read -0.348 ns
 on the same path, from the register file's request address to its read
 data: its extraction gave the path's long nets about 9% more load. With the
-margin at 0.6 ns the ECO reached +0.646 ns in the flow, and sign-off's slack
-and electrical checks passed.
+margin at 0.6 ns the ECO reached +0.646 ns in the flow and sign-off read
++0.040 ns; with 1.0 ns it reached +1.068 ns and sign-off +0.573 ns, which
+the flow now aims at.
 
 A first look at sign-off on an earlier layout of this run had failed
 structure (the lockup latches and the byte-lane address bits were not
@@ -109,14 +110,16 @@ Result
 ------
 
 The top was built from synthesis with the flow of this run and signed off
-in full with ``--record`` (about 15 minutes with 8 jobs, DRC 830 s). The
-verdict was SIGNOFF PASS with 30 checks passed; the verdict lines are in
+in full with ``--record`` (about 15 minutes with 8 jobs, DRC about 830 s),
+first with the ECO margin at 0.6 ns and then, after the change above, at
+1.0 ns. Both runs ended in SIGNOFF PASS with 30 checks passed. The figures
+below are those of the second; its verdict lines are in
 runs/excerpts/31_top_signoff.txt.
 
 =============================== ================ ================
 figure                          flow             sign-off
 =============================== ================ ================
-setup, func, slow               +0.646 ns (ECO)  +0.040 ns
+setup, func, slow               +1.068 ns (ECO)  +0.573 ns
 setup, func, typical            +3.093 ns        +3.033 ns
 setup, func, fast               +3.697 ns        +3.672 ns
 hold, func, slow                +0.060 ns        +0.130 ns
@@ -126,7 +129,7 @@ clock skew (top's registers)    n/a              0.269 ns
 port skew                       n/a              0.096 ns
 static IR drop                  n/a              0.06% (0.76 mV)
 power on the workload           n/a              81.2 mW
-cells placed (top's own)        n/a              19,202
+cells placed (top's own)        n/a              19,201
 cells, all levels               n/a              79,809
 router violations, DRC markers  0                0, 0
 lines, branches covered         n/a              99.7%, 97.8%
@@ -138,10 +141,18 @@ of the top and the four routed stations on sign-off's parasitics passes at
 both corners in both modes (see the project checks in the README).
 
 Sign-off's worst setup path is the same as in the ECO's first try, the
-register file's read from request_address to read_data, and it leaves only
-0.040 ns where the flow reads +0.646 ns. Two things make it long: the read
+register file's read from request_address to read_data. Sign-off reads
+0.5 ns less slack on it than the flow. Two things make it long: the read
 multiplexer spans counters that the placer put in the west strip, and three
 hold delay cells (about 0.65 ns each at the slow corner) sit on each
-read_data input, because the counters' clocks arrive up to 1.3 ns before the
-read_data flops' gated clock. This is the weakest point of the top's timing
-and the next place to work on.
+read_data input, where the counters' short paths meet the read_data flops'
+gated clock. It is the weakest point of the top's timing.
+
+Antennas across the partition edges
+-----------------------------------
+
+Sign-off's antenna check does not see a partition's gates from the top, so
+the top's GDS was also run once through a stricter copy of the kit's
+antenna deck, in which no diode excuses a net, as the machine's notes
+describe (KLayout, 12 minutes on one core). It reported no marker. The copy
+is made at run time from the kit's deck and is not in the repository.

@@ -35,6 +35,8 @@ run   level                        stage        WNS ns  TNS ns    hold ns   over
 31    mcf_top                      placement    +2.653  0         +0.091    n/a      n/a    n/a         n/a
 31    mcf_top                      global route +0.161  0         +0.044    0 short  n/a    n/a         n/a
 31    mcf_top                      detail route -0.368  -0.889    -0.037    0        0      n/a         n/a
-31    mcf_top                      ECO          +0.646  0         +0.042    0        0      n/a         n/a
-31    mcf_top                      sign-off     +0.040  0         +0.065    0        0      19,202      373,050
+31    mcf_top, ECO margin 0.6 ns   ECO          +0.646  0         +0.042    0        0      n/a         n/a
+31    mcf_top, ECO margin 0.6 ns   sign-off     +0.040  0         +0.065    0        0      19,202      373,050
+31    mcf_top                      ECO          +1.068  0         +0.042    0        0      n/a         n/a
+31    mcf_top                      sign-off     +0.573  0         +0.065    0        0      19,201      373,003
 ===== ============================ ============ ======= ========= ========= ======== ====== =========== ================

@@ -15,16 +15,16 @@ mcf_station,timed_endpoints,28442
 mcf_station,wire_length_um,1.46736e+06
 mcf_top,bench_trigger_latency,56
 mcf_top,bench_window_cycles,20
-mcf_top,cell_area_um2,373050
+mcf_top,cell_area_um2,373003
 mcf_top,core_area_um2,6.12069e+06
 mcf_top,die_area_um2,6.16292e+06
 mcf_top,excepted_endpoints,366
 mcf_top,exceptions,16
-mcf_top,hold_slack_ns,0.065043
+mcf_top,hold_slack_ns,0.065067
 mcf_top,max_delays_ns,9
 mcf_top,period_ns,9.98
-mcf_top,power_mw,81.2143
-mcf_top,setup_slack_ns,0.039964
+mcf_top,power_mw,81.2137
+mcf_top,setup_slack_ns,0.572673
 mcf_top,synth_cells,12724
 mcf_top,timed_endpoints,20839
-mcf_top,wire_length_um,1.85996e+06
+mcf_top,wire_length_um,1.85986e+06

@@ -19,22 +19,22 @@ hardened and placed four times in the top level, `mcf_top`.
 The RTL is frozen at commit 7ead0d9, and the outline with it (see the
 design plan, Floorplan, Outline at RTL freeze). Both levels reach GDS from a
 clean checkout with `make signoff`, and both sign off: SIGNOFF PASS for
-`mcf_station` (run 26) and for `mcf_top` with the stations by their Liberty
-views (run 31). What is still open is listed below.
+`mcf_station` (run 26, commit 1ac4133) and for `mcf_top` with the stations
+by their Liberty views (run 31, commit 5b29768). What is still open is listed below.
 
 | target (specification) | measured | run | commit |
 |---|---|---|---|
-| clk_core 9.98 ns at slow_1p08V_125C, setup | station +0.774 ns; top +0.040 ns (sign-off, the stations by their Liberty views) | 26, 31 | 1ac4133 |
-| hold at the fast corner | station +0.059 ns; top +0.065 ns | 26, 31 | 1ac4133 |
-| flat timing through the partitions | passes at slow and fast, func and shift: setup +0.039 ns, hold +0.054 ns (project check, sign-off parasitics) | 31 | 1ac4133 |
-| trigger word at most 58 cycles after the last hit slot | 56 cycles (bench, workload run) | 26, 31 | 1ac4133 |
-| one trigger word per 20-cycle window | 20 cycles | 26, 31 | 1ac4133 |
-| about 18,000 cells a partition, 13,000 at the top | 17,769 and 12,261 synthesized (N_SLOTS = 7) | 02, 03 | 50f32bd |
-| outline 1.3:1, 52% starting utilization, channels at most 40 um | die 2830.56 x 2177.28 um (1.300:1); 52.5% station, 53.4% top; channels 22.68 um | 31 | 1ac4133 |
-| static IR drop at most 3% a rail (1.5% a level) | station 0.09%; top 0.06% | 26, 31 | 1ac4133 |
-| routing: partitions Metal1 to Metal5, top to TopMetal1 | 0 router violations, 0 DRC markers at both levels | 26, 31 | 1ac4133 |
-| requirement 8: sky130 reference and IHP netlists equal | equal over 4,119 cycles of the workload, 203 trigger words and 444 readout words (routed netlists) | 31 | 1ac4133 |
-| sign-off | station SIGNOFF PASS (28 checks); top SIGNOFF PASS (30 checks) | 26, 31 | 1ac4133 |
+| clk_core 9.98 ns at slow_1p08V_125C, setup | station +0.774 ns; top +0.573 ns (sign-off, the stations by their Liberty views) | 26, 31 | 1ac4133 (station), 5b29768 (top) |
+| hold at the fast corner | station +0.059 ns; top +0.065 ns | 26, 31 | 1ac4133 (station), 5b29768 (top) |
+| flat timing through the partitions | passes at slow and fast, func and shift: setup +0.572 ns, hold +0.054 ns (project check, sign-off parasitics) | 31 | 5b29768 |
+| trigger word at most 58 cycles after the last hit slot | 56 cycles (bench, workload run) | 26, 31 | 1ac4133 (station), 5b29768 (top) |
+| one trigger word per 20-cycle window | 20 cycles | 26, 31 | 1ac4133 (station), 5b29768 (top) |
+| about 18,000 cells a partition, 13,000 at the top | 17,783 and 12,261 at the first synthesis (N_SLOTS = 7) | 02, 03 | 50f32bd |
+| outline 1.3:1, 52% starting utilization, channels at most 40 um | die 2830.56 x 2177.28 um (1.300:1); 52.5% station, 53.4% top; channels 22.68 um | 31 | 5b29768 |
+| static IR drop at most 3% a rail (1.5% a level) | station 0.09%; top 0.06% | 26, 31 | 1ac4133 (station), 5b29768 (top) |
+| routing: partitions Metal1 to Metal5, top to TopMetal1 | 0 router violations, 0 DRC markers at both levels | 26, 31 | 1ac4133 (station), 5b29768 (top) |
+| requirement 8: sky130 reference and IHP netlists equal | equal over 4,119 cycles of the workload, 203 trigger words and 444 readout words (routed netlists) | 31 | 5b29768 |
+| sign-off | station SIGNOFF PASS (28 checks); top SIGNOFF PASS (30 checks) | 26, 31 | 1ac4133 (station), 5b29768 (top) |
 
 Run numbers refer to `runs/runs.rst` and the records beside it.
 
@@ -50,20 +50,21 @@ Run numbers refer to `runs/runs.rst` and the records beside it.
 
 ### Open
 
-- The top's worst setup path, the register file's read from its request
-  address to its read data, leaves 0.040 ns at sign-off, where the flow
-  reads 0.646 ns: sign-off's extraction gives its long nets more load, and
-  three hold delay cells sit on each read-data input (run 31).
+- The flow reads about 0.5 ns more setup slack than sign-off on the top's
+  worst path (the register file's read), as sign-off's extraction gives long
+  nets more load, so the top's ECO aims at 1.0 ns; three hold delay cells
+  sit on each of that path's read-data inputs (run 31).
 - The project's clock report holds the registers' skew to the tree's own
-  bound of 0.150 ns and fails: 0.158 ns in the station, 0.242 ns in the top
+  bound of 0.150 ns and fails: 0.158 ns in the station, 0.243 ns in the top
   and 0.307 ns flat (`signoff/pending`). Sign-off's clocks check passes.
 - The register file's and the combiner's landing registers for the router's
   counts and flags stand in the west strip, so those crossings are
   registered at the west end only; timing passes, and fixing them in the
   east strip pulled logic into the channels (run 31).
-- The stricter antenna deck that the machine's notes describe was not run on
-  the top's GDS; the top places a diode beside every partition pin and every
-  gate a partition drives, and sign-off's antenna check passes.
+- Antennas across the partition edges are outside sign-off's antenna check.
+  A stricter copy of the kit's deck, made at run time, found no marker in
+  the top's GDS in one run by hand (run 31); it is not a make target and
+  has not been seen to fail on a bad input.
 
 ## Documents
 
