@@ -142,3 +142,38 @@ $(PNR_DIR)/mcf_top_final.png: $(TOP_DIR)/final.def flow/lib/picture.tcl
 		$(OPENROAD) flow/lib/picture.tcl > $(TOP_DIR)/logs/final_picture.log 2>&1 \
 		|| { tail -20 $(TOP_DIR)/logs/final_picture.log; exit 1; }
 	@echo "mcf_top: $@"
+
+# HAND-OFF
+# The top's own views for the chip, each corner in a session of its own, and
+# the hand-off folder with GDS, LEF, Liberty, netlist, SPEF and constraints.
+TOP_FINAL_VIEWS = $(addprefix $(TOP_DIR)/final/mcf_top,.lef _slow.lib _typ.lib _fast.lib)
+HANDOFF_DIR ?= build/handoff
+
+# run_handoff_view: corner
+define run_handoff_view
+	@echo "mcf_top: hand-off views at $(1)"
+	@mkdir -p $(TOP_DIR)/final
+	@$(call PNR_ENV,mcf_top) PARTITION_DIR=$(TOP_PARTITION_DIR) RC_RULES=$(RC_RULES) VIEW_CORNER=$(1) VIEW_DIR=$(TOP_DIR)/final \
+		laypnr -threads $(STAGE_THREADS) -no_splash -exit -log $(TOP_DIR)/logs/handoff_view_$(1).log flow/lib/handoff_views.tcl > /dev/null \
+		|| { tail -30 $(TOP_DIR)/logs/handoff_view_$(1).log; exit 1; }
+endef
+
+$(TOP_DIR)/final/mcf_top.lef $(TOP_DIR)/final/mcf_top_slow.lib &: $(TOP_DIR)/final.odb flow/lib/handoff_views.tcl
+	$(call run_handoff_view,slow)
+
+$(TOP_DIR)/final/mcf_top_typ.lib: $(TOP_DIR)/final.odb flow/lib/handoff_views.tcl
+	$(call run_handoff_view,typ)
+
+$(TOP_DIR)/final/mcf_top_fast.lib: $(TOP_DIR)/final.odb flow/lib/handoff_views.tcl
+	$(call run_handoff_view,fast)
+
+.PHONY: handoff
+handoff: $(TOP_DIR)/final.gds $(TOP_DIR)/final.v $(TOP_FINAL_VIEWS) $(STATION_FINAL_VIEWS)
+	rm -rf $(HANDOFF_DIR)
+	mkdir -p $(HANDOFF_DIR)
+	cp $(TOP_DIR)/final.gds $(HANDOFF_DIR)/mcf_top.gds
+	cp $(TOP_DIR)/final.v $(HANDOFF_DIR)/mcf_top.v
+	cp $(STATION_DIR)/final.v $(HANDOFF_DIR)/mcf_station.v
+	cp $(TOP_FINAL_VIEWS) $(TOP_DIR)/final/mcf_top_*.spef $(STATION_DIR)/final/mcf_station_*.spef $(HANDOFF_DIR)/
+	cp constraints/mcf_top.func.sdc constraints/mcf_top.shift.sdc $(HANDOFF_DIR)/
+	@ls $(HANDOFF_DIR)
