@@ -73,6 +73,8 @@ Run numbers refer to `runs/runs.rst` and the records beside it.
 - `doc/interface.rst`: ports, pin order, word formats, readout frame,
   register map and reset behaviour, as the block's users see them.
 - `doc/design_review.rst`: the review findings and the tests that cover them.
+- `doc/integration.rst`: views, outline, power, clocks and sign-off state for
+  the chip team.
 - `runs/runs.rst`: the table of runs, with a record of each run that decided
   something; `runs/excerpts/` keeps short excerpts of sign-off reports.
 - `signoff/pending`: what sign-off still fails, a row each, with its figure.
@@ -97,5 +99,6 @@ Everything that names them is in `tools/`.
 | `make sim TEST=workload` | one bench run in the simulator |
 | `make verify` | the project's own checks: scan shift, four-state reset, reference comparison, flat timing, clock report |
 | `make signoff` | every level to GDS, the whole sign-off run of each, and `make verify` |
+| `make handoff` | the top's GDS, LEF, Liberty for each corner, netlists, SPEF and constraints in `build/handoff` |
 
 Build results go to `build/`, which is never committed.
