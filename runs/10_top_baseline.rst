@@ -1,8 +1,8 @@
 10: both levels placed before the crossings were fixed
 ======================================================
 
-We placed both levels again from the netlists of this round's start, before
-any change, to see where the top stood once the constraint faults of run 05
+Both levels were placed again from the netlists of this round's start,
+before any change, to see where the top stood once the constraint faults of run 05
 were fixed. The flow still ended its resize stage with buffer_ports and
 repair_design, so no setup repair had run, and the clocks are ideal.
 
@@ -41,7 +41,7 @@ west strip:
    u_accept.g_entry[2].stored[8]$_DFF_PP0_/SCD   limit 2.51  slew 3.55  (VIOLATED)
    u_accept.g_entry[3].stored[6]$_DFF_PP0_/Q     limit 0.30  cap  0.47  (VIOLATED)
 
-We counted 120 signal nets whose pins lie more than 1.5 mm apart east to
+A count found 120 signal nets whose pins lie more than 1.5 mm apart east to
 west. They carry the crossings that run 05 named, the reset and the scan
 links between the strips, and the buffers that repair put on them at either
 end. None has a repeater between the strips, since the channels have no

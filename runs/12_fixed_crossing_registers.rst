@@ -2,17 +2,14 @@
 ======================================================
 
 Run 11 met timing, but the placer left most landing registers at the west
-end of their crossings. We tried three ways of holding them in the strips
-that the data flow gives them. All started from run 11's netlist, floorplan
+end of their crossings. Three ways of holding them in the strips
+that the data flow gives them were tried. All started from run 11's netlist, floorplan
 and flow, and none was kept.
 
 Strip regions. An inclusive region over each strip, with every register of
 the top's modules a member of its strip's group, stopped global placement at
-once:
-
-.. code-block:: text
-
-   [ERROR GPL-0301] Utilization 18843.378 % exceeds 100% in region top-level.
+once: the cells left outside the groups filled 188 times the area left to
+them (the placer's message is in tools/logs/12_global_place.txt).
 
 The placer keeps cells outside the groups out of the regions, and the
 flattened logic cells carry no module name to put them in a group.
@@ -42,5 +39,5 @@ lane registers missed by up to 4.80 ns, and slews reached 4.06 ns on a scan
 link.
 
 Fixed cells make this placer's timing-driven passes go wrong across the
-whole top, not only on the crossings, so we keep run 11's placement and
-leave the landing registers to it. The station was not touched.
+whole top, not only on the crossings, so run 11's placement is kept and
+leaves the landing registers to it. The station was not touched.

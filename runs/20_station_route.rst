@@ -11,12 +11,11 @@ Clock tree
 ----------
 
 The tree was built with leaf clusters of 8, the libraries' fanout limit, and
-a skew bound of 150 ps. It took 843 buffers in 9 levels:
-
-.. code-block:: text
-
-   [INFO CTS-0901]  Latency 1546.4 - 1654.5 ps, skew 108.1 ps, largest slew at a register 84.8 ps, wire 109748 um
-   [WARNING CTS-0927] clk_core reaches a clock gate or divider 874.2 ps before its last register.
+a skew bound of 150 ps. It took 843 buffers in 9 levels, with a
+latency of 1546.4 to 1654.5 ps, skew 108.1 ps, 84.8 ps of slew at the worst
+register and 109,748 um of wire, with a clock gate reached 874.2 ps before
+the last register (the tree builder's lines are in
+tools/logs/20_station_cts.txt).
 
 report_clock_skew gives 1.21 ns, because it pairs the label map's read gate,
 which sits high in the tree, with the latest register. The registers
@@ -42,9 +41,9 @@ picoseconds at every corner, on a write-data input of the lane 1 SRAM:
 
 The clock wire to the SRAM pins came out about 0.16 ns longer on the global
 routes than the placement estimate had it, so the 0.1 ns of extra hold margin
-given to the macro inputs behind the tree was used up. We now repair hold
+given to the macro inputs behind the tree was used up. The flow now repairs hold
 once more on the global routes, with the same extra margin at the SRAM clock
-pins, and route the new buffers incrementally before the antenna repair.
+pins, and routes the new buffers incrementally before the antenna repair.
 
 ======================= ================ ================
 figure                  before           after

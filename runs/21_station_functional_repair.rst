@@ -4,13 +4,12 @@
 Run 20 spent its setup repair behind the tree on paths from test_mode through
 the reset bypass to the reset pins of the totals and the sweep. Sign-off never
 times these, because both modes hold test_mode by case analysis. The repair
-resized 1,470 cells, and its worst endpoint was one of them:
+resized 1,470 cells, and its worst endpoint was one of them, at
+a WNS of -0.700 ns, TNS of -458.5 ns over 1,838 endpoints, the worst at
+u_totals.g_slot[4].valid's RESET_B (the repair's table row is in
+tools/logs/21_station_repair.txt).
 
-.. code-block:: text
-
-   0 |  0 |    0 | 0 | 0 | 0 | +0.0% | -0.700 | -458.5 | 1838 | u_totals.g_slot\[4\].valid$_DFFE_PP0P_/RESET_B
-
-We now read the flow constraints after the tree and hold scan_en and
+The flow now reads its constraints after the tree and holds scan_en and
 test_mode at 0 for setup repair, which is then the functional mode. For hold
 repair both are set free again, so that the scan links and the reset bypass,
 which the shift mode times, are padded in the same pass. Buffer removal is

@@ -15,13 +15,12 @@ behind their clock pins (1.28 to 1.93 ns at the slow corner), so the station
 pins are reached about 1.1 ns after the port and the top's own registers up
 to 2.65 ns after it:
 
-.. code-block:: text
+clk_core: latency 1134.0 to 2653.6 ps over station pins and registers,
+1519.7 ps apart, 103,424 um of wire, and the top's registers 377.0 ps apart
+by the timer; pclk: latency 1313.1 to 1330.3 ps, 17.2 ps of skew, 5,988 um
+of wire (the tree builder's lines are in tools/logs/30_top_cts_groute.txt).
 
-   [INFO CTS-0901]  Latency 1134.0 - 2653.6 ps, skew 1519.7 ps, largest slew at a register 84.3 ps, wire 103424 um
-   [WARNING CTS-0928] By the timer the registers of clk_core lie 377.0 ps apart, over all ways and edges, derates included.
-   [INFO CTS-0901]  Latency 1313.1 - 1330.3 ps, skew 17.2 ps, largest slew at a register 48.9 ps, wire 5988 um
-
-The CTS-0901 skew of clk_core pairs the station pins with the top's
+The tree builder's skew of clk_core pairs the station pins with the top's
 registers. pclk (91 registers) got a tree of 28 buffers. Setup repair behind
 the tree resized 436 cells, and hold repair added 92 buffers.
 
@@ -40,11 +39,10 @@ Global route
 
 Global routing overflowed by far and was stopped:
 
-.. code-block:: text
-
-   [INFO GRT-9038] Overflow: 65781 tracks on 24867 gcell edges, 16271 edges short of tracks.
-   [WARNING GRT-1285] 967 nets must cross the edge of the area from (0.0, 676.8) to (86.4, 1490.4) um,
-     but at these settings the router counts 445 tracks across it, so the route can't finish.
+65,781 tracks of overflow on 24,867 gcell edges, 16,271 of them short of
+tracks, with 967 nets to cross the edge of the area from (0.0, 676.8) to
+(86.4, 1490.4) um where the router counted 445 tracks (its lines are in
+tools/logs/30_top_cts_groute.txt).
 
 Nearly all of it is vertical demand in the west strip. Counting nets across
 horizontal cuts of the 71.5 um strip gives up to 492, against about 210
