@@ -156,3 +156,18 @@ the top's GDS was also run once through a stricter copy of the kit's
 antenna deck, in which no diode excuses a net, as the machine's notes
 describe (KLayout, 12 minutes on one core). It reported no marker. The copy
 is made at run time from the kit's deck and is not in the repository.
+
+Clean rebuild
+-------------
+
+``make signoff`` was then run in a fresh clone of commit fd84d67, with an
+empty build folder: it rebuilt both levels from the RTL to GDS, ran both
+whole sign-off runs and the project's checks in 30 minutes. Both levels
+ended in SIGNOFF PASS, now with the record check comparing their figures to
+runs/signoff.csv (station 29 checks, top 31). The project's checks passed
+but for the clock report's own skew bound, so the make target ended with an
+error, as it should while that row stands in signoff/pending.
+
+A trial with the station's tree bound at 0.10 ns in place of 0.15 ns left its
+registers 0.156 ns apart on the flow's extraction (0.143 ns at 0.15 ns), so
+the bound does not steer that skew, and the setting was not changed.
