@@ -33,7 +33,7 @@ ci-early-top: place-top
 # project's own checks.
 
 .PHONY: signoff signoff-station signoff-top
-signoff: signoff-station signoff-top verify
+signoff: signoff-station signoff-top antenna-strict verify
 
 signoff-station: finish-station
 	signoff run signoff/mcf_station.toml -j 8
@@ -47,3 +47,26 @@ signoff-top: signoff-station finish-top
 doc-images: $(PNR_DIR)/mcf_top_final.png $(PNR_DIR)/mcf_station_final.png
 	convert -resize 600x $(PNR_DIR)/mcf_top_final.png doc/images/mcf_top.png
 	convert -resize 600x $(PNR_DIR)/mcf_station_final.png doc/images/mcf_station.png
+
+# STRICT ANTENNA CHECK
+# Sign-off reads the partitions as abstracts with no antenna values, so it
+# cannot judge nets that cross their edges. A stricter copy of the kit's
+# antenna deck, written at build time, judges the top's GDS with the
+# partitions in it. It must first flag a bad case, an inverter whose input
+# hangs on 600 um of Metal2 with no diode.
+ANTENNA_DIR = build/verify/antenna
+KIT_DECK_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
+
+.PHONY: antenna-strict
+antenna-strict: $(PNR_DIR)/mcf_top/final.gds scripts/strict_antenna_deck.py scripts/antenna_bad_case.py scripts/count_markers.py
+	rm -rf $(ANTENNA_DIR)
+	mkdir -p $(ANTENNA_DIR)
+	python3 scripts/strict_antenna_deck.py $(KIT_DECK_DIR) $(ANTENNA_DIR)/strict.drc
+	klayout -b -r scripts/antenna_bad_case.py -rd cells=$(KIT_CELL_GDS) -rd out=$(ANTENNA_DIR)/bad.gds
+	klayout -b -r $(ANTENNA_DIR)/strict.drc -rd input=$(abspath $(ANTENNA_DIR)/bad.gds) -rd topcell=antenna_bad \
+		-rd report=$(abspath $(ANTENNA_DIR)/bad.lyrdb) > $(ANTENNA_DIR)/bad.log 2>&1
+	python3 scripts/count_markers.py $(ANTENNA_DIR)/bad.lyrdb some "bad case"
+	klayout -b -r $(ANTENNA_DIR)/strict.drc -rd input=$(abspath $(PNR_DIR)/mcf_top/final.gds) -rd topcell=mcf_top \
+		-rd report=$(abspath $(ANTENNA_DIR)/mcf_top.lyrdb) > $(ANTENNA_DIR)/mcf_top.log 2>&1
+	python3 scripts/count_markers.py $(ANTENNA_DIR)/mcf_top.lyrdb zero mcf_top
+	@echo "ANTENNA STRICT PASS"

@@ -73,5 +73,5 @@ passes at the slow and fast corners in both modes. The top's worst setup
 path, in the register file, leaves 0.57 ns at sign-off. Sign-off's antenna
 check does not see the partitions' gates from the top; the top puts a diode
 beside every partition input and every gate a partition drives, and a
-stricter copy of the kit's antenna deck, run once on the block's GDS, found
-no marker.
+stricter copy of the kit's antenna deck (``make antenna-strict``) finds no
+marker in the block's GDS.

@@ -152,10 +152,13 @@ Antennas across the partition edges
 -----------------------------------
 
 Sign-off's antenna check does not see a partition's gates from the top, so
-the top's GDS was also run once through a stricter copy of the kit's
-antenna deck, in which no diode excuses a net, as the machine's notes
-describe (KLayout, 12 minutes on one core). It reported no marker. The copy
-is made at run time from the kit's deck and is not in the repository.
+the top's GDS is also judged by a stricter copy of the kit's antenna deck, in
+which no diode excuses a net that reaches it only on a higher layer, as the
+machine's notes describe. ``make antenna-strict`` writes the copy at build
+time from the kit's deck (it is not in the repository), runs it first on a
+bad case, an inverter whose input hangs on 600 um of Metal2 with no diode
+(12 markers, Ant.b on Metal2 and above), and then on the top's GDS (no
+marker, about 12 minutes on one core).
 
 Clean rebuild
 -------------

@@ -46,7 +46,9 @@ Run numbers refer to `runs/runs.rst` and the records beside it.
 - Both levels synthesized, placed, routed and finished to GDS, and both
   sign off. The project's checks pass: scan shift through all 11 chains,
   four-state reset, the sky130 reference against the routed IHP netlists,
-  flat timing.
+  flat timing, and a strict antenna check of the top's GDS with the
+  partitions in it (which sign-off's antenna check cannot see into): no
+  marker on the top, 12 on its bad case.
 
 ### Open
 
@@ -61,10 +63,6 @@ Run numbers refer to `runs/runs.rst` and the records beside it.
   counts and flags stand in the west strip, so those crossings are
   registered at the west end only; timing passes, and fixing them in the
   east strip pulled logic into the channels (run 31).
-- Antennas across the partition edges are outside sign-off's antenna check.
-  A stricter copy of the kit's deck, made at run time, found no marker in
-  the top's GDS in one run by hand (run 31); it is not a make target and
-  has not been seen to fail on a bad input.
 
 ## Documents
 
@@ -98,7 +96,8 @@ Everything that names them is in `tools/`.
 | `make check-floorplan` | floorplan and scan targets on the placed levels |
 | `make sim TEST=workload` | one bench run in the simulator |
 | `make verify` | the project's own checks: scan shift, four-state reset, reference comparison, flat timing, clock report |
-| `make signoff` | every level to GDS, the whole sign-off run of each, and `make verify` |
+| `make signoff` | every level to GDS, the whole sign-off run of each, `make antenna-strict` and `make verify` |
+| `make antenna-strict` | a stricter copy of the kit's antenna deck, written at build time, on a bad case and then on the top's GDS |
 | `make handoff` | the top's GDS, LEF, Liberty for each corner, netlists, SPEF and constraints in `build/handoff` |
 
 Build results go to `build/`, which is never committed.
