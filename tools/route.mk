@@ -17,7 +17,7 @@ RC_RULES ?= $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.
 define run_route_stage
 	@mkdir -p $(PNR_DIR)/$(1)/logs $(PNR_DIR)/$(1)/reports
 	@echo "$(1): $(3)"
-	@$(call PNR_ENV,$(1)) RC_RULES=$(RC_RULES) /usr/bin/time -f "$(1) $(3): %e s, %M kB" -o $(PNR_DIR)/$(1)/logs/$(3).time \
+	@$(call PNR_ENV,$(1)) RC_RULES=$(RC_RULES) ROUTED_STAGE=10_eco /usr/bin/time -f "$(1) $(3): %e s, %M kB" -o $(PNR_DIR)/$(1)/logs/$(3).time \
 		laypnr -threads $(4) -no_splash -exit -log $(PNR_DIR)/$(1)/logs/$(3).log flow/lib/$(2).tcl > /dev/null \
 		|| { tail -30 $(PNR_DIR)/$(1)/logs/$(3).log; exit 1; }
 	@cat $(PNR_DIR)/$(1)/logs/$(3).time
@@ -56,16 +56,19 @@ cts-station: $(STATION_DIR)/8_cts.odb
 route-station: $(STATION_DIR)/10_droute.odb
 finish-station: $(STATION_DIR)/final.gds $(STATION_FINAL_VIEWS) $(PNR_DIR)/mcf_station_final.png
 
-$(STATION_DIR)/8_cts.odb: $(STATION_DIR)/7_place.odb flow/lib/cts.tcl flow/mcf_station/clock.tcl constraints/mcf_station.func.sdc
+$(STATION_DIR)/8_cts.odb: $(STATION_DIR)/7_place.odb flow/lib/cts.tcl tools/hooks/cts.tcl flow/mcf_station/clock.tcl constraints/mcf_station.func.sdc
 	$(call run_route_stage,mcf_station,cts,8_cts,$(STAGE_THREADS))
 
 $(STATION_DIR)/9_groute.odb: $(STATION_DIR)/8_cts.odb flow/lib/groute.tcl flow/mcf_station/route.tcl
 	$(call run_route_stage,mcf_station,groute,9_groute,$(STAGE_THREADS))
 
-$(STATION_DIR)/10_droute.odb: $(STATION_DIR)/9_groute.odb flow/lib/droute.tcl
+$(STATION_DIR)/10_droute.odb: $(STATION_DIR)/9_groute.odb flow/lib/droute.tcl flow/lib/extract.tcl
 	$(call run_route_stage,mcf_station,droute,10_droute,$(ROUTE_THREADS))
 
-$(STATION_DIR)/final.odb $(STATION_DIR)/final.def &: $(STATION_DIR)/10_droute.odb flow/lib/finish.tcl
+$(STATION_DIR)/10_eco.odb: $(STATION_DIR)/10_droute.odb flow/lib/eco.tcl flow/lib/extract.tcl flow/mcf_station/eco.tcl
+	$(call run_route_stage,mcf_station,eco,10_eco,$(ROUTE_THREADS))
+
+$(STATION_DIR)/final.odb $(STATION_DIR)/final.def &: $(STATION_DIR)/10_eco.odb flow/lib/finish.tcl flow/lib/extract.tcl
 	$(call run_route_stage,mcf_station,finish,11_finish,$(STAGE_THREADS))
 
 $(STATION_DIR)/final.gds: $(STATION_DIR)/final.def
@@ -110,19 +113,19 @@ cts-top: $(TOP_DIR)/8_cts.odb
 route-top: $(TOP_DIR)/10_droute.odb
 finish-top: $(TOP_DIR)/final.gds $(PNR_DIR)/mcf_top_final.png
 
-$(TOP_DIR)/8_cts.odb: $(TOP_DIR)/7_place.odb flow/lib/cts.tcl constraints/mcf_top.flow.sdc constraints/mcf_top.func.sdc $(TOP_ROUTE_DEPS)
+$(TOP_DIR)/8_cts.odb: $(TOP_DIR)/7_place.odb flow/lib/cts.tcl tools/hooks/cts.tcl constraints/mcf_top.flow.sdc constraints/mcf_top.func.sdc $(TOP_ROUTE_DEPS)
 	$(call run_top_stage,cts,8_cts,$(STAGE_THREADS))
 
 $(TOP_DIR)/9_groute.odb: $(TOP_DIR)/8_cts.odb flow/lib/groute.tcl $(TOP_ROUTE_DEPS)
 	$(call run_top_stage,groute,9_groute,$(STAGE_THREADS))
 
-$(TOP_DIR)/10_droute.odb: $(TOP_DIR)/9_groute.odb flow/lib/droute.tcl $(TOP_ROUTE_DEPS)
+$(TOP_DIR)/10_droute.odb: $(TOP_DIR)/9_groute.odb flow/lib/droute.tcl flow/lib/extract.tcl $(TOP_ROUTE_DEPS)
 	$(call run_top_stage,droute,10_droute,$(ROUTE_THREADS))
 
-$(TOP_DIR)/10_eco.odb: $(TOP_DIR)/10_droute.odb flow/lib/eco.tcl $(TOP_ROUTE_DEPS)
+$(TOP_DIR)/10_eco.odb: $(TOP_DIR)/10_droute.odb flow/lib/eco.tcl flow/lib/extract.tcl flow/mcf_top/eco.tcl $(TOP_ROUTE_DEPS)
 	$(call run_top_stage,eco,10_eco,$(ROUTE_THREADS))
 
-$(TOP_DIR)/final.odb $(TOP_DIR)/final.def $(TOP_DIR)/final.v &: $(TOP_DIR)/10_eco.odb flow/lib/finish.tcl $(TOP_ROUTE_DEPS)
+$(TOP_DIR)/final.odb $(TOP_DIR)/final.def $(TOP_DIR)/final.v &: $(TOP_DIR)/10_eco.odb flow/lib/finish.tcl flow/lib/extract.tcl $(TOP_ROUTE_DEPS)
 	$(call run_top_stage,finish,11_finish,$(STAGE_THREADS))
 
 # The station's GDS is read first, and the routed DEF after it with blend
@@ -167,13 +170,74 @@ $(TOP_DIR)/final/mcf_top_typ.lib: $(TOP_DIR)/final.odb flow/lib/handoff_views.tc
 $(TOP_DIR)/final/mcf_top_fast.lib: $(TOP_DIR)/final.odb flow/lib/handoff_views.tcl
 	$(call run_handoff_view,fast)
 
+# HAND-OFF CONSTRAINTS
+# One stand-alone SDC for each mode and corner, in which the port delays that
+# the committed constraints take from the clock tree stand as numbers.
+HANDOFF_MODES = func shift
+HANDOFF_CORNERS = slow typ fast
+HANDOFF_SDCS = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(TOP_DIR)/final/mcf_top_$(mode)_$(corner).sdc))
+
+# run_handoff_sdc: mode, corner
+define run_handoff_sdc
+	@echo "mcf_top: hand-off constraints, $(1) at $(2)"
+	@$(call PNR_ENV,mcf_top) HANDOFF_MODE=$(1) HANDOFF_CORNER=$(2) HANDOFF_SOURCE_SDC=constraints/mcf_top.$(1).sdc \
+		HANDOFF_SDC=$(TOP_DIR)/final/mcf_top_$(1)_$(2).sdc HANDOFF_DB=$(TOP_DIR)/final.odb \
+		HANDOFF_SPEF=$(TOP_DIR)/final/mcf_top_$(2).spef HANDOFF_PARTITION_LIB=$(TOP_PARTITION_DIR)/mcf_station_$(2).lib \
+		laypnr -threads $(STAGE_THREADS) -no_splash -exit -log $(TOP_DIR)/logs/handoff_sdc_$(1)_$(2).log scripts/handoff_sdc.tcl > /dev/null \
+		|| { tail -30 $(TOP_DIR)/logs/handoff_sdc_$(1)_$(2).log; exit 1; }
+endef
+
+$(TOP_DIR)/final/mcf_top_func_%.sdc: $(TOP_DIR)/final/mcf_top_%.lib $(TOP_DIR)/final.odb constraints/mcf_top.func.sdc scripts/handoff_sdc.tcl
+	$(call run_handoff_sdc,func,$*)
+
+$(TOP_DIR)/final/mcf_top_shift_%.sdc: $(TOP_DIR)/final/mcf_top_%.lib $(TOP_DIR)/final.odb constraints/mcf_top.shift.sdc scripts/handoff_sdc.tcl
+	$(call run_handoff_sdc,shift,$*)
+
+# HAND-OFF CHECKS
+# Bad inputs that must make each check fail:
+#   make check-handoff HANDOFF_DIR=DIR      with one view removed from a copy, or one emptied
+#   make handoff-timing HANDOFF_DIR=DIR     with one port delay of a copied hand-off SDC changed
+HANDOFF_CHECK_DIR ?= build/verify/handoff
+
+.PHONY: check-handoff handoff-timing
+check-handoff: scripts/check_handoff.py doc/interface.rst
+	python3 scripts/check_handoff.py $(HANDOFF_DIR) --interface doc/interface.rst \
+		--layer-map $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.map
+
+# Each mode and corner is timed twice, port by port: the routed top's
+# database with the committed constraints, and the hand-off views alone with
+# the hand-off SDC.
+HANDOFF_TIMING_CORNERS ?= slow fast
+handoff-timing: scripts/port_slacks.tcl scripts/compare_port_slacks.py
+	@mkdir -p $(HANDOFF_CHECK_DIR)
+	@status=0; for corner in $(HANDOFF_TIMING_CORNERS); do for mode in $(HANDOFF_MODES); do \
+		run=$(HANDOFF_CHECK_DIR)/$${mode}_$$corner; \
+		for view in mcf_top.v mcf_top_$$corner.spef mcf_station_$$corner.lib mcf_top_$${mode}_$$corner.sdc; do \
+			test -s $(HANDOFF_DIR)/$$view || { echo "missing $(HANDOFF_DIR)/$$view"; status=1; }; done; \
+		test -s $(TOP_DIR)/final.odb || { echo "missing $(TOP_DIR)/final.odb"; status=1; }; \
+		test $$status = 0 || break 2; \
+		$(call PNR_ENV,mcf_top) PORT_CORNER=$$corner PORT_PARTITION_LIB=$(TOP_PARTITION_DIR)/mcf_station_$$corner.lib \
+			PORT_SPEF=$(HANDOFF_DIR)/mcf_top_$$corner.spef PORT_SESSION=committed PORT_DB=$(TOP_DIR)/final.odb \
+			PORT_SDC=constraints/mcf_top.$$mode.sdc PORT_TABLE=$$run.committed.tsv \
+			laypnr -threads $(STAGE_THREADS) -no_splash -exit -log $$run.committed.log scripts/port_slacks.tcl > /dev/null 2>&1 \
+			|| { tail -20 $$run.committed.log; status=1; continue; }; \
+		$(call PNR_ENV,mcf_top) PORT_CORNER=$$corner PORT_PARTITION_LIB=$(HANDOFF_DIR)/mcf_station_$$corner.lib \
+			PORT_SPEF=$(HANDOFF_DIR)/mcf_top_$$corner.spef PORT_SESSION=handoff PORT_NETLIST=$(HANDOFF_DIR)/mcf_top.v \
+			PORT_SDC=$(HANDOFF_DIR)/mcf_top_$${mode}_$$corner.sdc PORT_TABLE=$$run.handoff.tsv \
+			laypnr -threads $(STAGE_THREADS) -no_splash -exit -log $$run.handoff.log scripts/port_slacks.tcl > /dev/null 2>&1 \
+			|| { tail -20 $$run.handoff.log; status=1; continue; }; \
+		python3 scripts/compare_port_slacks.py $$run.committed.tsv $$run.handoff.tsv --label "$$mode $$corner" || status=1; \
+	done; done; exit $$status
+
 .PHONY: handoff
-handoff: $(TOP_DIR)/final.gds $(TOP_DIR)/final.v $(TOP_FINAL_VIEWS) $(STATION_FINAL_VIEWS)
+handoff: $(TOP_DIR)/final.gds $(TOP_DIR)/final.v $(TOP_FINAL_VIEWS) $(STATION_FINAL_VIEWS) $(HANDOFF_SDCS)
 	rm -rf $(HANDOFF_DIR)
 	mkdir -p $(HANDOFF_DIR)
 	cp $(TOP_DIR)/final.gds $(HANDOFF_DIR)/mcf_top.gds
 	cp $(TOP_DIR)/final.v $(HANDOFF_DIR)/mcf_top.v
 	cp $(STATION_DIR)/final.v $(HANDOFF_DIR)/mcf_station.v
 	cp $(TOP_FINAL_VIEWS) $(TOP_DIR)/final/mcf_top_*.spef $(STATION_DIR)/final/mcf_station_*.spef $(HANDOFF_DIR)/
-	cp constraints/mcf_top.func.sdc constraints/mcf_top.shift.sdc $(HANDOFF_DIR)/
+	cp $(filter %.lib,$(STATION_FINAL_VIEWS)) $(HANDOFF_SDCS) $(HANDOFF_DIR)/
+	python3 scripts/check_handoff.py $(HANDOFF_DIR) --interface doc/interface.rst \
+		--layer-map $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.map
 	@ls $(HANDOFF_DIR)

@@ -131,24 +131,30 @@ flat-timing: scripts/flat_timing.tcl
 
 CLOCK_STATION_DB ?= build/pnr/mcf_station/final.odb
 CLOCK_TOP_DB ?= $(or $(lastword $(wildcard $(TOP_STAGES:%=build/pnr/mcf_top/%.odb))),build/pnr/mcf_top/final.odb)
-CLOCK_ENV = KIT_DIR=$(KIT_DIR) CLOCK_CELL_LIB=$(KIT_CELL_LIB_SLOW) CLOCK_SRAM_LIB=$(KIT_SRAM_LIB_SLOW)
-CLOCK_SPEF_DIR = parasitics/$(VERIFY_CORNER_slow).spef
+CLOCK_CORNERS = slow fast
 
+# Each level and the flat top at the slow and the fast corner, on sign-off's
+# parasitics of that corner, against the targets in the design plan.
 clock-report: scripts/clock_report.tcl
-	$(call VERIFY_INPUTS,$(CLOCK_STATION_DB) $(CLOCK_TOP_DB) $(FLAT_TOP) $(FLAT_STATION) build/pnr/mcf_station/final/mcf_station_slow.lib $(KIT_OUTPUTS))
+	$(call VERIFY_INPUTS,$(CLOCK_STATION_DB) $(CLOCK_TOP_DB) $(FLAT_TOP) $(FLAT_STATION) build/pnr/mcf_station/final/mcf_station_slow.lib build/pnr/mcf_station/final/mcf_station_fast.lib $(KIT_OUTPUTS))
 	@mkdir -p $(VERIFY_DIR)/clock
-	@status=0; \
-	$(CLOCK_ENV) CLOCK_LEVEL=mcf_station CLOCK_DB=$(CLOCK_STATION_DB) CLOCK_SDC=constraints/mcf_station.func.sdc \
-		CLOCK_SPEF=build/signoff/mcf_station/$(CLOCK_SPEF_DIR) \
-		$(LAYPNR) -log $(VERIFY_DIR)/clock/mcf_station.log scripts/clock_report.tcl > /dev/null 2>&1 || status=1; \
-	$(CLOCK_ENV) CLOCK_LEVEL=mcf_top CLOCK_DB=$(CLOCK_TOP_DB) CLOCK_SDC=constraints/mcf_top.func.sdc \
-		CLOCK_PARTITION_LIB=build/pnr/mcf_station/final/mcf_station_slow.lib CLOCK_SPEF=build/signoff/mcf_top/$(CLOCK_SPEF_DIR) \
-		$(LAYPNR) -log $(VERIFY_DIR)/clock/mcf_top.log scripts/clock_report.tcl > /dev/null 2>&1 || status=1; \
-	$(CLOCK_ENV) CLOCK_LEVEL=flat CLOCK_TOP_NETLIST=$(FLAT_TOP) CLOCK_STATION_NETLIST=$(FLAT_STATION) \
-		CLOCK_SDC=constraints/mcf_top.func.sdc CLOCK_SPEF=build/signoff/mcf_top/$(CLOCK_SPEF_DIR) \
-		CLOCK_STATION_SPEF=build/signoff/mcf_station/$(CLOCK_SPEF_DIR) \
-		$(LAYPNR) -log $(VERIFY_DIR)/clock/flat.log scripts/clock_report.tcl > /dev/null 2>&1 || status=1; \
-	for level in mcf_station mcf_top flat; do \
-		grep -E '^(mcf_|flat|top |u_station|SRAM|utilization|largest|note|MISS|CLOCK)' $(VERIFY_DIR)/clock/$$level.log; \
-		tail -1 $(VERIFY_DIR)/clock/$$level.log | grep -q '^CLOCK REPORT PASSED' || status=1; \
+	@status=0; for corner in $(CLOCK_CORNERS); do \
+		case $$corner in slow) cells=$(VERIFY_CELL_LIB_slow); sram=$(VERIFY_SRAM_LIB_slow); name=$(VERIFY_CORNER_slow);; \
+			*) cells=$(VERIFY_CELL_LIB_fast); sram=$(VERIFY_SRAM_LIB_fast); name=$(VERIFY_CORNER_fast);; esac; \
+		env="KIT_DIR=$(KIT_DIR) CLOCK_CORNER=$$corner CLOCK_CELL_LIB=$$cells CLOCK_SRAM_LIB=$$sram"; \
+		env $$env CLOCK_LEVEL=mcf_station CLOCK_DB=$(CLOCK_STATION_DB) CLOCK_SDC=constraints/mcf_station.func.sdc \
+			CLOCK_SPEF=build/signoff/mcf_station/parasitics/$$name.spef \
+			$(LAYPNR) -log $(VERIFY_DIR)/clock/mcf_station.$$corner.log scripts/clock_report.tcl > /dev/null 2>&1 || status=1; \
+		env $$env CLOCK_LEVEL=mcf_top CLOCK_DB=$(CLOCK_TOP_DB) CLOCK_SDC=constraints/mcf_top.func.sdc \
+			CLOCK_PARTITION_LIB=build/pnr/mcf_station/final/mcf_station_$$corner.lib CLOCK_SPEF=build/signoff/mcf_top/parasitics/$$name.spef \
+			$(LAYPNR) -log $(VERIFY_DIR)/clock/mcf_top.$$corner.log scripts/clock_report.tcl > /dev/null 2>&1 || status=1; \
+		env $$env CLOCK_LEVEL=flat CLOCK_TOP_NETLIST=$(FLAT_TOP) CLOCK_STATION_NETLIST=$(FLAT_STATION) \
+			CLOCK_SDC=constraints/mcf_top.func.sdc CLOCK_SPEF=build/signoff/mcf_top/parasitics/$$name.spef \
+			CLOCK_STATION_SPEF=build/signoff/mcf_station/parasitics/$$name.spef \
+			$(LAYPNR) -log $(VERIFY_DIR)/clock/flat.$$corner.log scripts/clock_report.tcl > /dev/null 2>&1 || status=1; \
+		for level in mcf_station mcf_top flat; do \
+			echo "== $$level at $$corner"; \
+			grep -E '^(mcf_|flat|top |u_station|SRAM|utilization|largest|offset|note|MISS|CLOCK)' $(VERIFY_DIR)/clock/$$level.$$corner.log; \
+			tail -1 $(VERIFY_DIR)/clock/$$level.$$corner.log | grep -q '^CLOCK REPORT PASSED' || status=1; \
+		done; \
 	done; exit $$status
