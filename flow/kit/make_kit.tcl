@@ -102,9 +102,30 @@ lappend dont_use sg13g2_sdf* sg13g2_dlygate* sg13g2_IOPad* sg13g2_Filler* bondpa
 
 # RC
 
+# The platform gives each via a tenth of the technology LEF's resistance per
+# cut, and extraction takes these values, so the LEF's own figures (ohm, here
+# in kilohm) replace them. Wire values stay the platform's.
+set cut_ohms {}
+set layer ""
+foreach line [split [slurp $tech_lef] \n] {
+    if {[regexp {^\s*LAYER\s+(\S+)\s*$} $line -> name]} {
+        set layer $name
+    } elseif {$layer ne "" && [regexp {^\s*RESISTANCE\s+([0-9.eE+-]+)\s*;} $line -> ohms]} {
+        dict set cut_ohms $layer $ohms
+    } elseif {[regexp {^\s*END\s+(\S+)} $line -> name] && $name eq $layer} {
+        set layer ""
+    }
+}
+
 set rc ""
 foreach line [split [slurp $platform/setRC.tcl] \n] {
-    if {[regexp {^\s*set_(layer|wire)_rc\s} $line]} {
+    if {[regexp {^\s*set_layer_rc\s+-via\s+(\S+)\s} $line -> via]} {
+        if {![dict exists $cut_ohms $via]} {
+            puts stderr "make_kit: $tech_lef gives no resistance for $via"
+            exit 1
+        }
+        append rc "set_layer_rc -via $via -resistance [expr {[dict get $cut_ohms $via] / 1000.0}]\n"
+    } elseif {[regexp {^\s*set_(layer|wire)_rc\s} $line]} {
         append rc [string trim $line] \n
     }
 }

@@ -19,10 +19,9 @@ source flow/lib/save.tcl
 
 # TIMING ON EXTRACTED WIRES
 # The functional constraints hold scan_en and test_mode, as sign-off does.
+source flow/lib/extract.tcl
+extract_corners $::env(RESULTS_DIR)/10_droute
 read_sdc $::env(REPORT_SDC_FILE)
-extract_parasitics -ext_model_file $::env(RC_RULES)
-write_spef $::env(RESULTS_DIR)/10_droute.spef
-read_spef $::env(RESULTS_DIR)/10_droute.spef
 report_clock_skew -digits 3
 report_checks -path_delay max -corner slow -group_path_count 10 -sort_by_slack -format full_clock_expanded \
     -fields {slew capacitance fanout} -digits 3 > $::env(REPORTS_DIR)/droute_setup_slow.rpt

@@ -4,34 +4,68 @@ set ::clock_tree_built 1
 source flow/lib/timing.tcl
 set_propagated_clock [all_clocks]
 source flow/$::env(DESIGN_NAME)/route.tcl
+source flow/$::env(DESIGN_NAME)/eco.tcl
+source flow/lib/extract.tcl
 
-# ECO ON THE ROUTED DATABASE
-# The last setup and hold misses on extracted wires are repaired in rounds:
-# each round resizes and buffers on the extraction, routes the touched nets
-# again and extracts once more, and a round that makes timing worse is
-# undone. Setup is repaired in the functional mode, as sign-off times it.
-set_case_analysis 0 [get_ports {scan_en test_mode}]
-repair_routed_timing -rounds $eco_rounds -setup_margin $eco_setup_margin -hold_margin $eco_hold_margin \
-    -extract_args [list -ext_model_file $::env(RC_RULES)]
-unset_case_analysis [get_ports {scan_en test_mode}]
-set violations [detailed_route_num_drvs]
+# REPORT
+proc eco_report {name} {
+    report_checks -path_delay max -corner slow -group_path_count 10 -sort_by_slack -format full_clock_expanded \
+        -fields {slew capacitance fanout} -digits 3 > $::env(REPORTS_DIR)/${name}_setup_slow.rpt
+    report_checks -path_delay min -corner fast -group_path_count 10 -sort_by_slack -format full_clock_expanded \
+        -digits 3 > $::env(REPORTS_DIR)/${name}_hold_fast.rpt
+    foreach scene [sta::scenes] {
+        puts [format "%s %s: setup %.3f ns, tns %.3f ns, hold %.3f ns, tns %.3f ns" $name [$scene name] \
+            [sta::time_sta_ui [sta::worst_slack_scene $scene max]] [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene max]] \
+            [sta::time_sta_ui [sta::worst_slack_scene $scene min]] [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene min]]]
+    }
+}
+
+# PARASITICS
+# The detailed route's extraction, each corner's copy at its corner, times
+# the routed nets as sign-off does. Nets that the repair changes are
+# estimated on their global routes until the next extraction.
+foreach corner {slow typ fast} {
+    read_spef -corner $corner $::env(RESULTS_DIR)/10_droute_$corner.spef
+}
+read_sdc $::env(REPORT_SDC_FILE)
+eco_report eco_before
+
+# REPAIR
+# Setup and hold are repaired in the functional mode, as sign-off times it,
+# and the nets that changed are routed again. Each repair runs only where an
+# endpoint misses its margin, since the repair otherwise pads endpoints that
+# meet it too.
+proc worst_slack_all {side} {
+    set worst 1e30
+    foreach scene [sta::scenes] {
+        set worst [expr {min($worst, [sta::time_sta_ui [sta::worst_slack_scene $scene $side]])}]
+    }
+    return $worst
+}
+set repair_setup [expr {[worst_slack_all max] < $eco_setup_margin}]
+set repair_hold  [expr {[worst_slack_all min] < $eco_hold_margin}]
+puts "eco: setup repair $repair_setup, hold repair $repair_hold"
+if {$repair_setup || $repair_hold} {
+    global_route -start_incremental
+    if {$repair_setup} {
+        repair_timing -setup -setup_margin $eco_setup_margin -hold_margin $eco_hold_margin -skip_cell_moves
+    }
+    if {$repair_hold} {
+        repair_timing -hold -setup_margin $eco_setup_margin -hold_margin $eco_hold_margin -skip_cell_moves
+    }
+    detailed_placement
+    global_route -end_incremental
+    detailed_route -output_drc $::env(REPORTS_DIR)/eco_drc.rpt -droute_end_iter $droute_iterations -verbose 1
+}
+set violations [expr {$repair_setup || $repair_hold ? [detailed_route_num_drvs] : 0}]
 set antennas [check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.rpt]
 puts "eco: $violations router violations, $antennas antenna violations"
 
+# SAVE BEFORE EXTRACTION
 set stage 10_eco
 source flow/lib/save.tcl
 
 # TIMING ON EXTRACTED WIRES
+extract_corners $::env(RESULTS_DIR)/10_eco
 read_sdc $::env(REPORT_SDC_FILE)
-extract_parasitics -ext_model_file $::env(RC_RULES)
-write_spef $::env(RESULTS_DIR)/10_eco.spef
-read_spef $::env(RESULTS_DIR)/10_eco.spef
-report_checks -path_delay max -corner slow -group_path_count 10 -sort_by_slack -format full_clock_expanded \
-    -fields {slew capacitance fanout} -digits 3 > $::env(REPORTS_DIR)/eco_setup_slow.rpt
-report_checks -path_delay min -group_path_count 10 -sort_by_slack -format full_clock_expanded \
-    -digits 3 > $::env(REPORTS_DIR)/eco_hold.rpt
-foreach scene [sta::scenes] {
-    puts [format "eco %s: setup %.3f ns, tns %.3f ns, hold %.3f ns, tns %.3f ns" [$scene name] \
-        [sta::time_sta_ui [sta::worst_slack_scene $scene max]] [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene max]] \
-        [sta::time_sta_ui [sta::worst_slack_scene $scene min]] [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene min]]]
-}
+eco_report eco_after

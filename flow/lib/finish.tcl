@@ -19,12 +19,14 @@ if {[info exists ::env(VIEW_CORNER)]} {
     set channel [open $view_sdc w]
     puts $channel [join $kept \n]
     close $channel
+    source flow/lib/extract.tcl
+    extract_parasitics -ext_model_file $::env(RC_RULES)
+    set spef $::env(VIEW_DIR)/$::env(DESIGN_NAME)_$corner
+    write_spef $spef.raw
+    read_spef [scaled_spef $spef.raw $corner $spef.spef]
     set ::clock_tree_built 1
     read_sdc $view_sdc
     set_propagated_clock [all_clocks]
-    extract_parasitics -ext_model_file $::env(RC_RULES)
-    write_spef $::env(VIEW_DIR)/$::env(DESIGN_NAME)_$corner.spef
-    read_spef $::env(VIEW_DIR)/$::env(DESIGN_NAME)_$corner.spef
     write_timing_model -library_name $::env(DESIGN_NAME)_$corner $::env(VIEW_DIR)/$::env(DESIGN_NAME)_$corner.lib
 
     # ABSTRACT
@@ -90,10 +92,9 @@ source flow/lib/save.tcl
 
 # TIMING ON EXTRACTED WIRES
 # The functional constraints hold scan_en and test_mode, as sign-off does.
+source flow/lib/extract.tcl
+extract_corners $::env(RESULTS_DIR)/final
 read_sdc $::env(REPORT_SDC_FILE)
-extract_parasitics -ext_model_file $::env(RC_RULES)
-write_spef $::env(RESULTS_DIR)/final.spef
-read_spef $::env(RESULTS_DIR)/final.spef
 report_clock_skew -digits 3
 report_checks -path_delay max -corner slow -group_path_count 10 -sort_by_slack -format full_clock_expanded \
     -fields {slew capacitance fanout} -digits 3 > $::env(REPORTS_DIR)/final_setup_slow.rpt

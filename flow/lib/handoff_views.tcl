@@ -22,12 +22,14 @@ set view_sdc $::env(VIEW_DIR)/$::env(DESIGN_NAME)_$corner.sdc
 set channel [open $view_sdc w]
 puts $channel [join $kept \n]
 close $channel
+source flow/lib/extract.tcl
+extract_parasitics -ext_model_file $::env(RC_RULES)
+set spef $::env(VIEW_DIR)/$::env(DESIGN_NAME)_$corner
+write_spef $spef.raw
+read_spef [scaled_spef $spef.raw $corner $spef.spef]
 set ::clock_tree_built 1
 read_sdc $view_sdc
 set_propagated_clock [all_clocks]
-extract_parasitics -ext_model_file $::env(RC_RULES)
-write_spef $::env(VIEW_DIR)/$::env(DESIGN_NAME)_$corner.spef
-read_spef $::env(VIEW_DIR)/$::env(DESIGN_NAME)_$corner.spef
 write_timing_model -library_name $::env(DESIGN_NAME)_$corner $::env(VIEW_DIR)/$::env(DESIGN_NAME)_$corner.lib
 if {$corner eq "slow"} {
     write_abstract_lef -bloat_occupied_layers $::env(VIEW_DIR)/$::env(DESIGN_NAME).lef

@@ -16,17 +16,6 @@ set partition_diode_gap 2.0                 ;# um between a station pin and its 
 # DETAILED ROUTE
 set droute_iterations 64
 
-# ECO
-# Rounds of repair on the extracted routes close the last setup and hold
-# misses, with margins over the constraints' uncertainty. Sign-off's own
-# extraction read about 9% more load on the long nets of the worst path
-# than the flow's, and 0.46 to 0.6 ns less setup slack on it: a margin of
-# 0.05 ns left -0.348 ns at sign-off, 0.6 ns left +0.040 ns and 1.0 ns left
-# +0.573 ns.
-set eco_rounds        3
-set eco_setup_margin  1.0
-set eco_hold_margin   0.02
-
 # FILL
 # Decap cells break Metal1 spacing (M1.b) in the kit's deck, so the rows are
 # filled with plain fill cells alone.

@@ -1,0 +1,7 @@
+# MARGINS
+# The flow's extraction by corner reads at most 2 ps more setup slack and
+# 7 ps more hold slack than sign-off on the 100 worst endpoints of each
+# corner (design plan, Flow and sign-off extraction). The margins cover that
+# and the fill that finishing adds.
+set eco_setup_margin 0.03
+set eco_hold_margin  0.03
