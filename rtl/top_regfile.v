@@ -300,6 +300,19 @@ module top_regfile (
         end
     end
 
+    // READ STAGE
+    // The counters stand by the router in the west strip and the response
+    // registers by the APB pins in the east strip, so the decoded value is
+    // registered every cycle beside the multiplexer, and the response takes
+    // that copy. The bridge loads the address a pclk cycle before it raises
+    // the request, so the copy already holds the settled address's value one
+    // edge before the serve edge; the served value is one cycle older.
+    reg [31:0] value_read;
+
+    always @(posedge clk) begin
+        value_read <= value;
+    end
+
     // RESPONSE
     // The response registers have no reset: the bridge reads them only
     // after the acknowledge that follows their load.
@@ -313,7 +326,7 @@ module top_regfile (
     );
 
     always @(posedge response_clk) begin
-        read_data <= (request_write || refused) ? 32'd0 : value;
+        read_data <= (request_write || refused) ? 32'd0 : value_read;
         error     <= refused;
     end
 

@@ -197,7 +197,7 @@ proc fix_near {patterns llx urx side y} {
     foreach flop $flops {
         set width [[$db findMaster [dict get $scan_twin [[$flop getMaster] getName]]] getWidth]
         set width [expr {(($width + $site - 1) / $site) * $site}]
-        if {$used + $width > $room} {
+        while {$used + $width > $room} {
             if {$next_row >= [llength $rows]} {
                 error "no rows left for the flops of $patterns"
             }
@@ -278,3 +278,9 @@ puts "floorplan: $bypass cells behind the reset synchronizer fixed beside it"
 # their pins.
 fix_near $core_flag_patterns $core_llx [expr {$partition_x - $partition_halo}] east $mid_height
 fix_near $bridge_patterns $east_llx $core_urx east $core_lly
+
+# The register file's response registers take the read stage's copy across
+# the die and are read by the bridge, so they are fixed beside it. Placed
+# freely, half of them stood in the west strip, and hold repair put delay
+# cells on their inputs behind their gated clock.
+fix_near $response_patterns $east_llx $core_urx east $core_lly

@@ -25,6 +25,9 @@ set bridge_patterns {
     u_apb_reset.* u_bridge.u_core_flag_sync.* u_bridge.u_acknowledge_sync.*
     u_bridge.state* u_bridge.request* u_bridge.settle_count* u_bridge.pready* u_bridge.pslverr*
 }
+# The register file's response registers, which the bridge reads. Their read
+# stage (value_read) stays by the counters and the read multiplexer.
+set response_patterns {u_regfile.read_data* u_regfile.error*}
 set placed_utilization_max 0.68
 
 # PINS
