@@ -1,6 +1,7 @@
 source flow/lib/area.tcl
 
 set level $::env(CLOCK_LEVEL)
+set corner $::env(CLOCK_CORNER)
 set clock clk_core
 set misses {}
 proc miss {text} {
@@ -143,17 +144,34 @@ if {![llength $pins]} {
     if {$level ne "flat"} {
         set figures [arrival_figures $pins]
         print_arrivals $level $figures
-        set skew_max [flow_setting flow/$level/clock.tcl cts_max_skew]
+        set skew_max [flow_setting flow/$level/clock.tcl clock_skew_target_$corner]
         if {[dict get $figures skew] > $skew_max} {
-            miss [format "$clock skew %.3f ns in $level is over the tree's bound of %.3f ns" [dict get $figures skew] $skew_max]
+            miss [format "$clock skew %.3f ns in $level at $corner is over the target of %.3f ns" [dict get $figures skew] $skew_max]
         }
     } else {
-        print_arrivals "top" [arrival_figures [register_clock_pins $clock * u_station*]]
+        set top_figures [arrival_figures [register_clock_pins $clock * u_station*]]
+        print_arrivals "top" $top_figures
+        set station_pins {}
         foreach partition [get_cells u_station*] {
             set name [get_full_name $partition]
-            print_arrivals $name [arrival_figures [register_clock_pins $clock $name/*]]
+            set partition_pins [register_clock_pins $clock $name/*]
+            print_arrivals $name [arrival_figures $partition_pins]
+            lappend station_pins {*}$partition_pins
         }
-        print_arrivals "flat" [arrival_figures $pins]
+        set figures [arrival_figures $pins]
+        print_arrivals "flat" $figures
+
+        # The top's registers against the stations' registers, by mean arrival
+        set offset [expr {[dict get $top_figures mean] - [dict get [arrival_figures $station_pins] mean]}]
+        set offset_max [flow_setting flow/mcf_top/clock.tcl clock_offset_target_$corner]
+        puts [format "offset of the top's mean arrival from the stations' at $corner: %+.3f ns (target %.3f ns)" $offset $offset_max]
+        if {abs($offset) > $offset_max} {
+            miss [format "top registers' mean arrival is %+.3f ns from the stations' at $corner, over %.3f ns" $offset $offset_max]
+        }
+        set skew_max [flow_setting flow/mcf_top/clock.tcl clock_skew_target_flat_$corner]
+        if {[dict get $figures skew] > $skew_max} {
+            miss [format "$clock skew %.3f ns flat at $corner is over the target of %.3f ns" [dict get $figures skew] $skew_max]
+        }
     }
 }
 

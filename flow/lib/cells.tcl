@@ -11,6 +11,10 @@ set scan_data_pin   SCD
 set scan_enable_pin SCE
 set lockup_cell     sg13g2_dllrq_1
 
+# CLOCK GATES
+set clock_gate_cell     sg13g2_slgcp_1
+set clock_gate_out_pin  GCLK
+
 # TIES AND BUFFERS
 set tie_low_port  sg13g2_tielo/L_LO
 set tie_high_port sg13g2_tiehi/L_HI

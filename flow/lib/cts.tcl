@@ -42,16 +42,63 @@ foreach inst [$block getInsts] {
     }
 }
 
+# CLOCK GATES BY THEIR REGISTERS
+# Placement puts a clock gate beside its enable logic, which can be far from
+# the registers that it clocks; the gated net then needs a tree of its own
+# that arrives late, and hold repair pads every short path into those
+# registers. Each gate goes to the centre of its registers instead, so that
+# the tree balances through a short gated net. A gate whose registers lie in
+# both strips of the top stays put, since their centre is over a partition
+# or in a channel. A level sets gate_span_max to 0 to leave its gates alone.
+set gates_moved 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $clock_gate_cell} {
+        continue
+    }
+    set net [[$inst findITerm $clock_gate_out_pin] getNet]
+    if {$net eq "NULL"} {
+        continue
+    }
+    set x 0.0
+    set y 0.0
+    set sinks 0
+    set xs {}
+    foreach iterm [$net getITerms] {
+        set sink [$iterm getInst]
+        if {$sink eq $inst} {
+            continue
+        }
+        set box [$sink getBBox]
+        set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0}]
+        set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0}]
+        lappend xs [$box xMin]
+        incr sinks
+    }
+    set dbu [$block getDbUnitsPerMicron]
+    if {$sinks && $gate_span_max > 0 && ([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) <= $gate_span_max * $dbu} {
+        $inst setLocation [expr {round($x / $sinks)}] [expr {round($y / $sinks)}]
+        incr gates_moved
+    }
+}
+puts "cts: $gates_moved clock gates moved to the centre of their registers"
+detailed_placement
+
 # Delay cells are kept out of synthesis and placement, and serve hold repair
 # from here on.
 unset_dont_use [get_lib_cells $hold_cells]
 
 # CLOCK TREE
 estimate_parasitics -placement
-clock_tree_synthesis -sink_clustering_size $cts_cluster_size -max_skew $cts_max_skew
+source tools/hooks/cts.tcl
+clock_tree_synthesis -sink_clustering_size $cts_cluster_size {*}$cts_tool_args
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_clock_skew -digits 3
+
+# A level with partitions evens its registers' clock with theirs
+if {[info procs balance_partitions] ne ""} {
+    balance_partitions
+}
 
 # PORT BUDGETS BEHIND THE TREE
 # The port delays count from the mean clock arrival at the registers, which
