@@ -30,10 +30,15 @@ ci-early-top: place-top
 # SIGN-OFF
 # Every level from the RTL to GDS, the whole sign-off run of each (the
 # station first, since the top's levels check reads its run), then the
-# project's own checks.
+# hand-off views and the project's own checks. Each check runs even when one
+# before it fails, and the target fails if any did.
+SIGNOFF_CHECKS = antenna-strict handoff handoff-timing sim-hitlist check-kit verify
 
 .PHONY: signoff signoff-station signoff-top
-signoff: signoff-station signoff-top antenna-strict verify
+signoff: signoff-station signoff-top
+	@status=0; for check in $(SIGNOFF_CHECKS); do \
+		$(MAKE) --no-print-directory $$check || { echo "CHECK FAILED: $$check"; status=1; }; \
+	done; exit $$status
 
 signoff-station: finish-station
 	signoff run signoff/mcf_station.toml -j 8
@@ -70,3 +75,19 @@ antenna-strict: $(PNR_DIR)/mcf_top/final.gds scripts/strict_antenna_deck.py scri
 		-rd report=$(abspath $(ANTENNA_DIR)/mcf_top.lyrdb) > $(ANTENNA_DIR)/mcf_top.log 2>&1
 	python3 scripts/count_markers.py $(ANTENNA_DIR)/mcf_top.lyrdb zero mcf_top
 	@echo "ANTENNA STRICT PASS"
+
+# KIT CHECK
+# The generated setup against the installed kit. A copy of it that also
+# drops TopMetal1 must fail first.
+KIT_CHECK_DIR = build/verify/kit
+
+.PHONY: check-kit
+check-kit: $(KIT_OUTPUTS) scripts/check_kit.py
+	rm -rf $(KIT_CHECK_DIR)
+	mkdir -p $(KIT_CHECK_DIR)/bad
+	cp $(KIT_OUTPUTS) $(KIT_CHECK_DIR)/bad/
+	sed -i -e '/^make_tracks TopMetal1 /d' $(KIT_CHECK_DIR)/bad/tracks.tcl
+	sed -i -e 's/-TopMetal1/-Metal5/g' $(KIT_CHECK_DIR)/bad/route_top.tcl
+	! python3 scripts/check_kit.py $(KIT_CHECK_DIR)/bad > $(KIT_CHECK_DIR)/bad.log
+	grep 'DIFF .*TopMetal1' $(KIT_CHECK_DIR)/bad.log
+	python3 scripts/check_kit.py $(KIT_DIR)
