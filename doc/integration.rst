@@ -2,8 +2,9 @@ Rhodizite-MCF integration notes
 ===============================
 
 These notes are for the team that places ``mcf_top`` in the chip. The ports
-and their behaviour are in the interface note; the design plan gives the
-reasons behind the figures here. Figures are from run 31 unless stated.
+and their behaviour are in the interface note, and the design plan gives the
+reasons behind the figures here. Figures are from run 31 unless stated, and
+the clock figures will be taken again from the next sign-off run.
 
 Views
 -----
@@ -19,59 +20,271 @@ mcf_top.lef                       abstract: outline, pins, obstructions on
 mcf_top_slow.lib, _typ, _fast     timing views at slow_1p08V_125C,
                                   typ_1p20V_25C and fast_1p32V_m40C, each
                                   written with its corner alone
+mcf_station_slow.lib, _typ, _fast the partition's timing views, for timing the
+                                  top's netlist with the partitions as blocks
 mcf_top.v, mcf_station.v          routed netlists of the top and the partition
 mcf_top_CORNER.spef,              parasitics of the top and of one partition
 mcf_station_CORNER.spef           (read it once for each of u_station0 to 3)
-mcf_top.func.sdc, .shift.sdc      the block's constraints in functional and
-                                  scan shift mode
+mcf_top_MODE_CORNER.sdc           stand-alone constraints for func and shift
+                                  mode at each corner
 ================================= ==============================================
 
-The timing views leave out the driving cell at the clock port, so that it is
-not counted into every arc; give the chip's own driver in the chip's
-constraints.
+Each timing view is written in a session that loads its own corner alone,
+from the functional constraints without the driving-cell lines, because a
+driver at the clock port would be counted into every arc. The chip's own
+driver is given in the chip's constraints.
+
+``make check-handoff`` checks the folder. Every view must be present and not
+empty, the abstract's pins must match the netlist's ports and the pin order
+of the interface note, and neither the GDS nor the abstract may hold a shape
+on TopMetal2 or TopVia2 (GDS layers 134 and 133 in the kit's layer map). On
+the views of run 31 it finds 481 signal pins and the two supply pins, and no
+shape on either layer.
+
+Constraints
+-----------
+
+The block's committed constraints count the port budgets from the mean clock
+arrival of the routed tree, which a helper of the sign-off command finds at
+run time. The chip team does not have that helper, so ``make handoff`` writes
+the hand-off constraints with ``scripts/handoff_sdc.tcl``. They are plain SDC,
+one file for each mode and corner, and give every port delay as a number.
+
+Each number is the budget moved by the clock arrival at the block's reference
+register, the register nearest the mean arrival, at that corner. The clocks
+must be propagated (the files say so). With the late and early arrival of
+the reference register:
+
+- An input delay is the budget plus the late arrival for setup, and the
+  early arrival for hold.
+- An output delay is the budget less the early arrival for setup, and less
+  the late arrival for hold, which gives a negative hold delay.
+
+============ ================== ================== ==================
+clock        slow_1p08V_125C    typ_1p20V_25C      fast_1p32V_m40C
+============ ================== ================== ==================
+clk_core     2.371, 2.145 ns    1.521, 1.376 ns    1.038, 0.939 ns
+pclk         1.175, 1.063 ns    0.769, 0.696 ns    0.540, 0.489 ns
+============ ================== ================== ==================
+
+The table gives the late and early arrival of each reference register on the
+routed top of run 31, with the parasitics of the hand-off folder. At the slow
+corner the hits therefore have an input delay of 6.371 ns for setup and
+2.145 ns for hold.
+
+``make handoff-timing`` times every port of the top twice for each mode at
+the slow and fast corners: on the routed database with the committed
+constraints, and on the hand-off views alone (netlist, Liberty of the kit
+and of the partition, SPEF and the hand-off SDC). On run 31 the 947 timed
+port paths of each mode and corner agree within 0.1 ps once the common-path
+credit is taken out, and the check passed at the typical corner as well.
+
+That credit is the one difference. With a reference register, the timer
+removes the pessimism of the clock path that an output's launching register
+shares with the reference register, and a plain number cannot carry that.
+The hand-off constraints are therefore more pessimistic at the outputs, by
+up to 0.209 ns at the slow corner, 0.113 ns at the typical corner and
+0.074 ns at the fast corner. The chip's capture register shares none of the
+block's clock tree, so we take the hand-off figures as the right ones.
+Inputs get no such credit and agree exactly.
 
 Outline and layers
 ------------------
 
 The block is 2830.56 x 2177.28 um. Its signals use Metal1 to TopMetal1, and
-TopMetal2 is left to the chip. The die edge carries the pins: west and east
-pins on Metal3 at a 1.26 um pitch around mid-height, south pins on Metal2 at a
-0.96 um pitch under the east strip. The order of the pins is the interface
-note's.
+TopMetal2 and TopVia2 are left to the chip. All pins stand on the die edge,
+none on the north edge. The sky130 part and this part share one pin order,
+the interface note's, which the table repeats in short.
+
+===== ==== ====== ======== ============== =====================================
+edge  pins layer  pitch um span um        order
+===== ==== ====== ======== ============== =====================================
+west  279  Metal3 1.26     y 1263.88 to   north to south: clk_core, rst_n,
+                           913.40         hit_valid[0:7], hit_data bit by bit
+                                          across the streams (hit_data[0],
+                                          [32], ..., [224], hit_data[1], ...),
+                                          l1a_valid, l1a_bx[0:11]
+east  99   Metal3 1.26     y 1150.48 to   north to south: trig_valid,
+                           1026.80        trig_word[0:63], ro_valid, ro_last,
+                                          ro_data[0:31]
+south 103  Metal2 0.96     x 2709.98 to   west to east: scan_en, test_mode,
+                           2808.10        scan_in[0:8], scan_out[0:8], pclk,
+                                          presetn, apb_psel, apb_penable,
+                                          apb_pwrite, apb_paddr[0:11],
+                                          apb_pwdata[0:31], apb_prdata[0:31],
+                                          apb_pready, apb_pslverr
+===== ==== ====== ======== ============== =====================================
+
+The spans run over the pin shapes in the abstract of run 31. The south pins
+lie under the east strip.
 
 Power
 -----
 
-VDD and VSS are TopMetal1 straps 4 um wide at a 50.4 um pitch, VDD and VSS
-alternating every 25.2 um, over the whole height of the block. The chip's
-TopMetal2 straps cross them and feed them through TopVia2. The block keeps
-1.5% of the 3% static drop for itself (0.06% in the top and 0.09% in a
-partition at sign-off, with ideal supplies on the TopMetal1 pins); the chip's
-grid has the other 1.5%. Power on the workload is 81.2 mW for the top's own
-cells and 17.2 mW for each partition.
+VDD and VSS are vertical TopMetal1 straps 4 um wide at a 50.4 um pitch, VDD
+and VSS alternating every 25.2 um, over the whole height of the block. The
+chip's TopMetal2 straps cross them and feed them through TopVia2.
 
-Clocks, resets and modes
-------------------------
+The abstract gives as supply pins only the straps that the top draws itself.
+Those are five full-height straps of each supply in the strips (VDD at x =
+61.52, 111.92, 2682.32, 2732.72 and 2783.12 um, VSS at x = 36.32, 86.72,
+2707.52, 2757.92 and 2808.32 um), and over the partitions the pieces in the three channels and short
+stubs at the north and south edges. Over a partition a strap is the
+partition's own and is covered by the TopMetal1 obstruction, so the chip's
+TopVia2 must land on the pin shapes.
 
-clk_core runs at 100.20 MHz (9.98 ns) and pclk at 25 MHz; they are
-asynchronous. The clock tree inside the block puts about 2.3 ns of insertion
-delay at the slow corner between clk_core's pin and the registers (2.23 to
-2.54 ns over all registers, flat), and the port budgets count from the mean
-register arrival. rst_n is a timed input to clk_core (4.0 ns) because its
-release sets the window frame; presetn is asynchronous. In scan shift
-(scan_en and test_mode at 1) both clocks run at 25 MHz and the reset
-synchronizers are bypassed. Nine scan chains run from scan_in[k] to
-scan_out[k]: eight on clk_core, each through a top segment and then one of a
-partition's two chains, and one on pclk.
+The static IR drop of 3% a rail is shared between the block and the chip.
+The block keeps 1.5% for itself (0.06% in the top and 0.09% in a partition at
+sign-off, with ideal supplies on the TopMetal1 pins), and the chip's grid has
+the other 1.5% down to the block's pins.
+
+Power on the workload at sign-off is 81.2 mW for the whole block. Of that,
+68.9 mW is the four partitions by their Liberty views (17.2 mW each at the
+partition's own sign-off) and 12.3 mW the top's own cells.
+
+Clocks
+------
+
+clk_core runs at 100.20 MHz (9.98 ns) and pclk at 25 MHz, and the two are
+asynchronous. The block's own clock trees run from the clock pins to the
+registers, and the chip sees their insertion delay. The figures below are
+sign-off's clock arrivals at the top's registers in run 31, the same in both
+modes. The skew is the spread between the earliest and the latest register.
+
+=============== ======== ============= ======= ======== ======
+corner          clock    registers     mean    range    skew
+=============== ======== ============= ======= ======== ======
+slow_1p08V_125C clk_core 3237          2.364   2.264 to 0.269
+                                               2.533
+slow_1p08V_125C pclk     91            1.278   1.235 to 0.077
+                                               1.313
+typ_1p20V_25C   clk_core 3237          1.501   1.405 to 0.202
+                                               1.607
+typ_1p20V_25C   pclk     91            0.857   0.825 to 0.056
+                                               0.881
+fast_1p32V_m40C clk_core 3237          1.018   0.912 to 0.176
+                                               1.089
+fast_1p32V_m40C pclk     91            0.613   0.587 to 0.044
+                                               0.631
+=============== ======== ============= ======= ======== ======
+
+Times are in ns. The partitions' registers sit behind their Liberty views in
+these figures. Counted flat with them, the project's clock report reads 2.23
+to 2.54 ns at the slow corner. Sign-off's port skew, the spread at the
+registers next to the ports, is 0.096 ns.
+
+Resets
+------
+
+Each clock has its own active-low reset, asserted asynchronously and
+released through a two-flop synchronizer in the top. The interface note gives
+the behaviour at the ports.
+
+- rst_n alone resets the core: the data path, queues, configuration and
+  counters. Hits and accepts are ignored while it is low, and trig_valid and
+  ro_valid stay low. Its release is timed like the hits (4.0 ns), because it
+  sets the window frame, and window 0 starts two edges after it is sampled
+  high. An APB transfer that meets a core reset may end with apb_pslverr, and
+  none hangs.
+- presetn alone resets the bridge only. The configuration and counters in
+  the core are kept, and apb_pready, apb_pslverr and apb_prdata are 0 while
+  it is low. It is asynchronous and bounded at 9.0 ns to its synchronizer.
+
+In scan test (test_mode at 1) every reset synchronizer is bypassed, so the
+tester owns both resets.
+
+Modes and scan chains
+---------------------
+
+===== ======= ========= ============================
+mode  scan_en test_mode clocks
+===== ======= ========= ============================
+func  0       0         clk_core 9.98 ns, pclk 40 ns
+shift 1       1         both 40 ns
+===== ======= ========= ============================
+
+Scan is full, with mux-D scan flops. Nine chains run from scan_in[k] to
+scan_out[k], as the statement of work asks at the top. Chains 0 to 7 run on
+clk_core, each through a segment of the top and then one of the two chains of
+station k / 2. Chain 8 runs on pclk through the bridge alone. A lockup latch
+starts each clk_core chain.
+
+===== ======== ========== =========== ========
+chain clock    top part   partition   length
+===== ======== ========== =========== ========
+0     clk_core 403        u_station0  2692
+1     clk_core 404        u_station0  2694
+2     clk_core 403        u_station1  2692
+3     clk_core 404        u_station1  2694
+4     clk_core 404        u_station2  2693
+5     clk_core 403        u_station2  2693
+6     clk_core 404        u_station3  2693
+7     clk_core 404        u_station3  2694
+8     pclk     91                     91
+===== ======== ========== =========== ========
+
+The lengths are those that the project's scan shift check walked through the
+routed netlists of run 31. A partition's chains hold 2289 (chain 0) and 2290
+(chain 1) flops.
+
+Port budgets
+------------
+
+Every budget counts from the mean clock arrival, as given under Constraints.
+
+======================================= ======== ================ ===============
+ports                                   clock    input delay ns   output delay ns
+======================================= ======== ================ ===============
+west edge inputs, rst_n included        clk_core 4.0 max, 0.0 min
+trig_valid, trig_word                   clk_core                  4.5 max, 0.0 min
+ro_valid, ro_last, ro_data              clk_core                  5.0 max, 0.0 min
+apb_* inputs and outputs                pclk     18.0 max, 0.0    18.0 max, 0.0
+                                                 min              min
+scan_in[0:7], scan_out[0:7]             clk_core 4.0 (func), 16.0 4.0 (func), 16.0
+                                                 (shift)          (shift)
+scan_in[8], scan_out[8]                 pclk     16.0             16.0
+presetn                                 none     9.0 ns bound,
+                                                 no hold
+scan_en, test_mode                      none     held by the mode
+======================================= ======== ================ ===============
+
+The functional ports keep their budgets in shift mode. The two clocks are
+crossed only through synchronizers, each crossing bounded at 9.0 ns.
 
 Sign-off state
 --------------
 
 Both levels pass the sign-off command (SIGNOFF PASS), the top with the
-partitions by their Liberty views; flat timing of the top and four partitions
+partitions by their Liberty views. Flat timing of the top and four partitions
 passes at the slow and fast corners in both modes. The top's worst setup
-path, in the register file, leaves 0.57 ns at sign-off. Sign-off's antenna
-check does not see the partitions' gates from the top; the top puts a diode
-beside every partition input and every gate a partition drives, and a
-stricter copy of the kit's antenna deck (``make antenna-strict``) finds no
-marker in the block's GDS.
+path, in the register file, leaves 0.57 ns at sign-off.
+
+With the hand-off views and constraints, the worst slack at a port is
+2.004 ns for setup (rst_n into the bridge's flag of a core in reset, slow
+corner) and 0.035 ns for hold (hit_data[150], fast corner).
+
+Sign-off's antenna check does not see the partitions' gates from the top. The
+top puts a diode beside every partition input and every gate a partition
+drives, and a stricter copy of the kit's antenna deck (``make
+antenna-strict``) finds no marker in the block's GDS.
+
+Open
+----
+
+- The SPEF files of run 31 are one extraction, the same at all three corners,
+  where sign-off scales the capacitance by corner (12% more at the slow
+  corner, 12% less at the fast one). The reference arrivals and the hand-off
+  port delays above rest on that extraction and will move with the next
+  build.
+- At the outputs the hand-off constraints are more pessimistic than the
+  committed ones by the common-path credit (up to 0.209 ns), as given under
+  Constraints.
+- The abstract closes TopMetal1 over the whole outline, over the supply pin
+  shapes too. No chip router has been tried on it.
+- The top's Liberty views have not been timed against the netlist at the
+  ports. The hand-off timing check times the netlist with the partitions'
+  views.
+- The project's clock report holds the registers' skew to the clock tree's
+  own bound of 0.150 ns and fails (0.158 ns in a partition, 0.243 ns in the
+  top, 0.307 ns flat). Sign-off's clocks check passes, and the item stays
+  listed as pending.
