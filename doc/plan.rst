@@ -39,6 +39,63 @@ func  0       0         clk_core 9.98 ns, pclk 40 ns
 shift 1       1         both 40 ns
 ===== ======= ========= ===========================
 
+Clock distribution
+~~~~~~~~~~~~~~~~~~
+
+Each target below serves a budget. Arrivals are the late arrivals of
+clk_core at register clock pins without derates, on sign-off's parasitics,
+as the project's clock report (``make clock-report``) measures them for each
+level and flat.
+
+======================================== ========== ========== ==============================
+target                                   slow       fast       budget it serves
+======================================== ========== ========== ==============================
+skew among one level's registers         0.30 ns    0.15 ns    setup uncertainty; hold of a
+                                                               direct register link
+skew among all registers, flat           0.30 ns    0.15 ns    the same, across partitions
+offset of the top's mean arrival from    0.30 ns    0.15 ns    the partitions' port budgets
+the stations' mean arrival
+======================================== ========== ========== ==============================
+
+- At the slow corner the pipeline's stages were planned on the period less
+  the 0.30 ns setup uncertainty. A skew within the same 0.30 ns leaves every
+  stage the time it was planned with, in the worst case of an early capture.
+- At the fast corner a register that drives the next one with no logic
+  between (a shift register, a pipeline copy, a scan link) must meet hold
+  without a delay cell. A scan flop's clock-to-output is at least 0.118 ns
+  there, its hold requirement at small slews is -0.095 ns, and the hold
+  uncertainty is 0.05 ns, so such a link meets hold with up to
+  0.118 + 0.095 - 0.05 = 0.163 ns of skew, which we round down to 0.15 ns.
+- A partition's port budgets (6.0 ns from the mean clock arrival on each
+  side) assume that the top's registers and the station's registers see the
+  clock at the same mean time. An offset moves time from one side of the
+  boundary to the other, and at the fast corner a register on one side
+  drives a register on the other with little logic, so the offset takes the
+  skew targets.
+- Insertion delay has no target of its own. It is what the chip's clock
+  source must allow for, and the integration notes give it at each corner.
+
+clk_core enters at the middle of the west edge. The tree builder takes it
+from the pin into the west strip, where the trunk reaches the four stations'
+clock pins on their west edges and the west strip's registers, and through
+the middle channel to the east strip. It balances the top's registers
+against each station's timing view, whose largest clock tree path is the
+latest register inside the station (1.61 ns at the slow corner), so the top's
+registers come out 0.19 to 0.29 ns later than the stations' mean. The clock
+script of the top (flow/mcf_top/clock.tcl) then finds the stations' clock
+pins and the top's registers by query, measures that offset against the
+middle of the view's smallest and largest clock tree paths, and puts buffers
+ahead of every station's clock pin until the offset is under half a buffer's
+delay. One buffer (sg13g2_buf_2) closed it to within 0.05 ns at both
+corners. The delay of a buffer and of the station's tree scale alike from
+slow to fast, so balancing at the slow corner also balances the fast one.
+
+Clock gates are placed by their registers before the tree is built, where
+all of a gate's registers stand in one strip of the top, so that the gated
+net is short and the tree balances through the gate. In the station the
+gates stay where placement put them: moving them raised its skew at the fast
+corner from 0.094 to 0.115 ns.
+
 Resets
 ~~~~~~
 
@@ -347,6 +404,20 @@ core, waits for the acknowledge and ends the transfer. The register file on
 clk_core serves the request, raises the acknowledge, and drops it when the
 request falls.
 
+The counters stand beside the router in the west strip and the response
+registers beside the APB pins in the east strip, 2.6 mm apart. A read stage
+(``value_read``) registers the decoded value every cycle beside the read
+multiplexer, and the response registers take that copy at the serve edge, so
+the multiplexer and the crossing each have a cycle. The bridge loads the
+address a pclk cycle before it raises the request, and the request reaches
+the core through two flops, so the copy holds the settled address's value
+one edge before the serve edge. No cycle of the handshake moves. A counter is
+read as it stood one core cycle before the serve edge, which lies inside the
+range that the interface note gives for a read near an increment. This stage
+was added after the RTL freeze: in run 31 sign-off's worst setup path ran
+from the request address through the multiplexer to the read data (+0.573
+ns), with three hold delay cells on each read-data input.
+
 Replay budget
 ~~~~~~~~~~~~~
 
@@ -376,13 +447,46 @@ which is the same in both builds.
 Memory and clock cell map
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-=========== ======================================== ==================================
-wrapper     IHP SG13G2                               sky130 reference
-=========== ======================================== ==================================
-hitlist_ram RM_IHPSG13_2P_1024x32_c2_bm_bist         2 x sky130_sram_2kbyte_1rw1r_32x512_8
-clock_gate  sg13g2_slgcp_1                           sky130_fd_sc_hd__sdlclkp_1
-sync_cell   two flops (common RTL)                   two flops (common RTL)
-=========== ======================================== ==================================
+The two builds differ only in the files behind ``hitlist_ram`` and
+``clock_gate`` (rtl/ihp and rtl/sky130). ``sync_cell`` is plain RTL and is the
+same in both.
+
+=========== ======================================= =======================================
+wrapper     IHP SG13G2                              sky130 reference
+=========== ======================================= =======================================
+hitlist_ram one RM_IHPSG13_2P_1024x32_c2_bm_bist,   two sky130_sram_2kbyte_1rw1r_32x512_8
+            write on port A, read on port B         banked by address bit 9, write on
+                                                    port 0, read on port 1
+clock_gate  sg13g2_slgcp_1                          sky130_fd_sc_hd__sdlclkp_1
+sync_cell   two flops with asynchronous reset       the same RTL
+=========== ======================================= =======================================
+
+Both hit-list builds load their read data into ``read_data`` two rising
+edges after the caller loads the read address. The macro samples the address
+at the first edge, and the wrapper's register takes the data at the second.
+Only the time at which the data settles at the macro pins differs:
+
+====== ======================================================= ================
+build  read data at the macro pins after the sampling edge     captured
+====== ======================================================= ================
+IHP    7.30 to 7.71 ns at slow_1p08V_125C, 4.36 to 4.51 ns at  next rising
+       typ_1p20V_25C, 2.68 to 2.78 ns at fast_1p32V_m55C       edge
+sky130 0.38 to 0.53 ns after the falling edge, about 5.4 to    next rising
+       5.5 ns at 9.98 ns (estimate, typical view only)         edge, through
+                                                               the bank mux
+====== ======================================================= ================
+
+The delays are the Liberty tables of the kits' SRAM views over their slew
+and load range. The IHP read leaves about 2.3 ns of the period at the slow
+corner, so the macro's B_DOUT pins drive the capture flops with no logic
+between.
+
+``make sim-hitlist`` runs the testbench of the wrapper (tb/hitlist_ram_tb.sv)
+on each build with the kit's macro model. It fills all 1024 words, reads
+every address in order, then 1,500 random addresses, then runs 1,500 cycles of
+writes and reads to different regions, and checks every read at the latency
+given by HITLIST_LATENCY (2 by default). Both builds must pass at 2 and fail
+at 1 and at 3.
 
 Floorplan
 ---------
@@ -462,7 +566,7 @@ strip. In the first layout the streams' pins were placed one stream after
 another, and the input bus spanned the strip: about 500 wires crossed its
 middle, against some 300 tracks.
 
-Three groups of registers are fixed in the floorplan:
+Four groups of registers are fixed in the floorplan:
 
 - the accept's landing registers and the timer copy beside them, in the east
   strip at the middle channel's east mouth, so that the accept queue and its
@@ -478,6 +582,10 @@ Three groups of registers are fixed in the floorplan:
   test-mode bypass passes presetn to them raw, within the same bound. The
   flag reaches them through the bridge's pclk synchronizer, on a path of a
   whole pclk period.
+- the register file's response registers, in the east strip's southern
+  rows beside the bridge that reads them. Their read stage stays by the
+  counters in the west strip (see APB bridge and register file). Placed
+  freely, half of the response registers stood in the west strip.
 
 The core reset is given a tree of its own before the electrical repair: its
 3,198 loads are grouped in 150 um bins, each under a buffer at the centre of
@@ -486,10 +594,28 @@ bypass drives. Repair had otherwise buffered the net as a chain that visited
 its loads group after group, 12.8 mm long to the farthest register, and the
 recovery checks failed by up to 5.9 ns.
 
-After detailed routing, an ECO stage repairs setup and hold in rounds on the
-extracted routes. Sign-off's extraction reads more load on long nets than the
-flow's (0.46 ns less slack on the worst path of the first routed top), so the
-ECO aims at 0.6 ns of setup slack.
+Flow and sign-off extraction
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off extracts the routed wires once with the kit's rules, takes each
+via's resistance from the technology LEF, and times the slow corner with 12%
+more capacitance and the fast corner with 12% less. The flow does the same
+after detailed routing: the kit setup takes the LEF's via resistances (the
+platform's RC script gives a tenth of them), and flow/lib/extract.tcl writes a
+copy of the extraction for each corner with the same scale and reads each at
+its corner. On the 100 worst setup and hold endpoints of each level at each
+corner, the flow then reads at most 7 ps more slack than sign-off, and up to
+0.285 ns less on setup at the slow corner of the top, where its extraction
+gives small nets 0.2 to 0.4 fF more than sign-off's (run 32).
+
+After detailed routing an ECO stage (flow/lib/eco.tcl, with each level's
+settings in flow/LEVEL/eco.tcl) reads those copies, repairs setup and hold
+where an endpoint misses its margin, and routes the changed nets again. The
+margins are 0.03 ns for setup and for hold: the flow's optimism against
+sign-off is at most 0.002 ns on setup and 0.007 ns on hold (run 32), and the
+rest covers the fill that finishing adds and the ECO's own nets, which it
+times on estimates until the next extraction. Before, the top's ECO aimed at
+1.0 ns of setup slack to cover a gap that the flow could not see.
 
 Outline at RTL freeze
 ~~~~~~~~~~~~~~~~~~~~~
@@ -531,3 +657,64 @@ supply, that tie the partition straps together.
 The chip's TopMetal2 straps feed the block from above. Partitions route
 signals on Metal1 to Metal5 and the top on Metal1 to TopMetal1. TopMetal2
 belongs to the chip.
+
+Technology setup
+----------------
+
+The IHP technology setup is generated at build time from the installed kit
+by flow/kit/make_kit.tcl. The ihp-sg13g2 platform of the flow scripts gives
+the technology and cell LEF, the cell Liberty views, the track script, the RC
+values, the global route settings and the dont-use list. The kit's SRAM
+library gives the macro's LEF and Liberty views. The SRAM has no view at
+fast_1p32V_m40C, so its fast_1p32V_m55C view stands in at the fast corner.
+
+The only change of the kit that we allow is the removal of TopMetal2 from
+block routing. The setup differs from the kit in these items:
+
+====================== ============================== ================================
+item                   kit                            setup
+====================== ============================== ================================
+TopMetal2              tracks at a 4.0 um pitch       no tracks, in no routing range
+routing range          Metal2 to Metal5               Metal2 to Metal5 in the station,
+                                                      Metal2 to TopMetal1 in the top
+via resistance per cut Via1 to Via4 2 ohm, TopVia1    the technology LEF's values:
+                       0.4 ohm, TopVia2 0.22 ohm      20, 4.0 and 2.2 ohm
+dont-use list          sg13g2_lgcp_1, sg13g2_sighold, the same, and sg13g2_sdf*,
+                       sg13g2_slgcp_1, sg13g2_dfrbp_2 sg13g2_dlygate*, sg13g2_IOPad*,
+                                                      sg13g2_Filler*, bondpad*
+global route reserve   0.05 on Metal2 to Metal5       0.3 on Metal2 to Metal5
+tracks on Metal1 to    Metal1 and Metal3 0.48 x 0.48  0.48 um in x and 0.42 um in y on
+Metal5                 um, Metal2 and Metal4 0.42 x   every layer, the technology
+                       0.42 um, Metal5 3.48 x 0.48 um LEF's pitches
+====================== ============================== ================================
+
+- Signal routing starts on Metal2 in both levels, as in the kit, because
+  Metal1 carries the cell pins and rails. The top reaches TopMetal1, as the
+  Power section states.
+- Scan flops are swapped in after the floorplan and delay cells are left to
+  hold repair, so synthesis may not use them. Pad, filler and bond pad cells
+  are not core logic. sg13g2_slgcp_1 stays in the list, since synthesis keeps
+  the clock gates that the RTL instantiates.
+- The reserve of 0.3 holds for the timing estimates that read the setup's
+  routing file. Global routing then sets its own reserve per layer for each
+  level.
+- The track grid is a change that the setup should not make, and it stays
+  open. The kit puts Metal1, Metal3 and Metal5 tracks 0.48 um apart in y.
+  The four partitions stack at a pitch of 548.10 um (a partition and a
+  channel, fixed by the outline), which is not a multiple of 0.48 um, so the
+  partitions' Metal3 pins could not all stand on the top's tracks. With
+  0.42 um in y, which divides both the 3.78 um rows and the stack pitch,
+  they do. ``make check-kit`` therefore fails on this item.
+
+The platform's RC script gives each via a tenth of the technology LEF's
+resistance per cut, for example 2 ohm for Via1 where the LEF gives 20 ohm. The
+setup takes the LEF's values and keeps the platform's layer and wire values.
+This changes the estimated parasitics of synthesis, placement, the clock tree
+and global routing, and also the flow's extraction after detailed routing,
+which reads the via values besides the kit's extraction rules. The runs up to
+run 31 used the platform's via values.
+
+``make check-kit`` compares the generated setup with the kit item by item
+(scripts/check_kit.py) and fails on any difference that the table does not
+list, and on the track grid. It runs first on a copy of the setup that also
+drops TopMetal1, which must fail.
