@@ -234,12 +234,14 @@ w - ceil((a - x) / 8), whose age is ceil((a - x) / 8) windows.
   sampled, so a later write does not change an accept already queued. For an
   l1a_bx of 3564 or more the age is still taken mod 3564 for the header.
 - The queue holds 4 accepts, the one being served included, and the served
-  entry leaves with its trailer. The queue is checked in the third cycle after
-  the accept is sampled. An accept that finds 4 entries there, also in the cycle
-  of the head's trailer, is dropped and counted in L1ADROP, and the next
-  accept to enter the queue carries the dropped flag. L1AOOR counts the
-  out-of-range accepts that enter the queue, and TRUNCATED counts truncated
-  events as their trailers leave.
+  entry leaves with its trailer. An accept sampled at edge n enters the queue
+  when fewer than 4 events are open after the trailers sampled up to edge
+  n + 3. A trailer sampled at edge n + 4 leaves in the cycle in which the
+  queue is checked and makes no room. An accept that finds 4 entries is
+  dropped and counted in L1ADROP, and the next accept to enter the queue
+  carries the dropped flag. L1AOOR counts the out-of-range accepts that
+  enter the queue, and TRUNCATED counts truncated events as their trailers
+  leave.
 - Two accepts for one crossing give two events with the same hit words.
 - A replay that is still reading when its window is 63 windows old stops, and
   its event carries the truncated flag with the hits read so far.
@@ -253,7 +255,9 @@ wait states. A transfer's access phase normally lasts 8 pclk cycles (7 wait
 states), or 9 when the transfer starts within 4 pclk cycles after presetn
 rises, and one ended by the core-in-reset flag lasts 2. apb_pready is high
 for exactly one pclk cycle at the end of each transfer. A transfer may also
-start with its access phase in the first cycle after presetn rises. A transfer to an address outside the map, a write to a read-only
+start with its access phase in the first cycle after presetn rises, and that
+access phase lasts 10 pclk cycles, since the bridge leaves reset two pclk
+edges after presetn. A transfer to an address outside the map, a write to a read-only
 register and a write of an out-of-range value end with apb_pslverr and change
 nothing. Reads of such addresses return 0, and apb_prdata is 0 for writes.
 The range of a written value is checked on all 32 bits, so a THRESHOLD write
@@ -307,9 +311,10 @@ starts again at 0.
 Any APB transfer that is outstanding when rst_n falls, or that starts while
 the core is in reset or within 6 pclk cycles after rst_n rises, may end with
 apb_pslverr. A transfer that ends with apb_pslverr leaves its register at its
-reset value or as it was. A transfer that ends without it took effect. A
-transfer that starts 6 or more pclk cycles after rst_n rises ends normally.
-No transfer hangs.
+reset value or as it was. A transfer that ends without it took effect, and
+when rst_n fell during it, it took effect before the fall, so the register
+holds its reset value after the release. A transfer that starts 6 or more
+pclk cycles after rst_n rises ends normally. No transfer hangs.
 
 presetn alone
 ~~~~~~~~~~~~~
@@ -323,22 +328,224 @@ normally.
 Requests that meet
 ------------------
 
-============================================= =================================
-case                                          outcome
-============================================= =================================
-APB clear and a hardware increment of one     the counter takes that cycle's
-counter in the same cycle                     increment, so no event is lost
-write of LATENCY while accepts are queued     queued accepts keep the check
-                                              made when they were sampled
-two accepts for one crossing                  two events, same hit words
-accept for the window being re-read           served; replay and re-read
-                                              share the read port by slots
-write and replay on one hit-list region       cannot occur: the age guard
-                                              stops a replay at 63 windows
-write of THRESHOLD in mid-window              a window uses one value: the
-                                              one held when its sweep starts
-write of SPREAD in mid-window                 a window uses the value held
-                                              when its word is classified
-APB access during or after a reset            see Reset
-hits of one station over two in a cycle       first two in stream order kept
-============================================= =================================
+This section gives the outcome wherever two requests can meet on one
+register, counter, queue, memory port or handshake, or says that their order
+is free. Edges are counted as under Frame and crossings. An input is
+sampled at the edge that loads it, and an output at the edge after the one
+that drives it. The last column names the bench run (``+test=NAME``) that shows
+the outcome. Every run also checks the trigger words, the readout events and,
+at its end, every register against the reference model.
+
+Register file
+~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 50 20
+
+   * - meeting
+     - outcome
+     - bench run
+   * - APB write (clear) of a counter and a hardware increment in the same
+       cycle
+     - The counter restarts from that cycle's increment, so no event is lost
+       and none is counted twice. The clear lands at one edge inside the
+       transfer, which edge is not specified.
+     - ``registers`` (clears of ILLEGAL and EXCESS1 while both rise every
+       cycle)
+   * - APB write of a counter that is saturated at 65535 and still rising
+     - The same. The counter restarts from that cycle's increment.
+     - none (``orbit`` saturates ILLEGAL but does not clear it)
+   * - APB write of WINDOW, which the core advances
+     - Refused with apb_pslverr, and WINDOW keeps counting.
+     - ``registers``
+   * - APB read of a counter or of WINDOW while the core updates it
+     - The value of one edge inside the transfer. The order is free.
+     - ``workload``, ``random`` (WINDOW in traffic); counters are checked
+       only while no count moves (``registers``)
+   * - THRESHOLD write and a window's sweep
+     - A window uses the value held when its sweep starts, so a write that
+       lands mid-sweep takes effect from the next window.
+     - ``registers``
+   * - SPREAD write and the classification of a window
+     - A window uses the value held when its word is classified.
+     - ``registers``
+   * - LATENCY write while accepts are queued
+     - An accept keeps the check made with the LATENCY held when it was
+       sampled.
+     - ``accepts``
+   * - A transfer whose setup phase follows the previous access phase at
+       once
+     - Served like any other, with the same access phase of 8 pclk cycles.
+     - ``registers`` (back-to-back writes and reads)
+
+Accepts and readout
+~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 50 20
+
+   * - meeting
+     - outcome
+     - bench run
+   * - Two accepts of one crossing
+     - Two events with the same hit words, in the order of the accepts.
+     - ``accepts``
+   * - Two accepts of one window for different crossings
+     - Two events, each with the words of its own crossing.
+     - ``lone_hits``, ``router``
+   * - Accepts in consecutive cycles
+     - Each is decoded on its own, and events leave in the order of the
+       accepts.
+     - ``accepts``
+   * - Accept while the queue holds 4 events
+     - Dropped, counted in L1ADROP, and the next accept that enters carries
+       the dropped flag. The event number still counts it.
+     - ``accepts`` (a fifth accept)
+   * - Accept beside a trailer while the queue is full
+     - As under Accepts. A trailer that leaves in the cycle of the queue
+       check makes no room, so that accept is dropped.
+     - ``accepts`` (an accept in every cycle for 40 cycles, served and out of
+       range mixed)
+   * - Accept of the crossing now being sampled, or of the window before
+     - Out of range, so the event is a header and a trailer in consecutive
+       cycles.
+     - ``accepts``
+   * - Words of several stations ready in one cycle
+     - One word a cycle, the stations in turn, as under Readout stream.
+     - every run with events (the bench fails a lead of over 20 words
+       between two stations that both have words to come)
+   * - The last word of an event and its trailer
+     - The trailer follows every word of the event, once all four stations
+       have ended their replay.
+     - every run with events
+
+Hit lists and replay
+~~~~~~~~~~~~~~~~~~~~
+
+Each lane's SRAM has one write port and one read port. The write port takes
+the hits of the current window, and the read port is shared by the re-read of
+the last window and the replay.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 50 20
+
+   * - meeting
+     - outcome
+     - bench run
+   * - Replay and re-read on one read port
+     - The re-read takes the first slots of each 20-cycle frame, one for
+       each hit that the lane stored in the last window, and the replay
+       takes the rest.
+       The order is fixed, and the replay gets at least 4 slots a frame.
+     - ``workload``, ``random``, ``accepts``
+   * - Replay reading near the region being written
+     - The read port never reads the region of the window being written,
+       because a served window is at least 2 windows old and the age guard
+       (see Accepts) stops a replay first. At the oldest served age, with a
+       full queue of full events, the reads end before the guard, and the
+       last trailer leaves 64 windows after its window without the
+       truncated flag.
+     - ``accepts`` (every region replayed, and four events of 128 words at
+       age 36 taken in the last slots of a window); the simulator also
+       asserts the region rule inside the hit list
+   * - Replay request while a station's replay is running
+     - Cannot occur at the ports, because the merge requests the next
+       replay after the trailer. A station ignores it.
+     - none at the ports
+   * - Write of a region and the fill count that a replay takes
+     - The replay takes the counts when its request arrives. A served
+       window is complete by then, so the order is fixed.
+     - ``accepts``, ``router`` (a lane over 16 hits)
+
+Hits
+~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 50 20
+
+   * - meeting
+     - outcome
+     - bench run
+   * - More than two hits of one station in a cycle
+     - The first two in stream order are kept, and the rest are counted in
+       EXCESS. An illegal hit takes no place.
+     - ``router``
+   * - Two kept hits in one cell in one cycle
+     - The cell's count grows by two.
+     - ``router``
+   * - A 17th hit of a lane in a window
+     - The hit is binned but not stored. LISTOVF grows, the cell is marked
+       unstored, and the trailer of an event of that window carries the
+       overflow bit.
+     - ``router``, ``clusters``
+   * - Hits in slot 19 of a window and slot 0 of the next
+     - Each belongs to its own window.
+     - ``frame``
+
+Resets
+~~~~~~
+
+Each reset is tested alone, in mid-traffic, and with an access in the first
+cycle after it ends. The two resets together are not tested.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 50 20
+
+   * - meeting
+     - outcome
+     - bench run
+   * - rst_n during hits, accepts and an event on the readout stream
+     - As under Reset. The event is cut off without its trailer, and the
+       queue, counters and configuration return to their reset values.
+     - ``core_reset``
+   * - rst_n falling before the core served an APB transfer
+     - The transfer ends with apb_pslverr, and the register holds its reset
+       value.
+     - ``reset_apb`` (falls up to 2 pclk edges into the access phase)
+   * - rst_n falling in the last pclk cycles of a transfer, after the core
+       served it
+     - The transfer may end without apb_pslverr. A write then took effect
+       before the fall, so the register holds its reset value. A read
+       returns the value before the fall.
+     - ``reset_apb`` (falls 4 to 7 pclk edges into the access phase)
+   * - APB transfer that starts while the core is in reset
+     - Ends with apb_pslverr, with the short access phase stated under APB.
+     - ``reset_apb``
+   * - First hits and accepts after rst_n rises
+     - Inputs sampled at edge R + 1 are ignored, and those at R + 2 are slot
+       0 of window 0. An accept there is out of range and is event 0.
+     - ``core_reset``, ``frame``
+   * - First APB transfer after rst_n rises
+     - As under Reset.
+     - ``reset_apb``, ``core_reset`` (a read in the first pclk cycle, in
+       traffic)
+   * - presetn during an APB transfer, with hits and accepts running
+     - The transfer is cut off and may or may not have taken effect. The
+       core keeps its configuration and counters, and the trigger words and
+       events go on.
+     - ``bridge_reset``
+   * - Transfer whose setup phase is in the first pclk cycle after presetn
+       rises
+     - Ends normally, with the longer access phase stated under APB.
+     - ``bridge_reset``
+   * - Transfer whose setup phase is in the cycle in which presetn rises, so
+       that its access phase is the first cycle after
+     - Ends normally with the right data, and its access phase lasts 10
+       pclk cycles, as stated under APB.
+     - ``bridge_reset``
+
+Known gaps
+~~~~~~~~~~
+
+- No run reaches the age guard, so the truncated flag and TRUNCATED are
+  seen only at 0. The bench accepts a truncated event only from 63 windows
+  of age on, with a subset of the expected hits.
+- Counter reads during traffic are not compared, only those in quiet
+  periods, and no run clears a saturated counter.
+- The exact edge at which a clear or a configuration write lands inside its
+  transfer is left open, so the bench checks ranges there.
