@@ -51,7 +51,7 @@ def compare(run_dir, flow_table, label):
     if not flow:
         sys.exit(f"slack_correlation: {flow_table} is empty")
     print(f"{label}: flow slack minus sign-off slack, ns")
-    print(f"{'check':<12} {'corner':<6} {'ends':>5} {'largest':>9} {'median':>8} {'worst sign-off':>15} {'worst flow':>11}")
+    print(f"{'check':<12} {'corner':<6} {'ends':>5} {'largest':>9} {'median':>8} {'optimistic':>11} {'worst sign-off':>15} {'worst flow':>11}")
     largest_all = 0.0
     for corner in CORNERS:
         slack = signoff_slack(run_dir, corner)
@@ -68,7 +68,7 @@ def compare(run_dir, flow_table, label):
             largest_all = max(largest_all, abs(largest))
             worst_signoff = min(slack[side][key[2]] for key in keys)
             worst_flow = min(flow[key] for key in keys)
-            print(f"{check:<12} {corner:<6} {len(keys):>5} {largest:>+9.3f} {statistics.median(differences):>+8.3f}"
+            print(f"{check:<12} {corner:<6} {len(keys):>5} {largest:>+9.3f} {statistics.median(differences):>+8.3f} {max(differences):>+11.3f}"
                   f" {worst_signoff:>15.3f} {worst_flow:>11.3f}")
     print(f"{label}: largest difference {largest_all:.3f} ns")
 

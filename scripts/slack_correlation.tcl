@@ -11,14 +11,25 @@ if {[info exists partition_master]} {
 read_db $::env(RESULTS_DIR)/final.odb
 
 # PARASITICS
-# Either the flow's extraction by corner, or one SPEF for every corner as the
-# flow read it before.
-if {$::env(SPEF_MODE) eq "extract"} {
-    source $::env(KIT_DIR)/rc.tcl
-    source flow/lib/extract.tcl
-    extract_corners $::env(OUT_DIR)/$::env(DESIGN_NAME)
-} else {
-    read_spef $::env(SPEF)
+# The flow's extraction by corner, done here or read from the finish stage's
+# copies, or one SPEF for every corner as the flow read it before run 32.
+switch $::env(SPEF_MODE) {
+    extract {
+        source $::env(KIT_DIR)/rc.tcl
+        source flow/lib/extract.tcl
+        extract_corners $::env(OUT_DIR)/$::env(DESIGN_NAME)
+    }
+    corners {
+        foreach corner {slow typ fast} {
+            read_spef -corner $corner $::env(RESULTS_DIR)/final_$corner.spef
+        }
+    }
+    single {
+        read_spef $::env(SPEF)
+    }
+    default {
+        error "slack_correlation: unknown SPEF_MODE $::env(SPEF_MODE)"
+    }
 }
 set ::clock_tree_built 1
 read_sdc $::env(REPORT_SDC_FILE)
