@@ -51,23 +51,23 @@ Station
 class                             synthesis             routed                after
                                   cells     um2         cells     um2         cells     um2
 ================================= ========= =========== ========= =========== ========= ===========
-logic from synthesis                 13,012   116,156.1    11,683   105,338.6
-logic rebuilt by repair                   0         0.0       238     2,142.8
-scan flops                            4,579   224,321.5     4,579   290,786.6
-scan lockup latches                       0         0.0         0         0.0
-clock gates                             176     5,428.7       176     5,428.7
-clock tree buffers and inverters          0         0.0       886    16,659.8
-reset tree buffers                        0         0.0         0         0.0
-hold delay cells and buffers              0         0.0       229     2,859.5
-repair buffers                            0         0.0     4,534    35,050.6
-port buffers                              0         0.0       272     1,983.1
-antenna diodes                            0         0.0         3        16.3
-tie cells                                 2        14.5       517     3,752.2
-tap, fill and decap cells                 0         0.0    32,870   302,435.1
-SRAMs and partitions                      2   528,334.6         2   528,334.6
-unclassified                              0         0.0         0         0.0
-placed cells (no fill, no blocks)    17,769   345,920.8    23,117   464,018.3
-total, fill and blocks included      17,771   874,255.4    55,989 1,294,787.9
+logic from synthesis                 13,012   116,156.1    11,683   105,338.6    11,625   105,039.2
+logic rebuilt by repair                   0         0.0       238     2,142.8       233     2,133.7
+scan flops                            4,579   224,321.5     4,579   290,786.6     4,579   290,786.6
+scan lockup latches                       0         0.0         0         0.0         0         0.0
+clock gates                             176     5,428.7       176     5,428.7       176     5,428.7
+clock tree buffers and inverters          0         0.0       886    16,659.8       846    16,275.2
+reset tree buffers                        0         0.0         0         0.0         0         0.0
+hold delay cells and buffers              0         0.0       229     2,859.5       428     5,087.6
+repair buffers                            0         0.0     4,534    35,050.6     4,243    31,521.6
+port buffers                              0         0.0       272     1,983.1       243     1,778.1
+antenna diodes                            0         0.0         3        16.3         3        16.3
+tie cells                                 2        14.5       517     3,752.2       517     3,752.2
+tap, fill and decap cells                 0         0.0    32,870   302,435.1    32,831   304,634.1
+SRAMs and partitions                      2   528,334.6         2   528,334.6         2   528,334.6
+unclassified                              0         0.0         0         0.0         0         0.0
+placed cells (no fill, no blocks)    17,769   345,920.8    23,117   464,018.3    22,893   461,819.2
+total, fill and blocks included      17,771   874,255.4    55,989 1,294,787.9    55,726 1,294,787.9
 ================================= ========= =========== ========= =========== ========= ===========
 
 Top
@@ -77,23 +77,23 @@ Top
 class                             synthesis             routed                after
                                   cells     um2         cells     um2         cells     um2
 ================================= ========= =========== ========= =========== ========= ===========
-logic from synthesis                  9,355    87,602.9     8,533    81,205.3
-logic rebuilt by repair                   0         0.0       127     1,226.5
-scan flops                            3,320   162,642.8     3,320   210,833.3
-scan lockup latches                       0         0.0         8       232.2
-clock gates                              47     1,449.7        47     1,449.7
-clock tree buffers and inverters          0         0.0       779    11,049.7
-reset tree buffers                        0         0.0        48     1,101.3
-hold delay cells and buffers              0         0.0     1,323    18,222.0
-repair buffers                            0         0.0     3,284    37,166.2
-port buffers                              0         0.0       455     3,373.0
-antenna diodes                            0         0.0     1,171     6,374.0
-tie cells                                 2        14.5       106       769.3
-tap, fill and decap cells                 0         0.0    23,316   286,216.2
-SRAMs and partitions                      4 5,382,991.0         4 5,382,991.0
-unclassified                              0         0.0         0         0.0
-placed cells (no fill, no blocks)    12,724   251,709.9    19,201   373,002.5
-total, fill and blocks included      12,728 5,634,700.8    42,521 6,042,209.6
+logic from synthesis                  9,355    87,602.9     8,533    81,205.3     8,471    80,729.9
+logic rebuilt by repair                   0         0.0       127     1,226.5       174     1,643.8
+scan flops                            3,320   162,642.8     3,320   210,833.3     3,352   212,865.4
+scan lockup latches                       0         0.0         8       232.2         8       232.2
+clock gates                              47     1,449.7        47     1,449.7        47     1,449.7
+clock tree buffers and inverters          0         0.0       779    11,049.7       732    11,037.0
+reset tree buffers                        0         0.0        48     1,101.3        52     1,097.7
+hold delay cells and buffers              0         0.0     1,323    18,222.0       754    11,887.9
+repair buffers                            0         0.0     3,284    37,166.2     3,378    36,416.8
+port buffers                              0         0.0       455     3,373.0       436     3,195.2
+antenna diodes                            0         0.0     1,171     6,374.0     1,169     6,363.1
+tie cells                                 2        14.5       106       769.3       138     1,001.5
+tap, fill and decap cells                 0         0.0    23,316   286,216.2    23,853   291,298.3
+SRAMs and partitions                      4 5,382,991.0         4 5,382,991.0         4 5,382,991.0
+unclassified                              0         0.0         0         0.0         0         0.0
+placed cells (no fill, no blocks)    12,724   251,709.9    19,201   373,002.5    18,711   367,920.4
+total, fill and blocks included      12,728 5,634,700.8    42,521 6,042,209.6    42,568 6,042,209.6
 ================================= ========= =========== ========= =========== ========= ===========
 
 Where the growth comes from
@@ -196,3 +196,29 @@ Limits
   125.6 um2 less than the synthesis column here.
 - The script reads the DEF that the flow writes beside each database, not
   the database itself.
+
+After the closure fixes
+-----------------------
+
+The "after" columns are the layouts that sign-off passed in run 40, from the
+netlists of the same commit (station 17,769 cells at synthesis, unchanged;
+top 12,796 with the register file's read stage of 32 flops). The script was
+run on them with the command of this record:
+
+.. code-block:: text
+
+   python3 scripts/cell_breakdown.py $LEFS --synth build/synth/mcf_station/synth.v --def build/pnr/mcf_station/final.def
+   python3 scripts/cell_breakdown.py $LEFS --lef build/pnr/mcf_station/final/mcf_station.lef \
+       --synth build/synth/mcf_top/synth.v --def build/pnr/mcf_top/final.def
+
+- Hold cells in the top fell from 1,323 to 754 (18,222 to 11,888 um2). The
+  read data's inputs carry none now, against 38 delay cells in run 31. The
+  ECO repairs hold only where an endpoint misses its margin, and on this
+  layout it added none.
+- Hold cells in the station rose from 229 to 428 (2,860 to 5,088 um2). The
+  via resistances from the LEF make every estimate before routing slower,
+  and the clock gates now stay where placement put them; the station's ECO
+  found nothing to repair.
+- The top's clock tree holds four more buffers, one ahead of each station's
+  clock pin.
+- Repair buffers fell by 291 in the station and rose by 94 in the top.

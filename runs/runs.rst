@@ -39,4 +39,16 @@ run   level                        stage        WNS ns  TNS ns    hold ns   over
 31    mcf_top, ECO margin 0.6 ns   sign-off     +0.040  0         +0.065    0        0      19,202      373,050
 31    mcf_top                      ECO          +1.068  0         +0.042    0        0      n/a         n/a
 31    mcf_top                      sign-off     +0.573  0         +0.065    0        0      19,201      373,003
+32    mcf_station, run 26 layout,  finish       +0.725  0         +0.058    n/a      n/a    n/a         n/a
+      extraction by corner
+32    mcf_top, run 31 layout,      finish       +0.558  0         +0.059    n/a      n/a    n/a         n/a
+      extraction by corner
+40    mcf_station                  ECO          +0.915  0         +0.053    0        0      22,893      461,819
+40    mcf_station                  sign-off     +0.975  0         +0.053    0        0      22,893      461,819
+40    mcf_top                      global route +1.426  0         +0.012    0 short  n/a    n/a         n/a
+40    mcf_top                      ECO          +0.821  0         +0.033    0        0      18,711      367,920
+40    mcf_top                      sign-off     +0.911  0         +0.034    0        0      18,711      367,920
 ===== ============================ ============ ======= ========= ========= ======== ====== =========== ================
+
+Runs 33 (what the added cells are) and 34 (the surviving mutants) placed or
+routed nothing and have records but no rows.
