@@ -620,8 +620,11 @@ times on estimates until the next extraction. Before, the top's ECO aimed at
 Outline at RTL freeze
 ~~~~~~~~~~~~~~~~~~~~~
 
-The RTL was frozen at commit 7ead0d9, the last commit that changed rtl/.
-Later RTL changes need a reason from a report, a review or a failing test.
+The RTL was frozen at commit 7ead0d9. Later RTL changes need a reason from a
+report, a review or a failing test. One has followed: the register file's
+read stage (commit 3d38500), for the worst setup path of run 31's sign-off
+report (see APB bridge and register file). It adds 32 flops to the top and
+leaves the outline as it was.
 The outline below is fixed with it. It is derived, as above, from the
 scan-inserted netlists of that RTL at 52% starting utilization (the
 floorplan check counts 52.5% in the station and 53.4% in the top):

@@ -30,8 +30,10 @@ power on the workload        17.24 mW        17.23 mW        81.2 mW         81.
 hold cells                   229             428             1,323           754
 ============================ =============== =============== =============== ===============
 
-The top's worst setup path now runs in the readout merge (u_readout count to
-ro_data), not in the register file. At both levels the ECO stage found every
+The top's worst setup path at sign-off now runs in the combiner
+(u_combiner.landed_valid[2] to u_combiner.candidate[100], +0.911 ns), then in
+the readout merge (+1.141 ns); the register file's read leaves +1.669 ns,
+against +0.573 ns in run 31. At both levels the ECO stage found every
 endpoint within its margins on the routed database and changed nothing
 (``eco: setup repair 0, hold repair 0``), so the margins held without a
 repair. The top's worst hold, +0.034 ns at the fast corner, is at an input
