@@ -17,6 +17,14 @@ passed the whole sign-off run with ``--record``:
    SIGNOFF PASS mcf_station: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
    SIGNOFF PASS mcf_top: 30 passed; not applicable: frozen, rebuilt, faults, record
 
+The same layouts then passed ``signoff run --release`` at both levels, with
+the record check comparing their figures to runs/signoff.csv:
+
+.. code-block:: text
+
+   SIGNOFF PASS mcf_station: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS mcf_top: 31 passed; not applicable: frozen, rebuilt, faults
+
 ============================ =============== =============== =============== ===============
 figure                       station run 26  station run 40  top run 31      top run 40
 ============================ =============== =============== =============== ===============

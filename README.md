@@ -14,55 +14,84 @@ hardened and placed four times in the top level, `mcf_top`.
 
 ![The routed top level: four station partitions between the west strip (router) and the east strip (combiner, accept queue, readout, registers)](doc/images/mcf_top.png)
 
-## Status
+## Release 1.0
 
-The RTL is frozen at commit 7ead0d9, and the outline with it (see the
-design plan, Floorplan, Outline at RTL freeze). Both levels reach GDS from a
-clean checkout with `make signoff`, and both sign off: SIGNOFF PASS for
-`mcf_station` (run 26, commit 1ac4133) and for `mcf_top` with the stations
-by their Liberty views (run 31, commit 5b29768). What is still open is listed below.
+This is release 1.0 of the block. Its design, constraints and flow are those
+of commit 2f1e2ac (RTL and layout scripts unchanged since 3864e2c), and both
+levels sign off on the layouts that they build: SIGNOFF PASS for
+`mcf_station` (29 checks) and for `mcf_top` (30 checks, the stations by
+their Liberty views) in run 40, and again with `signoff run --release`. Later
+commits change only documents and run records.
 
 | target (specification) | measured | run | commit |
 |---|---|---|---|
-| clk_core 9.98 ns at slow_1p08V_125C, setup | station +0.774 ns; top +0.573 ns (sign-off, the stations by their Liberty views) | 26, 31 | 1ac4133 (station), 5b29768 (top) |
-| hold at the fast corner | station +0.059 ns; top +0.065 ns | 26, 31 | 1ac4133 (station), 5b29768 (top) |
-| flat timing through the partitions | passes at slow and fast, func and shift: setup +0.572 ns, hold +0.054 ns (project check, sign-off parasitics) | 31 | 5b29768 |
-| trigger word at most 58 cycles after the last hit slot | 56 cycles (bench, workload run) | 26, 31 | 1ac4133 (station), 5b29768 (top) |
-| one trigger word per 20-cycle window | 20 cycles | 26, 31 | 1ac4133 (station), 5b29768 (top) |
-| about 18,000 cells a partition, 13,000 at the top | 17,783 and 12,261 at the first synthesis (N_SLOTS = 7) | 02, 03 | 50f32bd |
-| outline 1.3:1, 52% starting utilization, channels at most 40 um | die 2830.56 x 2177.28 um (1.300:1); 52.5% station, 53.4% top; channels 22.68 um | 31 | 5b29768 |
-| static IR drop at most 3% a rail (1.5% a level) | station 0.09%; top 0.06% | 26, 31 | 1ac4133 (station), 5b29768 (top) |
-| routing: partitions Metal1 to Metal5, top to TopMetal1 | 0 router violations, 0 DRC markers at both levels | 26, 31 | 1ac4133 (station), 5b29768 (top) |
-| requirement 8: sky130 reference and IHP netlists equal | equal over 4,119 cycles of the workload, 203 trigger words and 444 readout words (routed netlists) | 31 | 5b29768 |
-| sign-off | station SIGNOFF PASS (28 checks); top SIGNOFF PASS (30 checks) | 26, 31 | 1ac4133 (station), 5b29768 (top) |
+| clk_core 9.98 ns at slow_1p08V_125C, setup | station +0.975 ns; top +0.911 ns (sign-off, the stations by their Liberty views) | 40 | 2f1e2ac |
+| hold at the fast corner | station +0.053 ns; top +0.034 ns | 40 | 2f1e2ac |
+| flat timing through the partitions | passes at slow and fast, func and shift: setup +0.911 ns, hold +0.041 ns (project check, sign-off parasitics) | 40 | 2f1e2ac |
+| trigger word at most 58 cycles after the last hit slot | 56 cycles (bench, workload run) | 40 | 2f1e2ac |
+| one trigger word per 20-cycle window | 20 cycles | 40 | 2f1e2ac |
+| about 18,000 cells a partition, 13,000 at the top | 17,769 and 12,796 at synthesis; 22,893 and 18,711 placed | 40 | 2f1e2ac |
+| outline 1.3:1, 52% starting utilization, channels at most 40 um | die 2830.56 x 2177.28 um (1.300:1); partition 2561.28 x 525.42 um; 52.5% station, 53.4% top; channels 22.68 um | 31, 40 | 7ead0d9 (outline), 2f1e2ac |
+| static IR drop at most 3% a rail (1.5% a level) | station 0.12% (1.40 mV); top 0.08% (0.91 mV) | 40 | 2f1e2ac |
+| routing: partitions Metal1 to Metal5, top to TopMetal1, TopMetal2 free | 0 router violations, 0 DRC markers at both levels; no shape on TopMetal2 (hand-off check) | 40 | 2f1e2ac |
+| clock skew and offset within the plan's targets (0.30 ns slow, 0.15 ns fast) | skew: station 0.177 / 0.093 ns, top 0.168 / 0.111 ns, flat 0.273 / 0.142 ns; top against stations -0.079 / -0.026 ns | 40 | 2f1e2ac |
+| flow slack against sign-off's, 100 worst endpoints | the flow never reads more than 14 ps above sign-off; up to 0.166 ns below on setup at the slow corner | 32, 40 | 60109fb, 2f1e2ac |
+| requirement 8: sky130 reference and IHP netlists equal | equal over 4,119 cycles of the workload, 203 trigger words and 444 readout words (routed netlists) | 40 | 2f1e2ac |
+| power on the workload | station 17.23 mW; top 81.33 mW with four stations | 40 | 2f1e2ac |
+| sign-off | station SIGNOFF PASS (29 checks); top SIGNOFF PASS (30 checks) | 40 | 2f1e2ac |
 
 Run numbers refer to `runs/runs.rst` and the records beside it.
 
+### Deliverables
+
+Each is built by make from a clean checkout; `make signoff` builds them all
+and runs every check below.
+
+| deliverable | path | make target | checked by |
+|---|---|---|---|
+| IHP technology setup, generated from the installed kit | `flow/kit/make_kit.tcl`, writes `build/kit/` | `kit` (every flow target needs it) | `make check-kit`: the setup against the kit item by item, after a copy that also drops TopMetal1 fails. It fails on the track grid (see Open) |
+| memory and clock-cell map | design plan, Memory and clock cell map; `rtl/ihp/`, `rtl/sky130/`, `rtl/sync_cell.v` | none | `make sim-hitlist`: each build's hit-list wrapper on the kit's macro model gives read data two edges after the address (3,740 reads each) |
+| routed partition: database, DEF, netlist, SPEF by corner, GDS, LEF and Liberty by corner | `build/pnr/mcf_station/final.*`, `final/` | `finish-station` | `make signoff-station` (sign-off) |
+| routed top: database, DEF, netlist, SPEF by corner, GDS | `build/pnr/mcf_top/final.*` | `finish-top` | `make signoff-top` (sign-off), `make antenna-strict` |
+| hand-off views: GDS, LEF, Liberty and SPEF by corner, netlists, SDC by mode and corner | `build/handoff/` | `handoff` | the views' own check (run by `make handoff`) and `make handoff-timing`, which times every port of the hand-off views against the committed constraints |
+| sky130 reference synthesis | `build/ref/mcf_top.sky130.v` | `synth-ref` | `make compare-ref` (in `make verify`); 68,864 cells and 5,414,273 um2 at the typical corner, of which 16 SRAMs are 4,552,616 um2 |
+| run records | `runs/runs.rst`, a record per run, `runs/excerpts/` | none | `signoff run ... --record` writes `runs/signoff.csv`, which each later run compares |
+
 ### Closed
 
-- Specification, interface note and review table (`doc/`), reference model,
-  RTL of every unit, self-checking bench (12 runs, under 40 s), mutants and
-  coverage at their bars at both levels.
-- Both levels synthesized, placed, routed and finished to GDS, and both
-  sign off. The project's checks pass: scan shift through all 11 chains,
-  four-state reset, the sky130 reference against the routed IHP netlists,
-  flat timing, and a strict antenna check of the top's GDS with the
-  partitions in it (which sign-off's antenna check cannot see into): no
-  marker on the top, 12 on its bad case.
+- Specification, interface note with the outcome of every meeting of
+  requests, review table, reference model, RTL of every unit, and a
+  self-checking bench of 12 runs. Mutants and coverage pass their bars at
+  both levels: station 93.3% (control 90%), top 86.7% (control 100%); the
+  eight survivors change no output at the ports, each with its reason (run
+  34).
+- Both levels to GDS from a clean checkout, and both sign off. The flow's
+  extraction matches sign-off's by corner (run 32), so the ECO aims at
+  0.03 ns instead of 1.0 ns. The register file's read path has a read stage
+  and no hold delay cells; hold cells in the top fell from 1,323 to 754 (run
+  33). The clock trees meet targets derived in the plan at each level and
+  flat.
+- The project's checks pass: scan shift through all 11 chains, four-state
+  reset, the sky130 reference against the routed IHP netlists, flat timing,
+  the clock report, the strict antenna check of the top's GDS with the
+  partitions in it, the hand-off views and their port timing.
 
 ### Open
 
-- The flow reads about 0.5 ns more setup slack than sign-off on the top's
-  worst path (the register file's read), as sign-off's extraction gives long
-  nets more load, so the top's ECO aims at 1.0 ns; three hold delay cells
-  sit on each of that path's read-data inputs (run 31).
-- The project's clock report holds the registers' skew to the tree's own
-  bound of 0.150 ns and fails: 0.158 ns in the station, 0.243 ns in the top
-  and 0.307 ns flat (`signoff/pending`). Sign-off's clocks check passes.
-- The register file's and the combiner's landing registers for the router's
-  counts and flags stand in the west strip, so those crossings are
-  registered at the west end only; timing passes, and fixing them in the
-  east strip pulled logic into the channels (run 31).
+- The technology setup replaces the kit's track grid on Metal1 to Metal5, so
+  it changes more than the removal of TopMetal2: the kit's 0.48 um pitch on
+  Metal3 in y does not divide the 548.10 um pitch at which the partitions
+  stack, and their pins could not all stand on the top's tracks. `make
+  check-kit` fails on it (`signoff/pending`).
+- The flow's extraction reads small nets 0.2 to 0.4 fF heavier than
+  sign-off's, so it is up to 0.166 ns pessimistic on setup at the slow
+  corner of the top (run 40).
+- The hand-off SDC is more pessimistic at the outputs than the committed
+  constraints by the common-path credit (up to 0.2 ns), the top's abstract
+  closes TopMetal1 over the whole outline, and the top's own Liberty views
+  were not timed against the netlist at the ports (doc/integration.rst).
+- Seven of the eight surviving mutants are equivalent by argument, not by
+  proof (run 34).
 
 ## Documents
 
@@ -75,7 +104,7 @@ Run numbers refer to `runs/runs.rst` and the records beside it.
   the chip team.
 - `runs/runs.rst`: the table of runs, with a record of each run that decided
   something; `runs/excerpts/` keeps short excerpts of sign-off reports.
-- `signoff/pending`: what sign-off still fails, a row each, with its figure.
+- `signoff/pending`: what is still not met, a row each, with its figure.
 
 ## Build and test
 
@@ -95,9 +124,12 @@ Everything that names them is in `tools/`.
 | `make finish-station finish-top` | both levels through routing (and the top's ECO) to GDS and views |
 | `make check-floorplan` | floorplan and scan targets on the placed levels |
 | `make sim TEST=workload` | one bench run in the simulator |
-| `make verify` | the project's own checks: scan shift, four-state reset, reference comparison, flat timing, clock report |
-| `make signoff` | every level to GDS, the whole sign-off run of each, `make antenna-strict` and `make verify` |
+| `make verify` | the project's own checks: scan shift, four-state reset, reference comparison, flat timing, clock report at both corners |
+| `make signoff` | every level to GDS and the whole sign-off run of each, then every check below, each run even when one before it fails |
 | `make antenna-strict` | a stricter copy of the kit's antenna deck, written at build time, on a bad case and then on the top's GDS |
-| `make handoff` | the top's GDS, LEF, Liberty for each corner, netlists, SPEF and constraints in `build/handoff` |
+| `make handoff` | the top's GDS, LEF, Liberty and SPEF for each corner, netlists and plain SDC for each mode and corner in `build/handoff`, and their check |
+| `make handoff-timing` | every port of the hand-off views timed against the committed constraints on the routed top |
+| `make sim-hitlist` | the hit-list wrapper of each build on the kit's macro model |
+| `make check-kit` | the generated technology setup against the installed kit |
 
 Build results go to `build/`, which is never committed.
