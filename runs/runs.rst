@@ -48,6 +48,8 @@ run   level                        stage        WNS ns  TNS ns    hold ns   over
 40    mcf_top                      global route +1.426  0         +0.012    0 short  n/a    n/a         n/a
 40    mcf_top                      ECO          +0.821  0         +0.033    0        0      18,711      367,920
 40    mcf_top                      sign-off     +0.911  0         +0.034    0        0      18,711      367,920
+41    mcf_station, fresh clone     sign-off     +0.975  0         +0.053    0        0      22,893      461,819
+41    mcf_top, fresh clone         sign-off     +0.911  0         +0.034    0        0      18,711      367,920
 ===== ============================ ============ ======= ========= ========= ======== ====== =========== ================
 
 Runs 33 (what the added cells are) and 34 (the surviving mutants) placed or

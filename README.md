@@ -20,8 +20,10 @@ This is release 1.0 of the block. Its design, constraints and flow are those
 of commit 2f1e2ac (RTL and layout scripts unchanged since 3864e2c), and both
 levels sign off on the layouts that they build: SIGNOFF PASS for
 `mcf_station` (29 checks) and for `mcf_top` (30 checks, the stations by
-their Liberty views) in run 40, and again with `signoff run --release`. Later
-commits change only documents and run records.
+their Liberty views) in run 40, and again with `signoff run --release`. A
+fresh clone of commit 2093d21 rebuilt both levels with `make signoff` to the
+same layouts and figures in 44 minutes, every check passing but the listed
+kit check (run 41). Later commits change only documents and run records.
 
 | target (specification) | measured | run | commit |
 |---|---|---|---|
