@@ -78,16 +78,21 @@ antenna-strict: $(PNR_DIR)/mcf_top/final.gds scripts/strict_antenna_deck.py scri
 
 # KIT CHECK
 # The generated setup against the installed kit. A copy of it that also
-# drops TopMetal1 must fail first.
+# drops TopMetal1, and one with the flow platform's track script, must fail
+# first.
 KIT_CHECK_DIR = build/verify/kit
 
 .PHONY: check-kit
 check-kit: $(KIT_OUTPUTS) scripts/check_kit.py
 	rm -rf $(KIT_CHECK_DIR)
-	mkdir -p $(KIT_CHECK_DIR)/bad
+	mkdir -p $(KIT_CHECK_DIR)/bad $(KIT_CHECK_DIR)/platform_tracks
 	cp $(KIT_OUTPUTS) $(KIT_CHECK_DIR)/bad/
 	sed -i -e '/^make_tracks TopMetal1 /d' $(KIT_CHECK_DIR)/bad/tracks.tcl
 	sed -i -e 's/-TopMetal1/-Metal5/g' $(KIT_CHECK_DIR)/bad/route_top.tcl
 	! python3 scripts/check_kit.py $(KIT_CHECK_DIR)/bad > $(KIT_CHECK_DIR)/bad.log
 	grep 'DIFF .*TopMetal1' $(KIT_CHECK_DIR)/bad.log
+	cp $(KIT_OUTPUTS) $(KIT_CHECK_DIR)/platform_tracks/
+	cp $(FLOW_HOME)/platforms/ihp-sg13g2/make_tracks.tcl $(KIT_CHECK_DIR)/platform_tracks/tracks.tcl
+	! python3 scripts/check_kit.py $(KIT_CHECK_DIR)/platform_tracks > $(KIT_CHECK_DIR)/platform_tracks.log
+	grep 'DIFF .*tracks Metal3' $(KIT_CHECK_DIR)/platform_tracks.log
 	python3 scripts/check_kit.py $(KIT_DIR)

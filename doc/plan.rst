@@ -665,35 +665,43 @@ Technology setup
 ----------------
 
 The IHP technology setup is generated at build time from the installed kit
-by flow/kit/make_kit.tcl. The ihp-sg13g2 platform of the flow scripts gives
-the technology and cell LEF, the cell Liberty views, the track script, the RC
-values, the global route settings and the dont-use list. The kit's SRAM
-library gives the macro's LEF and Liberty views. The SRAM has no view at
-fast_1p32V_m40C, so its fast_1p32V_m55C view stands in at the fast corner.
+(ihp-sg13g2 under the PDK root) by flow/kit/make_kit.tcl. The kit gives the
+SRAM's LEF and Liberty views, the layer map for the GDS, and in its flow
+set-up the track grid and the list of cells that placement must not use. The
+SRAM has no view at fast_1p32V_m40C, so its fast_1p32V_m55C view stands in at
+the fast corner.
 
-The only change of the kit that we allow is the removal of TopMetal2 from
-block routing. The setup differs from the kit in these items:
+The technology LEF, the cell LEF and the cell Liberty views are the copies in
+the ihp-sg13g2 platform of the flow scripts, because sign-off reads those.
+The kit's own copies are a later revision (Liberty 0.1.4 against 0.1.3, with
+other timing tables, and a technology LEF whose via rules carry other
+names), and sign-off could not read a layout made on them (run 42). The kit
+gives no per-layer resistance and capacitance for OpenROAD's estimates and
+no global route reserve, so those come from the platform too.
+
+The only change of the kit that we make is the removal of TopMetal2 from
+block routing. The setup adds flow settings that the kit does not hold:
 
 ====================== ============================== ================================
 item                   kit                            setup
 ====================== ============================== ================================
 TopMetal2              tracks at a 4.0 um pitch       no tracks, in no routing range
-routing range          Metal2 to Metal5               Metal2 to Metal5 in the station,
+routing range          none given                     Metal2 to Metal5 in the station,
                                                       Metal2 to TopMetal1 in the top
-via resistance per cut Via1 to Via4 2 ohm, TopVia1    the technology LEF's values:
-                       0.4 ohm, TopVia2 0.22 ohm      20, 4.0 and 2.2 ohm
 dont-use list          sg13g2_lgcp_1, sg13g2_sighold, the same, and sg13g2_sdf*,
-                       sg13g2_slgcp_1, sg13g2_dfrbp_2 sg13g2_dlygate*, sg13g2_IOPad*,
-                                                      sg13g2_Filler*, bondpad*
-global route reserve   0.05 on Metal2 to Metal5       0.3 on Metal2 to Metal5
-tracks on Metal1 to    Metal1 and Metal3 0.48 x 0.48  0.48 um in x and 0.42 um in y on
-Metal5                 um, Metal2 and Metal4 0.42 x   every layer, the technology
-                       0.42 um, Metal5 3.48 x 0.48 um LEF's pitches
+                       sg13g2_slgcp_1,                sg13g2_dlygate*, sg13g2_IOPad*,
+                       sg13g2_sdfbbp_1,               sg13g2_Filler*, bondpad*
+                       sg13g2_dfrbp_2
+estimate RC per layer  none given                     the platform's values
+via resistance per cut the technology LEF: 20 ohm     the same (the platform's RC
+                       Via1 to Via4, 4.0 ohm TopVia1, script gives a tenth of it)
+                       2.2 ohm TopVia2
+global route reserve   none given                     0.3 on Metal2 to Metal5
 ====================== ============================== ================================
 
-- Signal routing starts on Metal2 in both levels, as in the kit, because
-  Metal1 carries the cell pins and rails. The top reaches TopMetal1, as the
-  Power section states.
+- Signal routing starts on Metal2 in both levels, because Metal1 carries the
+  cell pins and rails. The partitions end on Metal5 and the top on
+  TopMetal1, as requirement 6 states.
 - Scan flops are swapped in after the floorplan and delay cells are left to
   hold repair, so synthesis may not use them. Pad, filler and bond pad cells
   are not core logic. sg13g2_slgcp_1 stays in the list, since synthesis keeps
@@ -701,23 +709,24 @@ Metal5                 um, Metal2 and Metal4 0.42 x   every layer, the technolog
 - The reserve of 0.3 holds for the timing estimates that read the setup's
   routing file. Global routing then sets its own reserve per layer for each
   level.
-- The track grid is a change that the setup should not make, and it stays
-  open. The kit puts Metal1, Metal3 and Metal5 tracks 0.48 um apart in y.
-  The four partitions stack at a pitch of 548.10 um (a partition and a
-  channel, fixed by the outline), which is not a multiple of 0.48 um, so the
-  partitions' Metal3 pins could not all stand on the top's tracks. With
-  0.42 um in y, which divides both the 3.78 um rows and the stack pitch,
-  they do. ``make check-kit`` therefore fails on this item.
+- The kit's grid has 0.48 um in x and 0.42 um in y on Metal1 to Metal5, and
+  2.28 um at an offset of 1.64 um on TopMetal1. The 0.42 um pitch divides
+  both the 3.78 um rows and the 548.10 um pitch at which the four partitions
+  stack, so every Metal3 pin of every partition stands on a track of the
+  top. Runs up to run 41 took the platform's track script, which differs on
+  every layer (Metal1, Metal3 and Metal5 at 0.48 um in y, for example), and
+  replaced its Metal1 to Metal5 grid by the kit's pitches, keeping its
+  TopMetal1 offset of 1.46 um.
 
-The platform's RC script gives each via a tenth of the technology LEF's
-resistance per cut, for example 2 ohm for Via1 where the LEF gives 20 ohm. The
-setup takes the LEF's values and keeps the platform's layer and wire values.
-This changes the estimated parasitics of synthesis, placement, the clock tree
-and global routing, and also the flow's extraction after detailed routing,
-which reads the via values besides the kit's extraction rules. The runs up to
-run 31 used the platform's via values.
+The estimate's via values change the parasitics of synthesis, placement, the
+clock tree and global routing, and also the flow's extraction after detailed
+routing, which reads the via values besides the kit's extraction rules. The
+runs up to run 31 used the platform's via values.
 
 ``make check-kit`` compares the generated setup with the kit item by item
-(scripts/check_kit.py) and fails on any difference that the table does not
-list, and on the track grid. It runs first on a copy of the setup that also
-drops TopMetal1, which must fail.
+(scripts/check_kit.py): the track grid of every layer, the SRAM views, the
+routing ranges, the dont-use list and the via values against the kit, and
+the cell views, layer estimates and reserve against the platform. It fails
+on any difference that the table and the paragraph above do not list. It
+runs first on a copy of the setup that also drops TopMetal1, which must
+fail, and it fails on the platform's own track script.

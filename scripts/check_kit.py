@@ -75,10 +75,12 @@ setup = Path(sys.argv[1])
 for name in ("FLOW_HOME", "PDK_ROOT"):
     if not os.environ.get(name):
         stop(f"{name} is not set")
+kit = Path(os.environ["PDK_ROOT"]) / "ihp-sg13g2"
+flow_setup = kit / "libs.tech" / "librelane" / "sg13g2_stdcell"
+sram_root = kit / "libs.ref" / "sg13g2_sram"
+# Sign-off reads the cell views of the flow scripts' platform, an earlier
+# revision than the kit's own, and the kit has no estimate values per layer.
 platform = Path(os.environ["FLOW_HOME"]) / "platforms" / "ihp-sg13g2"
-sram_root = Path(os.environ["PDK_ROOT"]) / "ihp-sg13g2" / "libs.ref" / "sg13g2_sram"
-
-# Platform variables, leaving out the pad files that it adds only for a pad ring
 config = {}
 text = read(platform / "config.mk").replace("\\\n", " ")
 for line in text.splitlines():
@@ -92,8 +94,7 @@ for line in text.splitlines():
         config[name] += " " + value
     elif operator != "?=" or name not in config:
         config[name] = value
-for name in ("TECH_LEF", "SC_LEF", "SLOW_LIB_FILES", "TYP_LIB_FILES", "FAST_LIB_FILES",
-             "DONT_USE_CELLS", "MIN_ROUTING_LAYER", "MAX_ROUTING_LAYER"):
+for name in ("TECH_LEF", "SC_LEF", "SLOW_LIB_FILES", "TYP_LIB_FILES", "FAST_LIB_FILES"):
     if not config.get(name):
         stop(f"{platform}/config.mk sets no {name}")
 
@@ -116,13 +117,25 @@ for line in read(tech_lef).splitlines():
 if REMOVED_LAYER not in routing:
     stop(f"{tech_lef} has no routing layer {REMOVED_LAYER}")
 
+# The kit's track grid, one line per layer and axis
 kit_tracks = {}
-for where, words in lines(platform / "make_tracks.tcl"):
-    if words[0] != "make_tracks" or len(words) < 2:
+axes = {}
+for where, words in lines(flow_setup / "tracks.info"):
+    if len(words) != 4 or words[1] not in ("X", "Y"):
         stop(f"{where}: not a track line")
-    values = options(words[2:], where)
-    kit_tracks[words[1]] = tuple(number(values.get(key, ""), where)
-                                 for key in ("-x_offset", "-x_pitch", "-y_offset", "-y_pitch"))
+    axes.setdefault(words[0], {})[words[1]] = (number(words[2], where), number(words[3], where))
+for name, grid in axes.items():
+    if set(grid) != {"X", "Y"}:
+        stop(f"{flow_setup / 'tracks.info'}: {name} lacks an axis")
+    kit_tracks[name] = grid["X"] + grid["Y"]
+if set(kit_tracks) != set(routing):
+    stop(f"tracks.info covers {sorted(kit_tracks)}, the technology LEF routes {routing}")
+
+kit_dont_use = set()
+for where, words in lines(flow_setup / "pnr_exclude.cells"):
+    kit_dont_use.update(words)
+if not kit_dont_use:
+    stop(f"{flow_setup / 'pnr_exclude.cells'} names no cell")
 
 kit_rc = {}
 for where, words in lines(platform / "setRC.tcl"):
@@ -136,6 +149,10 @@ for where, words in lines(platform / "fastroute.tcl"):
         kit_adjustment = number(words[2], where)
 if kit_adjustment is None:
     stop(f"{platform}/fastroute.tcl sets no layer adjustment")
+
+# Signal routing starts above the cells' pin layer, and the station ends below TopMetal1.
+BOTTOM_LAYER = routing[1]
+STATION_TOP_LAYER = routing[4]
 
 # SETUP
 
@@ -190,7 +207,7 @@ sram = kit_mk.get("KIT_SRAM", "")
 sram_lef = sram_root / "lef" / f"{sram}.lef"
 expected_lefs = [config["TECH_LEF"], config["SC_LEF"], str(sram_lef)]
 if len(lefs) == 3 and all(same_file(a, b) for a, b in zip(lefs, expected_lefs)) and sram_lef.is_file():
-    note("same", "LEF", "technology and cell LEF of the platform, SRAM LEF of the kit")
+    note("stated", "LEF", "technology and cell LEF of the platform, as sign-off reads them, SRAM LEF of the kit")
 else:
     note("DIFF", "LEF", f"kit {expected_lefs}, setup {lefs}")
 for name, path in (("KIT_TECH_LEF", lefs[0:1]), ("KIT_CELL_LEF", lefs[1:2]), ("KIT_SRAM_LEF", lefs[2:3])):
@@ -209,7 +226,7 @@ for corner in ("slow", "typ", "fast"):
         note("DIFF", f"Liberty {corner}", f"setup reads {paths}")
         continue
     if same_file(paths[0], cell_lib):
-        note("same", f"Liberty {corner} cells", view)
+        note("stated", f"Liberty {corner} cells", f"{view} of the platform, as sign-off reads it")
     else:
         note("DIFF", f"Liberty {corner} cells", f"kit {cell_lib}, setup {paths[0]}")
     exact = sram_root / "lib" / f"{sram}_{view}.lib"
@@ -245,9 +262,9 @@ for name in tracks:
 
 # ROUTING LAYERS
 
-bottom = config["MIN_ROUTING_LAYER"]
+bottom = BOTTOM_LAYER
 highest = [name for name in routing if name != REMOVED_LAYER][-1]
-for level, top_layer in (("station", config["MAX_ROUTING_LAYER"]), ("top", highest)):
+for level, top_layer in (("station", STATION_TOP_LAYER), ("top", highest)):
     signal = ranges.get((level, "-signal"))
     clock = ranges.get((level, "-clock"), signal)
     if signal != [bottom, top_layer] or clock != signal:
@@ -255,7 +272,7 @@ for level, top_layer in (("station", config["MAX_ROUTING_LAYER"]), ("top", highe
     elif level == "top":
         note("stated", f"routing {level}", f"{bottom}-{top_layer}, every routing layer above {bottom} but {REMOVED_LAYER}")
     else:
-        note("same", f"routing {level}", f"{bottom}-{top_layer}, the platform's range")
+        note("same", f"routing {level}", f"{bottom}-{top_layer}, the partitions' range in the specification")
     if level == "station" and signal == [bottom, top_layer] and kit_mk.get("KIT_STATION_TOP_LAYER") != top_layer:
         note("DIFF", "KIT_STATION_TOP_LAYER", "kit.mk and route_station.tcl differ")
     if level == "top" and signal == [bottom, top_layer] and kit_mk.get("KIT_TOP_TOP_LAYER") != top_layer:
@@ -264,12 +281,12 @@ if kit_mk.get("KIT_BOTTOM_LAYER") != bottom:
     note("DIFF", "KIT_BOTTOM_LAYER", f"kit {bottom}, kit.mk {kit_mk.get('KIT_BOTTOM_LAYER')}")
 for level in ("station", "top"):
     span, value = adjustments.get(level, ("", None))
-    if span != f"{bottom}-{config['MAX_ROUTING_LAYER']}" or value not in (kit_adjustment, STATED_ADJUSTMENT):
-        note("DIFF", f"router adjustment {level}", f"kit {kit_adjustment:g} on {bottom}-{config['MAX_ROUTING_LAYER']}, setup {value} on {span}")
+    if span != f"{bottom}-{STATION_TOP_LAYER}" or value not in (kit_adjustment, STATED_ADJUSTMENT):
+        note("DIFF", f"router adjustment {level}", f"platform {kit_adjustment:g} on {bottom}-{STATION_TOP_LAYER}, setup {value} on {span}")
     elif value == kit_adjustment:
         note("same", f"router adjustment {level}", f"{value:g}")
     else:
-        note("stated", f"router adjustment {level}", f"{value:g} where the kit has {kit_adjustment:g}")
+        note("stated", f"router adjustment {level}", f"{value:g} where the platform has {kit_adjustment:g}")
 
 # RC
 
@@ -287,24 +304,21 @@ for key, words in kit_rc.items():
         lef_value = cut_ohms.get(name)
         if set(my_values) != set(kit_values):
             note("DIFF", f"RC via {name}", f"options {sorted(my_values)}")
-        elif value == number(kit_values["-resistance"], key):
-            note("same", f"RC via {name}", f"{value:g} kOhm")
         elif lef_value is not None and abs(value - lef_value / 1000.0) < 1e-12:
-            note("stated", f"RC via {name}", f"{value:g} kOhm from the technology LEF, the platform gives "
-                 f"{number(kit_values['-resistance'], key):g}")
+            note("same", f"RC via {name}", f"{value:g} kOhm, the technology LEF's value (the platform's RC script gives "
+                 f"{number(kit_values['-resistance'], key):g})")
         else:
             note("DIFF", f"RC via {name}", f"setup {value:g} kOhm")
     elif {k: number(v, key) for k, v in my_values.items()} == {k: number(v, key) for k, v in kit_values.items()}:
-        note("same", f"RC {name}")
+        note("stated", f"RC {name}", "the platform's estimate, since the kit gives none")
     else:
-        note("DIFF", f"RC {name}", f"kit {' '.join(words[size:])}, setup {' '.join(mine[size:])}")
+        note("DIFF", f"RC {name}", f"platform {' '.join(words[size:])}, setup {' '.join(mine[size:])}")
 for key in rc:
     if key not in kit_rc:
-        note("DIFF", f"RC {key}", "not in the kit")
+        note("DIFF", f"RC {key}", "not in the platform")
 
 # DONT USE
 
-kit_dont_use = set(config["DONT_USE_CELLS"].split())
 dont_use = set(kit_mk.get("KIT_DONT_USE", "").split())
 for cell in sorted(kit_dont_use - dont_use):
     note("DIFF", f"dont use {cell}", "the kit excludes it, the setup does not")

@@ -14,9 +14,15 @@ foreach name {PDK_ROOT FLOW_HOME} {
         exit 1
     }
 }
-set platform [file normalize $env(FLOW_HOME)/platforms/ihp-sg13g2]
-set sram_root [file normalize $env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram]
+set kit [file normalize $env(PDK_ROOT)/ihp-sg13g2]
+set flow_setup $kit/libs.tech/librelane/sg13g2_stdcell
+set sram_root $kit/libs.ref/sg13g2_sram
 set sram RM_IHPSG13_2P_1024x32_c2_bm_bist
+
+# The cell views and the estimate values per layer come from the flow
+# scripts' platform. Sign-off reads its copies of the cell views, which are an
+# earlier revision than the kit's own.
+set platform [file normalize $env(FLOW_HOME)/platforms/ihp-sg13g2]
 
 proc need {path} {
     if {![file isfile $path]} {
@@ -42,6 +48,7 @@ proc spill {path text} {
 
 set tech_lef [need $platform/lef/sg13g2_tech.lef]
 set cell_lef [need $platform/lef/sg13g2_stdcell.lef]
+set layer_map [need $kit/libs.tech/klayout/tech/sg13g2.map]
 set sram_lef [need $sram_root/lef/$sram.lef]
 
 # The SRAM has no view at fast_1p32V_m40C, so its m55C view stands in at the fast corner.
@@ -78,23 +85,16 @@ set top_top_layer TopMetal1
 
 # DONT USE
 
-# The platform's list is kept whole, since the clock gate that the RTL instantiates stays as placed.
+# The kit's list is kept whole, since the clock gate that the RTL instantiates stays as placed.
 set dont_use {}
-set inside 0
-foreach line [split [slurp $platform/config.mk] \n] {
-    if {[regexp {^\s*export\s+DONT_USE_CELLS\s*\+?=(.*)$} $line -> rest]} {
-        set inside 1
-        set line $rest
-    } elseif {!$inside} {
-        continue
+foreach line [split [slurp $flow_setup/pnr_exclude.cells] \n] {
+    set line [string trim $line]
+    if {$line ne "" && ![string match "#*" $line]} {
+        lappend dont_use $line
     }
-    set continued [regexp {\\\s*$} $line]
-    regsub {\\\s*$} $line "" line
-    lappend dont_use {*}[string trim $line]
-    set inside $continued
 }
 if {![llength $dont_use]} {
-    puts stderr "make_kit: no DONT_USE_CELLS found in $platform/config.mk"
+    puts stderr "make_kit: no cells in $flow_setup/pnr_exclude.cells"
     exit 1
 }
 # Scan flops are swapped in after the floorplan, and delay cells are left to hold repair.
@@ -152,11 +152,29 @@ spill $out/setup.tcl $text
 
 spill $out/rc.tcl $rc
 
-set text ""
-foreach name {Metal1 Metal2 Metal3 Metal4 Metal5} {
-    append text "make_tracks $name -x_offset 0.0 -x_pitch 0.48 -y_offset 0.0 -y_pitch 0.42\n"
+# The kit's own track grid, less TopMetal2, which belongs to the chip.
+set grid {}
+foreach line [split [slurp $flow_setup/tracks.info] \n] {
+    if {[llength $line] == 0} {
+        continue
+    }
+    if {[llength $line] != 4 || [lindex $line 1] ni {X Y}} {
+        puts stderr "make_kit: unexpected line in tracks.info: $line"
+        exit 1
+    }
+    lassign $line name axis offset pitch
+    dict set grid $name $axis [list $offset $pitch]
 }
-append text "make_tracks TopMetal1 -x_offset 1.46 -x_pitch 2.28 -y_offset 1.46 -y_pitch 2.28\n"
+set text ""
+foreach name [lrange $expected 0 end-1] {
+    if {![dict exists $grid $name X] || ![dict exists $grid $name Y]} {
+        puts stderr "make_kit: tracks.info gives no grid for $name"
+        exit 1
+    }
+    lassign [dict get $grid $name X] x_offset x_pitch
+    lassign [dict get $grid $name Y] y_offset y_pitch
+    append text "make_tracks $name -x_offset $x_offset -x_pitch $x_pitch -y_offset $y_offset -y_pitch $y_pitch\n"
+}
 append text "# TopMetal2 belongs to the chip and gets no tracks.\n"
 spill $out/tracks.tcl $text
 
@@ -167,6 +185,7 @@ foreach {level top_layer} [list station $station_top_layer top $top_top_layer] {
 }
 
 set text "KIT_PLATFORM = $platform\n"
+append text "KIT_LAYER_MAP = $layer_map\n"
 append text "KIT_TECH_LEF = $tech_lef\n"
 append text "KIT_CELL_LEF = $cell_lef\n"
 append text "KIT_SRAM = $sram\n"

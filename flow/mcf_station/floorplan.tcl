@@ -26,11 +26,13 @@ if {[llength $srams] != 2} {
 set srams [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $srams]
 
 # OUTLINE
+# The outline is fixed at RTL freeze. The width that the measured area would
+# give at the starting utilization is printed beside it.
 lassign $core_space space_bottom space_top space_left space_right
 set core_height [expr {$core_rows * $row_height}]
-set core_width  [expr {($cell_area / $core_utilization + $sram_area) / $core_height}]
-set core_sites  [expr {int(ceil($core_width / $site_width))}]
+set area_width  [expr {($cell_area / $core_utilization + $sram_area) / $core_height}]
 set core_width  [expr {$core_sites * $site_width}]
+set utilization [expr {$cell_area / ($core_width * $core_height - $sram_area)}]
 set die_width   [expr {$core_width + $space_left + $space_right}]
 set die_height  [expr {$core_height + $space_bottom + $space_top}]
 set core_llx $space_left
@@ -40,8 +42,8 @@ set core_ury [expr {$core_lly + $core_height}]
 initialize_floorplan -site $site_name \
     -die_area  [list 0 0 $die_width $die_height] \
     -core_area [list $core_llx $core_lly $core_urx $core_ury]
-puts [format "floorplan: cells %.0f um2 at scan size, SRAMs %.0f um2, core %.2f x %.2f um, die %.2f x %.2f um" \
-    $cell_area $sram_area $core_width $core_height $die_width $die_height]
+puts [format "floorplan: cells %.0f um2 at scan size, SRAMs %.0f um2, core %.2f x %.2f um, die %.2f x %.2f um, utilization %.1f%% (%.2f um wide at %.0f%%)" \
+    $cell_area $sram_area $core_width $core_height $die_width $die_height [expr {100 * $utilization}] $area_width [expr {100 * $core_utilization}]]
 
 # TRACKS
 source $::env(KIT_DIR)/tracks.tcl

@@ -1,6 +1,7 @@
 # FLOORPLAN
 set core_utilization 0.52
 set core_rows        137                    ;# 517.86 um of rows
+set core_sites       5316                   ;# 2551.68 um, the width fixed at RTL freeze
 set core_space       {3.78 3.78 4.8 4.8}    ;# bottom top left right
 set sram_master      RM_IHPSG13_2P_1024x32_c2_bm_bist
 set sram_gap         20.16                  ;# between the two SRAMs

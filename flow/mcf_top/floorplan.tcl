@@ -78,6 +78,7 @@ source $::env(KIT_DIR)/tracks.tcl
 # the two northern partitions run north and south side by side. The west
 # strip is made wide enough for both on the vertical layers at the share of
 # the tracks given in the settings, and never narrower than its flops' share.
+# Tracks are counted on the grid that the router uses.
 set lane_pins 0
 foreach mterm [$partition_obj getMTerms] {
     if {[$mterm getSigType] ni {POWER GROUND} && [[lindex [[lindex [$mterm getMPins] 0] getGeometry] 0] xMin] == 0} {
@@ -89,10 +90,9 @@ foreach port $router_bus_ports {
     incr bus_bits [llength [get_ports $port]]
 }
 set tracks_per_um 0.0
-foreach layer [[$db getTech] getLayers] {
-    if {[$layer getType] eq "ROUTING" && [$layer getDirection] eq "VERTICAL" && [$layer getName] in $strip_vertical_layers} {
-        set tracks_per_um [expr {$tracks_per_um + $dbu / double([$layer getPitch])}]
-    }
+foreach name $strip_vertical_layers {
+    set grid_x [[$block findTrackGrid [[$db getTech] findLayer $name]] getGridX]
+    set tracks_per_um [expr {$tracks_per_um + $dbu / double([lindex $grid_x 1] - [lindex $grid_x 0])}]
 }
 set lane_width [expr {($bus_bits + 2 * $lane_pins) / ($tracks_per_um * $strip_track_share)}]
 set west_width [expr {max($strip_min, $lane_width, $strips * $west_share)}]

@@ -71,8 +71,19 @@ pdngen
 set tech [$db getTech]
 set tm1  [$tech findLayer TopMetal1]
 set m5   [$tech findLayer Metal5]
+set joint_rule ""
+foreach rule [$tech getViaGenerateRules] {
+    for {set index 0} {$index < [$rule getViaLayerRuleCount]} {incr index} {
+        if {[[[$rule getViaLayerRule $index] getLayer] getName] eq "TopVia1"} {
+            set joint_rule $rule
+        }
+    }
+}
+if {$joint_rule eq ""} {
+    error "grid: the technology has no via rule for TopVia1"
+}
 set joint [odb::dbVia_create $block joint_m5_tm1]
-$joint setViaGenerateRule [$tech findViaGenerateRule viagen56]
+$joint setViaGenerateRule $joint_rule
 set params [odb::dbViaParams]
 $params setBottomLayer $m5
 $params setCutLayer [$tech findLayer TopVia1]
