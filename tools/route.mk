@@ -28,7 +28,7 @@ endef
 # run_stream: level
 define run_stream
 	@echo "$(1): GDS"
-	@strm2gds --lefdef-map $(KIT_PLATFORM)/sg13g2.map --lefdef-no-implicit-lef \
+	@strm2gds --lefdef-map $(KIT_LAYER_MAP) --lefdef-no-implicit-lef \
 		--lefdef-lefs $(KIT_TECH_LEF),$(KIT_CELL_LEF),$(KIT_SRAM_LEF) \
 		--lefdef-macro-resolution-mode 2 --lefdef-lef-layouts $(KIT_CELL_GDS),$(KIT_SRAM_GDS) \
 		$(PNR_DIR)/$(1)/final.def $(PNR_DIR)/$(1)/final.gds > $(PNR_DIR)/$(1)/logs/stream.log 2>&1 \
@@ -134,7 +134,7 @@ $(TOP_DIR)/final.odb $(TOP_DIR)/final.def $(TOP_DIR)/final.v &: $(TOP_DIR)/10_ec
 # copies ($$1) of those inside the station.
 $(TOP_DIR)/final.gds: $(TOP_DIR)/final.def $(STATION_DIR)/final.gds $(TOP_PARTITION_DIR)/mcf_station.lef
 	@echo "mcf_top: GDS"
-	@strm2gds --blend-mode=2 --lefdef-map $(KIT_PLATFORM)/sg13g2.map --lefdef-no-implicit-lef \
+	@strm2gds --blend-mode=2 --lefdef-map $(KIT_LAYER_MAP) --lefdef-no-implicit-lef \
 		--lefdef-lefs $(KIT_TECH_LEF),$(KIT_CELL_LEF),$(KIT_SRAM_LEF),$(TOP_PARTITION_DIR)/mcf_station.lef \
 		--lefdef-macro-resolution-mode 2 --lefdef-lef-layouts $(KIT_CELL_GDS),$(KIT_SRAM_GDS) \
 		$(STATION_DIR)/final.gds+$(TOP_DIR)/final.def $@ > $(TOP_DIR)/logs/stream.log 2>&1 \
