@@ -85,7 +85,7 @@ $(STATION_DIR)/6_resize.odb: $(STATION_DIR)/5_stitch.odb flow/lib/resize.tcl
 $(STATION_DIR)/7_place.odb: $(STATION_DIR)/6_resize.odb flow/lib/detail_place.tcl constraints/mcf_station.func.sdc
 	$(call run_stage,mcf_station,detail_place,7_place)
 
-$(STATION_DIR)/mcf_station.lef $(STATION_DIR)/mcf_station_slow.lib: $(STATION_DIR)/7_place.odb flow/lib/views.tcl
+$(STATION_DIR)/mcf_station.lef $(STATION_DIR)/mcf_station_slow.lib &: $(STATION_DIR)/7_place.odb flow/lib/views.tcl
 	$(call run_view,mcf_station,slow)
 
 $(STATION_DIR)/mcf_station_typ.lib: $(STATION_DIR)/7_place.odb flow/lib/views.tcl
