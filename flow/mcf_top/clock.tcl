@@ -30,8 +30,11 @@ set clock_offset_target_fast 0.15
 # tree path, so the top's registers arrive later than the stations' mean
 # (0.26 ns at the slow corner in the first routed closure layout). Buffers
 # ahead of each station's clock pin close that offset at the slow corner, and
-# delays scale alike at the fast one.
-set balance_cell  sg13g2_buf_2
+# delays scale alike at the fast one. A sg13g2_buf_2 on the station's 73 fF
+# clock pin moved the offset 0.23 ns a step, as much as the offset itself,
+# and left the flat skew at 0.301 ns (run 42). A sg13g2_buf_8 moves it about
+# 0.10 ns a step.
+set balance_cell  sg13g2_buf_8
 set balance_steps 8                         ;# most buffers ahead of a pin
 
 proc clock_tree_path {lib kind} {
