@@ -44,9 +44,16 @@ proc worst_slack_all {side} {
 }
 set repair_setup [expr {[worst_slack_all max] < $eco_setup_margin}]
 set repair_hold  [expr {[worst_slack_all min] < $eco_hold_margin}]
-puts "eco: setup repair $repair_setup, hold repair $repair_hold"
-if {$repair_setup || $repair_hold} {
+# A repair buffer that the global routes let drive a long wire can break the
+# capacitance or slew limit once the wire is routed and extracted.
+set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] + [sta::max_fanout_violation_count]}]
+set repair_electrical [expr {$electrical > 0}]
+puts "eco: setup repair $repair_setup, hold repair $repair_hold, $electrical slew, capacitance and fanout violations"
+if {$repair_setup || $repair_hold || $repair_electrical} {
     global_route -start_incremental
+    if {$repair_electrical} {
+        repair_design -slew_margin $eco_electrical_margin -cap_margin $eco_electrical_margin
+    }
     if {$repair_setup} {
         repair_timing -setup -setup_margin $eco_setup_margin -hold_margin $eco_hold_margin -skip_cell_moves
     }
@@ -57,7 +64,7 @@ if {$repair_setup || $repair_hold} {
     global_route -end_incremental
     detailed_route -output_drc $::env(REPORTS_DIR)/eco_drc.rpt -droute_end_iter $droute_iterations -verbose 1
 }
-set violations [expr {$repair_setup || $repair_hold ? [detailed_route_num_drvs] : 0}]
+set violations [expr {$repair_setup || $repair_hold || $repair_electrical ? [detailed_route_num_drvs] : 0}]
 set antennas [check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.rpt]
 puts "eco: $violations router violations, $antennas antenna violations"
 
@@ -69,3 +76,4 @@ source flow/lib/save.tcl
 extract_corners $::env(RESULTS_DIR)/10_eco
 read_sdc $::env(REPORT_SDC_FILE)
 eco_report eco_after
+puts "eco: [sta::max_slew_violation_count] slew, [sta::max_capacitance_violation_count] capacitance and [sta::max_fanout_violation_count] fanout violations on the extracted wires"

@@ -5,3 +5,4 @@
 # and the fill that finishing adds.
 set eco_setup_margin 0.03
 set eco_hold_margin  0.03
+set eco_electrical_margin 10               ;# percent under the slew and capacitance limits
