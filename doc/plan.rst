@@ -85,9 +85,13 @@ registers come out 0.19 to 0.29 ns later than the stations' mean. The clock
 script of the top (flow/mcf_top/clock.tcl) then finds the stations' clock
 pins and the top's registers by query, measures that offset against the
 middle of the view's smallest and largest clock tree paths, and puts buffers
-ahead of every station's clock pin until the offset is under half a buffer's
-delay. One buffer (sg13g2_buf_2) closed it to within 0.05 ns at both
-corners. The delay of a buffer and of the station's tree scale alike from
+ahead of every station's clock pin until the offset is under half a step.
+The step must be small against the offset. A sg13g2_buf_2 on the station's
+73 fF clock pin moved it 0.23 ns a step, and on run 42's layout that left
+the top's registers 0.06 ns before the stations' mean and the flat skew at
+0.301 ns. A sg13g2_buf_8 moves it about 0.10 ns a step, and two of them
+leave the top's registers within 0.04 ns of the stations at both corners
+(run 44). The delay of a buffer and of the station's tree scale alike from
 slow to fast, so balancing at the slow corner also balances the fast one.
 
 Clock gates are placed by their registers before the tree is built, where
@@ -610,7 +614,11 @@ gives small nets 0.2 to 0.4 fF more than sign-off's (run 32).
 
 After detailed routing an ECO stage (flow/lib/eco.tcl, with each level's
 settings in flow/LEVEL/eco.tcl) reads those copies, repairs setup and hold
-where an endpoint misses its margin, and routes the changed nets again. The
+where an endpoint misses its margin, repairs slew, capacitance and fanout
+10% under the limits wherever a limit is broken on the extracted wires, and
+routes the changed nets again. The electrical repair was added after a
+repair buffer that drove 860 um of routed wire broke the 300 fF limit at
+sign-off (run 43). The
 margins are 0.03 ns for setup and for hold: the flow's optimism against
 sign-off is at most 0.002 ns on setup and 0.007 ns on hold (run 32), and the
 rest covers the fill that finishing adds and the ECO's own nets, which it
