@@ -91,12 +91,17 @@ if {$level ne "flat"} {
     }
 
     # PARASITICS
+    # A missing extraction fails the report, unless CLOCK_ESTIMATED_WIRES asks
+    # for wires estimated from the placement, as on a placed level.
     if {[file exists $::env(CLOCK_SPEF)]} {
         read_spef $::env(CLOCK_SPEF)
-    } else {
+    } elseif {[info exists ::env(CLOCK_ESTIMATED_WIRES)]} {
         source $::env(KIT_DIR)/rc.tcl
         estimate_parasitics -placement
         puts "note: no extraction for $level, so wires are estimated from the placement"
+    } else {
+        puts "CLOCK REPORT FAILED: no extraction for $level at $::env(CLOCK_SPEF)"
+        exit 1
     }
 } else {
     # FLAT NETLIST
@@ -104,6 +109,12 @@ if {$level ne "flat"} {
     read_verilog $::env(CLOCK_TOP_NETLIST)
     link_design mcf_top
     puts "flat mcf_top from $::env(CLOCK_TOP_NETLIST) and $::env(CLOCK_STATION_NETLIST)"
+    foreach {name spef} [list mcf_top $::env(CLOCK_SPEF) mcf_station $::env(CLOCK_STATION_SPEF)] {
+        if {![file exists $spef] && ![info exists ::env(CLOCK_ESTIMATED_WIRES)]} {
+            puts "CLOCK REPORT FAILED: no extraction for $name at $spef"
+            exit 1
+        }
+    }
     if {[file exists $::env(CLOCK_SPEF)]} {
         read_spef $::env(CLOCK_SPEF)
     } else {

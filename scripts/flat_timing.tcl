@@ -18,8 +18,8 @@ set partitions [get_cells u_station*]
 puts "flat $top at $corner in $mode: [llength [get_cells -hierarchical *]] instances, [llength $partitions] partitions"
 
 # PARASITICS
-# Each level's own extraction is read where it exists. A level without one
-# is timed with ideal wires, and the report says so.
+# Each level's own extraction is read. A level without one fails the check,
+# unless FLAT_IDEAL_WIRES asks for ideal wires, as on a placed level.
 set missing {}
 if {[file exists $::env(FLAT_TOP_SPEF)]} {
     read_spef $::env(FLAT_TOP_SPEF)
@@ -34,6 +34,10 @@ if {[file exists $::env(FLAT_STATION_SPEF)]} {
     lappend missing $station
 }
 foreach level $missing {
+    if {![info exists ::env(FLAT_IDEAL_WIRES)]} {
+        puts "FLAT TIMING FAILED: no parasitics for $level"
+        exit 1
+    }
     puts "note: no parasitics for $level, so its wires are ideal"
 }
 
