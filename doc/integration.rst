@@ -3,7 +3,7 @@ Rhodizite-MCF integration notes
 
 These notes are for the team that places ``mcf_top`` in the chip. The ports
 and their behaviour are in the interface note, and the design plan gives the
-reasons behind the figures here. Every figure is from run 40, in which both
+reasons behind the figures here. Every figure is from run 44, in which both
 levels were rebuilt and signed off again, unless stated.
 
 Views
@@ -45,7 +45,7 @@ its own corner.
 empty, the abstract's pins must match the netlist's ports and the pin order
 of the interface note, and neither the GDS nor the abstract may hold a shape
 on TopMetal2 or TopVia2 (GDS layers 134 and 133 in the kit's layer map). On
-the views of run 40 it finds 481 signal pins and the two supply pins, and no
+the views of run 44 it finds 481 signal pins and the two supply pins, and no
 shape on either layer.
 
 Constraints
@@ -70,35 +70,35 @@ the reference register:
 ============ ================== ================== ==================
 clock        slow_1p08V_125C    typ_1p20V_25C      fast_1p32V_m40C
 ============ ================== ================== ==================
-clk_core     2.5985, 2.3510 ns  1.6338, 1.4782 ns  1.0905, 0.9866 ns
-pclk         1.3384, 1.2110 ns  0.8965, 0.8111 ns  0.6464, 0.5848 ns
+clk_core     3.1582, 2.8574 ns  1.9553, 1.7691 ns  1.2685, 1.1477 ns
+pclk         1.5164, 1.3720 ns  0.9601, 0.8686 ns  0.6547, 0.5923 ns
 ============ ================== ================== ==================
 
 The table gives the late and early arrival of each reference register on the
-routed top of run 40, with the parasitics of the hand-off folder, as the
+routed top of run 44, with the parasitics of the hand-off folder, as the
 hand-off constraints print them. At the slow corner the hits therefore have
-an input delay of 6.5985 ns for setup and 2.3510 ns for hold.
+an input delay of 7.1582 ns for setup and 2.8574 ns for hold.
 
-These arrivals include the 5% derates. Without them the clk_core reference
-register sees the clock at 2.475 ns at the slow corner, 0.097 ns later than
-sign-off's mean arrival under Clocks. That is in line with run 32, where the
-flow's extraction gave clock nets up to 12% more capacitance than sign-off's.
+These arrivals include the 5% derates, and they come from the flow's
+extraction in the hand-off folder, which gives clock nets more capacitance
+than sign-off's (run 32). They are therefore later than sign-off's mean
+arrivals under Clocks.
 
 ``make handoff-timing`` times every port of the top twice for each mode at
 the slow and fast corners: on the routed database with the committed
 constraints, and on the hand-off views alone (netlist, Liberty of the kit
-and of the partition, SPEF and the hand-off SDC). On run 40 the 947 timed
+and of the partition, SPEF and the hand-off SDC). On run 44 the 947 timed
 port paths of each mode agree within 0.1 ps at both corners once the
 common-path credit is taken out. The typical corner is not among the
-check's corners, and was timed once on the same views
-(``HANDOFF_TIMING_CORNERS=typ``), with the same result.
+check's corners. It was timed once on the views of run 40
+(``HANDOFF_TIMING_CORNERS=typ``), with the same result, and not on run 44's.
 
 That credit is the one difference. With a reference register, the timer
 removes the pessimism of the clock path that an output's launching register
 shares with the reference register, and a plain number cannot carry that.
 The hand-off constraints are therefore more pessimistic at the outputs, by
-up to 0.160 ns at the slow corner, 0.102 ns at the typical corner and
-0.076 ns at the fast corner. The chip's capture register shares none of the
+up to 0.173 ns at the slow corner and 0.069 ns at the fast corner (0.102 ns
+at the typical corner on run 40's views). The chip's capture register shares none of the
 block's clock tree, so we take the hand-off figures as the right ones.
 Inputs get no such credit and agree exactly.
 
@@ -129,7 +129,16 @@ south 103  Metal2 0.96     x 2709.98 to   west to east: scan_en, test_mode,
                                           apb_pready, apb_pslverr
 ===== ==== ====== ======== ============== =====================================
 
-The spans run over the pin shapes in the abstract of run 40. The south pins
+The spans run over the pin shapes in the abstract of run 44, the same as in
+run 40.
+
+The block's routing grid is the kit's own (0.48 um in x and 0.42 um in y on
+Metal1 to Metal5, 2.28 um from 1.64 um on TopMetal1). Counted from the
+block's origin in the abstract of run 44, all 378 Metal3 pins stand on the
+0.42 um grid in y and all 103 Metal2 pins on the 0.48 um grid in x. The flow
+scripts' ihp-sg13g2 platform has another track script, with Metal3 tracks
+0.48 um apart in y, which these pins do not follow, so a chip flow on that
+platform should take the kit's grid. The south pins
 lie under the east strip.
 
 Power
@@ -148,13 +157,13 @@ edges. Over a partition a strap is the partition's own and is covered by the
 TopMetal1 obstruction, so the chip's TopVia2 must land on the pin shapes.
 
 The static IR drop of 3% a rail is shared between the block and the chip.
-The block keeps 1.5% for itself (at most 0.076% in the top and 0.117% in a
+The block keeps 1.5% for itself (at most 0.094% in the top and 0.117% in a
 partition at sign-off, with ideal supplies on the TopMetal1 pins), and the
 chip's grid has the other 1.5% down to the block's pins.
 
-Power on the workload at sign-off is 81.33 mW for the whole block. Of that,
+Power on the workload at sign-off is 81.48 mW for the whole block. Of that,
 68.93 mW is the four partitions by their Liberty views (17.23 mW each at the
-partition's own sign-off) and 12.40 mW the top's own cells.
+partition's own sign-off) and 12.55 mW the top's own cells.
 
 Clocks
 ------
@@ -162,39 +171,48 @@ Clocks
 clk_core runs at 100.20 MHz (9.98 ns) and pclk at 25 MHz, and the two are
 asynchronous. The block's own clock trees run from the clock pins to the
 registers, and the chip sees their insertion delay. In the top, clk_core
-passes one buffer ahead of each station's clock pin, which brings the
-stations' mean arrival to that of the top's registers. The figures below are
-sign-off's clock arrivals at the top's registers in run 40, the same in both
-modes. The skew is the spread between the earliest and the latest register.
+passes two buffers (sg13g2_buf_8) ahead of each station's clock pin, which
+bring the stations' mean arrival to that of the top's registers. The figures
+below are the clock arrivals at the top's registers in run 44 on sign-off's
+parasitics, without derates, the same in both modes. The skew is the spread
+between the earliest and the latest register.
 
 =============== ======== ============= ======= ======== ======
 corner          clock    registers     mean    range    skew
 =============== ======== ============= ======= ======== ======
-slow_1p08V_125C clk_core 3261          2.378   2.298 to 0.168
-                                               2.467
-slow_1p08V_125C pclk     91            1.231   1.202 to 0.125
-                                               1.327
-typ_1p20V_25C   clk_core 3261          1.499   1.427 to 0.139
-                                               1.566
-typ_1p20V_25C   pclk     91            0.826   0.799 to 0.112
-                                               0.911
-fast_1p32V_m40C clk_core 3261          1.005   0.945 to 0.111
-                                               1.056
-fast_1p32V_m40C pclk     91            0.596   0.569 to 0.101
-                                               0.670
+slow_1p08V_125C clk_core 3261          2.884   2.771 to 0.183
+                                               2.954
+slow_1p08V_125C pclk     91            1.387   1.313 to 0.128
+                                               1.441
+typ_1p20V_25C   clk_core 3261          1.791   1.722 to 0.110
+                                               1.832
+typ_1p20V_25C   pclk     91            0.904   0.836 to 0.126
+                                               0.963
+fast_1p32V_m40C clk_core 3261          1.166   1.124 to 0.073
+                                               1.197
+fast_1p32V_m40C pclk     91            0.625   0.556 to 0.127
+                                               0.683
 =============== ======== ============= ======= ======== ======
 
 Times are in ns. The eight lockup latches that start the clk_core chains
-are not counted. The earliest of them sees the clock at 2.294 ns at the slow
-corner, 1.437 ns at the typical corner and 0.943 ns at the fast corner.
+are not counted. They see the clock at 2.803 to 2.860 ns at the slow corner,
+1.731 to 1.776 ns at the typical corner and 1.124 to 1.163 ns at the fast
+corner.
+
+The insertion delay is about 0.4 ns longer than in run 40 (2.378 ns mean at
+the slow corner then). The tree builder put its root buffer at the west end
+of the middle channel, not beside the clk_core pin, so the pin carries about
+1 mm of wire, 0.20 pF by the flow's extraction, which the chip's clock
+driver must drive (run 44).
 
 The partitions' registers sit behind their Liberty views in these figures.
-Counted flat with them, the project's clock report reads 2.299 to 2.572 ns at
-the slow corner and 0.945 to 1.087 ns at the fast corner, a skew of 0.273 ns
-and 0.142 ns against the design plan's targets of 0.30 ns and 0.15 ns. The
-top's mean arrival is 0.079 ns (slow) and 0.026 ns (fast) earlier than the
-stations' mean. Sign-off's port skew, the spread at the registers next to
-the ports, is at most 0.096 ns (pclk at the slow corner).
+Counted flat with them, the project's clock report reads 2.761 to 2.969 ns at
+the slow corner and 1.124 to 1.253 ns at the fast corner, a skew of 0.208 ns
+and 0.129 ns against the design plan's targets of 0.30 ns and 0.15 ns. The
+top's mean arrival is 0.033 ns later (slow) and 0.031 ns earlier (fast) than
+the stations' mean. Sign-off's port skew, the spread at the registers next
+to the ports, is at most 0.114 ns (clk_core in shift mode at the slow
+corner).
 
 Resets
 ------
@@ -247,7 +265,7 @@ chain clock    top part   partition   length
 ===== ======== ========== =========== ========
 
 The lengths are those that the project's scan shift check walked through the
-routed netlists of run 40. A partition's chains hold 2289 (chain 0) and 2290
+routed netlists of run 44. A partition's chains hold 2289 (chain 0) and 2290
 (chain 1) flops.
 
 Port budgets
@@ -277,47 +295,38 @@ crossed only through synchronizers, each crossing bounded at 9.0 ns.
 Sign-off state
 --------------
 
-Both levels pass the sign-off command (SIGNOFF PASS) in run 40, the top with
+Both levels pass the sign-off command (SIGNOFF PASS) in run 44, the top with
 the partitions by their Liberty views. The station leaves 0.975 ns of setup
 slack at the slow corner and 0.053 ns of hold slack at the fast corner. The
-top's worst setup path, from the combiner's landed flags to its candidate
-register, leaves 0.911 ns, and its worst hold, 0.034 ns at the fast corner,
-is at an input port. The register file's read, which limited the top in run 31,
-now leaves 1.669 ns. Flat timing of the top and four partitions on
+top's worst setup check, the recovery of the bridge's core-in-reset flag
+from rst_n, leaves 1.258 ns, the worst path between registers (in the
+readout merge) 1.416 ns, and its worst hold, 0.068 ns at the fast corner,
+is at an input port. The register file's read, which limited the top in run
+31, now leaves 1.643 ns. Flat timing of the top and four partitions on
 sign-off's parasitics passes at the slow and fast corners in both modes,
-with 0.911 ns of setup slack (slow, func) and 0.041 ns of hold slack (fast).
+with 0.975 ns of setup slack (slow, func, inside a station) and 0.068 ns of
+hold slack (fast).
 
 With the hand-off views and constraints, the worst slack at a port is
-1.576 ns for setup (rst_n into the bridge's flag of a core in reset, slow
-corner) and 0.033 ns for hold (hit_data[213], fast corner).
+1.127 ns for setup (rst_n into the bridge's flag of a core in reset, slow
+corner) and 0.061 ns for hold (hit_data[252], fast corner).
 
 Sign-off's antenna check does not see the partitions' gates from the top. The
 top puts a diode beside every partition input and every gate a partition
 drives, and a stricter copy of the kit's antenna deck (``make
-antenna-strict``) finds no marker in the block's GDS of run 40 and 12 on its
+antenna-strict``) finds no marker in the block's GDS of run 44 and 12 on its
 bad case.
 
 Open
 ----
 
 - At the outputs the hand-off constraints are more pessimistic than the
-  committed ones by the common-path credit (up to 0.160 ns), as given under
+  committed ones by the common-path credit (up to 0.173 ns), as given under
   Constraints.
 - The abstract closes TopMetal1 over the whole outline, over the supply pin
   shapes too. No chip router has been tried on it.
 - The top's Liberty views have not been timed against the netlist at the
   ports. The hand-off timing check times the netlist with the partitions'
   views.
-- The technology setup puts the tracks of Metal1 to Metal5 at 0.48 um in x
-  and 0.42 um in y, where the kit's grid differs on every one of these
-  layers (0.48 um in y on Metal1, Metal3 and Metal5, for example). The
-  partitions stack at 548.10 um, which is no multiple of 0.48 um, and only
-  the setup's grid puts all their Metal3 pins on tracks. ``make check-kit``
-  fails on the five layers, and the item stays listed as pending (design
-  plan, Technology setup).
-- The block's pins keep the setup's grid. Their pitches (1.26 um on Metal3,
-  0.96 um on Metal2) are no multiples of the kit's track pitches there
-  (0.48 um and 0.42 um), so no placement of the block puts all of them on the
-  kit's tracks. On the abstract of run 40, 330 of the 378 Metal3 pins are off
-  the kit's 0.48 um grid in y and 89 of the 103 Metal2 pins off its 0.42 um
-  grid in x, both counted from the block's origin.
+- The clk_core pin carries about 0.20 pF of wire to the clock tree's root
+  buffer, as given under Clocks.

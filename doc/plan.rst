@@ -651,6 +651,13 @@ channels                        three plain channels of 22.68 um
 partition halo in the strips    4.8 um
 =============================== ==========================================
 
+The station's setup holds this core width (5,316 sites), and the floorplan
+prints the width that the synthesized area would give beside it. Until run
+41 the width was derived at each build. A build on other cell views (run 42)
+derived two sites less, off the outline of the freeze. On the layouts of run
+44 the floorplan check counts 52.5% in the station and 53.8% in the top, the
+top's figure with the read stage's 32 flops.
+
 Power
 -----
 

@@ -50,6 +50,16 @@ run   level                        stage        WNS ns  TNS ns    hold ns   over
 40    mcf_top                      sign-off     +0.911  0         +0.034    0        0      18,711      367,920
 41    mcf_station, fresh clone     sign-off     +0.975  0         +0.053    0        0      22,893      461,819
 41    mcf_top, fresh clone         sign-off     +0.911  0         +0.034    0        0      18,711      367,920
+42    mcf_station, kit's own cell  sign-off     n/a     n/a       n/a       n/a      n/a    n/a         n/a
+      views
+42    mcf_top, kit's own cell      global route n/a     n/a       n/a       2,101    n/a    n/a         n/a
+      views                                                                 short
+42    mcf_station, kit's grid      sign-off     +0.975  0         +0.053    0        0      22,893      461,819
+42    mcf_top, kit's grid          sign-off     +1.061  0         +0.044    0        0      18,708      366,672
+43    mcf_top, buf_8 balance       sign-off     +1.254  0         +0.069    0        0      18,705      369,007
+44    mcf_station                  sign-off     +0.975  0         +0.053    0        0      22,893      461,819
+44    mcf_top, ECO electrical      sign-off     +1.258  0         +0.068    0        0      18,706      369,022
+      repair
 ===== ============================ ============ ======= ========= ========= ======== ====== =========== ================
 
 Runs 33 (what the added cells are) and 34 (the surviving mutants) placed or
