@@ -60,6 +60,8 @@ run   level                        stage        WNS ns  TNS ns    hold ns   over
 44    mcf_station                  sign-off     +0.975  0         +0.053    0        0      22,893      461,819
 44    mcf_top, ECO electrical      sign-off     +1.258  0         +0.068    0        0      18,706      369,022
       repair
+45    mcf_station, fresh clone     sign-off     +0.975  0         +0.053    0        0      22,893      461,819
+45    mcf_top, fresh clone         sign-off     +1.258  0         +0.068    0        0      18,706      369,022
 ===== ============================ ============ ======= ========= ========= ======== ====== =========== ================
 
 Runs 33 (what the added cells are) and 34 (the surviving mutants) placed or
