@@ -77,15 +77,19 @@ antenna-strict: $(PNR_DIR)/mcf_top/final.gds scripts/strict_antenna_deck.py scri
 	@echo "ANTENNA STRICT PASS"
 
 # KIT CHECK
-# The generated setup against the installed kit. A copy of it that also
-# drops TopMetal1, and one with the flow platform's track script, must fail
-# first.
+# The generated setup and both sign-off configurations against the
+# installed kit. Copies of the setup that drop TopMetal1, that take the flow
+# platform's track script, or that read the platform's older cell views
+# (revision 0.1.3), must fail first.
 KIT_CHECK_DIR = build/verify/kit
+KIT_SIGNOFF_CONFIGS = signoff/mcf_station.toml signoff/mcf_top.toml
+KIT_PLATFORM_VIEWS = -e 's|$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/|$(FLOW_HOME)/platforms/ihp-sg13g2/lef/|' \
+	-e 's|$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/|$(FLOW_HOME)/platforms/ihp-sg13g2/lib/|'
 
 .PHONY: check-kit
-check-kit: $(KIT_OUTPUTS) scripts/check_kit.py
+check-kit: $(KIT_OUTPUTS) scripts/check_kit.py $(KIT_SIGNOFF_CONFIGS)
 	rm -rf $(KIT_CHECK_DIR)
-	mkdir -p $(KIT_CHECK_DIR)/bad $(KIT_CHECK_DIR)/platform_tracks
+	mkdir -p $(KIT_CHECK_DIR)/bad $(KIT_CHECK_DIR)/platform_tracks $(KIT_CHECK_DIR)/platform_views
 	cp $(KIT_OUTPUTS) $(KIT_CHECK_DIR)/bad/
 	sed -i -e '/^make_tracks TopMetal1 /d' $(KIT_CHECK_DIR)/bad/tracks.tcl
 	sed -i -e 's/-TopMetal1/-Metal5/g' $(KIT_CHECK_DIR)/bad/route_top.tcl
@@ -95,4 +99,9 @@ check-kit: $(KIT_OUTPUTS) scripts/check_kit.py
 	cp $(FLOW_HOME)/platforms/ihp-sg13g2/make_tracks.tcl $(KIT_CHECK_DIR)/platform_tracks/tracks.tcl
 	! python3 scripts/check_kit.py $(KIT_CHECK_DIR)/platform_tracks > $(KIT_CHECK_DIR)/platform_tracks.log
 	grep 'DIFF .*tracks Metal3' $(KIT_CHECK_DIR)/platform_tracks.log
-	python3 scripts/check_kit.py $(KIT_DIR)
+	cp $(KIT_OUTPUTS) $(KIT_CHECK_DIR)/platform_views/
+	sed -i $(KIT_PLATFORM_VIEWS) $(KIT_CHECK_DIR)/platform_views/setup.tcl $(KIT_CHECK_DIR)/platform_views/kit.mk
+	! python3 scripts/check_kit.py $(KIT_CHECK_DIR)/platform_views > $(KIT_CHECK_DIR)/platform_views.log
+	grep 'DIFF *LEF:' $(KIT_CHECK_DIR)/platform_views.log
+	grep 'DIFF *Liberty slow cells' $(KIT_CHECK_DIR)/platform_views.log
+	python3 scripts/check_kit.py $(KIT_DIR) $(KIT_SIGNOFF_CONFIGS)

@@ -2,6 +2,7 @@
 import os
 import re
 import sys
+import tomllib
 from pathlib import Path
 
 # Flow settings added to the kit on purpose
@@ -68,38 +69,36 @@ def lines(path):
 
 # KIT
 
-if len(sys.argv) != 2:
-    print("usage: check_kit.py SETUP_DIR")
+if len(sys.argv) < 2:
+    print("usage: check_kit.py SETUP_DIR [SIGNOFF_CONFIG ...]")
     sys.exit(2)
 setup = Path(sys.argv[1])
+signoff_configs = [Path(name) for name in sys.argv[2:]]
 for name in ("FLOW_HOME", "PDK_ROOT"):
     if not os.environ.get(name):
         stop(f"{name} is not set")
 kit = Path(os.environ["PDK_ROOT"]) / "ihp-sg13g2"
 flow_setup = kit / "libs.tech" / "librelane" / "sg13g2_stdcell"
 sram_root = kit / "libs.ref" / "sg13g2_sram"
-# Sign-off reads the cell views of the flow scripts' platform, an earlier
-# revision than the kit's own, and the kit has no estimate values per layer.
+cell_root = kit / "libs.ref" / "sg13g2_stdcell"
+# The kit gives no wire estimate for signal and clock nets, nor a layer
+# adjustment for the router, so those are compared with the flow platform's.
 platform = Path(os.environ["FLOW_HOME"]) / "platforms" / "ihp-sg13g2"
-config = {}
-text = read(platform / "config.mk").replace("\\\n", " ")
-for line in text.splitlines():
-    match = re.match(r"\s*export\s+(\w+)\s*(\?=|\+=|=)(.*)$", line)
-    if not match:
-        continue
-    name, operator, value = match.groups()
-    value = value.replace("$(PLATFORM_DIR)", str(platform))
-    value = re.sub(r"\$\(ADDITIONAL_\w+\)", "", value).strip()
-    if operator == "+=" and name in config:
-        config[name] += " " + value
-    elif operator != "?=" or name not in config:
-        config[name] = value
-for name in ("TECH_LEF", "SC_LEF", "SLOW_LIB_FILES", "TYP_LIB_FILES", "FAST_LIB_FILES"):
-    if not config.get(name):
-        stop(f"{platform}/config.mk sets no {name}")
+CORNER_VIEWS = {"slow": "slow_1p08V_125C", "typ": "typ_1p20V_25C", "fast": "fast_1p32V_m40C"}
+kit_views = {
+    "tech_lef": cell_root / "lef" / "sg13g2_tech.lef",
+    "cell_lef": cell_root / "lef" / "sg13g2_stdcell.lef",
+    "cell_gds": cell_root / "gds" / "sg13g2_stdcell.gds",
+    "cell_netlist": cell_root / "cdl" / "sg13g2_stdcell.cdl",
+}
+for corner, view in CORNER_VIEWS.items():
+    kit_views[f"lib_{corner}"] = cell_root / "lib" / f"sg13g2_stdcell_{view}.lib"
+for name, path in kit_views.items():
+    if not path.is_file():
+        stop(f"the kit has no {path}")
 
 # Routing layers and cut resistances of the technology LEF
-tech_lef = config["TECH_LEF"]
+tech_lef = kit_views["tech_lef"]
 routing = []
 cut_ohms = {}
 layer = None
@@ -138,10 +137,22 @@ if not kit_dont_use:
     stop(f"{flow_setup / 'pnr_exclude.cells'} names no cell")
 
 kit_rc = {}
+flow_config = kit / "libs.tech" / "librelane" / "config.tcl"
+layer_values = {}
+for where, words in lines(flow_config):
+    if words[:3] == ["dict", "set", "::env(LAYERS_RC)"] and len(words) == 7 and words[3] == '"*"':
+        layer_values.setdefault(words[4], {})[words[5]] = words[6]
+for name in routing[:5]:
+    values = layer_values.get(name, {})
+    if set(values) != {"res", "cap"}:
+        stop(f"{flow_config} gives no resistance and capacitance for {name}")
+    kit_rc[f"set_layer_rc -layer {name}"] = ["set_layer_rc", "-layer", name,
+                                             "-resistance", values["res"], "-capacitance", values["cap"]]
 for where, words in lines(platform / "setRC.tcl"):
     if words[0] not in ("set_layer_rc", "set_wire_rc"):
         stop(f"{where}: not an RC line")
-    kit_rc[" ".join(rc_key(words))] = words
+    if words[0] == "set_wire_rc" or words[1] == "-via":
+        kit_rc[" ".join(rc_key(words))] = words
 
 kit_adjustment = None
 for where, words in lines(platform / "fastroute.tcl"):
@@ -205,28 +216,33 @@ for level in ("station", "top"):
 
 sram = kit_mk.get("KIT_SRAM", "")
 sram_lef = sram_root / "lef" / f"{sram}.lef"
-expected_lefs = [config["TECH_LEF"], config["SC_LEF"], str(sram_lef)]
+expected_lefs = [kit_views["tech_lef"], kit_views["cell_lef"], sram_lef]
 if len(lefs) == 3 and all(same_file(a, b) for a, b in zip(lefs, expected_lefs)) and sram_lef.is_file():
-    note("stated", "LEF", "technology and cell LEF of the platform, as sign-off reads them, SRAM LEF of the kit")
+    note("same", "LEF", "technology, cell and SRAM LEF of the kit")
 else:
-    note("DIFF", "LEF", f"kit {expected_lefs}, setup {lefs}")
+    note("DIFF", "LEF", f"kit {[str(path) for path in expected_lefs]}, setup {lefs}")
 for name, path in (("KIT_TECH_LEF", lefs[0:1]), ("KIT_CELL_LEF", lefs[1:2]), ("KIT_SRAM_LEF", lefs[2:3])):
     if path != [kit_mk.get(name)]:
         note("DIFF", name, f"kit.mk {kit_mk.get(name)}, setup.tcl {path}")
+for name, key in (("KIT_CELL_GDS", "cell_gds"), ("KIT_CELL_NETLIST", "cell_netlist")):
+    if kit_mk.get(name) and same_file(kit_mk[name], kit_views[key]):
+        note("same", name, kit_views[key].name)
+    else:
+        note("DIFF", name, f"kit {kit_views[key]}, kit.mk {kit_mk.get(name)}")
 
 # LIBERTY
 
 if corners != ["slow", "typ", "fast"]:
     note("DIFF", "corners", f"setup {corners}")
 for corner in ("slow", "typ", "fast"):
-    cell_lib = config[f"{corner.upper()}_LIB_FILES"].split()[0]
-    view = re.sub(r"^sg13g2_stdcell_|\.lib$", "", Path(cell_lib).name)
+    cell_lib = kit_views[f"lib_{corner}"]
+    view = CORNER_VIEWS[corner]
     paths = libraries.get(corner, [])
     if len(paths) != 2:
         note("DIFF", f"Liberty {corner}", f"setup reads {paths}")
         continue
     if same_file(paths[0], cell_lib):
-        note("stated", f"Liberty {corner} cells", f"{view} of the platform, as sign-off reads it")
+        note("same", f"Liberty {corner} cells", view)
     else:
         note("DIFF", f"Liberty {corner} cells", f"kit {cell_lib}, setup {paths[0]}")
     exact = sram_root / "lib" / f"{sram}_{view}.lib"
@@ -310,7 +326,10 @@ for key, words in kit_rc.items():
         else:
             note("DIFF", f"RC via {name}", f"setup {value:g} kOhm")
     elif {k: number(v, key) for k, v in my_values.items()} == {k: number(v, key) for k, v in kit_values.items()}:
-        note("stated", f"RC {name}", "the platform's estimate, since the kit gives none")
+        if words[0] == "set_wire_rc":
+            note("stated", f"RC {name}", "the platform's estimate, since the kit gives none")
+        else:
+            note("same", f"RC {name}", "the kit's flow set-up")
     else:
         note("DIFF", f"RC {name}", f"platform {' '.join(words[size:])}, setup {' '.join(mine[size:])}")
 for key in rc:
@@ -326,6 +345,35 @@ for cell in sorted(dont_use - kit_dont_use):
     note("stated" if cell in STATED_DONT_USE else "DIFF", f"dont use {cell}", "added")
 if kit_dont_use <= dont_use:
     note("same", "dont use", "every cell that the kit excludes")
+
+# SIGN-OFF CONFIGURATIONS
+# Sign-off must read the same views as the flow.
+
+def expand(path):
+    return Path(str(path).replace("$PDK_ROOT", os.environ["PDK_ROOT"]).replace("$FLOW_HOME", os.environ["FLOW_HOME"]))
+
+for config_path in signoff_configs:
+    try:
+        with open(config_path, "rb") as handle:
+            signoff = tomllib.load(handle)
+    except (OSError, tomllib.TOMLDecodeError) as error:
+        stop(f"cannot read {config_path} ({error})")
+    table = signoff.get("platform", {})
+    wanted = {"lef": [kit_views["tech_lef"], kit_views["cell_lef"]], "gds": [kit_views["cell_gds"]],
+              "netlist": [kit_views["cell_netlist"]]}
+    for key, paths in wanted.items():
+        given = [expand(path) for path in table.get(key, [])]
+        if len(given) == len(paths) and all(same_file(a, b) for a, b in zip(given, paths)):
+            note("same", f"{config_path.name} platform.{key}")
+        else:
+            note("DIFF", f"{config_path.name} platform.{key}", f"kit {[str(path) for path in paths]}, sign-off {table.get(key)}")
+    libs = {entry.get("name"): entry.get("lib") for entry in signoff.get("corner", []) if "lib" in entry}
+    for corner, view in CORNER_VIEWS.items():
+        given = libs.get(view)
+        if given and same_file(expand(given), kit_views[f"lib_{corner}"]):
+            note("same", f"{config_path.name} corner {view} lib")
+        else:
+            note("DIFF", f"{config_path.name} corner {view} lib", f"kit {kit_views[f'lib_{corner}']}, sign-off {given}")
 
 # REPORT
 

@@ -19,9 +19,10 @@ set flow_setup $kit/libs.tech/librelane/sg13g2_stdcell
 set sram_root $kit/libs.ref/sg13g2_sram
 set sram RM_IHPSG13_2P_1024x32_c2_bm_bist
 
-# The cell views and the estimate values per layer come from the flow
-# scripts' platform. Sign-off reads its copies of the cell views, which are an
-# earlier revision than the kit's own.
+set cell_root $kit/libs.ref/sg13g2_stdcell
+
+# The kit gives no wire estimate for signal and clock nets, so those values
+# come from the flow scripts' platform.
 set platform [file normalize $env(FLOW_HOME)/platforms/ihp-sg13g2]
 
 proc need {path} {
@@ -46,15 +47,17 @@ proc spill {path text} {
     file rename -force $path.tmp $path
 }
 
-set tech_lef [need $platform/lef/sg13g2_tech.lef]
-set cell_lef [need $platform/lef/sg13g2_stdcell.lef]
+set tech_lef [need $cell_root/lef/sg13g2_tech.lef]
+set cell_lef [need $cell_root/lef/sg13g2_stdcell.lef]
+set cell_gds [need $cell_root/gds/sg13g2_stdcell.gds]
+set cell_netlist [need $cell_root/cdl/sg13g2_stdcell.cdl]
 set layer_map [need $kit/libs.tech/klayout/tech/sg13g2.map]
 set sram_lef [need $sram_root/lef/$sram.lef]
 
 # The SRAM has no view at fast_1p32V_m40C, so its m55C view stands in at the fast corner.
 set corners {slow slow_1p08V_125C slow_1p08V_125C typ typ_1p20V_25C typ_1p20V_25C fast fast_1p32V_m40C fast_1p32V_m55C}
 foreach {corner cell_view sram_view} $corners {
-    set cell_lib($corner) [need $platform/lib/sg13g2_stdcell_$cell_view.lib]
+    set cell_lib($corner) [need $cell_root/lib/sg13g2_stdcell_$cell_view.lib]
     set sram_lib($corner) [need $sram_root/lib/${sram}_$sram_view.lib]
 }
 
@@ -102,9 +105,24 @@ lappend dont_use sg13g2_sdf* sg13g2_dlygate* sg13g2_IOPad* sg13g2_Filler* bondpa
 
 # RC
 
-# The platform gives each via a tenth of the technology LEF's resistance per
-# cut, and extraction takes these values, so the LEF's own figures (ohm, here
-# in kilohm) replace them. Wire values stay the platform's.
+# Layer values come from the kit's flow set-up. It and the platform give
+# each via a tenth of the technology LEF's resistance per cut, and extraction
+# takes these values, so the LEF's own figures (ohm, here in kilohm) replace
+# them. The wire estimates are the platform's, since the kit gives none.
+set rc ""
+foreach line [split [slurp $kit/libs.tech/librelane/config.tcl] \n] {
+    if {[regexp {^\s*dict\s+set\s+::env\(LAYERS_RC\)\s+"\*"\s+(\S+)\s+(res|cap)\s+(\S+)\s*$} $line -> name kind value]} {
+        dict set layer_rc $name $kind $value
+    }
+}
+foreach name [lrange $expected 0 4] {
+    if {![info exists layer_rc] || ![dict exists $layer_rc $name res] || ![dict exists $layer_rc $name cap]} {
+        puts stderr "make_kit: the kit's flow set-up gives no resistance and capacitance for $name"
+        exit 1
+    }
+    append rc "set_layer_rc -layer $name -resistance [dict get $layer_rc $name res] -capacitance [dict get $layer_rc $name cap]\n"
+}
+
 set cut_ohms {}
 set layer ""
 foreach line [split [slurp $tech_lef] \n] {
@@ -116,21 +134,21 @@ foreach line [split [slurp $tech_lef] \n] {
         set layer ""
     }
 }
+foreach via {Via1 Via2 Via3 Via4 TopVia1 TopVia2} {
+    if {![dict exists $cut_ohms $via]} {
+        puts stderr "make_kit: $tech_lef gives no resistance for $via"
+        exit 1
+    }
+    append rc "set_layer_rc -via $via -resistance [expr {[dict get $cut_ohms $via] / 1000.0}]\n"
+}
 
-set rc ""
 foreach line [split [slurp $platform/setRC.tcl] \n] {
-    if {[regexp {^\s*set_layer_rc\s+-via\s+(\S+)\s} $line -> via]} {
-        if {![dict exists $cut_ohms $via]} {
-            puts stderr "make_kit: $tech_lef gives no resistance for $via"
-            exit 1
-        }
-        append rc "set_layer_rc -via $via -resistance [expr {[dict get $cut_ohms $via] / 1000.0}]\n"
-    } elseif {[regexp {^\s*set_(layer|wire)_rc\s} $line]} {
+    if {[regexp {^\s*set_wire_rc\s} $line]} {
         append rc [string trim $line] \n
     }
 }
-if {![string match "*-layer Metal5*" $rc] || ![string match "*set_wire_rc -signal*" $rc]} {
-    puts stderr "make_kit: $platform/setRC.tcl holds no layer or wire values"
+if {![string match "*set_wire_rc -signal*" $rc] || ![string match "*set_wire_rc -clock*" $rc]} {
+    puts stderr "make_kit: $platform/setRC.tcl holds no wire values"
     exit 1
 }
 
@@ -188,6 +206,8 @@ set text "KIT_PLATFORM = $platform\n"
 append text "KIT_LAYER_MAP = $layer_map\n"
 append text "KIT_TECH_LEF = $tech_lef\n"
 append text "KIT_CELL_LEF = $cell_lef\n"
+append text "KIT_CELL_GDS = $cell_gds\n"
+append text "KIT_CELL_NETLIST = $cell_netlist\n"
 append text "KIT_SRAM = $sram\n"
 append text "KIT_SRAM_LEF = $sram_lef\n"
 foreach corner {slow typ fast} {
