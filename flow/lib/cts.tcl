@@ -90,6 +90,9 @@ unset_dont_use [get_lib_cells $hold_cells]
 # CLOCK TREE
 estimate_parasitics -placement
 source tools/hooks/cts.tcl
+if {[info procs place_clock_roots] ne ""} {
+    place_clock_roots
+}
 clock_tree_synthesis -sink_clustering_size $cts_cluster_size {*}$cts_tool_args
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement

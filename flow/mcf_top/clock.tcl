@@ -5,6 +5,14 @@
 set cts_cluster_size 8
 set cts_max_skew     0.15                   ;# 1.5% of the clk_core period
 
+# CLOCK ROOTS
+# Left to itself the tree builder put the clk_core root in the middle
+# channel, and the pin drove 1 mm of wire (0.20 pF, run 44). A root buffer
+# beside each clock pin, kept by dont_touch, takes the pin's load, and the
+# tree is built behind it.
+set clock_root_cell  sg13g2_buf_16
+set clock_root_ports {clk_core pclk}
+
 # CLOCK GATES
 set gate_span_max   400.0                 ;# um, the widest spread of a gate's registers that moves it
 
@@ -89,5 +97,37 @@ proc balance_partitions {} {
         detailed_placement
         estimate_parasitics -placement
         set last_offset $offset
+    }
+}
+
+proc place_clock_roots {} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set core [$block getCoreArea]
+    set width [[[ord::get_db] findMaster $::clock_root_cell] getWidth]
+    set height [[[ord::get_db] findMaster $::clock_root_cell] getHeight]
+    foreach port $::clock_root_ports {
+        set box [[$block findBTerm $port] getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        set x [expr {max([$core xMin], min($x, [$core xMax] - $width))}]
+        set y [expr {max([$core yMin], min($y, [$core yMax] - $height))}]
+        set root [insert_buffer -buffer_cell $::clock_root_cell -net [get_nets $port] \
+            -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+            -buffer_name clock_root_$port -net_name clock_root_$port]
+        set_dont_touch $root
+    }
+    detailed_placement
+    foreach port $::clock_root_ports {
+        set box [[$block findBTerm $port] getBBox]
+        set inst [[[$block findBTerm $port] getNet] getITerms]
+        if {[llength $inst] != 1} {
+            error "clock root: $port drives [llength $inst] pins, not its root buffer alone"
+        }
+        set inst [[lindex $inst 0] getInst]
+        set cell [$inst getBBox]
+        set distance [expr {(abs(([$cell xMin] + [$cell xMax]) / 2 - ([$box xMin] + [$box xMax]) / 2) \
+            + abs(([$cell yMin] + [$cell yMax]) / 2 - ([$box yMin] + [$box yMax]) / 2)) / double($dbu)}]
+        puts [format "cts: %s drives %s (%s) alone, %.1f um from the pin" $port [$inst getName] $::clock_root_cell $distance]
     }
 }
