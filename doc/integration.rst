@@ -17,9 +17,12 @@ file                              content
 mcf_top.gds                       the block's layout, the four partitions merged
 mcf_top.lef                       abstract: outline, pins, obstructions on
                                   Metal1 to TopMetal1, supply pins on TopMetal1
-mcf_top_slow.lib, _typ, _fast     timing views at slow_1p08V_125C,
-                                  typ_1p20V_25C and fast_1p32V_m40C, each
-                                  written with its corner alone
+mcf_top_slow.lib, _typ, _fast     functional timing views at
+                                  slow_1p08V_125C, typ_1p20V_25C and
+                                  fast_1p32V_m40C, each written with its
+                                  corner alone
+mcf_top_shift_slow.lib, _typ,     timing views of scan shift at the same
+_fast                             corners
 mcf_station_slow.lib, _typ, _fast the partition's timing views, for timing the
                                   top's netlist with the partitions as blocks
 mcf_top.v, mcf_station.v          routed netlists of the top and the partition
@@ -31,9 +34,19 @@ mcf_top_MODE_CORNER.sdc           stand-alone constraints for func and shift
 ================================= ==============================================
 
 Each timing view is written in a session that loads its own corner alone,
-from the functional constraints without the driving-cell lines, because a
+from the constraints of its mode without the driving-cell lines, because a
 driver at the clock port would be counted into every arc. The chip's own
-driver is given in the chip's constraints.
+driver is given in the chip's constraints. The shift views differ from the
+functional ones at rst_n and presetn. In scan test both reach the resets of
+their registers past the synchronizers, which makes the recovery arc of
+rst_n 4.663 ns longer at the slow corner, so the chip must time scan shift
+with the shift views (run 46).
+
+The views hold the input checks with the block's 5% derates in them, and the
+clock-to-output arcs without them, so the chip's own 5% derate of cell
+delays completes the output arcs. A chip that derates by another factor
+moves the output arcs by that factor and leaves the input checks as they
+are.
 
 The SPEF files hold one extraction of the routed wires, written once for
 each corner with the capacitance scaled as sign-off scales it. The scale
@@ -101,6 +114,63 @@ up to 0.173 ns at the slow corner and 0.069 ns at the fast corner (0.102 ns
 at the typical corner on run 40's views). The chip's capture register shares none of the
 block's clock tree, so we take the hand-off figures as the right ones.
 Inputs get no such credit and agree exactly.
+
+Timing views against the netlist
+--------------------------------
+
+``make liberty-views`` compares the top's timing views with the routed
+netlist, arc by arc. For each mode and corner it times the block twice with
+the hand-off SDC of that mode and corner:
+
+- the view of that mode alone, in a generated wrapper with the top's ports;
+- the routed netlist with its SPEF and the partitions by their views, as
+  ``make handoff-timing`` does.
+
+An arc is a port, a clock, the side (setup and hold at an input, the latest
+and the earliest clock-to-output at an output) and the edge at the port.
+The check fails where the two slacks of an arc differ by more than 20 ps, or
+where an arc is timed in one session only.
+
+The clock ports are driven ideally in both sessions, at time zero, with the
+slew that the SDC's driving cell gives into the view's clock pin (0.333 ns
+rising on clk_core at the slow corner). With the driving cell itself, the
+view's clock pin is a lumped 0.20 pF, while in the routed net the wire's
+resistance shields the driver from part of it, and clk_core reaches the
+view's arcs about 35 ps later than the routed tree at the slow corner. The chip's
+own clock driver sees the same lumped pin. The data inputs keep the SDC's
+driving cell and the outputs its 10 fF load.
+
+Two arcs of each mode and corner are recovery checks against pclk under a
+bound that ignores clock latency: presetn into its reset synchronizer, and
+rst_n into the bridge's flag of a core in reset. The view's arc counts the
+clock tree to that register, as every setup arc does, and the bound leaves
+it out, so the view's slack is larger by the early clock arrival at the
+register. The check reads that arrival on the netlist and takes it off
+before it compares these arcs. Both are asynchronous inputs in the chip,
+and the chip's constraints decide how to bound them.
+
+========= ====== ===== ================================ =============
+mode      corner arcs  largest difference, ps           bounded arcs,
+                                                        rest ps
+========= ====== ===== ================================ =============
+func      slow   1892  -6.4 (scan_out[7], clk_core,     0.9
+                       latest, rising)
+shift     slow   1892  -6.4 (scan_out[0], clk_core,     0.9
+                       latest, rising)
+func      typ    1892  -3.3 (scan_out[6], clk_core,     1.6
+                       earliest, rising)
+shift     typ    1892  -3.3 (scan_out[6], clk_core,     1.6
+                       earliest, rising)
+func      fast   1892  -1.6 (scan_out[0], clk_core,     0.5
+                       earliest, rising)
+shift     fast   1892  -1.6 (scan_out[0], clk_core,     0.5
+                       earliest, rising)
+========= ====== ===== ================================ =============
+
+A difference is the view's slack less the netlist's, so a negative one is a
+view slightly more pessimistic than the layout. The last column gives the larger
+of the two bounded arcs' differences once the clock arrival is taken off. These are the views of run
+44's layout, with the shift views written by run 46.
 
 Outline and layers
 ------------------
@@ -325,8 +395,7 @@ Open
   Constraints.
 - The abstract closes TopMetal1 over the whole outline, over the supply pin
   shapes too. No chip router has been tried on it.
-- The top's Liberty views have not been timed against the netlist at the
-  ports. The hand-off timing check times the netlist with the partitions'
-  views.
+- The timing views are compared with the netlist at one point of their
+  tables, the slews of the hand-off SDC's driving cell and its 10 fF load.
 - The clk_core pin carries about 0.20 pF of wire to the clock tree's root
   buffer, as given under Clocks.

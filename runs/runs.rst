@@ -64,5 +64,6 @@ run   level                        stage        WNS ns  TNS ns    hold ns   over
 45    mcf_top, fresh clone         sign-off     +1.258  0         +0.068    0        0      18,706      369,022
 ===== ============================ ============ ======= ========= ========= ======== ====== =========== ================
 
-Runs 33 (what the added cells are) and 34 (the surviving mutants) placed or
-routed nothing and have records but no rows.
+Runs 33 (what the added cells are), 34 (the surviving mutants) and 46 (the
+top's timing views against the routed netlist) placed or routed nothing and
+have records but no rows.

@@ -29,6 +29,7 @@ def expected_views():
     }
     for corner in CORNERS:
         views[f"{TOP}_{corner}.lib"] = rb"\bcell\s*\(\s*\"?mcf_top\"?\s*\)"
+        views[f"{TOP}_shift_{corner}.lib"] = rb"\bcell\s*\(\s*\"?mcf_top\"?\s*\)"
         views[f"{STATION}_{corner}.lib"] = rb"\bcell\s*\(\s*\"?mcf_station\"?\s*\)"
         views[f"{TOP}_{corner}.spef"] = rb"\*D_NET"
         views[f"{STATION}_{corner}.spef"] = rb"\*D_NET"

@@ -23,8 +23,10 @@ for `mcf_top` (30 checks, the stations by their Liberty views) in run 44.
 A fresh clone of commit 1f3aaf2 rebuilt both levels with `make signoff` to
 the same layouts and figures in 40 minutes, every project check passing,
 and both levels then passed `signoff run --release` (run 45). Later commits
-change documents and run records, and make the clock report and flat timing
-fail on a missing extraction (commit 18ea426, rerun on run 44's layouts).
+change documents and run records, make the clock report and flat timing
+fail on a missing extraction (commit 18ea426, rerun on run 44's layouts),
+and add timing views of scan shift with a check of the top's timing views
+against the routed netlist (run 46, on run 44's layouts).
 
 | target (specification) | measured | run | commit |
 |---|---|---|---|
@@ -57,7 +59,7 @@ and runs every check below.
 | memory and clock-cell map | design plan, Memory and clock cell map; `rtl/ihp/`, `rtl/sky130/`, `rtl/sync_cell.v` | none | `make sim-hitlist`: each build's hit-list wrapper on the kit's macro model gives read data two edges after the address (3,740 reads each) |
 | routed partition: database, DEF, netlist, SPEF by corner, GDS, LEF and Liberty by corner | `build/pnr/mcf_station/final.*`, `final/` | `finish-station` | `make signoff-station` (sign-off) |
 | routed top: database, DEF, netlist, SPEF by corner, GDS | `build/pnr/mcf_top/final.*` | `finish-top` | `make signoff-top` (sign-off), `make antenna-strict` |
-| hand-off views: GDS, LEF, Liberty and SPEF by corner, netlists, SDC by mode and corner | `build/handoff/` | `handoff` | the views' own check (run by `make handoff`) and `make handoff-timing`, which times every port of the hand-off views against the committed constraints |
+| hand-off views: GDS, LEF, SPEF by corner, Liberty and SDC by mode and corner, netlists | `build/handoff/` | `handoff` | the views' own check (run by `make handoff`), `make handoff-timing`, which times every port of the hand-off views against the committed constraints, and `make liberty-views`, which times every arc of the top's Liberty views against the routed netlist |
 | sky130 reference synthesis | `build/ref/mcf_top.sky130.v` | `synth-ref` | `make compare-ref` (in `make verify`); 68,864 cells and 5,414,273 um2 at the typical corner, of which 16 SRAMs are 4,552,616 um2 |
 | run records | `runs/runs.rst`, a record per run, `runs/excerpts/` | none | `signoff run ... --record` writes `runs/signoff.csv`, which each later run compares |
 
@@ -81,8 +83,8 @@ and runs every check below.
 - The project's checks pass: scan shift through all 11 chains, four-state
   reset, the sky130 reference against the routed IHP netlists, flat timing,
   the clock report, the strict antenna check of the top's GDS with the
-  partitions in it, the hand-off views and their port timing, the kit
-  check.
+  partitions in it, the hand-off views and their port timing, the top's
+  timing views against the routed netlist, the kit check.
 
 ### Open
 
@@ -97,9 +99,8 @@ and runs every check below.
   sign-off's, so it is up to 0.181 ns pessimistic on setup at the slow
   corner of the top (run 44).
 - The hand-off SDC is more pessimistic at the outputs than the committed
-  constraints by the common-path credit (up to 0.17 ns), the top's abstract
-  closes TopMetal1 over the whole outline, and the top's own Liberty views
-  were not timed against the netlist at the ports (doc/integration.rst).
+  constraints by the common-path credit (up to 0.17 ns), and the top's
+  abstract closes TopMetal1 over the whole outline (doc/integration.rst).
 - Seven of the eight surviving mutants are equivalent by argument, not by
   proof (run 34).
 
@@ -137,8 +138,9 @@ Everything that names them is in `tools/`.
 | `make verify` | the project's own checks: scan shift, four-state reset, reference comparison, flat timing, clock report at both corners |
 | `make signoff` | every level to GDS and the whole sign-off run of each, then every check below, each run even when one before it fails |
 | `make antenna-strict` | a stricter copy of the kit's antenna deck, written at build time, on a bad case and then on the top's GDS |
-| `make handoff` | the top's GDS, LEF, Liberty and SPEF for each corner, netlists and plain SDC for each mode and corner in `build/handoff`, and their check |
+| `make handoff` | the top's GDS, LEF and SPEF for each corner, Liberty and plain SDC for each mode and corner, netlists in `build/handoff`, and their check |
 | `make handoff-timing` | every port of the hand-off views timed against the committed constraints on the routed top |
+| `make liberty-views` | every arc of the top's Liberty views, by mode and corner, timed against the routed netlist with the hand-off SDC |
 | `make sim-hitlist` | the hit-list wrapper of each build on the kit's macro model |
 | `make check-kit` | the generated technology setup against the installed kit |
 
