@@ -147,28 +147,36 @@ $(PNR_DIR)/mcf_top_final.png: $(TOP_DIR)/final.def flow/lib/picture.tcl
 	@echo "mcf_top: $@"
 
 # HAND-OFF
-# The top's own views for the chip, each corner in a session of its own, and
-# the hand-off folder with GDS, LEF, Liberty, netlist, SPEF and constraints.
+# The top's own views for the chip, each corner and mode in a session of its
+# own, and the hand-off folder with GDS, LEF, Liberty, netlist, SPEF and
+# constraints. The functional views keep the corner's name alone.
 TOP_FINAL_VIEWS = $(addprefix $(TOP_DIR)/final/mcf_top,.lef _slow.lib _typ.lib _fast.lib)
+TOP_SHIFT_VIEWS = $(addprefix $(TOP_DIR)/final/mcf_top_shift,_slow.lib _typ.lib _fast.lib)
 HANDOFF_DIR ?= build/handoff
 
-# run_handoff_view: corner
+# run_handoff_view: corner, mode
 define run_handoff_view
-	@echo "mcf_top: hand-off views at $(1)"
+	@echo "mcf_top: hand-off views at $(1), $(2) mode"
 	@mkdir -p $(TOP_DIR)/final
-	@$(call PNR_ENV,mcf_top) PARTITION_DIR=$(TOP_PARTITION_DIR) RC_RULES=$(RC_RULES) VIEW_CORNER=$(1) VIEW_DIR=$(TOP_DIR)/final \
-		laypnr -threads $(STAGE_THREADS) -no_splash -exit -log $(TOP_DIR)/logs/handoff_view_$(1).log flow/lib/handoff_views.tcl > /dev/null \
-		|| { tail -30 $(TOP_DIR)/logs/handoff_view_$(1).log; exit 1; }
+	@$(call PNR_ENV,mcf_top) PARTITION_DIR=$(TOP_PARTITION_DIR) RC_RULES=$(RC_RULES) VIEW_CORNER=$(1) VIEW_MODE=$(2) \
+		REPORT_SDC_FILE=constraints/mcf_top.$(2).sdc VIEW_DIR=$(TOP_DIR)/final \
+		laypnr -threads $(STAGE_THREADS) -no_splash -exit -log $(TOP_DIR)/logs/handoff_view_$(2)_$(1).log flow/lib/handoff_views.tcl > /dev/null \
+		|| { tail -30 $(TOP_DIR)/logs/handoff_view_$(2)_$(1).log; exit 1; }
 endef
 
 $(TOP_DIR)/final/mcf_top.lef $(TOP_DIR)/final/mcf_top_slow.lib &: $(TOP_DIR)/final.odb flow/lib/handoff_views.tcl
-	$(call run_handoff_view,slow)
+	$(call run_handoff_view,slow,func)
 
 $(TOP_DIR)/final/mcf_top_typ.lib: $(TOP_DIR)/final.odb flow/lib/handoff_views.tcl
-	$(call run_handoff_view,typ)
+	$(call run_handoff_view,typ,func)
 
 $(TOP_DIR)/final/mcf_top_fast.lib: $(TOP_DIR)/final.odb flow/lib/handoff_views.tcl
-	$(call run_handoff_view,fast)
+	$(call run_handoff_view,fast,func)
+
+# A shift view reads the parasitics that the functional session of its
+# corner wrote.
+$(TOP_SHIFT_VIEWS): $(TOP_DIR)/final/mcf_top_shift_%.lib: $(TOP_DIR)/final/mcf_top_%.lib flow/lib/handoff_views.tcl constraints/mcf_top.shift.sdc
+	$(call run_handoff_view,$*,shift)
 
 # HAND-OFF CONSTRAINTS
 # One stand-alone SDC for each mode and corner, in which the port delays that
@@ -197,6 +205,7 @@ $(TOP_DIR)/final/mcf_top_shift_%.sdc: $(TOP_DIR)/final/mcf_top_%.lib $(TOP_DIR)/
 # Bad inputs that must make each check fail:
 #   make check-handoff HANDOFF_DIR=DIR      with one view removed from a copy, or one emptied
 #   make handoff-timing HANDOFF_DIR=DIR     with one port delay of a copied hand-off SDC changed
+#   make liberty-views HANDOFF_DIR=DIR      with one arc's table 50 ps larger in a copied view
 HANDOFF_CHECK_DIR ?= build/verify/handoff
 
 .PHONY: check-handoff handoff-timing
@@ -229,14 +238,47 @@ handoff-timing: scripts/port_slacks.tcl scripts/compare_port_slacks.py
 		python3 scripts/compare_port_slacks.py $$run.committed.tsv $$run.handoff.tsv --label "$$mode $$corner" || status=1; \
 	done; done; exit $$status
 
+# Each mode and corner is timed twice with the hand-off SDC, arc by arc: the
+# top's Liberty view of that mode in a generated wrapper, and the routed
+# netlist with its SPEF and the partitions by their Liberty views.
+LIBERTY_VIEW_DIR ?= build/verify/views
+LIBERTY_VIEW_CORNERS ?= slow typ fast
+# liberty_view: mode, corner
+liberty_view = $(HANDOFF_DIR)/mcf_top$(if $(filter func,$(1)),,_$(1))_$(2).lib
+LIBERTY_VIEW_INPUTS = $(HANDOFF_DIR)/mcf_top.v \
+	$(foreach corner,$(LIBERTY_VIEW_CORNERS),$(HANDOFF_DIR)/mcf_top_$(corner).spef $(HANDOFF_DIR)/mcf_station_$(corner).lib \
+		$(foreach mode,$(HANDOFF_MODES),$(call liberty_view,$(mode),$(corner)) $(HANDOFF_DIR)/mcf_top_$(mode)_$(corner).sdc))
+
+.PHONY: liberty-views
+liberty-views: scripts/view_wrapper.py scripts/view_slacks.tcl scripts/compare_view_slacks.py
+	$(call VERIFY_INPUTS,$(LIBERTY_VIEW_INPUTS))
+	rm -rf $(LIBERTY_VIEW_DIR)
+	mkdir -p $(LIBERTY_VIEW_DIR)
+	python3 scripts/view_wrapper.py $(HANDOFF_DIR)/mcf_top.v $(LIBERTY_VIEW_DIR)/wrapper.v
+	@status=0; for corner in $(LIBERTY_VIEW_CORNERS); do for mode in $(HANDOFF_MODES); do \
+		run=$(LIBERTY_VIEW_DIR)/$${mode}_$$corner; \
+		case $$mode in func) view=$(HANDOFF_DIR)/mcf_top_$$corner.lib;; *) view=$(HANDOFF_DIR)/mcf_top_$${mode}_$$corner.lib;; esac; \
+		$(call PNR_ENV,mcf_top) VIEW_SESSION=view VIEW_CORNER=$$corner VIEW_LIB=$$view \
+			VIEW_WRAPPER=$(LIBERTY_VIEW_DIR)/wrapper.v VIEW_SDC=$(HANDOFF_DIR)/mcf_top_$${mode}_$$corner.sdc \
+			VIEW_CLOCK_SLEWS=$$run.slews VIEW_TABLE=$$run.view.tsv \
+			laypnr -threads $(STAGE_THREADS) -no_splash -exit -log $$run.view.log scripts/view_slacks.tcl > /dev/null 2>&1 \
+			|| { tail -20 $$run.view.log; status=1; continue; }; \
+		$(call PNR_ENV,mcf_top) VIEW_SESSION=netlist VIEW_CORNER=$$corner VIEW_NETLIST=$(HANDOFF_DIR)/mcf_top.v \
+			VIEW_PARTITION_LIB=$(HANDOFF_DIR)/mcf_station_$$corner.lib VIEW_SPEF=$(HANDOFF_DIR)/mcf_top_$$corner.spef \
+			VIEW_SDC=$(HANDOFF_DIR)/mcf_top_$${mode}_$$corner.sdc VIEW_CLOCK_SLEWS=$$run.slews VIEW_TABLE=$$run.netlist.tsv \
+			laypnr -threads $(STAGE_THREADS) -no_splash -exit -log $$run.netlist.log scripts/view_slacks.tcl > /dev/null 2>&1 \
+			|| { tail -20 $$run.netlist.log; status=1; continue; }; \
+		python3 scripts/compare_view_slacks.py $$run.netlist.tsv $$run.view.tsv --label "$$mode $$corner" || status=1; \
+	done; done; exit $$status
+
 .PHONY: handoff
-handoff: $(TOP_DIR)/final.gds $(TOP_DIR)/final.v $(TOP_FINAL_VIEWS) $(STATION_FINAL_VIEWS) $(HANDOFF_SDCS)
+handoff: $(TOP_DIR)/final.gds $(TOP_DIR)/final.v $(TOP_FINAL_VIEWS) $(TOP_SHIFT_VIEWS) $(STATION_FINAL_VIEWS) $(HANDOFF_SDCS)
 	rm -rf $(HANDOFF_DIR)
 	mkdir -p $(HANDOFF_DIR)
 	cp $(TOP_DIR)/final.gds $(HANDOFF_DIR)/mcf_top.gds
 	cp $(TOP_DIR)/final.v $(HANDOFF_DIR)/mcf_top.v
 	cp $(STATION_DIR)/final.v $(HANDOFF_DIR)/mcf_station.v
-	cp $(TOP_FINAL_VIEWS) $(TOP_DIR)/final/mcf_top_*.spef $(STATION_DIR)/final/mcf_station_*.spef $(HANDOFF_DIR)/
+	cp $(TOP_FINAL_VIEWS) $(TOP_SHIFT_VIEWS) $(TOP_DIR)/final/mcf_top_*.spef $(STATION_DIR)/final/mcf_station_*.spef $(HANDOFF_DIR)/
 	cp $(filter %.lib,$(STATION_FINAL_VIEWS)) $(HANDOFF_SDCS) $(HANDOFF_DIR)/
 	python3 scripts/check_handoff.py $(HANDOFF_DIR) --interface doc/interface.rst \
 		--layer-map $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.map
