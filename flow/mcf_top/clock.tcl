@@ -1,3 +1,6 @@
+# PORT NETS
+keep_port_nets
+
 # CLOCK TREE
 # The libraries' fanout limit of 8 binds the clock nets too. The stations'
 # timing views give the insertion delay behind their clock pins, and the tree

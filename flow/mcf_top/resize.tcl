@@ -1,3 +1,7 @@
+# PORT BUFFERS
+place_port_buffers
+keep_port_nets
+
 # RESET TREE
 # The core reset leaves the synchronizer's test-mode bypass at the middle
 # channel's west mouth and clears about 3,100 registers in both strips and

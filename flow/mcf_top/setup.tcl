@@ -31,6 +31,59 @@ set response_patterns {u_regfile.read_data* u_regfile.error*}
 set placed_utilization_max 0.68
 
 # PINS
+# Every port but the clocks has one buffer beside its pin, and repair leaves
+# the port nets and those buffers alone from then on. Only the few buffers far
+# from their pins are moved. Moving every buffer onto its pin crowded the
+# west strip behind the hit inputs, and global routing then had 287 gcell
+# edges short of tracks, most of them there (run 48). Timing-driven global
+# placement had put the buffers of apb_paddr[2] and [4] 1 mm away in the
+# channel, where the chip's timing view, which lumps a port's wire into its
+# pin, read 70 ps less slack than the layout (run 47). DEF carries no
+# dont_touch, so the tree stage, which reads the placement as DEF, sets it
+# again.
+set port_buffer_reach 50.0                  ;# um, farther port buffers go to their pins
+
+proc port_buffers {} {
+    set nets [get_nets -of_objects [concat [all_inputs -no_clocks] [all_outputs]]]
+    return [list $nets [get_cells -quiet -of_objects [get_pins -quiet -of_objects $nets] -filter "ref_name =~ sg13g2_buf_*"]]
+}
+
+proc place_port_buffers {} {
+    set block [ord::get_db_block]
+    set core [$block getCoreArea]
+    set moved 0
+    foreach port [concat [all_inputs -no_clocks] [all_outputs]] {
+        set bterm [$block findBTerm [get_full_name $port]]
+        set iterms [[$bterm getNet] getITerms]
+        if {![llength $iterms]} {
+            continue
+        }
+        set inst [[lindex $iterms 0] getInst]
+        if {[llength $iterms] != 1 || ![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+            puts "port [$bterm getName] has no port buffer: [lmap iterm $iterms {[$iterm getInst] getName}]"
+            continue
+        }
+        set box [$bterm getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        set x [expr {max([$core xMin], min($x, [$core xMax] - [[$inst getMaster] getWidth]))}]
+        set y [expr {max([$core yMin], min($y, [$core yMax] - [[$inst getMaster] getHeight]))}]
+        lassign [$inst getLocation] old_x old_y
+        if {abs($old_x - $x) + abs($old_y - $y) > $::port_buffer_reach * [$block getDbUnitsPerMicron]} {
+            $inst setLocation $x $y
+            incr moved
+        }
+    }
+    puts "$moved port buffers more than $::port_buffer_reach um from their pins moved beside them"
+}
+
+proc keep_port_nets {} {
+    lassign [port_buffers] nets buffers
+    set_dont_touch $nets
+    set_dont_touch $buffers
+    puts "[llength $nets] port nets and [llength $buffers] port buffers kept from repair"
+}
+
 set pin_layer_west_east Metal3
 set pin_layer_south     Metal2
 set pin_pitch_tracks    3
