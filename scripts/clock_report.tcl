@@ -186,6 +186,33 @@ if {![llength $pins]} {
     }
 }
 
+# CLOCK PORTS
+# What the chip's clock driver sees at each clock port of a level: the
+# routed wire, its extracted capacitance and the pins on it.
+if {$level ne "flat"} {
+    foreach port [get_ports -quiet {clk_core pclk}] {
+        set name [get_full_name $port]
+        set net [[$block findBTerm $name] getNet]
+        set wire [$net getWire]
+        set length [expr {$wire eq "NULL" ? 0.0 : [odb::dbWire_getLength $wire] / double($dbu)}]
+        set loads [lmap iterm [$net getITerms] {[$iterm getInst] getName}]
+        with_output_to_variable text { report_net -digits 4 [get_nets -of_objects $port] }
+        if {![regexp {Wire capacitance: ([0-9.]+)} $text -> wire_cap]
+                || ![regexp {Total capacitance: ([0-9.]+)(-[0-9.]+)?} $text -> total_cap]} {
+            miss "no capacitance read for the net of port $name"
+            continue
+        }
+        puts [format "port %-8s %.1f um of wire, %.4f pF of wire, %.4f pF in all, to %s" $name $length $wire_cap \
+            $total_cap [join $loads {, }]]
+    }
+    if {[llength [get_clocks -quiet pclk]]} {
+        set pclk_pins [register_clock_pins pclk *]
+        if {[llength $pclk_pins]} {
+            print_arrivals "pclk" [arrival_figures $pclk_pins]
+        }
+    }
+}
+
 # MACRO CLOCK PINS
 set macro_pins [get_pins -quiet -hierarchical {*/A_CLK */B_CLK}]
 if {[llength $macro_pins]} {
