@@ -154,7 +154,7 @@ clock-report: scripts/clock_report.tcl
 			$(LAYPNR) -log $(VERIFY_DIR)/clock/flat.$$corner.log scripts/clock_report.tcl > /dev/null 2>&1 || status=1; \
 		for level in mcf_station mcf_top flat; do \
 			echo "== $$level at $$corner"; \
-			grep -E '^(mcf_|flat|top |u_station|SRAM|utilization|largest|offset|note|MISS|CLOCK)' $(VERIFY_DIR)/clock/$$level.$$corner.log; \
+			grep -E '^(mcf_|flat|top |u_station|SRAM|pclk|port |utilization|largest|offset|note|MISS|CLOCK)' $(VERIFY_DIR)/clock/$$level.$$corner.log; \
 			tail -1 $(VERIFY_DIR)/clock/$$level.$$corner.log | grep -q '^CLOCK REPORT PASSED' || status=1; \
 		done; \
 	done; exit $$status
