@@ -75,6 +75,16 @@ if {[catch {global_route -congestion_report_file $congestion -verbose} message]}
     error "global route overflows, see $congestion:\n$message"
 }
 
+# PORT BUDGETS ON THE GLOBAL ROUTES
+# The port delays count from the register nearest the mean clock arrival,
+# which the constraints pick when they are read. Read at the start of this
+# stage, before any wire was estimated, they picked a pclk register that
+# arrives 0.95 ns later on the global routes, and every pclk output then
+# read up to 0.54 ns of hold to repair (run 49). They are read again here.
+estimate_parasitics -global_routing
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+
 # SETUP ON THE GLOBAL ROUTES
 # A level whose settings give a margin here has setup repaired once more on
 # the global routes, in the functional mode as behind the tree, before hold.
