@@ -28,6 +28,10 @@ foreach corner {slow typ fast} {
     read_spef -corner $corner $::env(RESULTS_DIR)/10_droute_$corner.spef
 }
 read_sdc $::env(REPORT_SDC_FILE)
+# A level's own constraints for the repair alone
+if {[file exists constraints/$::env(DESIGN_NAME).eco.sdc]} {
+    read_sdc constraints/$::env(DESIGN_NAME).eco.sdc
+}
 eco_report eco_before
 
 # REPAIR

@@ -1,0 +1,15 @@
+# OUTPUT HOLD FOR THE HAND-OFF
+# The hand-off constraints give the output delays as numbers, so the chip's
+# timing of an output gets none of the common-path credit that the reference
+# register gives here, up to 0.05 ns at the fast corner (run 50). The ECO
+# repairs hold at the outputs against a minimum output delay of -0.06 ns,
+# and sign-off keeps the delays of the functional constraints.
+
+source /opt/signoff/sdc.tcl
+
+set core [at_mean_arrival clk_core]
+set_output_delay {*}$core -min -0.06 [get_ports {trig_valid trig_word[*] ro_valid ro_last ro_data[*]}]
+set_output_delay {*}$core -min -0.06 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
+
+set apb [at_mean_arrival pclk]
+set_output_delay {*}$apb -min -0.06 [get_ports {apb_prdata[*] apb_pready apb_pslverr scan_out[8]}]
