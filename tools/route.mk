@@ -122,7 +122,7 @@ $(TOP_DIR)/9_groute.odb: $(TOP_DIR)/8_cts.odb flow/lib/groute.tcl $(TOP_ROUTE_DE
 $(TOP_DIR)/10_droute.odb: $(TOP_DIR)/9_groute.odb flow/lib/droute.tcl flow/lib/extract.tcl $(TOP_ROUTE_DEPS)
 	$(call run_top_stage,droute,10_droute,$(ROUTE_THREADS))
 
-$(TOP_DIR)/10_eco.odb: $(TOP_DIR)/10_droute.odb flow/lib/eco.tcl flow/lib/extract.tcl flow/mcf_top/eco.tcl $(TOP_ROUTE_DEPS)
+$(TOP_DIR)/10_eco.odb: $(TOP_DIR)/10_droute.odb flow/lib/eco.tcl flow/lib/extract.tcl flow/mcf_top/eco.tcl constraints/mcf_top.eco.sdc $(TOP_ROUTE_DEPS)
 	$(call run_top_stage,eco,10_eco,$(ROUTE_THREADS))
 
 $(TOP_DIR)/final.odb $(TOP_DIR)/final.def $(TOP_DIR)/final.v &: $(TOP_DIR)/10_eco.odb flow/lib/finish.tcl flow/lib/extract.tcl $(TOP_ROUTE_DEPS)
