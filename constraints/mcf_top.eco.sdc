@@ -1,9 +1,10 @@
 # OUTPUT HOLD FOR THE HAND-OFF
 # The hand-off constraints give the output delays as numbers, so the chip's
 # timing of an output gets none of the common-path credit that the reference
-# register gives here, up to 0.05 ns at the fast corner (run 50). The ECO
-# repairs hold at the outputs against a minimum output delay of -0.06 ns,
-# and sign-off keeps the delays of the functional constraints.
+# register gives here, up to 0.09 ns at the fast corner (runs 50 and 52).
+# The ECO repairs hold at the outputs against a minimum output delay of
+# -0.06 ns, which with its hold margin of 0.03 ns covers that, and sign-off
+# keeps the delays of the functional constraints.
 
 source /opt/signoff/sdc.tcl
 

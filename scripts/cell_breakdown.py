@@ -34,10 +34,10 @@ FILL = re.compile(r"sg13g2_(fill|decap|tap)")
 # INSTANCE NAMES OF THE FLOW
 # The tree builder names every cell it adds clkbuf_*, whether buffer or
 # inverter, the top's partition balance names its buffers balance_* and
-# its clock roots clock_root_*.
+# its clock roots and leaf buffers clock_root_* and clock_leaf_*.
 # Hold repair also swaps buffers that other steps added for delay cells, so
 # a delay cell counts as hold repair whatever its name.
-CLOCK_TREE = re.compile(r"(clkbuf|clkinv|clkload|balance|clock_root)_")
+CLOCK_TREE = re.compile(r"(clkbuf|clkinv|clkload|balance|clock_root|clock_leaf)_")
 RESET_TREE = re.compile(r"reset_(leaf|trunk)_\d+$")
 HOLD = re.compile(r"hold\d+$")
 PORT_BUFFER = re.compile(r"(input|output)\d+$")

@@ -53,8 +53,15 @@ set repair_hold  [expr {[worst_slack_all min] < $eco_hold_margin}]
 set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] + [sta::max_fanout_violation_count]}]
 set repair_electrical [expr {$electrical > 0}]
 puts "eco: setup repair $repair_setup, hold repair $repair_hold, $electrical slew, capacitance and fanout violations"
-if {$repair_setup || $repair_hold || $repair_electrical} {
+set clock_edits [expr {[info procs eco_clock_edits] ne ""}]
+if {$repair_setup || $repair_hold || $repair_electrical || $clock_edits} {
     global_route -start_incremental
+    # A level's own edits of the clock tree come first, and hold is
+    # repaired behind them.
+    if {$clock_edits && [eco_clock_edits]} {
+        detailed_placement
+        set repair_hold 1
+    }
     if {$repair_electrical} {
         repair_design -slew_margin $eco_electrical_margin -cap_margin $eco_electrical_margin
     }
@@ -68,7 +75,7 @@ if {$repair_setup || $repair_hold || $repair_electrical} {
     global_route -end_incremental
     detailed_route -output_drc $::env(REPORTS_DIR)/eco_drc.rpt -droute_end_iter $droute_iterations -verbose 1
 }
-set violations [expr {$repair_setup || $repair_hold || $repair_electrical ? [detailed_route_num_drvs] : 0}]
+set violations [expr {$repair_setup || $repair_hold || $repair_electrical || $clock_edits ? [detailed_route_num_drvs] : 0}]
 set antennas [check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.rpt]
 puts "eco: $violations router violations, $antennas antenna violations"
 

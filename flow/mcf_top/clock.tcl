@@ -40,13 +40,20 @@ set clock_offset_target_fast 0.15
 # of each station, which the station's timing view gives as its largest clock
 # tree path, so the top's registers arrive later than the stations' mean
 # (0.26 ns at the slow corner in the first routed closure layout). Buffers
-# ahead of each station's clock pin close that offset at the slow corner, and
-# delays scale alike at the fast one. A sg13g2_buf_2 on the station's 73 fF
+# ahead of each station's clock pin close that offset. On the 0.1.4 cell
+# views the stations' tree is slower at the fast corner against the top's
+# (0.465 of its slow delay, against 0.424), so two steps chosen at the slow
+# corner left the top 0.124 ns early at the fast corner and the flat skew
+# there at 0.229 ns (run 51). The steps are chosen against both corners'
+# offsets, each over its target, and stop where the next step would not
+# lower the larger of the two. A sg13g2_buf_2 on the station's 73 fF
 # clock pin moved the offset 0.23 ns a step, as much as the offset itself,
 # and left the flat skew at 0.301 ns (run 42). A sg13g2_buf_8 moves it about
 # 0.10 ns a step.
 set balance_cell  sg13g2_buf_8
 set balance_steps 8                         ;# most buffers ahead of a pin
+set balance_target(slow) $clock_offset_target_slow
+set balance_target(fast) $clock_offset_target_fast
 
 proc clock_tree_path {lib kind} {
     set channel [open $lib]
@@ -59,17 +66,54 @@ proc clock_tree_path {lib kind} {
     return $value
 }
 
-proc mean_arrival {pins} {
-    set total 0.0
+# Clock arrival of each pin at the slow and fast corners, in ns, midway
+# between early and late, and the mean of a set of pins
+proc corner_arrivals {pins} {
+    set arrivals {}
     foreach pin $pins {
-        set total [expr {$total + [get_property $pin arrival_max_rise]}]
+        foreach corner {slow fast} {
+            with_output_to_variable text [list report_arrival -scene $corner -digits 6 $pin]
+            if {![regexp {\(clk_core \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+                error "no rising clk_core arrival at [get_full_name $pin] in $corner"
+            }
+            dict set arrivals [get_full_name $pin] $corner [expr {($early + $late) / 2.0}]
+        }
     }
-    return [expr {$total / [llength $pins]}]
+    return $arrivals
 }
 
-proc balance_partitions {} {
-    set lib $::env(PARTITION_DIR)/${::partition_master}_slow.lib
-    set inside [expr {([clock_tree_path $lib min] + [clock_tree_path $lib max]) / 2.0}]
+proc corner_means {pins} {
+    set arrivals [corner_arrivals $pins]
+    foreach corner {slow fast} {
+        set total 0.0
+        dict for {pin times} $arrivals {
+            set total [expr {$total + [dict get $times $corner]}]
+        }
+        dict set means $corner [expr {$total / [dict size $arrivals]}]
+    }
+    return $means
+}
+
+# Offsets of the top's registers from the stations' registers at the slow
+# and fast corners, and the larger of the two over its target
+proc partition_offsets {top_pins partition_pins} {
+    set top [corner_means $top_pins]
+    set partitions [corner_means $partition_pins]
+    set cost 0.0
+    foreach corner {slow fast} {
+        set lib $::env(PARTITION_DIR)/${::partition_master}_$corner.lib
+        set inside [expr {([clock_tree_path $lib min] + [clock_tree_path $lib max]) / 2.0}]
+        dict set offsets $corner [expr {[dict get $top $corner] - [dict get $partitions $corner] - $inside}]
+        set cost [expr {max($cost, abs([dict get $offsets $corner]) / $::balance_target($corner))}]
+    }
+    return [list $offsets $cost]
+}
+
+# Steps of buffers ahead of the stations' clock pins. Behind the tree the
+# next step is foretold from the last one, and a step goes in only if it
+# would lower the cost. On routed wires (checked) each step is measured, and
+# one that raises the cost is taken out again.
+proc balance_partitions {{checked 0}} {
     set top_pins {}
     set partition_pins {}
     foreach pin [get_pins -of_objects [all_registers -edge_triggered -clock [get_clocks clk_core]] \
@@ -81,26 +125,46 @@ proc balance_partitions {} {
             lappend top_pins $pin
         }
     }
-    for {set step 0} {$step <= $::balance_steps} {incr step} {
-        set offset [expr {[mean_arrival $top_pins] - [mean_arrival $partition_pins] - $inside}]
-        puts [format "cts: top registers %+.3f ns from the stations' mean arrival, %d buffers ahead of each station" $offset $step]
-        if {$step > 0} {
-            set gain [expr {$last_offset - $offset}]
-            if {$offset < $gain / 2.0} {
+    lassign [partition_offsets $top_pins $partition_pins] offsets cost
+    for {set step 0} {$step < $::balance_steps} {incr step} {
+        puts [format "balance: top registers %+.3f ns (slow) and %+.3f ns (fast) from the stations' mean arrival, step %d" \
+            [dict get $offsets slow] [dict get $offsets fast] $step]
+        if {[dict get $offsets slow] <= 0.0 && [dict get $offsets fast] <= 0.0} {
+            break
+        }
+        if {!$checked && $step > 0} {
+            set next 0.0
+            foreach corner {slow fast} {
+                set gain [expr {[dict get $last $corner] - [dict get $offsets $corner]}]
+                set next [expr {max($next, abs([dict get $offsets $corner] - $gain) / $::balance_target($corner))}]
+            }
+            if {$next >= $cost} {
                 break
             }
         }
-        if {$step == $::balance_steps || $offset <= 0.0} {
-            break
-        }
+        set names {}
         foreach pin $partition_pins {
             set name [string map {/ _} [get_full_name $pin]]
-            insert_buffer -buffer_cell $::balance_cell -load_pins $pin -buffer_name balance_$name -net_name balance_$name
+            lappend names [get_full_name [insert_buffer -buffer_cell $::balance_cell -load_pins $pin \
+                -buffer_name balance_$name -net_name balance_$name]]
         }
         detailed_placement
-        estimate_parasitics -placement
-        set last_offset $offset
+        if {!$checked} {
+            estimate_parasitics -placement
+        }
+        set last $offsets
+        set last_cost $cost
+        lassign [partition_offsets $top_pins $partition_pins] offsets cost
+        if {$checked && $cost >= $last_cost} {
+            remove_buffers {*}$names
+            detailed_placement
+            set offsets $last
+            puts "balance: step [expr {$step + 1}] would raise the larger offset over its target, and is taken out"
+            break
+        }
     }
+    puts [format "balance: top registers %+.3f ns (slow) and %+.3f ns (fast) from the stations' mean arrival" \
+        [dict get $offsets slow] [dict get $offsets fast]]
 }
 
 proc place_clock_roots {} {
