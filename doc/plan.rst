@@ -75,8 +75,13 @@ the stations' mean arrival
 - Insertion delay has no target of its own. It is what the chip's clock
   source must allow for, and the integration notes give it at each corner.
 
-clk_core enters at the middle of the west edge. The tree builder takes it
-from the pin into the west strip, where the trunk reaches the four stations'
+clk_core enters at the middle of the west edge and pclk at the south edge.
+The top's clock script finds each clock pin by query and places a
+sg13g2_buf_16 beside it, kept by dont_touch, that takes the pin's whole load,
+so that the chip's clock driver sees one buffer input and about 20 um of
+wire. Left to itself the tree builder had put the clk_core root in the
+middle channel, 1 mm from the pin (run 44). The tree builder takes clk_core
+from the root buffer into the west strip, where the trunk reaches the four stations'
 clock pins on their west edges and the west strip's registers, and through
 the middle channel to the east strip. It balances the top's registers
 against each station's timing view, whose largest clock tree path is the
@@ -619,9 +624,11 @@ where an endpoint misses its margin, repairs slew, capacitance and fanout
 routes the changed nets again. The electrical repair was added after a
 repair buffer that drove 860 um of routed wire broke the 300 fF limit at
 sign-off (run 43). The
-margins are 0.03 ns for setup and for hold: the flow's optimism against
-sign-off is at most 0.002 ns on setup and 0.007 ns on hold (run 32), and the
-rest covers the fill that finishing adds and the ECO's own nets, which it
+top's ECO also repairs output hold against a minimum output delay of
+-0.06 ns, which covers the common-path credit that the hand-off constraints
+cannot give (integration notes, Constraints). The margins are 0.03 ns for setup and for hold: on the layouts of runs 50 and
+52 the flow's optimism against sign-off is at most 0.007 ns on setup and
+0.019 ns on hold (0.002 and 0.007 ns in run 32), and the rest covers the fill that finishing adds and the ECO's own nets, which it
 times on estimates until the next extraction. Before, the top's ECO aimed at
 1.0 ns of setup slack to cover a gap that the flow could not see.
 
@@ -681,18 +688,22 @@ Technology setup
 
 The IHP technology setup is generated at build time from the installed kit
 (ihp-sg13g2 under the PDK root) by flow/kit/make_kit.tcl. The kit gives the
-SRAM's LEF and Liberty views, the layer map for the GDS, and in its flow
-set-up the track grid and the list of cells that placement must not use. The
-SRAM has no view at fast_1p32V_m40C, so its fast_1p32V_m55C view stands in at
-the fast corner.
+technology LEF, the cell LEF, GDS and CDL netlist, the cell Liberty views at
+the three corners (revision 0.1.4), the SRAM's LEF and Liberty views, the
+layer map for the GDS, and in its flow set-up the track grid, the list of
+cells that placement must not use and the resistance and capacitance of
+Metal1 to Metal5 for OpenROAD's estimates. The SRAM has no view at
+fast_1p32V_m40C, so its fast_1p32V_m55C view stands in at the fast corner.
 
-The technology LEF, the cell LEF and the cell Liberty views are the copies in
-the ihp-sg13g2 platform of the flow scripts, because sign-off reads those.
-The kit's own copies are a later revision (Liberty 0.1.4 against 0.1.3, with
-other timing tables, and a technology LEF whose via rules carry other
-names), and sign-off could not read a layout made on them (run 42). The kit
-gives no per-layer resistance and capacitance for OpenROAD's estimates and
-no global route reserve, so those come from the platform too.
+Sign-off reads the same cell views. Both configurations name the kit's
+technology and cell LEF, cell GDS and netlist under ``[platform]``, and the
+kit's cell Liberty of each corner in a second ``[[corner]]`` entry. Up to
+run 46 the setup and sign-off read the flow platform's copies (revision
+0.1.3), whose Liberty has other timing tables and whose technology LEF has
+TopMetal1 at another pitch and the TopVia1 rule under another name.
+
+The kit gives no wire estimate for signal and clock nets and no global route
+reserve, so those come from the flow platform.
 
 The only change of the kit that we make is the removal of TopMetal2 from
 block routing. The setup adds flow settings that the kit does not hold:
@@ -707,7 +718,9 @@ dont-use list          sg13g2_lgcp_1, sg13g2_sighold, the same, and sg13g2_sdf*,
                        sg13g2_slgcp_1,                sg13g2_dlygate*, sg13g2_IOPad*,
                        sg13g2_sdfbbp_1,               sg13g2_Filler*, bondpad*
                        sg13g2_dfrbp_2
-estimate RC per layer  none given                     the platform's values
+estimate RC per layer  Metal1 to Metal5 in its flow   the same
+                       set-up
+estimate RC per wire   none given                     the platform's values
 via resistance per cut the technology LEF: 20 ohm     the same (the platform's RC
                        Via1 to Via4, 4.0 ohm TopVia1, script gives a tenth of it)
                        2.2 ohm TopVia2
@@ -739,9 +752,11 @@ routing, which reads the via values besides the kit's extraction rules. The
 runs up to run 31 used the platform's via values.
 
 ``make check-kit`` compares the generated setup with the kit item by item
-(scripts/check_kit.py): the track grid of every layer, the SRAM views, the
-routing ranges, the dont-use list and the via values against the kit, and
-the cell views, layer estimates and reserve against the platform. It fails
-on any difference that the table and the paragraph above do not list. It
-runs first on a copy of the setup that also drops TopMetal1, which must
-fail, and it fails on the platform's own track script.
+(scripts/check_kit.py): the cell and SRAM views, the track grid of every
+layer, the routing ranges, the dont-use list, the layer estimates and the
+via values against the kit, the wire estimates and reserve against the
+platform, and the views that both sign-off configurations name against the
+setup's. It fails on any difference that the table and the paragraph above
+do not list. It runs first on copies of the setup that drop TopMetal1, that
+take the platform's own track script, and that read the platform's 0.1.3
+cell views, each of which must fail.

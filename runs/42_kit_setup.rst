@@ -60,9 +60,13 @@ Sign-off then could not read the station's layout at all:
    [ERROR ODB-0421] DEF parser returns an error!
    SIGNOFF FAIL mcf_station (not signed off): 6 passed; failed: gatesim, equiv, rtl, ...
 
-Sign-off reads the platform's technology LEF, cell LEF and Liberty. The cell
-views therefore stay the platform's copies, and the plan (Technology setup)
-lists that as a choice of the setup with this reason.
+Sign-off read the platform's technology LEF, cell LEF and Liberty, because
+the configurations gave it no views of their own. We concluded that sign-off
+could only read the platform's copies and kept them. That conclusion was
+wrong: a ``[platform]`` table gives sign-off the LEF, GDS and netlist of the
+cells, and a second ``[[corner]]`` entry of each locked corner its Liberty.
+Run 47 gives both configurations the kit's own views that way, and both
+levels sign off on them.
 
 Second attempt: the platform's cell views and the kit's grid
 ------------------------------------------------------------
