@@ -3,8 +3,9 @@ Rhodizite-MCF integration notes
 
 These notes are for the team that places ``mcf_top`` in the chip. The ports
 and their behaviour are in the interface note, and the design plan gives the
-reasons behind the figures here. Every figure is from run 44, in which both
-levels were rebuilt and signed off again, unless stated.
+reasons behind the figures here. Every figure is from release 1.1, the
+station of run 50 and the top of run 52, both built and signed off on the
+kit's own cell views (revision 0.1.4), unless stated.
 
 Views
 -----
@@ -58,7 +59,7 @@ its own corner.
 empty, the abstract's pins must match the netlist's ports and the pin order
 of the interface note, and neither the GDS nor the abstract may hold a shape
 on TopMetal2 or TopVia2 (GDS layers 134 and 133 in the kit's layer map). On
-the views of run 44 it finds 481 signal pins and the two supply pins, and no
+the views of run 52 it finds 481 signal pins and the two supply pins, and no
 shape on either layer.
 
 Constraints
@@ -83,14 +84,14 @@ the reference register:
 ============ ================== ================== ==================
 clock        slow_1p08V_125C    typ_1p20V_25C      fast_1p32V_m40C
 ============ ================== ================== ==================
-clk_core     3.1582, 2.8574 ns  1.9553, 1.7691 ns  1.2685, 1.1477 ns
-pclk         1.5164, 1.3720 ns  0.9601, 0.8686 ns  0.6547, 0.5923 ns
+clk_core     2.9653, 2.6373 ns  1.8857, 1.6646 ns  1.2666, 1.1041 ns
+pclk         1.6799, 1.4834 ns  1.0961, 0.9640 ns  0.7675, 0.6725 ns
 ============ ================== ================== ==================
 
 The table gives the late and early arrival of each reference register on the
-routed top of run 44, with the parasitics of the hand-off folder, as the
+routed top of run 52, with the parasitics of the hand-off folder, as the
 hand-off constraints print them. At the slow corner the hits therefore have
-an input delay of 7.1582 ns for setup and 2.8574 ns for hold.
+an input delay of 6.9653 ns for setup and 2.6373 ns for hold.
 
 These arrivals include the 5% derates, and they come from the flow's
 extraction in the hand-off folder, which gives clock nets more capacitance
@@ -100,20 +101,24 @@ arrivals under Clocks.
 ``make handoff-timing`` times every port of the top twice for each mode at
 the slow and fast corners: on the routed database with the committed
 constraints, and on the hand-off views alone (netlist, Liberty of the kit
-and of the partition, SPEF and the hand-off SDC). On run 44 the 947 timed
+and of the partition, SPEF and the hand-off SDC). On run 52 the 947 timed
 port paths of each mode agree within 0.1 ps at both corners once the
 common-path credit is taken out. The typical corner is not among the
 check's corners. It was timed once on the views of run 40
-(``HANDOFF_TIMING_CORNERS=typ``), with the same result, and not on run 44's.
+(``HANDOFF_TIMING_CORNERS=typ``), with the same result, and not on later
+views.
 
 That credit is the one difference. With a reference register, the timer
 removes the pessimism of the clock path that an output's launching register
 shares with the reference register, and a plain number cannot carry that.
 The hand-off constraints are therefore more pessimistic at the outputs, by
-up to 0.173 ns at the slow corner and 0.069 ns at the fast corner (0.102 ns
-at the typical corner on run 40's views). The chip's capture register shares none of the
-block's clock tree, so we take the hand-off figures as the right ones.
-Inputs get no such credit and agree exactly.
+up to 0.328 ns at the slow corner and 0.095 ns at the fast corner (0.102 ns
+at the typical corner on run 40's views). The chip's capture register
+shares none of the block's clock tree, so we take the hand-off figures as
+the right ones. Inputs get no such credit and agree exactly. The top's ECO
+repairs output hold against a minimum output delay of -0.06 ns, so that the
+hand-off views meet hold without the credit: their worst port hold is
++0.010 ns (trig_word[10], fast corner, run 52).
 
 Timing views against the netlist
 --------------------------------
@@ -133,12 +138,16 @@ where an arc is timed in one session only.
 
 The clock ports are driven ideally in both sessions, at time zero, with the
 slew that the SDC's driving cell gives into the view's clock pin (0.333 ns
-rising on clk_core at the slow corner). With the driving cell itself, the
-view's clock pin is a lumped 0.20 pF, while in the routed net the wire's
-resistance shields the driver from part of it, and clk_core reaches the
-view's arcs about 35 ps later than the routed tree at the slow corner. The chip's
-own clock driver sees the same lumped pin. The data inputs keep the SDC's
-driving cell and the outputs its 10 fF load.
+rising on clk_core at the slow corner on run 44's views). On run 44 the
+clk_core pin drove 1.3 mm of wire, which the view lumps into a 0.20 pF pin,
+while in the routed net the wire's resistance shields the driver from part
+of it, and with the driving cell itself clk_core reached the view's arcs
+about 35 ps later than the routed tree. Since run 47 each clock pin drives
+one root buffer beside it (0.019 pF). The data inputs keep the SDC's driving
+cell and the outputs its 10 fF load. A port buffer that stands far from its
+pin makes the same error on a data input: on run 47 apb_paddr[2] and [4]
+drove 1 mm of wire to buffers in the channel, and their arcs differed by
+70 ps, so the top keeps every port buffer beside its pin.
 
 Two arcs of each mode and corner are recovery checks against pclk under a
 bound that ignores clock latency: presetn into its reset synchronizer, and
@@ -153,24 +162,25 @@ and the chip's constraints decide how to bound them.
 mode      corner arcs  largest difference, ps           bounded arcs,
                                                         rest ps
 ========= ====== ===== ================================ =============
-func      slow   1892  -6.4 (scan_out[7], clk_core,     0.9
+func      slow   1892  -5.7 (scan_out[3], clk_core,     9.1
                        latest, rising)
-shift     slow   1892  -6.4 (scan_out[0], clk_core,     0.9
+shift     slow   1892  -5.7 (scan_out[3], clk_core,     9.1
                        latest, rising)
-func      typ    1892  -3.3 (scan_out[6], clk_core,     1.6
-                       earliest, rising)
-shift     typ    1892  -3.3 (scan_out[6], clk_core,     1.6
-                       earliest, rising)
-func      fast   1892  -1.6 (scan_out[0], clk_core,     0.5
-                       earliest, rising)
-shift     fast   1892  -1.6 (scan_out[0], clk_core,     0.5
-                       earliest, rising)
+func      typ    1892  -1.8 (apb_pwdata[29], pclk,      3.0
+                       setup, rising)
+shift     typ    1892  -1.8 (apb_pwdata[29], pclk,      3.0
+                       setup, rising)
+func      fast   1892  -1.2 (scan_out[0], clk_core,     0.5
+                       latest, falling)
+shift     fast   1892  -1.2 (scan_out[0], clk_core,     1.2
+                       latest, falling)
 ========= ====== ===== ================================ =============
 
 A difference is the view's slack less the netlist's, so a negative one is a
-view slightly more pessimistic than the layout. The last column gives the larger
-of the two bounded arcs' differences once the clock arrival is taken off. These are the views of run
-44's layout, with the shift views written by run 46.
+view slightly more pessimistic than the layout. The last column gives the
+larger of the two bounded arcs' differences once the clock arrival is taken
+off. These are the views of run 52. On run 44's views, with the shift views
+written by run 46, the largest difference was -6.4 ps.
 
 Outline and layers
 ------------------
@@ -199,8 +209,8 @@ south 103  Metal2 0.96     x 2709.98 to   west to east: scan_en, test_mode,
                                           apb_pready, apb_pslverr
 ===== ==== ====== ======== ============== =====================================
 
-The spans run over the pin shapes in the abstract of run 44, the same as in
-run 40.
+The spans run over the pin shapes in the abstract, the same in runs 40, 44
+and 52.
 
 The block's routing grid is the kit's own (0.48 um in x and 0.42 um in y on
 Metal1 to Metal5, 2.28 um from 1.64 um on TopMetal1). Counted from the
@@ -227,62 +237,56 @@ edges. Over a partition a strap is the partition's own and is covered by the
 TopMetal1 obstruction, so the chip's TopVia2 must land on the pin shapes.
 
 The static IR drop of 3% a rail is shared between the block and the chip.
-The block keeps 1.5% for itself (at most 0.094% in the top and 0.117% in a
+The block keeps 1.5% for itself (at most 0.113% in the top and 0.089% in a
 partition at sign-off, with ideal supplies on the TopMetal1 pins), and the
 chip's grid has the other 1.5% down to the block's pins.
 
-Power on the workload at sign-off is 81.48 mW for the whole block. Of that,
-68.93 mW is the four partitions by their Liberty views (17.23 mW each at the
-partition's own sign-off) and 12.55 mW the top's own cells.
+Power on the workload at sign-off is 81.42 mW for the whole block. Of that,
+68.42 mW is the four partitions by their Liberty views (17.11 mW each at the
+partition's own sign-off) and 13.00 mW the top's own cells.
 
 Clocks
 ------
 
 clk_core runs at 100.20 MHz (9.98 ns) and pclk at 25 MHz, and the two are
-asynchronous. The block's own clock trees run from the clock pins to the
-registers, and the chip sees their insertion delay. In the top, clk_core
-passes two buffers (sg13g2_buf_8) ahead of each station's clock pin, which
-bring the stations' mean arrival to that of the top's registers. The figures
-below are the clock arrivals at the top's registers in run 44 on sign-off's
-parasitics, without derates, the same in both modes. The skew is the spread
-between the earliest and the latest register.
+asynchronous. Each clock pin drives one sg13g2_buf_16 beside it, so the
+chip's clock driver sees 25.8 um of wire and 0.019 pF on clk_core and
+16.1 um and 0.017 pF on pclk at the slow corner, on sign-off's parasitics
+(release 1.0: 1,339 um and 0.174 pF on clk_core, 242 um and 0.050 pF on
+pclk). The block's own clock trees run from those buffers to the registers,
+and the chip sees their insertion delay. In the top, clk_core passes two
+buffers (sg13g2_buf_8) ahead of each station's clock pin, which bring the
+stations' mean arrival near that of the top's registers at both corners, and
+the ECO puts a buffer ahead of the early leaves of the top's tree. The
+figures below are the clock arrivals at the top's registers in run 52 on
+sign-off's parasitics, without derates, the same in both modes. The skew is
+the spread between the earliest and the latest register.
 
 =============== ======== ============= ======= ======== ======
 corner          clock    registers     mean    range    skew
 =============== ======== ============= ======= ======== ======
-slow_1p08V_125C clk_core 3261          2.884   2.771 to 0.183
-                                               2.954
-slow_1p08V_125C pclk     91            1.387   1.313 to 0.128
-                                               1.441
-typ_1p20V_25C   clk_core 3261          1.791   1.722 to 0.110
-                                               1.832
-typ_1p20V_25C   pclk     91            0.904   0.836 to 0.126
-                                               0.963
-fast_1p32V_m40C clk_core 3261          1.166   1.124 to 0.073
-                                               1.197
-fast_1p32V_m40C pclk     91            0.625   0.556 to 0.127
-                                               0.683
+slow_1p08V_125C clk_core 3261          2.806   2.670 to 0.225
+                                               2.895
+slow_1p08V_125C pclk     91            1.595   1.536 to 0.246
+                                               1.782
+fast_1p32V_m40C clk_core 3261          1.195   1.159 to 0.088
+                                               1.247
+fast_1p32V_m40C pclk     91            0.747   0.712 to 0.152
+                                               0.865
 =============== ======== ============= ======= ======== ======
 
 Times are in ns. The eight lockup latches that start the clk_core chains
-are not counted. They see the clock at 2.803 to 2.860 ns at the slow corner,
-1.731 to 1.776 ns at the typical corner and 1.124 to 1.163 ns at the fast
-corner.
-
-The insertion delay is about 0.4 ns longer than in run 40 (2.378 ns mean at
-the slow corner then). The tree builder put its root buffer at the west end
-of the middle channel, not beside the clk_core pin, so the pin carries about
-1 mm of wire, 0.20 pF by the flow's extraction, which the chip's clock
-driver must drive (run 44).
+are not counted. The typical corner was not measured on these layouts.
 
 The partitions' registers sit behind their Liberty views in these figures.
-Counted flat with them, the project's clock report reads 2.761 to 2.969 ns at
-the slow corner and 1.124 to 1.253 ns at the fast corner, a skew of 0.208 ns
-and 0.129 ns against the design plan's targets of 0.30 ns and 0.15 ns. The
-top's mean arrival is 0.033 ns later (slow) and 0.031 ns earlier (fast) than
-the stations' mean. Sign-off's port skew, the spread at the registers next
-to the ports, is at most 0.114 ns (clk_core in shift mode at the slow
-corner).
+Counted flat with them, the project's clock report reads 2.639 to 2.895 ns at
+the slow corner and 1.159 to 1.311 ns at the fast corner, a skew of 0.255 ns
+and 0.152 ns against the design plan's targets of 0.30 ns and 0.15 ns. The
+fast corner misses its target by 2 ps. The top's mean arrival is 0.079 ns
+later (slow) and 0.077 ns earlier (fast) than the stations' mean: the
+stations' own tree is slower at the fast corner, against the top's, on the
+0.1.4 cell views (run 51). Sign-off's port skew, the spread at the registers
+next to the ports, is at most 0.199 ns.
 
 Resets
 ------
@@ -335,7 +339,7 @@ chain clock    top part   partition   length
 ===== ======== ========== =========== ========
 
 The lengths are those that the project's scan shift check walked through the
-routed netlists of run 44. A partition's chains hold 2289 (chain 0) and 2290
+routed netlists of run 52. A partition's chains hold 2289 (chain 0) and 2290
 (chain 1) flops.
 
 Port budgets
@@ -365,37 +369,40 @@ crossed only through synchronizers, each crossing bounded at 9.0 ns.
 Sign-off state
 --------------
 
-Both levels pass the sign-off command (SIGNOFF PASS) in run 44, the top with
-the partitions by their Liberty views. The station leaves 0.975 ns of setup
-slack at the slow corner and 0.053 ns of hold slack at the fast corner. The
-top's worst setup check, the recovery of the bridge's core-in-reset flag
-from rst_n, leaves 1.258 ns, the worst path between registers (in the
-readout merge) 1.416 ns, and its worst hold, 0.068 ns at the fast corner,
-is at an input port. The register file's read, which limited the top in run
-31, now leaves 1.643 ns. Flat timing of the top and four partitions on
-sign-off's parasitics passes at the slow and fast corners in both modes,
-with 0.975 ns of setup slack (slow, func, inside a station) and 0.068 ns of
-hold slack (fast).
+Both levels pass the sign-off command (SIGNOFF PASS) on the kit's own cell
+views, the station in run 50 and the top in run 52, the top with the
+partitions by their Liberty views. The station leaves 0.712 ns of setup
+slack at the slow corner and 0.069 ns of hold slack at the fast corner. The
+top's worst setup path, the register file's read from its request address
+to its error flag, leaves 0.940 ns, and its worst hold, 0.079 ns at the fast
+corner, is at an input port (apb_pwdata[7]). Flat timing of the top and four
+partitions on sign-off's parasitics passes at the slow and fast corners in
+both modes, with 0.714 ns of setup slack (slow, func, inside a station) and
+0.077 ns of hold slack between registers (fast). With the ports, a flat run
+reads -0.032 ns of hold at the fast corner, because it counts the port
+budgets from the flat mean arrival, 0.065 ns later than the top's own.
 
 With the hand-off views and constraints, the worst slack at a port is
-1.127 ns for setup (rst_n into the bridge's flag of a core in reset, slow
-corner) and 0.061 ns for hold (hit_data[252], fast corner).
+1.463 ns for setup (rst_n into the bridge's flag of a core in reset, slow
+corner) and 0.010 ns for hold (trig_word[10], fast corner).
 
 Sign-off's antenna check does not see the partitions' gates from the top. The
 top puts a diode beside every partition input and every gate a partition
 drives, and a stricter copy of the kit's antenna deck (``make
-antenna-strict``) finds no marker in the block's GDS of run 44 and 12 on its
+antenna-strict``) finds no marker in the block's GDS of run 52 and 12 on its
 bad case.
 
 Open
 ----
 
 - At the outputs the hand-off constraints are more pessimistic than the
-  committed ones by the common-path credit (up to 0.173 ns), as given under
+  committed ones by the common-path credit (up to 0.328 ns), as given under
   Constraints.
 - The abstract closes TopMetal1 over the whole outline, over the supply pin
   shapes too. No chip router has been tried on it.
 - The timing views are compared with the netlist at one point of their
   tables, the slews of the hand-off SDC's driving cell and its 10 fF load.
-- The clk_core pin carries about 0.20 pF of wire to the clock tree's root
-  buffer, as given under Clocks.
+- The flat clock skew at the fast corner is 0.152 ns, 2 ps over the design
+  plan's target, as given under Clocks.
+- pclk's tree has 0.246 ns of skew at the slow corner, for which the plan
+  sets no target.

@@ -90,14 +90,27 @@ registers come out 0.19 to 0.29 ns later than the stations' mean. The clock
 script of the top (flow/mcf_top/clock.tcl) then finds the stations' clock
 pins and the top's registers by query, measures that offset against the
 middle of the view's smallest and largest clock tree paths, and puts buffers
-ahead of every station's clock pin until the offset is under half a step.
-The step must be small against the offset. A sg13g2_buf_2 on the station's
-73 fF clock pin moved it 0.23 ns a step, and on run 42's layout that left
-the top's registers 0.06 ns before the stations' mean and the flat skew at
-0.301 ns. A sg13g2_buf_8 moves it about 0.10 ns a step, and two of them
-leave the top's registers within 0.04 ns of the stations at both corners
-(run 44). The delay of a buffer and of the station's tree scale alike from
-slow to fast, so balancing at the slow corner also balances the fast one.
+ahead of every station's clock pin, a step at a time. The step must be
+small against the offset. A sg13g2_buf_2 on the station's 73 fF clock pin
+moved it 0.23 ns a step, and on run 42's layout that left the top's
+registers 0.06 ns before the stations' mean and the flat skew at 0.301 ns.
+A sg13g2_buf_8 moves it about 0.10 ns a step at the slow corner and
+0.045 ns at the fast one. On the 0.1.3 cell views the stations' tree and
+the top's scaled alike from slow to fast, and two steps chosen at the slow
+corner left the top within 0.04 ns of the stations at both corners (run
+44). On the 0.1.4 views the stations' tree keeps 0.465 of its slow delay at
+the fast corner and the top's registers 0.424, so the steps are chosen
+against both corners' offsets, each over its target, and a step goes in
+only where it lowers the larger of the two.
+
+On the routed wires the top's tree reached the west strip about 0.14 ns
+before the east strip at the slow corner, which the tree builder's
+estimates had not shown (run 51). The top's ECO therefore measures every
+leaf clock net on the extracted wires, puts a sg13g2_buf_2 at the centre
+of the registers of each leaf that arrives early at both corners by more
+than half of what that buffer adds, and takes the station balance further
+there a measured step at a time (run 52). The flat skew then meets the slow
+target (0.255 ns) and misses the fast one by 2 ps (0.152 ns).
 
 Clock gates are placed by their registers before the tree is built, where
 all of a gate's registers stand in one strip of the top, so that the gated

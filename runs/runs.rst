@@ -62,8 +62,26 @@ run   level                        stage        WNS ns  TNS ns    hold ns   over
       repair
 45    mcf_station, fresh clone     sign-off     +0.975  0         +0.053    0        0      22,893      461,819
 45    mcf_top, fresh clone         sign-off     +1.258  0         +0.068    0        0      18,706      369,022
+47    mcf_station, kit's own cell  sign-off     +0.938  0         +0.054    0        0      23,056      459,930
+      views (0.1.4)
+47    mcf_top, kit's own cell      ECO          +1.115  0         +0.057    0 short  0      n/a         n/a
+      views, clock roots
+48    mcf_top, every port buffer   global route n/a     n/a       n/a       287      n/a    n/a         n/a
+      on its pin                                                            short
+49    mcf_top, far port buffers    ECO          +1.386  0         +0.051    0 short  0      19,443      363,025
+50    mcf_station, constraints     sign-off     +0.712  0         +0.069    0        0      23,064      459,981
+      read on the global routes
+50    mcf_top, constraints read on ECO          +1.187  0         +0.057    0 short  0      19,311      366,935
+      the global routes
+51    mcf_top, output hold for the sign-off     +1.233  0         +0.089    0        0      19,421      367,741
+      hand-off
+52    mcf_top, clock balance on    sign-off     +0.940  0         +0.079    0        0      19,371      375,301
+      both corners
 ===== ============================ ============ ======= ========= ========= ======== ====== =========== ================
 
 Runs 33 (what the added cells are), 34 (the surviving mutants) and 46 (the
 top's timing views against the routed netlist) placed or routed nothing and
-have records but no rows.
+have records but no rows. Runs 47 to 50 share one record,
+and runs 51 and 52 another.
+The station of run 50 is the release's station, and runs 51 and 52 reuse
+it.

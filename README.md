@@ -14,54 +14,81 @@ hardened and placed four times in the top level, `mcf_top`.
 
 ![The routed top level: four station partitions between the west strip (router) and the east strip (combiner, accept queue, readout, registers)](doc/images/mcf_top.png)
 
-## Release 1.0
+## Release 1.1
 
-This is release 1.0 of the block. Its design, constraints and flow are those
-of commit 74f475d (RTL unchanged since 3864e2c), and both levels sign off on
-the layouts that they build: SIGNOFF PASS for `mcf_station` (29 checks) and
-for `mcf_top` (30 checks, the stations by their Liberty views) in run 44.
-A fresh clone of commit 1f3aaf2 rebuilt both levels with `make signoff` to
-the same layouts and figures in 40 minutes, every project check passing,
-and both levels then passed `signoff run --release` (run 45). Later commits
-change documents and run records, make the clock report and flat timing
-fail on a missing extraction (commit 18ea426, rerun on run 44's layouts),
-and add timing views of scan shift with a check of the top's timing views
-against the routed netlist (run 46, on run 44's layouts).
+This is release 1.1 of the block. Both levels are built and signed off on
+the installed kit's own cell views (revision 0.1.4), which the setup and
+both sign-off configurations read. Its design, constraints and flow are
+those of commit a98ddb9 (RTL unchanged since 3864e2c, bench unchanged since
+release 1.0). Both levels sign off on the layouts that they build: SIGNOFF
+PASS for `mcf_station` (29 checks, run 50) and for `mcf_top` (30 checks, the
+stations by their Liberty views, run 52). A fresh clone of commit a98ddb9
+rebuilt both levels with `make signoff` to the same layouts (run 53).
 
 | target (specification) | measured | run | commit |
 |---|---|---|---|
-| clk_core 9.98 ns at slow_1p08V_125C, setup | station +0.975 ns; top +1.258 ns (sign-off, the stations by their Liberty views) | 44 | 74f475d |
-| hold at the fast corner | station +0.053 ns; top +0.068 ns | 44 | 74f475d |
-| flat timing through the partitions | passes at slow and fast, func and shift: setup +0.975 ns, hold +0.068 ns (project check, sign-off parasitics) | 44 | 74f475d |
-| trigger word at most 58 cycles after the last hit slot | 56 cycles (bench, workload run) | 44 | 74f475d |
-| one trigger word per 20-cycle window | 20 cycles | 44 | 74f475d |
-| about 18,000 cells a partition, 13,000 at the top | 17,769 and 12,796 at synthesis; 22,893 and 18,706 placed | 44 | 74f475d |
-| outline 1.3:1, 52% starting utilization, channels at most 40 um | die 2830.56 x 2177.28 um (1.300:1); partition 2561.28 x 525.42 um; 52.5% station, 53.8% top at the start (floorplan check); channels 22.68 um | 31, 44 | 7ead0d9 (outline), 74f475d |
-| static IR drop at most 3% a rail (1.5% a level) | station 0.12% (1.40 mV); top 0.09% (1.13 mV) | 44 | 74f475d |
-| routing: partitions Metal1 to Metal5, top to TopMetal1, TopMetal2 free | 0 router violations, 0 DRC markers at both levels; no shape on TopMetal2 (hand-off check) | 44 | 74f475d |
-| clock skew and offset within the plan's targets (0.30 ns slow, 0.15 ns fast) | skew: station 0.177 / 0.093 ns, top 0.183 / 0.073 ns, flat 0.208 / 0.129 ns; top against stations +0.033 / -0.031 ns | 44 | 74f475d |
-| flow slack against sign-off's, 100 worst endpoints | the flow never reads more than 21 ps above sign-off; up to 0.181 ns below on setup at the slow corner | 32, 44 | 60109fb, 74f475d |
-| technology setup from the installed kit, TopMetal2 removed and nothing else | the kit's track grid, dont-use list and layer map; the cell views of the flow platform, which sign-off reads (`make check-kit` passes) | 42 | 035470d |
-| requirement 8: sky130 reference and IHP netlists equal | equal over 4,119 cycles of the workload, 203 trigger words and 444 readout words (routed netlists) | 44 | 74f475d |
-| power on the workload | station 17.23 mW; top 81.48 mW with four stations | 44 | 74f475d |
-| sign-off | station SIGNOFF PASS (29 checks); top SIGNOFF PASS (30 checks) | 44 | 74f475d |
+| clk_core 9.98 ns at slow_1p08V_125C, setup | station +0.712 ns; top +0.940 ns (sign-off, the stations by their Liberty views) | 50, 52 | a98ddb9 |
+| hold at the fast corner | station +0.069 ns; top +0.079 ns | 50, 52 | a98ddb9 |
+| flat timing through the partitions | passes at slow and fast, func and shift: setup +0.714 ns, hold +0.077 ns between registers (project check, sign-off parasitics) | 52 | a98ddb9 |
+| trigger word at most 58 cycles after the last hit slot | 56 cycles (bench, workload run) | 52 | a98ddb9 |
+| one trigger word per 20-cycle window | 20 cycles | 52 | a98ddb9 |
+| about 18,000 cells a partition, 13,000 at the top, 85,000 placed in all | 17,671 and 12,904 at synthesis, 83,588 flat; 23,064 and 19,371 placed, 111,627 flat (see below) | 50, 52 | a98ddb9 |
+| outline 1.3:1, 52% starting utilization, channels at most 40 um | die 2830.56 x 2177.28 um (1.300:1); partition 2561.28 x 525.42 um; 52.5% station, 53.8% top at the start (floorplan check); channels 22.68 um | 31, 52 | 7ead0d9 (outline), a98ddb9 |
+| static IR drop at most 3% a rail (1.5% a level) | station 0.09% (1.07 mV); top 0.11% (1.35 mV) | 50, 52 | a98ddb9 |
+| routing: partitions Metal1 to Metal5, top to TopMetal1, TopMetal2 free | 0 router violations, 0 DRC markers at both levels; no shape on TopMetal2 (hand-off check) | 50, 52 | a98ddb9 |
+| clock skew and offset within the plan's targets (0.30 ns slow, 0.15 ns fast) | skew: station 0.140 / 0.063 ns, top 0.225 / 0.088 ns, flat 0.255 / **0.152 ns, 2 ps over the target**; top against stations +0.079 / -0.077 ns | 52 | a98ddb9 |
+| clk_core pin drives one buffer beside it | 25.8 um of wire to a sg13g2_buf_16, 0.019 pF in all at the slow corner (release 1.0: 1,339 um, 0.174 pF); pclk 16.1 um, 0.017 pF (242 um, 0.050 pF) | 52 | a98ddb9 |
+| the top's Liberty views against the routed netlist | 1892 arcs a mode and corner, largest difference 5.7 ps (`make liberty-views`) | 52 | a98ddb9 |
+| flow slack against sign-off's, 100 worst endpoints | the flow never reads more than 19 ps above sign-off; up to 0.140 ns below on setup at the slow corner | 50, 52 | a98ddb9 |
+| technology setup from the installed kit, TopMetal2 removed and nothing else | the kit's cell views, track grid, dont-use list, layer map and layer estimates; sign-off reads the same views (`make check-kit` passes) | 47 | d6959d4 |
+| requirement 8: sky130 reference and IHP netlists equal | equal over 4,119 cycles of the workload, 203 trigger words and 444 readout words (routed netlists) | 52 | a98ddb9 |
+| power on the workload | station 17.11 mW; top 81.42 mW with four stations | 50, 52 | a98ddb9 |
+| sign-off | station SIGNOFF PASS (29 checks); top SIGNOFF PASS (30 checks) | 50, 52 | a98ddb9 |
 
 Run numbers refer to `runs/runs.rst` and the records beside it.
 
-### Deliverables
+The statement of work's 85,000 placed cells matches the synthesized count
+(83,588 flat). Over four stations and the top, the layout adds 20,397
+repair buffers, 4,701 clock tree cells, 3,279 hold delay cells, 2,196 tie
+cells, 1,473 port buffers, 1,194 antenna diodes, 1,259 cells rebuilt by
+repair and 58 reset tree buffers and lockup latches, and keeps 6,518 fewer
+of the synthesized logic cells, most of them buffers (cell breakdown, runs
+50 and 52). Fill and tap cells are not counted.
 
-Each is built by make from a clean checkout; `make signoff` builds them all
-and runs every check below.
+### Changes from release 1.0
 
-| deliverable | path | make target | checked by |
-|---|---|---|---|
-| IHP technology setup, generated from the installed kit | `flow/kit/make_kit.tcl`, writes `build/kit/` | `kit` (every flow target needs it) | `make check-kit`: the setup against the kit item by item, after a copy that also drops TopMetal1 and a copy with the flow platform's track script have failed |
-| memory and clock-cell map | design plan, Memory and clock cell map; `rtl/ihp/`, `rtl/sky130/`, `rtl/sync_cell.v` | none | `make sim-hitlist`: each build's hit-list wrapper on the kit's macro model gives read data two edges after the address (3,740 reads each) |
-| routed partition: database, DEF, netlist, SPEF by corner, GDS, LEF and Liberty by corner | `build/pnr/mcf_station/final.*`, `final/` | `finish-station` | `make signoff-station` (sign-off) |
-| routed top: database, DEF, netlist, SPEF by corner, GDS | `build/pnr/mcf_top/final.*` | `finish-top` | `make signoff-top` (sign-off), `make antenna-strict` |
-| hand-off views: GDS, LEF, SPEF by corner, Liberty and SDC by mode and corner, netlists | `build/handoff/` | `handoff` | the views' own check (run by `make handoff`), `make handoff-timing`, which times every port of the hand-off views against the committed constraints, and `make liberty-views`, which times every arc of the top's Liberty views against the routed netlist |
-| sky130 reference synthesis | `build/ref/mcf_top.sky130.v` | `synth-ref` | `make compare-ref` (in `make verify`); 68,864 cells and 5,414,273 um2 at the typical corner, of which 16 SRAMs are 4,552,616 um2 |
-| run records | `runs/runs.rst`, a record per run, `runs/excerpts/` | none | `signoff run ... --record` writes `runs/signoff.csv`, which each later run compares |
+Release 1.0 is commit 53e01d5 (layouts of run 44). To rebuild it, check out
+that commit in a fresh clone and run `make signoff`. It read the flow
+platform's copies of the cell views (revision 0.1.3).
+
+| figure | release 1.0 (run 44) | release 1.1 (runs 50, 52) |
+|---|---|---|
+| cell views | platform copies, 0.1.3 | kit's own, 0.1.4 |
+| station setup / hold | +0.975 / +0.053 ns | +0.712 / +0.069 ns |
+| top setup / hold | +1.258 / +0.068 ns | +0.940 / +0.079 ns |
+| flat setup / hold between registers | +0.975 / +0.106 ns | +0.714 / +0.077 ns |
+| placed cells, station / top | 22,893 / 18,706 | 23,064 / 19,371 |
+| hold delay cells, station / top | 428 / 844 | 442 / 1,511 |
+| power, station / top | 17.23 / 81.48 mW | 17.11 / 81.42 mW |
+| clk_core pin wire and load (slow) | 1,339 um, 0.174 pF | 25.8 um, 0.019 pF |
+| top clk_core insertion, slow / fast mean | 2.884 / 1.166 ns | 2.806 / 1.195 ns |
+| flat skew, slow / fast | 0.208 / 0.129 ns | 0.255 / 0.152 ns |
+
+- The setup and sign-off read the kit's own technology LEF, cell LEF,
+  Liberty, GDS and CDL netlist (run 47). Release 1.0 had taken sign-off's
+  failure to read the kit's layout as a limit of sign-off; the sign-off
+  configurations now name the views under `[platform]` and `[[corner]]`.
+- A root buffer beside each clock pin takes the pin's load (run 47).
+- Port buffers stand beside their pins and are kept from repair, after the
+  timing view check found two inputs buffered 1 mm away (run 47).
+- The global route stage reads the constraints again on the global routes'
+  wires, so that the port budgets count from the right register (run 49).
+- The top's ECO repairs output hold with the common-path credit that the
+  hand-off constraints cannot give (run 51), buffers early clock leaves on
+  the extracted wires and balances the stations against both corners
+  (run 52).
+- The top's timing views are written for each mode and checked arc by arc
+  against the routed netlist (run 46).
 
 ### Closed
 
@@ -71,36 +98,38 @@ and runs every check below.
   both levels: station 93.3% (control 90%), top 86.7% (control 100%); the
   eight survivors change no output at the ports, each with its reason (run
   34).
-- Both levels to GDS from a clean checkout, and both sign off. The flow's
-  extraction matches sign-off's by corner (run 32), so the ECO aims at
-  0.03 ns instead of 1.0 ns, and it repairs slew and capacitance on the
-  routed wires (run 44). The register file's read path has a read stage and
-  no hold delay cells; hold cells in the top fell from 1,323 to 754 (run
-  33), and are 844 on the layout of run 44. The clock trees meet targets
-  derived in the plan at each level and flat.
-- The technology setup comes from the installed kit: its track grid, its
-  dont-use list and its layer map, with TopMetal2 removed (run 42).
+- Both levels to GDS from a clean checkout on the kit's own cell views, and
+  both sign off. The flow's extraction matches sign-off's by corner, so the
+  ECO aims at 0.03 ns, and it repairs slew and capacitance on the routed
+  wires.
+- The technology setup comes from the installed kit: its cell views, track
+  grid, dont-use list, layer map and layer estimates, with TopMetal2 removed
+  (runs 42 and 47).
 - The project's checks pass: scan shift through all 11 chains, four-state
   reset, the sky130 reference against the routed IHP netlists, flat timing,
-  the clock report, the strict antenna check of the top's GDS with the
-  partitions in it, the hand-off views and their port timing, the top's
-  timing views against the routed netlist, the kit check.
+  the strict antenna check of the top's GDS with the partitions in it, the
+  hand-off views and their port timing, the top's timing views against the
+  routed netlist, the kit check.
 
 ### Open
 
-- The technology and cell LEF and the cell Liberty views are the flow
-  platform's copies of the kit's (revision 0.1.3), because sign-off reads
-  those. The kit's own copies (0.1.4) have other timing tables and via rule
-  names, and sign-off could not read a layout made on them (run 42).
-- The tree builder put the top's clock root at the middle channel's west
-  end, so the clk_core pin carries about 1 mm of wire (0.20 pF), and the
-  insertion delay is about 0.4 ns longer than in run 40 (run 44).
+- The clock report misses one target: the flat skew at the fast corner is
+  0.152 ns against 0.150 ns (run 52), so `make verify` and `make signoff`
+  end with that check failing. The stations' tree scales to 0.465 of its
+  slow delay at the fast corner on the 0.1.4 views, and the top's registers
+  to 0.424, so one balance cannot centre both corners. Sign-off's hold, which
+  counts the skew, passes.
+- The top has 1,511 hold delay cells against 844 in release 1.0, and the
+  cause was not found in full (run 52).
+- pclk's tree has 0.246 ns of skew at the slow corner (0.128 ns in release
+  1.0); the plan sets no pclk target.
 - The flow's extraction reads small nets 0.2 to 0.4 fF heavier than
-  sign-off's, so it is up to 0.181 ns pessimistic on setup at the slow
-  corner of the top (run 44).
+  sign-off's, so it is up to 0.140 ns pessimistic on setup at the slow
+  corner of the top (run 52).
 - The hand-off SDC is more pessimistic at the outputs than the committed
-  constraints by the common-path credit (up to 0.17 ns), and the top's
-  abstract closes TopMetal1 over the whole outline (doc/integration.rst).
+  constraints by the common-path credit (up to 0.33 ns at the slow corner),
+  and the top's abstract closes TopMetal1 over the whole outline
+  (doc/integration.rst).
 - Seven of the eight surviving mutants are equivalent by argument, not by
   proof (run 34).
 
