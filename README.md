@@ -55,6 +55,21 @@ repair and 58 reset tree buffers and lockup latches, and keeps 6,518 fewer
 of the synthesized logic cells, most of them buffers (cell breakdown, runs
 50 and 52). Fill and tap cells are not counted.
 
+### Deliverables
+
+Each is built by make from a clean checkout; `make signoff` builds them all
+and runs every check below.
+
+| deliverable | path | make target | checked by |
+|---|---|---|---|
+| IHP technology setup, generated from the installed kit | `flow/kit/make_kit.tcl`, writes `build/kit/` | `kit` (every flow target needs it) | `make check-kit`: the setup and both sign-off configurations against the kit item by item, after copies that drop TopMetal1, take the flow platform's track script or read its 0.1.3 cell views have failed |
+| memory and clock-cell map | design plan, Memory and clock cell map; `rtl/ihp/`, `rtl/sky130/`, `rtl/sync_cell.v` | none | `make sim-hitlist`: each build's hit-list wrapper on the kit's macro model gives read data two edges after the address (3,740 reads each) |
+| routed partition: database, DEF, netlist, SPEF by corner, GDS, LEF and Liberty by corner | `build/pnr/mcf_station/final.*`, `final/` | `finish-station` | `make signoff-station` (sign-off) |
+| routed top: database, DEF, netlist, SPEF by corner, GDS | `build/pnr/mcf_top/final.*` | `finish-top` | `make signoff-top` (sign-off), `make antenna-strict` |
+| hand-off views: GDS, LEF, SPEF by corner, Liberty and SDC by mode and corner, netlists | `build/handoff/` | `handoff` | the views' own check (run by `make handoff`), `make handoff-timing`, which times every port of the hand-off views against the committed constraints, and `make liberty-views`, which times every arc of the top's Liberty views against the routed netlist |
+| sky130 reference synthesis | `build/ref/mcf_top.sky130.v` | `synth-ref` | `make compare-ref` (in `make verify`); 68,864 cells and 5,414,273 um2 at the typical corner, of which 16 SRAMs are 4,552,616 um2 |
+| run records | `runs/runs.rst`, a record per run, `runs/excerpts/` | none | `signoff run ... --record` writes `runs/signoff.csv`, which each later run compares |
+
 ### Changes from release 1.0
 
 Release 1.0 is commit 53e01d5 (layouts of run 44). To rebuild it, check out
@@ -171,6 +186,6 @@ Everything that names them is in `tools/`.
 | `make handoff-timing` | every port of the hand-off views timed against the committed constraints on the routed top |
 | `make liberty-views` | every arc of the top's Liberty views, by mode and corner, timed against the routed netlist with the hand-off SDC |
 | `make sim-hitlist` | the hit-list wrapper of each build on the kit's macro model |
-| `make check-kit` | the generated technology setup against the installed kit |
+| `make check-kit` | the generated technology setup and the views that both sign-off configurations name, against the installed kit |
 
 Build results go to `build/`, which is never committed.
