@@ -77,6 +77,8 @@ run   level                        stage        WNS ns  TNS ns    hold ns   over
       hand-off
 52    mcf_top, clock balance on    sign-off     +0.940  0         +0.079    0        0      19,371      375,301
       both corners
+53    mcf_station, fresh clone     sign-off     +0.712  0         +0.069    0        0      23,064      459,981
+53    mcf_top, fresh clone         sign-off     +0.940  0         +0.079    0        0      19,371      375,301
 ===== ============================ ============ ======= ========= ========= ======== ====== =========== ================
 
 Runs 33 (what the added cells are), 34 (the surviving mutants) and 46 (the

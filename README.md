@@ -23,7 +23,10 @@ those of commit a98ddb9 (RTL unchanged since 3864e2c, bench unchanged since
 release 1.0). Both levels sign off on the layouts that they build: SIGNOFF
 PASS for `mcf_station` (29 checks, run 50) and for `mcf_top` (30 checks, the
 stations by their Liberty views, run 52). A fresh clone of commit a98ddb9
-rebuilt both levels with `make signoff` to the same layouts (run 53).
+rebuilt both levels with `make signoff` in 46 minutes to the same layouts
+and figures, and both levels then passed `signoff run --release` (run 53).
+`make signoff` ends with one failed project check, the clock report's flat
+skew at the fast corner (see Open).
 
 | target (specification) | measured | run | commit |
 |---|---|---|---|
