@@ -676,7 +676,8 @@ prints the width that the synthesized area would give beside it. Until run
 41 the width was derived at each build. A build on other cell views (run 42)
 derived two sites less, off the outline of the freeze. On the layouts of run
 44 the floorplan check counts 52.5% in the station and 53.8% in the top, the
-top's figure with the read stage's 32 flops.
+top's figure with the read stage's 32 flops, and on the 0.1.4 cell views of
+runs 50 and 52, 52.4% and 53.9%.
 
 Power
 -----

@@ -36,7 +36,7 @@ skew at the fast corner (see Open).
 | trigger word at most 58 cycles after the last hit slot | 56 cycles (bench, workload run) | 52 | a98ddb9 |
 | one trigger word per 20-cycle window | 20 cycles | 52 | a98ddb9 |
 | about 18,000 cells a partition, 13,000 at the top, 85,000 placed in all | 17,671 and 12,904 at synthesis, 83,588 flat; 23,064 and 19,371 placed, 111,627 flat (see below) | 50, 52 | a98ddb9 |
-| outline 1.3:1, 52% starting utilization, channels at most 40 um | die 2830.56 x 2177.28 um (1.300:1); partition 2561.28 x 525.42 um; 52.5% station, 53.8% top at the start (floorplan check); channels 22.68 um | 31, 52 | 7ead0d9 (outline), a98ddb9 |
+| outline 1.3:1, 52% starting utilization, channels at most 40 um | die 2830.56 x 2177.28 um (1.300:1); partition 2561.28 x 525.42 um; 52.4% station, 53.9% top at the start (floorplan check); channels 22.68 um | 31, 52 | 7ead0d9 (outline), a98ddb9 |
 | static IR drop at most 3% a rail (1.5% a level) | station 0.09% (1.07 mV); top 0.11% (1.35 mV) | 50, 52 | a98ddb9 |
 | routing: partitions Metal1 to Metal5, top to TopMetal1, TopMetal2 free | 0 router violations, 0 DRC markers at both levels; no shape on TopMetal2 (hand-off check) | 50, 52 | a98ddb9 |
 | clock skew and offset within the plan's targets (0.30 ns slow, 0.15 ns fast) | skew: station 0.140 / 0.063 ns, top 0.225 / 0.088 ns, flat 0.255 / **0.152 ns, 2 ps over the target**; top against stations +0.079 / -0.077 ns | 52 | a98ddb9 |
