@@ -36,6 +36,18 @@ top setup / hold               +0.940 / +0.079   +0.940 / +0.079
 station / top power            17.11 / 81.42 mW  17.11 / 81.42 mW
 placed cells, station / top    23,064 / 19,371   23,064 / 19,371
 top IR drop                    0.11%             0.11%
+flat setup / hold, registers   +0.714 / +0.077   +0.714 / +0.077
+station skew, slow / fast      0.140 / 0.063 ns  0.140 / 0.063 ns
+top skew, slow / fast          0.225 / 0.088 ns  0.225 / 0.088 ns
+offset, slow / fast            +0.079 / -0.077   +0.079 / -0.077
+clk_core port, slow            25.8 um, 0.019 pF 25.8 um, 0.019 pF
+pclk port, slow                16.1 um, 0.017 pF 16.1 um, 0.017 pF
+timing views, largest          5.7 ps            5.7 ps
+reference comparison           4,119 cycles, 0   4,119 cycles, 0
+                               differ            differ
+scan shift, station / top      4,661 / 27,256    4,661 / 27,256
+                               bits, 0 wrong     bits, 0 wrong
+trigger latency, window        56, 20 cycles     56, 20 cycles
 flat skew, slow / fast         0.255 / 0.152 ns  0.255 / 0.152 ns
 ============================== ================= =================
 
