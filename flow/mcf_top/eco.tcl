@@ -63,5 +63,172 @@ proc eco_clock_edits {} {
         detailed_placement
         balance_partitions 1
     }
-    return $count
+    return [expr {$count + [trim_clock_drivers]}]
+}
+
+# FAST CORNER TRIM
+# With the balance above, the stations' latest registers at the fast corner
+# still stood 0.152 ns after the top's earliest ones in run 52. Those are
+# gated entries of the readout merge and the accept buffer, which arrive near
+# the top's mean at the slow corner, so no step ahead of the stations and no
+# leaf buffer closes it. The trim makes one driver on the clock path of the
+# top's earliest register at the fast corner one size smaller, a measured
+# step at a time. A resized cell keeps its nets, so each step is timed on the
+# extracted wires. A step is kept if it moves that register later, leaves
+# the top's latest register at the slow corner within the allowance of where
+# it started and the clock pins it drives under the slew bound, and keeps
+# the top's own skew targets. A smaller driver also moves its neighbours
+# earlier, so a step may leave the flat skew slightly worse, and the trim
+# ends on the best state that it reached.
+set trim_cells {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_1}
+set trim_goal      0.14                     ;# ns flat at the fast corner, 0.01 under the target
+set trim_allowance 0.02                     ;# ns later for the top's latest register at the slow corner
+set trim_tolerance 0.003                    ;# ns of flat skew that one step may add
+set trim_slew_max  0.12                     ;# ns at typical, against sign-off's 0.150 at clock pins
+set trim_depth     4                        ;# drivers tried up the clock path
+set trim_steps     100
+
+# Late arrivals without derates, as the clock report reads them
+proc late_arrivals {pins} {
+    set arrivals {}
+    foreach pin $pins {
+        foreach corner {slow fast} {
+            with_output_to_variable text [list report_arrival -scene $corner -digits 6 $pin]
+            if {![regexp {\(clk_core \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+                error "no rising clk_core arrival at [get_full_name $pin] in $corner"
+            }
+            dict set arrivals [get_full_name $pin] $corner $late
+        }
+    }
+    return $arrivals
+}
+
+# The top's registers by corner, and the flat skew, where a station's latest
+# register is its clock pin's arrival and its view's largest clock tree path
+proc trim_figures {top_pins partition_pins} {
+    set top [late_arrivals $top_pins]
+    set partitions [late_arrivals $partition_pins]
+    foreach corner {slow fast} {
+        set low 1e30
+        set high -1e30
+        dict for {name times} $top {
+            set time [dict get $times $corner]
+            dict set figures $corner arrivals $name $time
+            if {$time < $low} {
+                set low $time
+                dict set figures $corner first $name
+            }
+            set high [expr {max($high, $time)}]
+        }
+        dict set figures $corner low $low
+        dict set figures $corner high $high
+        set inside [clock_tree_path $::env(PARTITION_DIR)/${::partition_master}_$corner.lib max]
+        dict for {name times} $partitions {
+            set high [expr {max($high, [dict get $times $corner] + $inside)}]
+        }
+        dict set figures $corner flat [expr {$high - $low}]
+    }
+    return $figures
+}
+
+# Greatest rising slew at typical at the clock pins on a net
+proc trim_slew {net} {
+    set worst 0.0
+    foreach pin [get_pins -of_objects $net -filter "direction == input"] {
+        if {[get_property $pin is_clock]} {
+            with_output_to_variable text [list report_slews -scenes typ -digits 6 $pin]
+            if {![regexp {\^ ([-0-9.]+):([-0-9.]+)} $text -> low high]} {
+                error "no rising slew at [get_full_name $pin]"
+            }
+            set worst [expr {max($worst, $high)}]
+        }
+    }
+    return $worst
+}
+
+proc trim_kept {before after start focus net} {
+    foreach corner {slow fast} {
+        if {[dict get $after $corner high] - [dict get $after $corner low] > [set ::clock_skew_target_$corner]} {
+            return 0
+        }
+    }
+    return [expr {[dict get $after fast arrivals $focus] > [dict get $before fast arrivals $focus] + 0.0005
+        && [dict get $after fast flat] <= [dict get $before fast flat] + $::trim_tolerance
+        && [dict get $after slow high] <= [dict get $start slow high] + $::trim_allowance
+        && [trim_slew $net] <= $::trim_slew_max}]
+}
+
+proc trim_clock_drivers {} {
+    set block [ord::get_db_block]
+    set top_pins {}
+    set partition_pins {}
+    foreach pin [get_pins -of_objects [all_registers -edge_triggered -clock [get_clocks clk_core]] \
+            -filter "direction == input && is_clock == 1"] {
+        set master [get_property [get_cells -of_objects $pin] ref_name]
+        if {$master eq $::partition_master} {
+            lappend partition_pins $pin
+        } elseif {![string match RM_* $master]} {
+            lappend top_pins $pin
+        }
+    }
+
+    # The clock report's figures carry no derates, so the trim reads none
+    # either, and the constraints are read again after it.
+    unset_timing_derate
+    set figures [trim_figures $top_pins $partition_pins]
+    set start $figures
+    set best $figures
+    set best_count 0
+    set changes {}
+    for {set step 0} {$step < $::trim_steps} {incr step} {
+        if {[dict get $figures fast flat] <= $::trim_goal} {
+            break
+        }
+        set focus [dict get $figures fast first]
+        set pin [get_pins $focus]
+        set kept 0
+        for {set depth 0} {$depth < $::trim_depth && !$kept} {incr depth} {
+            set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+            if {![llength $driver]} {
+                break
+            }
+            set cell [get_cells -of_objects $driver]
+            set pin [lindex [get_pins -of_objects $cell -filter "direction == input"] 0]
+            set master [get_property $cell ref_name]
+            set index [lsearch -exact $::trim_cells $master]
+            if {$index < 0 || $index == [llength $::trim_cells] - 1 || [[$block findInst [get_full_name $cell]] isDoNotTouch]} {
+                continue
+            }
+            set smaller [lindex $::trim_cells [expr {$index + 1}]]
+            replace_cell $cell $smaller
+            set next [trim_figures $top_pins $partition_pins]
+            if {[trim_kept $figures $next $start $focus [get_nets -of_objects $driver]]} {
+                set figures $next
+                set kept 1
+                lappend changes [list $cell $master]
+                puts [format "eco: trim %s %s -> %s, flat skew at the fast corner %.4f ns" [get_full_name $cell] $master $smaller [dict get $figures fast flat]]
+                if {[dict get $figures fast flat] < [dict get $best fast flat]} {
+                    set best $figures
+                    set best_count [llength $changes]
+                }
+            } else {
+                replace_cell $cell $master
+            }
+        }
+        if {!$kept} {
+            break
+        }
+    }
+    foreach change [lreverse [lrange $changes $best_count end]] {
+        replace_cell {*}$change
+    }
+    puts [format "eco: trim made %d clock drivers smaller, flat skew at the fast corner %.3f -> %.3f ns, top's latest register at the slow corner %.3f -> %.3f ns" \
+        $best_count [dict get $start fast flat] [dict get $best fast flat] [dict get $start slow high] [dict get $best slow high]]
+
+    read_sdc $::env(REPORT_SDC_FILE)
+    if {[file exists constraints/$::env(DESIGN_NAME).eco.sdc]} {
+        read_sdc constraints/$::env(DESIGN_NAME).eco.sdc
+    }
+    set_propagated_clock [all_clocks]
+    return $best_count
 }
