@@ -4,7 +4,7 @@ Rhodizite-MCF integration notes
 These notes are for the team that places ``mcf_top`` in the chip. The ports
 and their behaviour are in the interface note, and the design plan gives the
 reasons behind the figures here. Every figure is from release 1.1, the
-station of run 50 and the top of run 52, both built and signed off on the
+station of run 50 and the top of run 54, both built and signed off on the
 kit's own cell views (revision 0.1.4), unless stated.
 
 Views
@@ -59,7 +59,7 @@ its own corner.
 empty, the abstract's pins must match the netlist's ports and the pin order
 of the interface note, and neither the GDS nor the abstract may hold a shape
 on TopMetal2 or TopVia2 (GDS layers 134 and 133 in the kit's layer map). On
-the views of run 52 it finds 481 signal pins and the two supply pins, and no
+the views of run 54 it finds 481 signal pins and the two supply pins, and no
 shape on either layer.
 
 Constraints
@@ -84,14 +84,14 @@ the reference register:
 ============ ================== ================== ==================
 clock        slow_1p08V_125C    typ_1p20V_25C      fast_1p32V_m40C
 ============ ================== ================== ==================
-clk_core     2.9653, 2.6373 ns  1.8857, 1.6646 ns  1.2666, 1.1041 ns
-pclk         1.6799, 1.4834 ns  1.0961, 0.9640 ns  0.7675, 0.6725 ns
+clk_core     2.9783, 2.6296 ns  1.8863, 1.6669 ns  1.2672, 1.1052 ns
+pclk         1.6800, 1.4835 ns  1.0961, 0.9640 ns  0.7676, 0.6725 ns
 ============ ================== ================== ==================
 
 The table gives the late and early arrival of each reference register on the
-routed top of run 52, with the parasitics of the hand-off folder, as the
+routed top of run 54, with the parasitics of the hand-off folder, as the
 hand-off constraints print them. At the slow corner the hits therefore have
-an input delay of 6.9653 ns for setup and 2.6373 ns for hold.
+an input delay of 6.9783 ns for setup and 2.6296 ns for hold.
 
 These arrivals include the 5% derates, and they come from the flow's
 extraction in the hand-off folder, which gives clock nets more capacitance
@@ -101,7 +101,7 @@ arrivals under Clocks.
 ``make handoff-timing`` times every port of the top twice for each mode at
 the slow and fast corners: on the routed database with the committed
 constraints, and on the hand-off views alone (netlist, Liberty of the kit
-and of the partition, SPEF and the hand-off SDC). On run 52 the 947 timed
+and of the partition, SPEF and the hand-off SDC). On run 54 the 947 timed
 port paths of each mode agree within 0.1 ps at both corners once the
 common-path credit is taken out. The typical corner is not among the
 check's corners. It was timed once on the views of run 40
@@ -112,13 +112,13 @@ That credit is the one difference. With a reference register, the timer
 removes the pessimism of the clock path that an output's launching register
 shares with the reference register, and a plain number cannot carry that.
 The hand-off constraints are therefore more pessimistic at the outputs, by
-up to 0.328 ns at the slow corner and 0.095 ns at the fast corner (0.102 ns
+up to 0.197 ns at the slow corner and 0.095 ns at the fast corner (0.102 ns
 at the typical corner on run 40's views). The chip's capture register
 shares none of the block's clock tree, so we take the hand-off figures as
 the right ones. Inputs get no such credit and agree exactly. The top's ECO
 repairs output hold against a minimum output delay of -0.06 ns, so that the
 hand-off views meet hold without the credit: their worst port hold is
-+0.010 ns (trig_word[10], fast corner, run 52).
++0.026 ns (trig_word[0], fast corner, run 54).
 
 Timing views against the netlist
 --------------------------------
@@ -162,15 +162,15 @@ and the chip's constraints decide how to bound them.
 mode      corner arcs  largest difference, ps           bounded arcs,
                                                         rest ps
 ========= ====== ===== ================================ =============
-func      slow   1892  -5.7 (scan_out[3], clk_core,     9.1
+func      slow   1892  -5.6 (scan_out[3], clk_core,     9.1
                        latest, rising)
-shift     slow   1892  -5.7 (scan_out[3], clk_core,     9.1
+shift     slow   1892  -5.6 (scan_out[3], clk_core,     9.1
                        latest, rising)
-func      typ    1892  -1.8 (apb_pwdata[29], pclk,      3.0
+func      typ    1892  -1.8 (apb_pwdata[29], pclk,      3.1
                        setup, rising)
-shift     typ    1892  -1.8 (apb_pwdata[29], pclk,      3.0
+shift     typ    1892  -1.8 (apb_pwdata[29], pclk,      3.1
                        setup, rising)
-func      fast   1892  -1.2 (scan_out[0], clk_core,     0.5
+func      fast   1892  -1.2 (scan_out[0], clk_core,     0.4
                        latest, falling)
 shift     fast   1892  -1.2 (scan_out[0], clk_core,     1.2
                        latest, falling)
@@ -179,7 +179,7 @@ shift     fast   1892  -1.2 (scan_out[0], clk_core,     1.2
 A difference is the view's slack less the netlist's, so a negative one is a
 view slightly more pessimistic than the layout. The last column gives the
 larger of the two bounded arcs' differences once the clock arrival is taken
-off. These are the views of run 52. On run 44's views, with the shift views
+off. These are the views of run 54. On run 44's views, with the shift views
 written by run 46, the largest difference was -6.4 ps.
 
 Outline and layers
@@ -257,21 +257,23 @@ pclk). The block's own clock trees run from those buffers to the registers,
 and the chip sees their insertion delay. In the top, clk_core passes two
 buffers (sg13g2_buf_8) ahead of each station's clock pin, which bring the
 stations' mean arrival near that of the top's registers at both corners, and
-the ECO puts a buffer ahead of the early leaves of the top's tree. The
-figures below are the clock arrivals at the top's registers in run 52 on
+the ECO puts a buffer ahead of the early leaves of the top's tree and makes
+smaller the drivers ahead of the registers that arrive first at the fast
+corner. The figures below are the clock arrivals at the top's registers in
+run 54 on
 sign-off's parasitics, without derates, the same in both modes. The skew is
 the spread between the earliest and the latest register.
 
 =============== ======== ============= ======= ======== ======
 corner          clock    registers     mean    range    skew
 =============== ======== ============= ======= ======== ======
-slow_1p08V_125C clk_core 3261          2.806   2.670 to 0.225
-                                               2.895
-slow_1p08V_125C pclk     91            1.595   1.536 to 0.246
+slow_1p08V_125C clk_core 3261          2.809   2.671 to 0.228
+                                               2.899
+slow_1p08V_125C pclk     91            1.594   1.536 to 0.246
                                                1.782
-fast_1p32V_m40C clk_core 3261          1.195   1.159 to 0.088
+fast_1p32V_m40C clk_core 3261          1.195   1.166 to 0.081
                                                1.247
-fast_1p32V_m40C pclk     91            0.747   0.712 to 0.152
+fast_1p32V_m40C pclk     91            0.747   0.713 to 0.152
                                                0.865
 =============== ======== ============= ======= ======== ======
 
@@ -279,10 +281,9 @@ Times are in ns. The eight lockup latches that start the clk_core chains
 are not counted. The typical corner was not measured on these layouts.
 
 The partitions' registers sit behind their Liberty views in these figures.
-Counted flat with them, the project's clock report reads 2.639 to 2.895 ns at
-the slow corner and 1.159 to 1.311 ns at the fast corner, a skew of 0.255 ns
-and 0.152 ns against the design plan's targets of 0.30 ns and 0.15 ns. The
-fast corner misses its target by 2 ps. The top's mean arrival is 0.079 ns
+Counted flat with them, the project's clock report reads 2.639 to 2.899 ns at
+the slow corner and 1.166 to 1.311 ns at the fast corner, a skew of 0.259 ns
+and 0.145 ns against the design plan's targets of 0.30 ns and 0.15 ns. The top's mean arrival is 0.081 ns
 later (slow) and 0.077 ns earlier (fast) than the stations' mean: the
 stations' own tree is slower at the fast corner, against the top's, on the
 0.1.4 cell views (run 51). Sign-off's port skew, the spread at the registers
@@ -339,7 +340,7 @@ chain clock    top part   partition   length
 ===== ======== ========== =========== ========
 
 The lengths are those that the project's scan shift check walked through the
-routed netlists of run 52. A partition's chains hold 2289 (chain 0) and 2290
+routed netlists of run 54. A partition's chains hold 2289 (chain 0) and 2290
 (chain 1) flops.
 
 Port budgets
@@ -370,39 +371,39 @@ Sign-off state
 --------------
 
 Both levels pass the sign-off command (SIGNOFF PASS) on the kit's own cell
-views, the station in run 50 and the top in run 52, the top with the
+views, the station in run 50 and the top in run 54, the top with the
 partitions by their Liberty views. The station leaves 0.712 ns of setup
 slack at the slow corner and 0.069 ns of hold slack at the fast corner. The
 top's worst setup path, the register file's read from its request address
-to its error flag, leaves 0.940 ns, and its worst hold, 0.079 ns at the fast
+to its error flag, leaves 0.939 ns, and its worst hold, 0.079 ns at the fast
 corner, is at an input port (apb_pwdata[7]). Flat timing of the top and four
 partitions on sign-off's parasitics passes at the slow and fast corners in
 both modes, with 0.714 ns of setup slack (slow, func, inside a station) and
 0.077 ns of hold slack between registers (fast). With the ports, a flat run
-reads -0.032 ns of hold at the fast corner, because it counts the port
+reads -0.016 ns of hold at the fast corner, because it counts the port
 budgets from the flat mean arrival, 0.065 ns later than the top's own.
 
 With the hand-off views and constraints, the worst slack at a port is
-1.463 ns for setup (rst_n into the bridge's flag of a core in reset, slow
-corner) and 0.010 ns for hold (trig_word[10], fast corner).
+1.450 ns for setup (rst_n into the bridge's flag of a core in reset, slow
+corner) and 0.026 ns for hold (trig_word[0], fast corner).
 
 Sign-off's antenna check does not see the partitions' gates from the top. The
 top puts a diode beside every partition input and every gate a partition
 drives, and a stricter copy of the kit's antenna deck (``make
-antenna-strict``) finds no marker in the block's GDS of run 52 and 12 on its
+antenna-strict``) finds no marker in the block's GDS of run 54 and 12 on its
 bad case.
 
 Open
 ----
 
 - At the outputs the hand-off constraints are more pessimistic than the
-  committed ones by the common-path credit (up to 0.328 ns), as given under
+  committed ones by the common-path credit (up to 0.197 ns), as given under
   Constraints.
 - The abstract closes TopMetal1 over the whole outline, over the supply pin
   shapes too. No chip router has been tried on it.
 - The timing views are compared with the netlist at one point of their
   tables, the slews of the hand-off SDC's driving cell and its 10 fF load.
-- The flat clock skew at the fast corner is 0.152 ns, 2 ps over the design
-  plan's target, as given under Clocks.
+- The flat clock skew at the fast corner is 0.145 ns, 5 ps under the design
+  plan's target, and rests on the top's ECO, as given under Clocks.
 - pclk's tree has 0.246 ns of skew at the slow corner, for which the plan
   sets no target.

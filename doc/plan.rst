@@ -109,8 +109,16 @@ estimates had not shown (run 51). The top's ECO therefore measures every
 leaf clock net on the extracted wires, puts a sg13g2_buf_2 at the centre
 of the registers of each leaf that arrives early at both corners by more
 than half of what that buffer adds, and takes the station balance further
-there a measured step at a time (run 52). The flat skew then meets the slow
-target (0.255 ns) and misses the fast one by 2 ps (0.152 ns).
+there a measured step at a time (run 52). That left the flat skew at
+0.152 ns at the fast corner, because the top's earliest registers there, the
+gated entries of the readout merge and the accept buffer in the east strip,
+arrive near the top's mean at the slow corner. The ECO then makes the
+drivers on the clock path of the top's earliest register at the fast corner
+one size smaller, a step at a time, each step timed on the extracted wires,
+while the top's latest register at the slow corner moves at most 0.02 ns and
+the clock pins stay under 0.12 ns of slew at the typical corner. The flat
+skew is then 0.259 ns at the slow corner and 0.145 ns at the fast one
+(run 54).
 
 Clock gates are placed by their registers before the tree is built, where
 all of a gate's registers stand in one strip of the top, so that the gated

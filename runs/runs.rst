@@ -79,11 +79,13 @@ run   level                        stage        WNS ns  TNS ns    hold ns   over
       both corners
 53    mcf_station, fresh clone     sign-off     +0.712  0         +0.069    0        0      23,064      459,981
 53    mcf_top, fresh clone         sign-off     +0.940  0         +0.079    0        0      19,371      375,301
+54    mcf_top, fast-corner clock   sign-off     +0.939  0         +0.079    0        0      19,389      375,280
+      trim
 ===== ============================ ============ ======= ========= ========= ======== ====== =========== ================
 
 Runs 33 (what the added cells are), 34 (the surviving mutants) and 46 (the
 top's timing views against the routed netlist) placed or routed nothing and
 have records but no rows. Runs 47 to 50 share one record,
 and runs 51 and 52 another.
-The station of run 50 is the release's station, and runs 51 and 52 reuse
-it.
+The station of run 50 is the release's station, and runs 51, 52 and 54
+reuse it.

@@ -15,16 +15,16 @@ mcf_station,timed_endpoints,28442
 mcf_station,wire_length_um,1.45706e+06
 mcf_top,bench_trigger_latency,56
 mcf_top,bench_window_cycles,20
-mcf_top,cell_area_um2,375301
+mcf_top,cell_area_um2,375280
 mcf_top,core_area_um2,6.12069e+06
 mcf_top,die_area_um2,6.16292e+06
 mcf_top,excepted_endpoints,366
 mcf_top,exceptions,16
-mcf_top,hold_slack_ns,0.078907
+mcf_top,hold_slack_ns,0.079295
 mcf_top,max_delays_ns,9
 mcf_top,period_ns,9.98
-mcf_top,power_mw,81.4244
-mcf_top,setup_slack_ns,0.939725
+mcf_top,power_mw,81.4165
+mcf_top,setup_slack_ns,0.939078
 mcf_top,synth_cells,12904
 mcf_top,timed_endpoints,20967
-mcf_top,wire_length_um,1.84042e+06
+mcf_top,wire_length_um,1.8417e+06
