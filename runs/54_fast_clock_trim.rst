@@ -134,6 +134,28 @@ Other checks on this layout
   finish stages); its fast view gives 0.176 ns of clock-to-output on
   rec_first at the smallest load, against 0.425 ns in the slow view.
 
+Hold delay cells
+----------------
+
+The trim's later clocks at the readout entries took 18 more hold cells in
+the ECO (175 against 157). The top's rise from release 1.0 (844 cells) is
+still not explained in full. The stage logs give where the cells go in:
+
+============ ================================== ==================================
+stage        run 44 (0.1.3)                     run 54 (0.1.4)
+============ ================================== ==================================
+clock tree   177 endpoints, worst -0.044 ns,    357 endpoints, worst -0.154 ns,
+             84 hold buffers                    353 hold buffers
+global route 630 endpoints, worst -0.202 ns,    629 endpoints, worst -0.182 ns,
+             total -69.8 ns, 638 hold buffers   total -9.2 ns, 979 hold buffers
+ECO          none                               22 endpoints, 175 hold buffers
+============ ================================== ==================================
+
+At the global route the repair now spends about 1.5 cells an endpoint on a
+total miss about an eighth of run 44's, and the worst ends behind the tree are
+the hit inputs' first registers (u_input.hit_data_q). Why the repair picks
+more and smaller cells was not found.
+
 Not checked
 -----------
 

@@ -81,6 +81,8 @@ run   level                        stage        WNS ns  TNS ns    hold ns   over
 53    mcf_top, fresh clone         sign-off     +0.940  0         +0.079    0        0      19,371      375,301
 54    mcf_top, fast-corner clock   sign-off     +0.939  0         +0.079    0        0      19,389      375,280
       trim
+55    mcf_station, fresh clone     sign-off     +0.712  0         +0.069    0        0      23,064      459,981
+55    mcf_top, fresh clone         sign-off     +0.939  0         +0.079    0        0      19,389      375,280
 ===== ============================ ============ ======= ========= ========= ======== ====== =========== ================
 
 Runs 33 (what the added cells are), 34 (the surviving mutants) and 46 (the

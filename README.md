@@ -23,7 +23,9 @@ those of commit d3d30c4 (RTL unchanged since 3864e2c, bench unchanged since
 release 1.0). Both levels sign off on the layouts that they build: SIGNOFF
 PASS for `mcf_station` (29 checks, run 50) and for `mcf_top` (30 checks, the
 stations by their Liberty views, run 54), and every project check passes
-(run 54).
+(run 54). A fresh clone of commit d3d30c4 rebuilt both levels with `make
+signoff` in 41 minutes to the same layouts and figures, with every check
+passing, and both levels then passed `signoff run --release` (run 55).
 
 | target (specification) | measured | run | commit |
 |---|---|---|---|
