@@ -62,18 +62,42 @@ REF_DIR = build/ref
 .PHONY: synth-ref
 synth-ref: $(REF_DIR)/mcf_top.sky130.v
 
-$(REF_DIR)/mcf_top.sky130.v: $(REF_SOURCES) constraints/mcf_top.flow.sdc tools/synth.tcl
-	rm -rf $(REF_DIR)/mcf_top
-	mkdir -p $(REF_DIR)/mcf_top
-	SYNTH_THREADS=$(THREADS) SYNTH_TOP=mcf_top SYNTH_OUT=$(REF_DIR)/mcf_top SYNTH_RESETS="rst_n presetn" \
+# Release 1.0 is synthesized from the RTL of its commit with the current
+# libraries, script and constraints. The stamp is named after the commit, so
+# only another commit extracts the RTL again. Its source names are patterns,
+# which the shell of the synthesis step expands after the extraction.
+RELEASE_COMMIT = 53e01d5
+RELEASE_DIR = $(REF_DIR)/release-1.0
+RELEASE_STAMP = $(RELEASE_DIR)/extracted.$(RELEASE_COMMIT)
+RELEASE_SOURCES = $(addprefix $(RELEASE_DIR)/rtl/,mcf_top.v top_*.v mcf_station.v station_*.v sync_cell.v sky130/hitlist_ram.v sky130/clock_gate.v)
+
+$(RELEASE_STAMP):
+	@git rev-parse --quiet --verify '$(RELEASE_COMMIT)^{commit}' > /dev/null || \
+		{ echo "commit $(RELEASE_COMMIT) of release 1.0 is not in this checkout, so its reference cannot be built"; exit 1; }
+	rm -rf $(RELEASE_DIR)/rtl $(RELEASE_DIR)/extracted.*
+	mkdir -p $(RELEASE_DIR)
+	git archive --output=$(RELEASE_DIR)/rtl.tar $(RELEASE_COMMIT) rtl
+	tar -x -f $(RELEASE_DIR)/rtl.tar -C $(RELEASE_DIR)
+	rm $(RELEASE_DIR)/rtl.tar
+	touch $@
+
+$(REF_DIR)/mcf_top.sky130.v: $(REF_SOURCES)
+$(REF_DIR)/mcf_top.sky130.v: REF_SYNTH_SOURCES = $(REF_SOURCES)
+$(RELEASE_DIR)/mcf_top.sky130.v: $(RELEASE_STAMP)
+$(RELEASE_DIR)/mcf_top.sky130.v: REF_SYNTH_SOURCES = $$(echo $(RELEASE_SOURCES))
+
+$(REF_DIR)/mcf_top.sky130.v $(RELEASE_DIR)/mcf_top.sky130.v: constraints/mcf_top.flow.sdc tools/synth.tcl
+	rm -rf $(@D)/mcf_top
+	mkdir -p $(@D)/mcf_top
+	SYNTH_THREADS=$(THREADS) SYNTH_TOP=mcf_top SYNTH_OUT=$(@D)/mcf_top SYNTH_RESETS="rst_n presetn" \
 		SYNTH_LIBS="$(SKY130_HD)/lib/sky130_fd_sc_hd__tt_025C_1v80.lib $(SKY130_SRAM)/lib/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib" \
 		SYNTH_LEFS="$(SKY130_PLATFORM)/lef/sky130_fd_sc_hd.tlef $(SKY130_PLATFORM)/lef/sky130_fd_sc_hd_merged.lef $(SKY130_SRAM)/lef/sky130_sram_2kbyte_1rw1r_32x512_8.lef" \
 		SYNTH_DONT_USE="sky130_fd_sc_hd__probe* sky130_fd_sc_hd__lpflow* sky130_fd_sc_hd__sdf* sky130_fd_sc_hd__dlygate* sky130_fd_sc_hd__dlymetal*" \
 		SYNTH_RC=$(SKY130_PLATFORM)/setRC.tcl SYNTH_CLOCK_GATE=sky130_fd_sc_hd__sdlclkp_1 SYNTH_SDC_DIR=$(SIGNOFF_SDC_DIR) \
-		SYNTH_SOURCES="$(REF_SOURCES)" SYNTH_SDC=constraints/mcf_top.flow.sdc \
-		$(SYNTH) tools/synth.tcl > $(REF_DIR)/mcf_top/synth.log 2>&1 || { tail -20 $(REF_DIR)/mcf_top/synth.log; exit 1; }
-	cp $(REF_DIR)/mcf_top/synth.v $@
-	grep -E 'FLOW-040|ERROR' $(REF_DIR)/mcf_top/synth.log || true; cat $(REF_DIR)/mcf_top/area.rpt
+		SYNTH_SOURCES="$(REF_SYNTH_SOURCES)" SYNTH_SDC=constraints/mcf_top.flow.sdc \
+		$(SYNTH) tools/synth.tcl > $(@D)/mcf_top/synth.log 2>&1 || { tail -20 $(@D)/mcf_top/synth.log; exit 1; }
+	cp $(@D)/mcf_top/synth.v $@
+	grep -E 'FLOW-040|ERROR' $(@D)/mcf_top/synth.log || true; cat $(@D)/mcf_top/area.rpt
 
 # EQUIVALENCE
 

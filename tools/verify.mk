@@ -5,6 +5,7 @@
 #   make four-state FOUR_STATE_ARGS=+skip_resets                        never asserts either reset
 #   make compare-ref COMPARE_ARGS=+flip_trigger=5                       inverts a bit of the reference's sixth trigger word
 #   make compare-ref REF_NETLIST=build/ref/mcf_top.sky130.v             compares with a reference built from older RTL
+#   make compare-ref-1.0 COMPARE_FLIP='trig_word[5]'                    inverts one output bit of a copy of the routed top
 #   make flat-timing FLAT_TOP=build/pnr/mcf_top/7_place.v FLAT_PROPAGATED=1   propagates clocks through a top without its tree
 #   make clock-report CLOCK_STATION_DB=build/pnr/mcf_station/7_place.odb   measures the station before its tree
 
@@ -25,8 +26,8 @@ TOP_LATEST = $(or $(lastword $(wildcard $(TOP_STAGES:%=build/pnr/mcf_top/%.v))),
 STATION_CHAINS = build/pnr/mcf_station/reports/scan_chains.rpt
 TOP_CHAINS = build/pnr/mcf_top/reports/scan_chains.rpt
 
-.PHONY: verify scan-shift-station scan-shift-top four-state compare-ref flat-timing clock-report
-verify: scan-shift-station scan-shift-top four-state compare-ref flat-timing clock-report
+.PHONY: verify scan-shift-station scan-shift-top four-state compare-ref compare-ref-1.0 flat-timing clock-report
+verify: scan-shift-station scan-shift-top four-state compare-ref compare-ref-1.0 flat-timing clock-report
 
 # SCAN SHIFT
 
@@ -76,25 +77,38 @@ REF_NETLIST ?= $(VERIFY_DIR)/ref/mcf_top.sky130.v
 COMPARE_ARGS ?=
 COMPARE_TOP ?= $(TOP_LATEST)
 COMPARE_STATION ?= $(STATION_FINAL)
+COMPARE_FLIP ?=
 
 # The reference is the one that synth-ref builds, copied beside the checks.
 $(VERIFY_DIR)/ref/mcf_top.sky130.v: $(REF_DIR)/mcf_top.sky130.v
 	mkdir -p $(dir $@)
 	cp $< $@
 
+# compare-ref-1.0 takes the reference of release 1.0. With COMPARE_FLIP set to
+# an output bit (trig_word[5]) it compares a copy of the routed top with that
+# bit inverted, in a folder of its own.
+compare-ref: $(filter $(VERIFY_DIR)/%,$(REF_NETLIST))
+compare-ref: COMPARE_REFERENCE = $(REF_NETLIST)
+compare-ref: COMPARE_LOGS = $(VERIFY_DIR)/compare
+compare-ref-1.0: $(RELEASE_DIR)/mcf_top.sky130.v
+compare-ref-1.0: COMPARE_REFERENCE = $(RELEASE_DIR)/mcf_top.sky130.v
+compare-ref-1.0: COMPARE_LOGS = $(VERIFY_DIR)/$(if $(COMPARE_FLIP),compare-flip,compare-1.0)
+compare-ref-1.0: COMPARE_FLIPPED = $(if $(COMPARE_FLIP),$(VERIFY_DIR)/compare-flip/mcf_top.v)
+
 # The reference's own modules get a prefix so that both designs stand side
 # by side, and its SRAMs are taken through the sampling shell.
-compare-ref: tests/compare_ref_tb.sv tests/sky130_sram_sampled.v $(VERIFY_BENCH) $(filter $(VERIFY_DIR)/%,$(REF_NETLIST))
-	$(call VERIFY_INPUTS,$(REF_NETLIST) $(COMPARE_TOP) $(COMPARE_STATION))
-	mkdir -p $(VERIFY_DIR)/compare
-	python3 scripts/prefix_netlist.py $(REF_NETLIST) $(VERIFY_DIR)/compare/reference.v --prefix ref_ \
+compare-ref compare-ref-1.0: tests/compare_ref_tb.sv tests/sky130_sram_sampled.v $(VERIFY_BENCH)
+	$(call VERIFY_INPUTS,$(COMPARE_REFERENCE) $(COMPARE_TOP) $(COMPARE_STATION))
+	mkdir -p $(COMPARE_LOGS)
+	$(if $(COMPARE_FLIPPED),python3 scripts/flip_output_bit.py $(COMPARE_TOP) $(COMPARE_FLIPPED) '$(COMPARE_FLIP)')
+	python3 scripts/prefix_netlist.py $(COMPARE_REFERENCE) $(COMPARE_LOGS)/reference.v --prefix ref_ \
 		--map sky130_sram_2kbyte_1rw1r_32x512_8=sky130_sram_sampled
 	$(SIM) sim -Itests +define+FUNCTIONAL +define+UNIT_DELAY= $(VERIFY_BENCH:%.svh=) tests/compare_ref_tb.sv \
-		$(COMPARE_TOP) $(COMPARE_STATION) $(VERIFY_CELLS) \
-		$(VERIFY_DIR)/compare/reference.v tests/sky130_sram_sampled.v $(VERIFY_SKY_CELLS) \
-		--top compare_ref_tb -nospecify --threads $(THREADS) $(COMPARE_ARGS) > $(VERIFY_DIR)/compare/compare.log 2>&1 || true
-	@grep -E -A2 '^FIRST DIFFERENCE|cycles compared' $(VERIFY_DIR)/compare/compare.log
-	@$(call VERIFY_VERDICT,$(VERIFY_DIR)/compare/compare.log,COMPARE PASS)
+		$(or $(COMPARE_FLIPPED),$(COMPARE_TOP)) $(COMPARE_STATION) $(VERIFY_CELLS) \
+		$(COMPARE_LOGS)/reference.v tests/sky130_sram_sampled.v $(VERIFY_SKY_CELLS) \
+		--top compare_ref_tb -nospecify --threads $(THREADS) $(COMPARE_ARGS) > $(COMPARE_LOGS)/compare.log 2>&1 || true
+	@grep -E -A2 '^FIRST DIFFERENCE|cycles compared' $(COMPARE_LOGS)/compare.log
+	@$(call VERIFY_VERDICT,$(COMPARE_LOGS)/compare.log,COMPARE PASS)
 
 # FLAT TIMING
 
