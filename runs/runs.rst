@@ -85,9 +85,9 @@ run   level                        stage        WNS ns  TNS ns    hold ns   over
 55    mcf_top, fresh clone         sign-off     +0.939  0         +0.079    0        0      19,389      375,280
 ===== ============================ ============ ======= ========= ========= ======== ====== =========== ================
 
-Runs 33 (what the added cells are), 34 (the surviving mutants) and 46 (the
-top's timing views against the routed netlist) placed or routed nothing and
-have records but no rows. Runs 47 to 50 share one record,
+Runs 33 (what the added cells are), 34 (the surviving mutants), 46 (the
+top's timing views against the routed netlist) and 56 (where the power of
+release 1.1 goes) placed or routed nothing and have records but no rows. Runs 47 to 50 share one record,
 and runs 51 and 52 another.
 The station of run 50 is the release's station, and runs 51, 52 and 54
 reuse it.
