@@ -216,6 +216,7 @@ module mcf_station #(
     ) u_sweep (
         .clk             (clk),
         .rst_n           (rst_n),
+        .scan_en         (scan_en),
         .slot            (slot),
         .sweep_live      (sweep_live),
         .dense           (dense),
@@ -309,6 +310,7 @@ module mcf_station #(
     ) u_records (
         .clk              (clk),
         .rst_n            (rst_n),
+        .scan_en          (scan_en),
         .slot             (slot),
         .records          (records),
         .records_overflow (records_overflow),

@@ -132,6 +132,7 @@ module mcf_top (
     top_router u_router (
         .clk               (clk_core),
         .rst_n             (rst_core_n),
+        .test_enable       (scan_en),
         .running           (running),
         .slot              (slot),
         .window            (window),

@@ -45,13 +45,29 @@ module station_hitlist (
             fill <= 5'd0;
             write_enable <= 1'b0;
             write_entry <= 4'd0;
-            write_data <= 32'd0;
         end else begin
             fill <= fill_next;
             write_enable <= hit_valid && !list_full;
             write_entry <= fill_base[3:0];
-            write_data <= hit_data;
         end
+    end
+
+    // The macro takes the word only with write_enable, so it loads only with
+    // a valid hit.
+    wire write_clk;
+
+    clock_gate u_write_gate (
+        .clk         (clk),
+        .enable      (hit_valid),
+        .test_enable (scan_en),
+        .gclk        (write_clk)
+    );
+
+    always @(posedge write_clk or negedge rst_n) begin
+        if (!rst_n)
+            write_data <= 32'd0;
+        else
+            write_data <= hit_data;
     end
 
     // COUNT TABLE
@@ -112,15 +128,31 @@ module station_hitlist (
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             read_enable <= 1'b0;
-            read_address <= 10'd0;
             reread_stage <= 3'd0;
             replay_stage <= 3'd0;
         end else begin
             read_enable <= reread_now || replay_issue;
-            read_address <= reread_now ? {reread_window, slot[3:0]} : replay_address;
             reread_stage <= {reread_stage[1:0], reread_now};
             replay_stage <= {replay_stage[1:0], !reread_now && replay_issue};
         end
+    end
+
+    // The macro reads the address only with read_enable, so it loads only
+    // for a read.
+    wire address_clk;
+
+    clock_gate u_address_gate (
+        .clk         (clk),
+        .enable      (reread_now || replay_issue),
+        .test_enable (scan_en),
+        .gclk        (address_clk)
+    );
+
+    always @(posedge address_clk or negedge rst_n) begin
+        if (!rst_n)
+            read_address <= 10'd0;
+        else
+            read_address <= reread_now ? {reread_window, slot[3:0]} : replay_address;
     end
 
     assign reread_return = reread_stage[2];

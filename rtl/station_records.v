@@ -4,6 +4,7 @@ module station_records #(
 ) (
     input  wire                          clk,
     input  wire                          rst_n,
+    input  wire                          scan_en,
     input  wire [4:0]                    slot,
     input  wire [38*N_SLOTS-1:0]         records,
     input  wire                          records_overflow,
@@ -28,21 +29,36 @@ module station_records #(
     wire first_beat = records_live && (slot == 5'd1);
     wire second_beat = records_live && (slot == 5'd2);
 
+    // The data is zero except in the cycle after a beat, so it loads only for
+    // a beat and to clear it in the cycle after.
+    wire data_clk;
+
+    clock_gate u_data_gate (
+        .clk         (clk),
+        .enable      (first_beat || second_beat || rec_valid),
+        .test_enable (scan_en),
+        .gclk        (data_clk)
+    );
+
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             rec_valid <= 1'b0;
             rec_first <= 1'b0;
-            rec_data <= {(BEAT+1){1'b0}};
         end else begin
             rec_valid <= first_beat || second_beat;
             rec_first <= first_beat;
-            if (first_beat)
-                rec_data <= {1'b0, padded[BEAT-1:0]};
-            else if (second_beat)
-                rec_data <= {records_overflow, padded[2*BEAT-1:BEAT]};
-            else
-                rec_data <= {(BEAT+1){1'b0}};
         end
+    end
+
+    always @(posedge data_clk or negedge rst_n) begin
+        if (!rst_n)
+            rec_data <= {(BEAT+1){1'b0}};
+        else if (first_beat)
+            rec_data <= {1'b0, padded[BEAT-1:0]};
+        else if (second_beat)
+            rec_data <= {records_overflow, padded[2*BEAT-1:BEAT]};
+        else
+            rec_data <= {(BEAT+1){1'b0}};
     end
 
 endmodule

@@ -148,20 +148,36 @@ module station_replay (
     end
 
     // OUTPUT REGISTERS
+    // The word is zero except in the cycle after a dequeue, so it loads only
+    // for a dequeue and to clear it in the cycle after.
+    wire data_clk;
+
+    clock_gate u_data_gate (
+        .clk         (clk),
+        .enable      (dequeue || replay_valid),
+        .test_enable (scan_en),
+        .gclk        (data_clk)
+    );
+
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             replay_valid <= 1'b0;
-            replay_data <= 32'd0;
             replay_done <= 1'b0;
             replay_truncated <= 1'b0;
             replay_overflow <= 1'b0;
         end else begin
             replay_valid <= dequeue;
-            replay_data <= dequeue ? queue[32*read_pointer +: 32] : 32'd0;
             replay_done <= finished;
             replay_truncated <= finished && truncated;
             replay_overflow <= finished && overflow;
         end
+    end
+
+    always @(posedge data_clk or negedge rst_n) begin
+        if (!rst_n)
+            replay_data <= 32'd0;
+        else
+            replay_data <= dequeue ? queue[32*read_pointer +: 32] : 32'd0;
     end
 
 endmodule

@@ -5,6 +5,7 @@ module station_sweep #(
 ) (
     input  wire                         clk,
     input  wire                         rst_n,
+    input  wire                         scan_en,
     input  wire [4:0]                   slot,
     input  wire                         sweep_live,
 
@@ -259,15 +260,80 @@ module station_sweep #(
         end
     end
 
+    // STATE GATES
+    // Without a component in the pair a label step changes no slot, except
+    // in slot 0, where taken and overflow are cleared. A touch implies a
+    // present component, since the pair links register both from the same rows.
+    wire pair_busy = first_present || second_present;
+    wire prev_busy = (dense[7:4] != 4'd0) || (prev_label != {(4*N){1'b0}});
+    wire state_clk;
+    wire prev_clk;
+    wire edge_clk;
+    wire node_clk;
+
+    clock_gate u_state_gate (
+        .clk         (clk),
+        .enable      (wrap_step || (label_step && (first_pair || pair_busy))),
+        .test_enable (scan_en),
+        .gclk        (state_clk)
+    );
+
+    clock_gate u_prev_gate (
+        .clk         (clk),
+        .enable      (label_step && prev_busy),
+        .test_enable (scan_en),
+        .gclk        (prev_clk)
+    );
+
+    clock_gate u_edge_gate (
+        .clk         (clk),
+        .enable      (first_pair),
+        .test_enable (scan_en),
+        .gclk        (edge_clk)
+    );
+
+    clock_gate u_node_gate (
+        .clk         (clk),
+        .enable      (wrap_step),
+        .test_enable (scan_en),
+        .gclk        (node_clk)
+    );
+
     // STATE UPDATE
     integer s;
     integer update_row;
     integer update_node;
 
-    always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
+    always @(posedge prev_clk or negedge rst_n) begin
+        if (!rst_n)
             prev_label <= {(4*N){1'b0}};
+        else
+            for (update_row = 0; update_row < 4; update_row = update_row + 1)
+                prev_label[N*update_row +: N] <= dense[4+update_row] ? (in_second[4+update_row] ? label_b : label_a) : {N{1'b0}};
+    end
+
+    always @(posedge edge_clk or negedge rst_n) begin
+        if (!rst_n)
             edge_label <= {(4*N){1'b0}};
+        else
+            for (update_row = 0; update_row < 4; update_row = update_row + 1)
+                edge_label[N*update_row +: N] <= dense[update_row] ? (in_second[update_row] ? label_b : label_a) : {N{1'b0}};
+    end
+
+    always @(posedge node_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            node_value <= {(4*N){1'b0}};
+            node_root <= {(4*N){1'b0}};
+        end else begin
+            for (update_node = 0; update_node < 4; update_node = update_node + 1) begin
+                node_value[N*update_node +: N] <= wrap_node[update_node];
+                node_root[N*update_node +: N] <= group_root[update_node];
+            end
+        end
+    end
+
+    always @(posedge state_clk or negedge rst_n) begin
+        if (!rst_n) begin
             taken <= {N{1'b0}};
             parent <= {(N*N){1'b0}};
             rows <= {(4*N){1'b0}};
@@ -275,14 +341,7 @@ module station_sweep #(
             hi <= {(6*N){1'b0}};
             unstored <= {N{1'b0}};
             overflow <= 1'b0;
-            node_value <= {(4*N){1'b0}};
-            node_root <= {(4*N){1'b0}};
         end else if (label_step) begin
-            for (update_row = 0; update_row < 4; update_row = update_row + 1) begin
-                prev_label[N*update_row +: N] <= dense[4+update_row] ? (in_second[4+update_row] ? label_b : label_a) : {N{1'b0}};
-                if (first_pair)
-                    edge_label[N*update_row +: N] <= dense[update_row] ? (in_second[update_row] ? label_b : label_a) : {N{1'b0}};
-            end
             taken <= taken_now | new_a | new_b;
             overflow <= (!first_pair && overflow) || (lost != 2'd0);
             for (s = 0; s < N; s = s + 1) begin
@@ -314,12 +373,8 @@ module station_sweep #(
                     unstored[s] <= second_unstored;
                 end
             end
-        end else if (wrap_step) begin
+        end else begin
             parent <= parent_wrap;
-            for (update_node = 0; update_node < 4; update_node = update_node + 1) begin
-                node_value[N*update_node +: N] <= wrap_node[update_node];
-                node_root[N*update_node +: N] <= group_root[update_node];
-            end
         end
     end
 
@@ -332,17 +387,33 @@ module station_sweep #(
             cell_labels[N*position +: N] = dense[position] ? (in_second[position] ? label_b : label_a) : {N{1'b0}};
     end
 
+    // A pair without a dense cell writes zero labels, so the fields load
+    // only for a dense cell or to clear the last pair's.
     integer cell_index;
+    wire    map_clk;
+
+    clock_gate u_map_gate (
+        .clk         (clk),
+        .enable      ((dense != 8'd0) || (map_valid != 8'd0)),
+        .test_enable (scan_en),
+        .gclk        (map_clk)
+    );
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             map_write <= 1'b0;
             map_pair <= 5'd0;
-            map_valid <= 8'd0;
-            map_label <= {(8*LABEL_BITS){1'b0}};
         end else begin
             map_write <= label_step;
             map_pair <= slot;
+        end
+    end
+
+    always @(posedge map_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            map_valid <= 8'd0;
+            map_label <= {(8*LABEL_BITS){1'b0}};
+        end else begin
             for (cell_index = 0; cell_index < 8; cell_index = cell_index + 1) begin
                 map_valid[cell_index] <= cell_labels[N*cell_index +: N] != {N{1'b0}};
                 map_label[LABEL_BITS*cell_index +: LABEL_BITS] <= index_of(cell_labels[N*cell_index +: N]);
@@ -430,7 +501,16 @@ module station_sweep #(
         end
     end
 
-    always @(posedge clk or negedge rst_n) begin
+    wire resolve_clk;
+
+    clock_gate u_resolve_gate (
+        .clk         (clk),
+        .enable      (resolve_step),
+        .test_enable (scan_en),
+        .gclk        (resolve_clk)
+    );
+
+    always @(posedge resolve_clk or negedge rst_n) begin
         if (!rst_n) begin
             res_live <= 1'b0;
             res_overflow <= 1'b0;
@@ -441,7 +521,7 @@ module station_sweep #(
             res_eta_hi <= {(2*N){1'b0}};
             res_phi_lo <= {(6*N){1'b0}};
             res_phi_hi <= {(6*N){1'b0}};
-        end else if (resolve_step) begin
+        end else begin
             res_live <= sweep_live;
             res_overflow <= overflow;
             res_root <= next_root;

@@ -47,13 +47,29 @@ module station_totals #(
     reg [2*LABEL_BITS-1:0] label_stage;
     reg [13:0]             label_time;
 
+    // The label and time fields are read only with label_hit, and the root
+    // stage only with root_hit, so they load only behind a returned hit.
+    wire label_clk;
+
+    clock_gate u_label_gate (
+        .clk         (clk),
+        .enable      (hit_valid != 2'd0),
+        .test_enable (scan_en),
+        .gclk        (label_clk)
+    );
+
     always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
+        if (!rst_n)
             label_hit <= 2'd0;
+        else
+            label_hit <= hit_valid & label_valid;
+    end
+
+    always @(posedge label_clk or negedge rst_n) begin
+        if (!rst_n) begin
             label_stage <= {(2*LABEL_BITS){1'b0}};
             label_time <= 14'd0;
         end else begin
-            label_hit <= hit_valid & label_valid;
             label_stage <= label;
             label_time <= {hit_fields[21:15], hit_fields[6:0]};
         end
@@ -84,7 +100,17 @@ module station_totals #(
         end
     end
 
-    always @(posedge clk or negedge rst_n) begin
+    wire any_hit;
+    wire root_clk;
+
+    clock_gate u_root_gate (
+        .clk         (clk),
+        .enable      ((label_hit != 2'd0) || any_hit),
+        .test_enable (scan_en),
+        .gclk        (root_clk)
+    );
+
+    always @(posedge root_clk or negedge rst_n) begin
         if (!rst_n) begin
             root_hit[0] <= {N{1'b0}};
             root_hit[1] <= {N{1'b0}};
@@ -103,7 +129,7 @@ module station_totals #(
     end
 
     // RECORD FIELDS
-    wire any_hit = (root_hit[0] | root_hit[1]) != {N{1'b0}};
+    assign any_hit = (root_hit[0] | root_hit[1]) != {N{1'b0}};
     wire fields_clk;
     wire totals_clk;
 

@@ -600,17 +600,31 @@ module top_combiner #(
                                 group_eta_lo, group_eta_hi, total_size, group_tmin, group_tmax};
     wire        word_due     = running && (slot == SLOT_WORD) && (window_count >= WORD_DELAY);
 
+    // The word is zero except in the cycle after word_due, so it loads only
+    // then and to clear it in the cycle after.
+    wire word_clk;
+
+    clock_gate u_word_gate (
+        .clk         (clk),
+        .enable      (word_due || trig_valid),
+        .test_enable (test_enable),
+        .gclk        (word_clk)
+    );
+
     always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
+        if (!rst_n)
             trig_valid <= 1'b0;
-            trig_word  <= 64'd0;
-        end else begin
+        else
             trig_valid <= word_due;
-            if (word_due)
-                trig_word <= {window_id, found ? group_fields : 48'd0, clusters, overflow, window_flags[5:4]};
-            else
-                trig_word <= 64'd0;
-        end
+    end
+
+    always @(posedge word_clk or negedge rst_n) begin
+        if (!rst_n)
+            trig_word <= 64'd0;
+        else if (word_due)
+            trig_word <= {window_id, found ? group_fields : 48'd0, clusters, overflow, window_flags[5:4]};
+        else
+            trig_word <= 64'd0;
     end
 
 endmodule

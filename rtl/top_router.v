@@ -2,6 +2,7 @@
 module top_router (
     input  wire         clk,
     input  wire         rst_n,
+    input  wire         test_enable,
     input  wire         running,
     input  wire [4:0]   slot,
     input  wire [5:0]   window,
@@ -9,7 +10,7 @@ module top_router (
     input  wire [255:0] hit_data,
     input  wire [2:0]   cfg_threshold,
     output reg  [7:0]   lane_valid,         // station k owns bits 2k+1:2k
-    output reg  [255:0] lane_data,          // station k owns bits 64k+63:64k
+    output wire [255:0] lane_data,          // station k owns bits 64k+63:64k
     output reg  [3:0]   win_start,
     output reg  [23:0]  win_number,
     output reg  [11:0]  station_threshold,
@@ -110,7 +111,6 @@ module top_router (
         if (!rst_n) begin
             toggle            <= 4'd0;
             lane_valid        <= 8'd0;
-            lane_data         <= 256'd0;
             win_start         <= 4'd0;
             win_number        <= 24'd0;
             station_threshold <= {4{3'd2}};
@@ -119,7 +119,6 @@ module top_router (
         end else begin
             toggle            <= next_toggle;
             lane_valid        <= next_lane_valid;
-            lane_data         <= next_lane_data;
             win_start         <= {4{start_of_window}};
             win_number        <= {4{window}};
             station_threshold <= {4{cfg_threshold}};
@@ -127,6 +126,33 @@ module top_router (
             illegal_inc       <= illegal_count;
         end
     end
+
+    // LANE DATA
+    // The stations take a lane's data only with its valid bit, so each lane's
+    // data register loads only with a hit and holds the last one otherwise.
+    genvar lane;
+    generate
+        for (lane = 0; lane < 8; lane = lane + 1) begin : g_lane
+            wire       data_clk;
+            reg [31:0] data;
+
+            clock_gate u_data_gate (
+                .clk         (clk),
+                .enable      (next_lane_valid[lane]),
+                .test_enable (test_enable),
+                .gclk        (data_clk)
+            );
+
+            always @(posedge data_clk or negedge rst_n) begin
+                if (!rst_n)
+                    data <= 32'd0;
+                else
+                    data <= next_lane_data[32*lane +: 32];
+            end
+
+            assign lane_data[32*lane +: 32] = data;
+        end
+    endgenerate
 
     // WINDOW FLAGS
     // The flags are taken from the registered counts, one cycle after the
