@@ -61,3 +61,58 @@ sim-model:
 	mkdir -p $(SIM_DIR)
 	$(SIM) sim tb/mcf_model.sv tb/mcf_model_check.sv --top mcf_model_check > $(SIM_DIR)/model_check.log 2>&1 || true
 	@tail -1 $(SIM_DIR)/model_check.log | grep -qx 'MODEL CHECK PASS' || { cat $(SIM_DIR)/model_check.log; exit 1; }
+
+# PORT CHECKS
+# Bad inputs that must make the check fail:
+#   make port-checks PORT_MUTANT=records   rec_data's clock enable without rec_valid, in a copy of the RTL
+#   make port-checks PORT_MUTANT=replay    replay_data's clock enable without replay_valid
+#   make port-checks PORT_MUTANT=word      trig_word's clock enable without trig_valid
+
+PORT_MUTANT ?=
+PORT_TIMEOUT = 600
+PORT_DIR = $(if $(PORT_MUTANT),$(SIM_DIR)/port_mutant/$(PORT_MUTANT),$(SIM_DIR)/port_checks)
+PORT_RTL = $(if $(PORT_MUTANT),$(addprefix $(PORT_DIR)/,$(SIM_RTL)),$(SIM_RTL))
+
+# Each mutant removes the term that clears a register in the cycle after its
+# valid beat
+PORT_FILE_records = rtl/station_records.v
+PORT_EDIT_records = s/(first_beat || second_beat || rec_valid)/(first_beat || second_beat)/
+PORT_FILE_replay = rtl/station_replay.v
+PORT_EDIT_replay = s/(dequeue || replay_valid)/(dequeue)/
+PORT_FILE_word = rtl/top_combiner.v
+PORT_EDIT_word = s/(word_due || trig_valid)/(word_due)/
+
+.PHONY: port-checks
+
+ifneq ($(PORT_MUTANT),)
+ifeq ($(PORT_FILE_$(PORT_MUTANT)),)
+$(error unknown PORT_MUTANT $(PORT_MUTANT))
+endif
+endif
+
+# Every run of the bench list with the port checker bound into the design. A
+# run passes with the bench's verdict, the checker's as its last line and a
+# clean exit of the simulator.
+port-checks: tests/port_checks.sv $(TB_FILES) $(SIM_RTL)
+	rm -rf $(PORT_DIR)
+	mkdir -p $(PORT_DIR)
+ifneq ($(PORT_MUTANT),)
+	cp -r rtl $(PORT_DIR)/rtl
+	sed -i '$(PORT_EDIT_$(PORT_MUTANT))' $(PORT_DIR)/$(PORT_FILE_$(PORT_MUTANT))
+	@diff $(PORT_FILE_$(PORT_MUTANT)) $(PORT_DIR)/$(PORT_FILE_$(PORT_MUTANT)) || true
+	@changed=$$(diff $(PORT_FILE_$(PORT_MUTANT)) $(PORT_DIR)/$(PORT_FILE_$(PORT_MUTANT)) | grep -c '^>'); \
+		test $$changed -eq 1 || { echo "mutant $(PORT_MUTANT) changed $$changed lines, 1 expected"; exit 1; }
+endif
+	printf '%s\n' $(TB_FILES) $(PORT_RTL) $(SIM_IHP_MODELS) $(SIM_CELLS) tests/port_checks.sv > $(PORT_DIR)/port_checks.f
+	@status=0; for run in $(SIM_RUNS); do \
+		log=$(PORT_DIR)/$$(echo $$run | tr -d '+' | tr ',=' '__').log; \
+		seed=$$(echo $$run | sed -n 's/.*seed=\([0-9]*\).*/\1/p'); \
+		timeout $(PORT_TIMEOUT) $(SIM) sim -f $(PORT_DIR)/port_checks.f --top mcf_tb -nospecify --threads $(THREADS) \
+			--seed $${seed:-1} $$(echo $$run | tr ',' ' ') +period_ns=$(PERIOD_NS) > $$log 2>&1; \
+		exit_code=$$?; \
+		bench=FAIL; grep -qx 'BENCH PASS' $$log && bench=PASS; \
+		checks=FAIL; grep -v -e ': warning: ' -e '^poppy: ' $$log | tail -1 | grep -qx 'PORT CHECKS PASS' && checks=PASS; \
+		echo "$$run bench $$bench, port checks $$checks, exit $$exit_code"; \
+		grep -h -e 'PORT CHECKS FAIL' -e '^port checks:' $$log | cut -c1-240; \
+		test $$bench$$checks$$exit_code = PASSPASS0 || status=1; \
+	done; exit $$status
