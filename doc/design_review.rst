@@ -8,6 +8,13 @@ the plan and were settled in the specification before the RTL was written.
 The last column names the test or run that covers the finding, and says so
 where that test does not exist yet.
 
+Findings R14 to R18 come from the review of the clock gating of release 1.2
+(design plan, Dynamic power). The reviewer was given the requirements, the
+plan, the proposed gates and the power breakdown of run 56, worked the cases
+on the RTL of release 1.1 and on simulation copies with the gates, and had no
+part in the proposal. The RTL was written while the review ran, and R14
+changed it afterwards. The cases below the table showed no fault.
+
 .. list-table::
    :header-rows: 1
    :widths: 5 30 8 30 27
@@ -82,3 +89,47 @@ where that test does not exist yet.
      - minor
      - One candidate per station, star groups around a seed, then most stations, largest size and lowest seed station.
      - bench run ``test=clusters``
+   * - R14
+     - The gates had no budget against the flat skew target or port hold. The station's worst hold slack at the fast corner was 0.074 ns at in_data, and a gated in_data branch 0.074 ns later than the free one breaks it.
+     - serious
+     - Registers that capture a port stay on the free clock (the station's input registers, the top's input registers, the replay landing registers). Launch registers are gated, and the clock report and port timing at both corners judge them.
+     - make clock-report and sign-off of both levels in run 57
+   * - R15
+     - The reason given for leaving the top's input registers free (a gated branch arrives later) contradicted runs 51 and 52, where gated registers arrived earliest.
+     - minor
+     - The reason is the one of R14, the hold of a port capture register against the mean arrival.
+     - design plan, Dynamic power
+   * - R16
+     - With the clearing term removed from the enable of rec_data or replay_data, every bench run still passes, because the bench checks no station port, while the station's ports break their zero outside the valid beat.
+     - minor
+     - A checker bound to each station's and the top's output ports checks every cycle of every bench run.
+     - ``make port-checks``, which fails on each of its three RTL mutants
+   * - R17
+     - The proposal cited a power breakdown that had not been recorded.
+     - minor
+     - Run 56 was recorded before the gates were committed.
+     - run 56
+   * - R18
+     - The plan listed the gated groups twice without reconciling them, and the read_data gate needed a new flop or wrapper port that the proposal did not specify.
+     - minor
+     - The plan's list of gated groups points to Dynamic power. read_data stays free, since the wrapper's ports are fixed by its own testbench.
+     - design plan, Test and clock gating; ``make sim-hitlist``
+
+Cases of the release 1.2 review that showed no fault, each worked on the
+RTL and on simulation copies with the gates, 12 bench runs and two more
+random seeds with every port equal to release 1.1 in every cycle:
+
+- an enable in the cycle of the core reset and of the top's reset, and in
+  the first cycle after each;
+- an accept in the first cycle after the reset;
+- scan shift, where scan_en holds every gate open, and capture, where a
+  gated register loads under its functional enable;
+- replay in the slots that a re-read leaves free, on both lanes;
+- read data behind an idle read port, which the totals and the replay unit
+  take only with their return flags;
+- the sweep's slot state at slot 0, the wrap (slot 18) and the resolve
+  (slot 19), prev_label at slots 0 and 17, and the map fields at the wrap;
+- rec_data over two beats, and trig_word in consecutive windows;
+- lane_data of a lane whose only hit is illegal;
+- the enables' own timing at the slow corner (at least 2.08 ns of slack on
+  release 1.1's paths into them).

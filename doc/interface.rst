@@ -44,7 +44,7 @@ port             width dir meaning
 trig_valid       1     out high for one cycle per window
 trig_word        64    out trigger word, valid with trig_valid, else 0
 ro_valid         1     out readout word valid
-ro_last          1     out last word of an event (the trailer)
+ro_last          1     out high with ro_valid on an event's trailer, else 0
 ro_data          32    out readout word, valid with ro_valid, else 0
 ================ ===== === ===================================================
 

@@ -471,7 +471,8 @@ first stage.
 Clock gates use the ``clock_gate`` wrapper (IHP sg13g2_slgcp_1, sky130
 sky130_fd_sc_hd__sdlclkp_1) with its test enable on scan_en. They gate each
 occupancy-map buffer, each label-map buffer, the count tables, the totals, the
-records and the register file. Synchronizers use the ``sync_cell`` wrapper,
+records and the register file, and from release 1.2 the groups listed under
+Dynamic power. Synchronizers use the ``sync_cell`` wrapper,
 which is the same in both builds.
 
 Memory and clock cell map
@@ -704,6 +705,107 @@ supply, that tie the partition straps together.
 The chip's TopMetal2 straps feed the block from above. Partitions route
 signals on Metal1 to Metal5 and the top on Metal1 to TopMetal1. TopMetal2
 belongs to the chip.
+
+Dynamic power
+-------------
+
+Release 1.1 draws 81.42 mW on the workload at sign-off, four stations at
+17.11 mW and 13.00 mW of the top's own cells (runs 50 and 54). Registers
+and their clock are more than half of it. In the station 1,143 registers
+run on the free clock and take 5.29 mW, while the 3,436 registers behind
+clock gates take 1.67 mW, and the 222 clock cells that toggle at the full
+rate take 2.74 mW. Most of the free registers load a new value in a few of
+the 20 cycles of a window (run 56, register groups).
+
+Each register group below loads only when its enable is asserted, through
+a ``clock_gate`` of its own with the test enable on scan_en, so that scan
+shift clocks every flop. The enable is the condition under which release
+1.1 loads a value that differs from the one held, or a wider one. There are
+two kinds of group:
+
+- A group that release 1.1 loads in a fixed cycle of the window, or that
+  returns to zero in the cycle after a valid beat (the records, the replay
+  word, the trigger word). Its enable is that cycle, or the beat and the
+  cycle after it, so the register holds exactly the values of release 1.1
+  in every cycle.
+- A data register behind a valid bit (the hit list's write word and read
+  address, the router's lanes, the totals' label and root stages). It loads
+  only with its valid bit and holds its last value otherwise, where release
+  1.1 loaded a word that nothing reads. Every reader takes such a register
+  only together with the valid bit that enabled it, so the ports see the
+  same values in every cycle.
+
+=============================== ===== ============================================ ============ ===========
+group                           flops enable                                       kind         release 1.1
+=============================== ===== ============================================ ============ ===========
+records rec_data                153   beat in slot 1 or 2, or rec_valid            zero after   0.680 mW
+                                                                                   valid
+hit list write_data, each lane  32    hit_valid                                    behind valid 0.226 mW
+hit list read_address, each     10    re-read slot or replay issue                 behind valid 0.049 mW
+lane
+sweep res_* results             149   slot 19                                      fixed cycle  0.595 mW
+sweep node_value, node_root     56    slot 18                                      fixed cycle  0.238 mW
+sweep edge_label                28    slot 0                                       fixed cycle  0.120 mW
+sweep slot state (taken,        176   slot 18, or a label step in slot 0 or with   fixed cycle, 0.522 mW
+parent, rows, lo, hi, unstored,       a component in the pair                      behind valid
+overflow)
+sweep prev_label                28    label step with a dense cell in the pair's   zero after   0.122 mW
+                                      second column, or prev_label not zero        valid
+sweep map_valid, map_label      32    a dense cell in the pair, or map_valid not   zero after   0.141 mW
+                                      zero                                         valid
+totals label_stage, label_time  20    a re-read hit returns on either lane         behind valid 0.103 mW
+totals root stage               42    label_hit or root_hit not zero               behind valid 0.207 mW
+replay replay_data              32    dequeue, or replay_valid                     zero after   0.146 mW
+                                                                                   valid
+router lane_data, each lane     32    the lane's next valid bit                    behind valid 0.202 mW
+combiner trig_word              64    word_due, or trig_valid                      zero after   0.291 mW
+                                                                                   valid
+=============================== ===== ============================================ ============ ===========
+
+The last column is the group's power in release 1.1 (run 56, register
+groups, a station's or the top's).
+
+Holding is safe where release 1.1 loaded, for these reasons:
+
+- The sweep's slot state changes in a label step only through a new
+  component (need_a, need_b) or a merge (touch_a, touch_b). The pair links
+  register first_touch and the bits of second_touch from the same rows as
+  first_present and second_present, so a touch implies a present
+  component. Without one, taken, overflow, parent, rows, lo, hi and
+  unstored keep their values in every label step except slot 0, where taken
+  and overflow are cleared.
+- prev_label, map_valid and map_label load zero from a pair without a dense
+  cell. map_label is not zero only where its map_valid bit is set.
+- rec_data is zero in every cycle but the one after a beat, and rec_valid
+  marks exactly that cycle. replay_data and trig_word follow the same rule
+  with replay_valid and trig_valid.
+- The hit list's macro writes only with write_enable, which is registered
+  from hit_valid at the same edge as write_data, and reads only with
+  read_enable, registered at the same edge as read_address.
+- The totals take label_stage and label_time only with label_hit, and the
+  root stage's times only with root_hit. The stations take lane_data only
+  with lane_valid.
+
+Registers that capture a port stay on the free clock: the station's input
+registers (in_data and the rest), the top's input registers (u_input) and
+the replay buffers' landing registers. Port budgets count from the mean
+clock arrival, and on release 1.1 the station's worst hold slack at the
+fast corner is 0.074 ns at in_data, so a gated branch whose arrival moves
+against the free tree could break hold there. Registers that launch a port
+(rec_data, replay_data, trig_word, lane_data) are gated, and the flat clock
+report and the port timing at both corners are the test of that. The hit
+list's read_data stays free too, since the wrapper's ports are fixed by its
+own testbench and a gate there needs a test enable. The frame counters,
+window numbers, valid bits and other control registers change in most
+cycles or are a few flops each.
+
+The SRAM ports keep their enables. Port A is enabled exactly for a stored
+valid hit, and port B for a re-read slot (a stored hit of the window being
+re-read) or a replay issue (run 56, SRAM ports). The re-read of a window in
+which the sweep found no cluster is not needed (24% of the windows of the
+workload), since no cell of that window's label map is valid. Port B could
+stay disabled in those slots while the slots stay reserved for the re-read,
+so that replay is served in the same cycles. It is not done in this release.
 
 Technology setup
 ----------------
