@@ -3,8 +3,10 @@
 # 19 ps more hold slack than sign-off on the 100 worst endpoints of each
 # check and corner of both levels in runs 50 and 52 (design plan, Flow and
 # sign-off extraction). The margins cover that and the fill that finishing
-# adds.
-set eco_setup_margin 0.03
+# adds. Setup repair also routes its new buffers afresh, and on release
+# 1.2's top a readout path repaired to the 0.03 ns margin came out at
+# -0.048 ns once routed (run 59), so setup takes 0.1 ns.
+set eco_setup_margin 0.1
 set eco_hold_margin  0.03
 set eco_electrical_margin 10               ;# percent under the slew and capacitance limits
 
