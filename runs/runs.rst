@@ -87,7 +87,10 @@ run   level                        stage        WNS ns  TNS ns    hold ns   over
 
 Runs 33 (what the added cells are), 34 (the surviving mutants), 46 (the
 top's timing views against the routed netlist) and 56 (where the power of
-release 1.1 goes) placed or routed nothing and have records but no rows. Runs 47 to 50 share one record,
+release 1.1 goes) placed or routed nothing and have records but no rows.
+Runs 57 (a trunk of its own for the stations' clock pins) and 58 (where the
+top's hold cells come from) are scratch trials from run 54's placement, and
+their records give their figures. Runs 47 to 50 share one record,
 and runs 51 and 52 another.
 The station of run 50 is the release's station, and runs 51, 52 and 54
 reuse it.
