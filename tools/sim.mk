@@ -116,3 +116,45 @@ endif
 		grep -h -e 'PORT CHECKS FAIL' -e '^port checks:' $$log | cut -c1-240; \
 		test $$bench$$checks$$exit_code = PASSPASS0 || status=1; \
 	done; exit $$status
+
+# WRAP CLUSTERS
+# Bad inputs that must make the run fail:
+#   make sim-wrap WRAP_MUTANT=label     the wrap step loads no parent, in a copy of the RTL
+#   make sim-wrap WRAP_MUTANT=member    a wrap group's phi_hi also takes node 3 when it is not a member
+#   make sim-wrap WRAP_ARGS=+hold_reset nothing is checked
+
+WRAP_MUTANT ?=
+WRAP_ARGS ?=
+WRAP_DIR = $(if $(WRAP_MUTANT),$(SIM_DIR)/wrap_mutant/$(WRAP_MUTANT),$(SIM_DIR)/wrap)
+WRAP_RTL = $(if $(WRAP_MUTANT),$(addprefix $(WRAP_DIR)/,$(SIM_RTL)),$(SIM_RTL))
+WRAP_FILE_label = rtl/station_sweep.v
+WRAP_EDIT_label = s/end else if (label_step) begin/end else if (1'b1) begin/
+WRAP_FILE_member = rtl/station_sweep.v
+WRAP_EDIT_member = s/if (member\[2\] && member\[3\])/if (1'b1)/
+
+.PHONY: sim-wrap
+
+ifneq ($(WRAP_MUTANT),)
+ifeq ($(WRAP_FILE_$(WRAP_MUTANT)),)
+$(error unknown WRAP_MUTANT $(WRAP_MUTANT))
+endif
+endif
+
+# Clusters closed only by the wrap step, against the model and words worked
+# out by hand. A run passes with a clean exit and BENCH PASS as its last line.
+sim-wrap: tests/wrap_clusters_tb.sv tests/mcf_drive.svh $(TB_FILES) $(SIM_RTL)
+	rm -rf $(WRAP_DIR)
+	mkdir -p $(WRAP_DIR)
+ifneq ($(WRAP_MUTANT),)
+	cp -r rtl $(WRAP_DIR)/rtl
+	sed -i "$(WRAP_EDIT_$(WRAP_MUTANT))" $(WRAP_DIR)/$(WRAP_FILE_$(WRAP_MUTANT))
+	@diff $(WRAP_FILE_$(WRAP_MUTANT)) $(WRAP_DIR)/$(WRAP_FILE_$(WRAP_MUTANT)) || true
+	@changed=$$(diff -r rtl $(WRAP_DIR)/rtl | grep -c '^>'); \
+		test $$changed -eq 1 || { echo "mutant $(WRAP_MUTANT) changed $$changed lines, 1 expected"; exit 1; }
+endif
+	printf '%s\n' $(TB_FILES) tests/wrap_clusters_tb.sv $(WRAP_RTL) $(SIM_IHP_MODELS) $(SIM_CELLS) > $(WRAP_DIR)/wrap_clusters_tb.f
+	$(SIM) sim -Itests -f $(WRAP_DIR)/wrap_clusters_tb.f --top wrap_clusters_tb -nospecify --seed $(SEED) \
+		+period_ns=$(PERIOD_NS) $(WRAP_ARGS) > $(WRAP_DIR)/wrap_clusters.log 2>&1 \
+		|| { grep -e MISMATCH -e 'BENCH FAIL' $(WRAP_DIR)/wrap_clusters.log | cut -c1-160 | head -20; exit 1; }
+	@grep -e 'trigger words checked' -e 'readout hits checked' $(WRAP_DIR)/wrap_clusters.log
+	@$(call SIM_VERDICT,$(WRAP_DIR)/wrap_clusters.log)
