@@ -32,7 +32,7 @@ ci-early-top: place-top
 # station first, since the top's levels check reads its run), then the
 # hand-off views and the project's own checks. Each check runs even when one
 # before it fails, and the target fails if any did.
-SIGNOFF_CHECKS = antenna-strict handoff handoff-timing liberty-views sim-hitlist port-checks check-kit verify
+SIGNOFF_CHECKS = antenna-strict handoff handoff-timing liberty-views sim-hitlist port-checks sim-wrap check-kit verify
 
 .PHONY: signoff signoff-station signoff-top
 signoff: signoff-station signoff-top
