@@ -75,6 +75,16 @@ if {[catch {global_route -congestion_report_file $congestion -verbose} message]}
     error "global route overflows, see $congestion:\n$message"
 }
 
+# ESTIMATE FROM THE EXTRACTION RULES
+# The estimate from the layers' unit resistance and capacitance put the
+# top's clock tree 0.44 ns late and 0.40 ns uneven at the fast corner, where
+# the routed wires gave 0.11 ns, and hold repair padded that (run 58). A
+# level that sets groute_estimate_from_rules estimates from the rules
+# that extraction reads.
+if {[info exists groute_estimate_from_rules] && $groute_estimate_from_rules} {
+    source tools/hooks/groute.tcl
+}
+
 # PORT BUDGETS ON THE GLOBAL ROUTES
 # The port delays count from the register nearest the mean clock arrival,
 # which the constraints pick when they are read. Read at the start of this
