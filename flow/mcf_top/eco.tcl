@@ -24,7 +24,60 @@ set clock_leaf_cell sg13g2_buf_2
 set clock_leaf_lead(slow) 0.045
 set clock_leaf_lead(fast) 0.022
 
+# LATE LEAVES
+# In run 59 the tree builder hung two landing registers of the register file,
+# placed in the middle channel, each on a sg13g2_buf_1 of its own at the end
+# of a branch that the router took 0.34 pF long. They arrived 0.37 ns after
+# every other register of the top, and the top's skew was 0.507 ns at the
+# slow corner. A leaf buffer that drives one register, arriving later than
+# the top's mean by more than these at both corners, is taken out, and its
+# register hangs on the leaf's input net.
+set clock_leaf_lag(slow) 0.20
+set clock_leaf_lag(fast) 0.10
+
+proc remove_late_leaves {} {
+    set pins {}
+    foreach pin [get_pins -of_objects [all_registers -edge_triggered -clock [get_clocks clk_core]] \
+            -filter "direction == input && is_clock == 1"] {
+        set master [get_property [get_cells -of_objects $pin] ref_name]
+        if {$master ne $::partition_master && ![string match RM_* $master]} {
+            lappend pins $pin
+        }
+    }
+    set arrivals [corner_arrivals $pins]
+    set means [corner_means $pins]
+    set names {}
+    dict for {name times} $arrivals {
+        set late 1
+        foreach corner {slow fast} {
+            if {[dict get $times $corner] < [dict get $means $corner] + $::clock_leaf_lag($corner)} {
+                set late 0
+            }
+        }
+        if {!$late} {
+            continue
+        }
+        set net [get_nets -of_objects [get_pins $name]]
+        set drivers [get_pins -quiet -of_objects $net -filter "direction == output"]
+        set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
+        if {[llength $drivers] != 1 || [llength $loads] != 1} {
+            continue
+        }
+        set leaf [get_cells -of_objects $drivers]
+        if {[get_property [get_lib_cells -of_objects $leaf] is_buffer]} {
+            lappend names [get_full_name $leaf]
+        }
+    }
+    if {[llength $names]} {
+        remove_buffers {*}$names
+        detailed_placement
+    }
+    puts "eco: [llength $names] late clock leaf buffers taken out ([join $names {, }])"
+    return [llength $names]
+}
+
 proc eco_clock_edits {} {
+    set removed [remove_late_leaves]
     set pins {}
     foreach pin [get_pins -of_objects [all_registers -edge_triggered -clock [get_clocks clk_core]] \
             -filter "direction == input && is_clock == 1"] {
@@ -65,7 +118,7 @@ proc eco_clock_edits {} {
         detailed_placement
         balance_partitions 1
     }
-    return [expr {$count + [trim_clock_drivers]}]
+    return [expr {$removed + $count + [trim_clock_drivers]}]
 }
 
 # FAST CORNER TRIM
