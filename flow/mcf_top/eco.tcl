@@ -31,7 +31,8 @@ set clock_leaf_lead(fast) 0.022
 # every other register of the top, and the top's skew was 0.507 ns at the
 # slow corner. A leaf buffer that drives one register, arriving later than
 # the top's mean by more than these at both corners, is taken out, and its
-# register hangs on the leaf's input net.
+# register hangs on the leaf's input net and moves beside that net's driver,
+# so that the long branch becomes a data wire.
 set clock_leaf_lag(slow) 0.20
 set clock_leaf_lag(fast) 0.10
 
@@ -47,6 +48,7 @@ proc remove_late_leaves {} {
     set arrivals [corner_arrivals $pins]
     set means [corner_means $pins]
     set names {}
+    set moves {}
     dict for {name times} $arrivals {
         set late 1
         foreach corner {slow fast} {
@@ -66,10 +68,18 @@ proc remove_late_leaves {} {
         set leaf [get_cells -of_objects $drivers]
         if {[get_property [get_lib_cells -of_objects $leaf] is_buffer]} {
             lappend names [get_full_name $leaf]
+            set input [get_nets -of_objects [get_pins -of_objects $leaf -filter "direction == input"]]
+            set branch [get_cells -of_objects [get_pins -of_objects $input -filter "direction == output"]]
+            lappend moves [get_full_name [get_cells -of_objects [get_pins $name]]] [get_full_name $branch]
         }
     }
     if {[llength $names]} {
         remove_buffers {*}$names
+        set block [ord::get_db_block]
+        foreach {register branch} $moves {
+            set box [[$block findInst $branch] getBBox]
+            [$block findInst $register] setLocation [$box xMax] [$box yMin]
+        }
         detailed_placement
     }
     puts "eco: [llength $names] late clock leaf buffers taken out ([join $names {, }])"
