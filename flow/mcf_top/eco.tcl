@@ -30,13 +30,16 @@ set clock_leaf_lead(fast) 0.022
 # of a branch that the router took 0.34 pF long. They arrived 0.37 ns after
 # every other register of the top, and the top's skew was 0.507 ns at the
 # slow corner. A leaf buffer that drives one register, arriving later than
-# the top's mean by more than these at both corners, is taken out, and its
-# register hangs on the leaf's input net and moves beside that net's driver,
-# so that the long branch becomes a data wire.
+# the top's mean by more than these at both corners, moves with its register
+# beside the driver of its branch, so that the long branch becomes a data
+# wire. There they arrive about 0.08 ns before the top's mean at both
+# corners, so each takes a clock leaf buffer more, as an early leaf does.
+# Hung on the branch without their leaf buffers, the two registers came
+# 0.10 ns early at the slow corner and the flat skew there was 0.309 ns.
 set clock_leaf_lag(slow) 0.20
 set clock_leaf_lag(fast) 0.10
 
-proc remove_late_leaves {} {
+proc move_late_leaves {} {
     set pins {}
     foreach pin [get_pins -of_objects [all_registers -edge_triggered -clock [get_clocks clk_core]] \
             -filter "direction == input && is_clock == 1"] {
@@ -74,20 +77,26 @@ proc remove_late_leaves {} {
         }
     }
     if {[llength $names]} {
-        remove_buffers {*}$names
         set block [ord::get_db_block]
-        foreach {register branch} $moves {
+        foreach leaf $names {register branch} $moves {
             set box [[$block findInst $branch] getBBox]
+            [$block findInst $leaf] setLocation [$box xMax] [$box yMin]
             [$block findInst $register] setLocation [$box xMax] [$box yMin]
+        }
+        set count 0
+        foreach {register branch} $moves {
+            insert_buffer -buffer_cell $::clock_leaf_cell -load_pins [get_pins -of_objects [get_cells $register] -filter "is_clock == 1"] \
+                -buffer_name late_leaf_$count -net_name late_leaf_$count
+            incr count
         }
         detailed_placement
     }
-    puts "eco: [llength $names] late clock leaf buffers taken out ([join $names {, }])"
+    puts "eco: [llength $names] late clock leaves moved with their registers beside their branch's driver ([join $names {, }])"
     return [llength $names]
 }
 
 proc eco_clock_edits {} {
-    set removed [remove_late_leaves]
+    set removed [move_late_leaves]
     set pins {}
     foreach pin [get_pins -of_objects [all_registers -edge_triggered -clock [get_clocks clk_core]] \
             -filter "direction == input && is_clock == 1"] {
