@@ -3,9 +3,9 @@ Rhodizite-MCF integration notes
 
 These notes are for the team that places ``mcf_top`` in the chip. The ports
 and their behaviour are in the interface note, and the design plan gives the
-reasons behind the figures here. Every figure is from release 1.1, the
-station of run 50 and the top of run 54, both built and signed off on the
-kit's own cell views (revision 0.1.4), unless stated.
+reasons behind the figures here. Every figure is from release 1.2, the
+station and the top of run 59, both built and signed off on the kit's own
+cell views (revision 0.1.4), unless stated.
 
 Views
 -----
@@ -84,14 +84,14 @@ the reference register:
 ============ ================== ================== ==================
 clock        slow_1p08V_125C    typ_1p20V_25C      fast_1p32V_m40C
 ============ ================== ================== ==================
-clk_core     2.9783, 2.6296 ns  1.8863, 1.6669 ns  1.2672, 1.1052 ns
-pclk         1.6800, 1.4835 ns  1.0961, 0.9640 ns  0.7676, 0.6725 ns
+clk_core     2.8044, 2.4875 ns  1.8059, 1.5927 ns  1.2348, 1.0808 ns
+pclk         1.9511, 1.7257 ns  1.2798, 1.1257 ns  0.8830, 0.7767 ns
 ============ ================== ================== ==================
 
 The table gives the late and early arrival of each reference register on the
-routed top of run 54, with the parasitics of the hand-off folder, as the
+routed top of run 59, with the parasitics of the hand-off folder, as the
 hand-off constraints print them. At the slow corner the hits therefore have
-an input delay of 6.9783 ns for setup and 2.6296 ns for hold.
+an input delay of 6.8044 ns for setup and 2.4875 ns for hold.
 
 These arrivals include the 5% derates, and they come from the flow's
 extraction in the hand-off folder, which gives clock nets more capacitance
@@ -101,7 +101,7 @@ arrivals under Clocks.
 ``make handoff-timing`` times every port of the top twice for each mode at
 the slow and fast corners: on the routed database with the committed
 constraints, and on the hand-off views alone (netlist, Liberty of the kit
-and of the partition, SPEF and the hand-off SDC). On run 54 the 947 timed
+and of the partition, SPEF and the hand-off SDC). On run 59 the 947 timed
 port paths of each mode agree within 0.1 ps at both corners once the
 common-path credit is taken out. The typical corner is not among the
 check's corners. It was timed once on the views of run 40
@@ -117,8 +117,11 @@ at the typical corner on run 40's views). The chip's capture register
 shares none of the block's clock tree, so we take the hand-off figures as
 the right ones. Inputs get no such credit and agree exactly. The top's ECO
 repairs output hold against a minimum output delay of -0.06 ns, so that the
-hand-off views meet hold without the credit: their worst port hold is
-+0.026 ns (trig_word[0], fast corner, run 54).
+hand-off views meet hold without the credit: their worst port hold was
++0.026 ns (trig_word[0], fast corner, run 54). In release 1.2 the trigger
+word leaves a gated register, and the hand-off views read -0.005 ns at
+trig_word[1] at the fast corner, where sign-off, with the credit, reads
++0.083 ns of hold at the top (run 59).
 
 Timing views against the netlist
 --------------------------------
@@ -237,13 +240,14 @@ edges. Over a partition a strap is the partition's own and is covered by the
 TopMetal1 obstruction, so the chip's TopVia2 must land on the pin shapes.
 
 The static IR drop of 3% a rail is shared between the block and the chip.
-The block keeps 1.5% for itself (at most 0.113% in the top and 0.089% in a
+The block keeps 1.5% for itself (at most 0.099% in the top and 0.070% in a
 partition at sign-off, with ideal supplies on the TopMetal1 pins), and the
 chip's grid has the other 1.5% down to the block's pins.
 
-Power on the workload at sign-off is 81.42 mW for the whole block. Of that,
-68.42 mW is the four partitions by their Liberty views (17.11 mW each at the
-partition's own sign-off) and 13.00 mW the top's own cells.
+Power on the workload at sign-off is 65.58 mW for the whole block. Of that,
+54.05 mW is the four partitions by their Liberty views (13.51 mW each at the
+partition's own sign-off) and 11.53 mW the top's own cells (run 59). The
+design plan's Dynamic power section says what is gated.
 
 Clocks
 ------
@@ -252,42 +256,41 @@ clk_core runs at 100.20 MHz (9.98 ns) and pclk at 25 MHz, and the two are
 asynchronous. Each clock pin drives one sg13g2_buf_16 beside it, so the
 chip's clock driver sees 25.8 um of wire and 0.019 pF on clk_core and
 16.1 um and 0.017 pF on pclk at the slow corner, on sign-off's parasitics
-(release 1.0: 1,339 um and 0.174 pF on clk_core, 242 um and 0.050 pF on
+of run 54 (release 1.0: 1,339 um and 0.174 pF on clk_core, 242 um and 0.050 pF on
 pclk). The block's own clock trees run from those buffers to the registers,
 and the chip sees their insertion delay. In the top, clk_core passes two
 buffers (sg13g2_buf_8) ahead of each station's clock pin, which bring the
 stations' mean arrival near that of the top's registers at both corners, and
-the ECO puts a buffer ahead of the early leaves of the top's tree and makes
-smaller the drivers ahead of the registers that arrive first at the fast
-corner. The figures below are the clock arrivals at the top's registers in
-run 54 on
-sign-off's parasitics, without derates, the same in both modes. The skew is
+the ECO puts a buffer ahead of the early leaves of the top's tree, moves a
+late leaf beside its branch's driver, and can make smaller the drivers
+ahead of the registers that arrive first at the fast corner (none on run
+59). The figures below are the clock arrivals at the top's registers in run
+59 on sign-off's parasitics, without derates, the same in both modes. The skew is
 the spread between the earliest and the latest register.
 
 =============== ======== ============= ======= ======== ======
 corner          clock    registers     mean    range    skew
 =============== ======== ============= ======= ======== ======
-slow_1p08V_125C clk_core 3261          2.809   2.671 to 0.228
-                                               2.899
-slow_1p08V_125C pclk     91            1.594   1.536 to 0.246
-                                               1.782
-fast_1p32V_m40C clk_core 3261          1.195   1.166 to 0.081
-                                               1.247
-fast_1p32V_m40C pclk     91            0.747   0.713 to 0.152
-                                               0.865
+slow_1p08V_125C clk_core 3261          2.652   2.578 to 0.165
+                                               2.742
+slow_1p08V_125C pclk     91            1.850   1.817 to 0.109
+                                               1.926
+fast_1p32V_m40C clk_core 3261          1.168   1.107 to 0.099
+                                               1.206
+fast_1p32V_m40C pclk     91            0.833   0.822 to 0.048
+                                               0.870
 =============== ======== ============= ======= ======== ======
 
 Times are in ns. The eight lockup latches that start the clk_core chains
 are not counted. The typical corner was not measured on these layouts.
 
 The partitions' registers sit behind their Liberty views in these figures.
-Counted flat with them, the project's clock report reads 2.639 to 2.899 ns at
-the slow corner and 1.166 to 1.311 ns at the fast corner, a skew of 0.259 ns
-and 0.145 ns against the design plan's targets of 0.30 ns and 0.15 ns. The top's mean arrival is 0.081 ns
-later (slow) and 0.077 ns earlier (fast) than the stations' mean: the
-stations' own tree is slower at the fast corner, against the top's, on the
-0.1.4 cell views (run 51). Sign-off's port skew, the spread at the registers
-next to the ports, is at most 0.199 ns.
+Counted flat with them, the project's clock report reads 2.578 to 2.859 ns at
+the slow corner and 1.107 to 1.229 ns at the fast corner, a skew of 0.281 ns
+and 0.123 ns against the design plan's targets of 0.30 ns and 0.15 ns. The
+top's mean arrival is 0.086 ns earlier (slow) and 0.016 ns earlier (fast)
+than the stations' mean. Sign-off's port skew, the spread at the registers
+next to the ports, is at most 0.088 ns.
 
 Resets
 ------
@@ -403,7 +406,7 @@ Open
   shapes too. No chip router has been tried on it.
 - The timing views are compared with the netlist at one point of their
   tables, the slews of the hand-off SDC's driving cell and its 10 fF load.
-- The flat clock skew at the fast corner is 0.145 ns, 5 ps under the design
-  plan's target, and rests on the top's ECO, as given under Clocks.
-- pclk's tree has 0.246 ns of skew at the slow corner, for which the plan
-  sets no target.
+- The flat clock skew at the slow corner is 0.281 ns, 19 ps under the
+  design plan's target.
+- The hand-off views read -0.005 ns of hold at trig_word[1] at the fast
+  corner, without the common-path credit, as given under Constraints.

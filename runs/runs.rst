@@ -83,6 +83,8 @@ run   level                        stage        WNS ns  TNS ns    hold ns   over
       trim
 55    mcf_station, fresh clone     sign-off     +0.712  0         +0.069    0        0      23,064      459,981
 55    mcf_top, fresh clone         sign-off     +0.939  0         +0.079    0        0      19,389      375,280
+59    mcf_station, clock gates     sign-off     +1.090  0         +0.082    0        0      22,317      457,833
+59    mcf_top, clock gates         sign-off     +0.314  0         +0.083    0        0      19,283      361,897
 ===== ============================ ============ ======= ========= ========= ======== ====== =========== ================
 
 Runs 33 (what the added cells are), 34 (the surviving mutants), 46 (the
@@ -92,5 +94,5 @@ Runs 57 (a trunk of its own for the stations' clock pins) and 58 (where the
 top's hold cells come from) are scratch trials from run 54's placement, and
 their records give their figures. Runs 47 to 50 share one record,
 and runs 51 and 52 another.
-The station of run 50 is the release's station, and runs 51, 52 and 54
-reuse it.
+The station of run 50 is release 1.1's station, and runs 51, 52 and 54
+reuse it. Run 59 is release 1.2.

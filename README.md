@@ -12,50 +12,46 @@ the readout stream. Configuration is APB3 on its own clock.
 One station partition, `mcf_station`, with two 1024x32 two-port SRAMs, is
 hardened and placed four times in the top level, `mcf_top`.
 
-![The routed top level of run 54: four station partitions between the west strip (router) and the east strip (combiner, accept queue, readout, registers)](doc/images/mcf_top.png)
+![The routed top level of run 59: four station partitions between the west strip (router) and the east strip (combiner, accept queue, readout, registers)](doc/images/mcf_top.png)
 
-## Release 1.1
+## Release 1.2
 
-This is release 1.1 of the block. Both levels are built and signed off on
-the installed kit's own cell views (revision 0.1.4), which the setup and
-both sign-off configurations read. Its design, constraints and flow are
-those of commit d3d30c4 (RTL unchanged since 3864e2c, bench unchanged since
-release 1.0). Both levels sign off on the layouts that they build: SIGNOFF
-PASS for `mcf_station` (29 checks, run 50) and for `mcf_top` (30 checks, the
-stations by their Liberty views, run 54), and every project check passes
-(run 54). A fresh clone of commit d3d30c4 rebuilt both levels with `make
-signoff` in 41 minutes to the same layouts and figures, with every check
-passing, and both levels then passed `signoff run --release` (run 55).
+This is release 1.2 of the block. Its design, constraints and flow are
+those of commit f689ce1. It puts the register groups that ran on the free clock
+but load in a few cycles of a window behind clock gates, and signs off at
+65.58 mW on the workload, 19.5% under release 1.1's 81.42 mW. Both levels are
+built and signed off on the installed kit's own cell views (revision 0.1.4).
+Both sign off on the layouts that they build: SIGNOFF PASS for `mcf_station`
+(29 checks) and for `mcf_top` (30 checks, the stations by their Liberty
+views), run 59, and every project check passes (run 59). FRESHCLONE
 
 | target (specification) | measured | run | commit |
 |---|---|---|---|
-| clk_core 9.98 ns at slow_1p08V_125C, setup | station +0.712 ns; top +0.939 ns (sign-off, the stations by their Liberty views) | 50, 54 | d3d30c4 |
-| hold at the fast corner | station +0.069 ns; top +0.079 ns | 50, 54 | d3d30c4 |
-| flat timing through the partitions | passes at slow and fast, func and shift: setup +0.714 ns, hold +0.077 ns between registers (project check, sign-off parasitics) | 54 | d3d30c4 |
-| trigger word at most 58 cycles after the last hit slot | 56 cycles (bench, workload run) | 54 | d3d30c4 |
-| one trigger word per 20-cycle window | 20 cycles | 54 | d3d30c4 |
-| about 18,000 cells a partition, 13,000 at the top, 85,000 placed in all | 17,671 and 12,904 at synthesis, 83,588 flat; 23,064 and 19,389 placed, 111,645 flat (see below) | 50, 54 | d3d30c4 |
-| outline 1.3:1, 52% starting utilization, channels at most 40 um | die 2830.56 x 2177.28 um (1.300:1); partition 2561.28 x 525.42 um; 52.4% station, 53.9% top at the start (floorplan check); channels 22.68 um | 31, 52 | 7ead0d9 (outline), a98ddb9 |
-| static IR drop at most 3% a rail (1.5% a level) | station 0.09% (1.07 mV); top 0.11% (1.35 mV) | 50, 54 | d3d30c4 |
-| routing: partitions Metal1 to Metal5, top to TopMetal1, TopMetal2 free | 0 router violations, 0 DRC markers at both levels; no shape on TopMetal2 (hand-off check) | 50, 54 | d3d30c4 |
-| clock skew and offset within the plan's targets (0.30 ns slow, 0.15 ns fast) | skew: station 0.140 / 0.063 ns, top 0.228 / 0.081 ns, flat 0.259 / 0.145 ns; top against stations +0.081 / -0.077 ns | 54 | d3d30c4 |
-| clk_core pin drives one buffer beside it | 25.8 um of wire to a sg13g2_buf_16, 0.019 pF in all at the slow corner (release 1.0: 1,339 um, 0.174 pF); pclk 16.1 um, 0.017 pF (242 um, 0.050 pF) | 54 | d3d30c4 |
-| the top's Liberty views against the routed netlist | 1892 arcs a mode and corner, largest difference 5.6 ps (`make liberty-views`) | 54 | d3d30c4 |
-| flow slack against sign-off's, 100 worst endpoints | the flow never reads more than 19 ps above sign-off; up to 0.140 ns below on setup at the slow corner | 50, 54 | d3d30c4 |
-| technology setup from the installed kit, TopMetal2 removed and nothing else | the kit's cell views, track grid, dont-use list, layer map and layer estimates; sign-off reads the same views (`make check-kit` passes) | 47 | d6959d4 |
-| requirement 8: sky130 reference and IHP netlists equal | equal over 4,119 cycles of the workload, 203 trigger words and 444 readout words (routed netlists) | 54 | d3d30c4 |
-| power on the workload | station 17.11 mW; top 81.42 mW with four stations | 50, 54 | d3d30c4 |
-| sign-off | station SIGNOFF PASS (29 checks); top SIGNOFF PASS (30 checks) | 50, 54 | d3d30c4 |
+| clk_core 9.98 ns at slow_1p08V_125C, setup | station +1.090 ns; top +0.314 ns (sign-off, the stations by their Liberty views) | 59 | f689ce1 |
+| hold at the fast corner | station +0.082 ns; top +0.083 ns | 59 | f689ce1 |
+| flat timing through the partitions | passes at slow and fast, func and shift: setup +0.314 ns, hold +0.088 ns between registers (project check, sign-off parasitics) | 59 | f689ce1 |
+| trigger word at most 58 cycles after the last hit slot | 56 cycles (bench, workload run) | 59 | f689ce1 |
+| one trigger word per 20-cycle window | 20 cycles | 59 | f689ce1 |
+| about 18,000 cells a partition, 13,000 at the top, 85,000 placed in all | 17,261 and 12,819 at synthesis, 81,863 flat; 22,317 and 19,283, 108,551 flat placed | 59 | f689ce1 |
+| outline 1.3:1, 52% starting utilization, channels at most 40 um | die 2830.56 x 2177.28 um (1.300:1); partition 2561.28 x 525.42 um; 52.0% station, 53.9% top at the start (floorplan check); channels 22.68 um | 31, 59 | 7ead0d9 (outline), f689ce1 |
+| static IR drop at most 3% a rail (1.5% a level) | station 0.07% (0.84 mV); top 0.10% (1.19 mV) | 59 | f689ce1 |
+| routing: partitions Metal1 to Metal5, top to TopMetal1, TopMetal2 free | 0 router violations, 0 DRC markers at both levels; no shape on TopMetal2 (hand-off check) | 59 | f689ce1 |
+| clock skew and offset within the plan's targets (0.30 ns slow, 0.15 ns fast) | skew: station 0.192 / 0.066 ns, top 0.165 / 0.099 ns, flat 0.281 / 0.123 ns; top against stations -0.086 / -0.016 ns | 59 | f689ce1 |
+| requirement 8: sky130 reference and IHP netlists equal | equal over 4,119 cycles of the workload, 203 trigger words and 444 readout words, against references of the current RTL and of release 1.0's (routed netlists) | 59 | f689ce1 |
+| the top's Liberty views against the routed netlist | 1892 arcs a mode and corner, largest difference 5.8 ps (`make liberty-views`) | 59 | f689ce1 |
+| technology setup from the installed kit, TopMetal2 removed and nothing else | the kit's cell views, track grid, dont-use list, layer map and layer estimates; sign-off reads the same views (`make check-kit` passes) | 47, 59 | d6959d4 |
+| power on the workload at most 69.2 mW (15% under release 1.1) | station 13.51 mW; top 65.58 mW with four stations | 59 | f689ce1 |
+| sign-off | station SIGNOFF PASS (29 checks); top SIGNOFF PASS (30 checks) | 59 | f689ce1 |
 
-Run numbers refer to `runs/runs.rst` and the records beside it.
+Run numbers refer to `runs/runs.rst` and the records beside it. Release 1.1
+is commit 7d9a2fc (design and flow of d3d30c4, runs 50 and 54) and release
+1.0 is commit 53e01d5 (run 44). To rebuild either, check out its commit in a
+fresh clone and run `make signoff`.
 
 The statement of work's 85,000 placed cells matches the synthesized count
-(83,588 flat). Over four stations and the top, the layout adds 20,397
-repair buffers, 4,701 clock tree cells, 3,297 hold delay cells, 2,196 tie
-cells, 1,473 port buffers, 1,194 antenna diodes, 1,259 cells rebuilt by
-repair and 58 reset tree buffers and lockup latches, and keeps 6,518 fewer
-of the synthesized logic cells, most of them buffers (cell breakdown, runs
-50 and 54). Fill and tap cells are not counted.
+(81,863 flat). The layout adds repair buffers, clock tree cells, hold delay
+cells, tie cells, port buffers and antenna diodes (cell breakdown, run 56
+for release 1.1). Fill and tap cells are not counted.
 
 ### Deliverables
 
@@ -72,84 +68,88 @@ and runs every check below.
 | sky130 reference synthesis | `build/ref/mcf_top.sky130.v` | `synth-ref` | `make compare-ref` (in `make verify`); 68,864 cells and 5,414,273 um2 at the typical corner, of which 16 SRAMs are 4,552,616 um2 |
 | run records | `runs/runs.rst`, a record per run, `runs/excerpts/` | none | `signoff run ... --record` writes `runs/signoff.csv`, which each later run compares |
 
-### Changes from release 1.0
+### Changes from release 1.1
 
-Release 1.0 is commit 53e01d5 (layouts of run 44). To rebuild it, check out
-that commit in a fresh clone and run `make signoff`. It read the flow
-platform's copies of the cell views (revision 0.1.3).
-
-| figure | release 1.0 (run 44) | release 1.1 (runs 50, 54) |
+| figure | release 1.1 (runs 50, 54) | release 1.2 (run 59) |
 |---|---|---|
-| cell views | platform copies, 0.1.3 | kit's own, 0.1.4 |
-| station setup / hold | +0.975 / +0.053 ns | +0.712 / +0.069 ns |
-| top setup / hold | +1.258 / +0.068 ns | +0.939 / +0.079 ns |
-| flat setup / hold between registers | +0.975 / +0.106 ns | +0.714 / +0.077 ns |
-| placed cells, station / top | 22,893 / 18,706 | 23,064 / 19,389 |
-| hold delay cells, station / top | 428 / 844 | 442 / 1,529 |
-| power, station / top | 17.23 / 81.48 mW | 17.11 / 81.42 mW |
-| clk_core pin wire and load (slow) | 1,339 um, 0.174 pF | 25.8 um, 0.019 pF |
-| top clk_core insertion, slow / fast mean | 2.884 / 1.166 ns | 2.809 / 1.195 ns |
-| flat skew, slow / fast | 0.208 / 0.129 ns | 0.259 / 0.145 ns |
+| power, block on the workload | 81.42 mW | 65.58 mW |
+| power, station: clock tree / clock gates / registers / SRAM / logic | 3.083 / 0.297 / 6.964 / 5.214 / 0.559 mW | 2.433 / 0.335 / 4.207 / 5.169 / 0.499 mW |
+| power, top cells: clock tree / clock gates / registers / logic | 3.444 / 0.076 / 7.024 / 1.030 mW | 3.089 / 0.111 / 6.140 / 0.952 mW |
+| power, station / top cells | 17.11 / 12.99 mW | 13.51 / 11.53 mW |
+| clock gates, station / top | 176 / 47 | 190 / 56 |
+| clock tree cells, station / top | 996 / 717 | 861 / 733 |
+| hold delay cells, station / top | 442 / 1,529 | 358 / 1,701 |
+| repair buffers, station / top | 4,311 / 3,203 | 4,001 / 2,953 |
+| placed cells, station / top | 23,064 / 19,389 | 22,317 / 19,283 |
+| station setup / hold | +0.712 / +0.069 ns | +1.090 / +0.082 ns |
+| top setup / hold | +0.939 / +0.079 ns | +0.314 / +0.083 ns |
+| flat setup / hold between registers | +0.714 / +0.077 ns | +0.314 / +0.088 ns |
+| skew, station (slow / fast) | 0.140 / 0.063 ns | 0.192 / 0.066 ns |
+| skew, top | 0.228 / 0.081 ns | 0.165 / 0.099 ns |
+| skew, flat | 0.259 / 0.145 ns | 0.281 / 0.123 ns |
+| offset, top against stations | +0.081 / -0.077 ns | -0.086 / -0.016 ns |
+| mutants (control), station / top | 93.3% (90%) / 86.7% (100%) | 90.0% (90%) / 90.0% (100%) |
 
-- The setup and sign-off read the kit's own technology LEF, cell LEF,
-  Liberty, GDS and CDL netlist (run 47). Release 1.0 had taken sign-off's
-  failure to read the kit's layout as a limit of sign-off; the sign-off
-  configurations now name the views under `[platform]` and `[[corner]]`.
-- A root buffer beside each clock pin takes the pin's load (run 47).
-- Port buffers stand beside their pins and are kept from repair, after the
-  timing view check found two inputs buffered 1 mm away (run 47).
-- The global route stage reads the constraints again on the global routes'
-  wires, so that the port budgets count from the right register (run 49).
-- The top's ECO repairs output hold with the common-path credit that the
-  hand-off constraints cannot give (run 51), buffers early clock leaves on
-  the extracted wires and balances the stations against both corners
-  (run 52), and then makes clock drivers smaller, a measured step at a time,
-  ahead of the top's registers that arrive first at the fast corner (run 54).
-- The top's timing views are written for each mode and checked arc by arc
-  against the routed netlist (run 46).
+Power figures by class are those of `scripts/power_breakdown.py` on the
+sign-off runs; repair buffers include the top's reset tree.
+
+- Clock gates on the register groups that load in few cycles: the sweep's
+  results, wrap nodes, column-0 labels, slot state, previous labels and map
+  fields, the records, the totals' label and root stages, the replay word,
+  the hit lists' write word and read address, the router's lanes and the
+  trigger word (design plan, Dynamic power). They were reviewed before they
+  landed (design review R14 to R18), and registers that capture a port stay
+  on the free clock.
+- The top's global route stage estimates its wires from the extraction
+  rules, which takes the hold cells that the global routes call for from
+  2,373 to 666 (runs 58 and 59).
+- The top's ECO aims setup repair at 0.1 ns, and moves a late clock leaf
+  with its register beside its branch's driver (run 59). Its fast-corner
+  trim of release 1.1 finds nothing to do on this layout.
+- New checks: `make compare-ref-1.0` (the routed netlists against a sky130
+  reference of release 1.0's RTL), `make port-checks` (every station's and
+  the top's output ports between valid beats) and `make sim-wrap` (clusters
+  that close across the phi wrap).
 
 ### Closed
 
 - Specification, interface note with the outcome of every meeting of
   requests, review table, reference model, RTL of every unit, and a
-  self-checking bench of 12 runs. Mutants and coverage pass their bars at
-  both levels: station 93.3% (control 90%), top 86.7% (control 100%); the
-  eight survivors change no output at the ports, each with its reason (run
-  34).
+  self-checking bench of 12 runs, with the port checks and the wrap bench.
+  Mutants and coverage pass their bars at both levels (run 59).
 - Both levels to GDS from a clean checkout on the kit's own cell views, and
-  both sign off. The flow's extraction matches sign-off's by corner, so the
-  ECO aims at 0.03 ns, and it repairs slew and capacitance on the routed
-  wires.
-- The technology setup comes from the installed kit: its cell views, track
-  grid, dont-use list, layer map and layer estimates, with TopMetal2 removed
-  (runs 42 and 47).
+  both sign off (run 59).
 - The project's checks pass: scan shift through all 11 chains, four-state
-  reset, the sky130 reference against the routed IHP netlists, flat timing,
-  the strict antenna check of the top's GDS with the partitions in it, the
-  hand-off views and their port timing, the top's timing views against the
-  routed netlist, the kit check, and the clock report's skew and offset
-  targets at both corners, at each level and flat (run 54).
+  reset, the sky130 references of the current RTL and of release 1.0
+  against the routed IHP netlists, the port checks, the wrap bench, flat
+  timing, the strict antenna check, the hand-off views and their port
+  timing, the top's timing views against the routed netlist, the kit check,
+  and the clock report's skew and offset targets at both corners, at each
+  level and flat (run 59).
+- The block draws 65.58 mW on the workload, 19.5% under release 1.1.
 
 ### Open
 
-- The flat skew at the fast corner meets its target by 5 ps (0.145 ns, run
-  54), and only after the ECO's trim of the top's clock drivers. Its cause
-  stays in the tree: the stations' own tree scales to 0.465 of its slow
-  delay at the fast corner on the 0.1.4 views against the top's 0.424, and
-  stations 2 and 3 hang on a 1.5 mm wire that stations 0 and 1 do not have.
-- The top has 1,529 hold delay cells against 844 in release 1.0, and the
-  cause was not found in full (runs 52 and 54).
-- pclk's tree has 0.246 ns of skew at the slow corner (0.128 ns in release
-  1.0); the plan sets no pclk target.
-- The flow's extraction reads small nets 0.2 to 0.4 fF heavier than
-  sign-off's, so it is up to 0.140 ns pessimistic on setup at the slow
-  corner of the top (runs 52 and 54).
-- The hand-off SDC is more pessimistic at the outputs than the committed
-  constraints by the common-path credit (up to 0.20 ns at the slow corner),
-  and the top's abstract closes TopMetal1 over the whole outline
-  (integration notes, Constraints and Open).
-- Seven of the eight surviving mutants are equivalent by argument, not by
-  proof (run 34).
+- The top has 1,701 hold delay cells against 1,529 in release 1.1. The
+  global route stage's share is fixed at its cause (run 59), and 779 still
+  go in at the tree stage on placement estimates, at the hit inputs' first
+  registers and the combiner's landing registers (runs 58 and 59).
+- The stations' clock distribution at the top is still the tree builder's
+  with balance steps. A designed trunk matched the four pins at the tree
+  stage but routed 10 to 33 ps apart (run 57), so it was not taken. The
+  flat skew at the slow corner is 0.281 ns, 19 ps under its target.
+- The hand-off views show -0.005 ns of hold at trig_word[1] at the fast
+  corner, since the hand-off SDC cannot carry the common-path credit (up to
+  0.104 ns there). Sign-off reads +0.083 ns of hold at the top. The
+  trigger word now leaves a gated register (run 59).
+- Sign-off's power takes the SRAMs at about half of the energy per access
+  of their typical Liberty view, in both releases (run 56, an estimate from
+  the typical view alone).
+- `signoff run --release` was not run on the release 1.2 layouts.
+- pclk's tree skew, the flow's extraction pessimism and the top abstract's
+  closed TopMetal1 stand as in release 1.1 (integration notes, Open).
+- Mutants 94 and 105 of the station, on the new gates, are equivalent by
+  argument and a 1,000-window comparison, not by proof (run 59).
 
 ## Documents
 
@@ -182,7 +182,9 @@ Everything that names them is in `tools/`.
 | `make finish-station finish-top` | both levels through routing and the ECO stage to GDS and views |
 | `make check-floorplan` | floorplan and scan targets on the placed levels |
 | `make sim TEST=workload` | one bench run in the simulator |
-| `make verify` | the project's own checks: scan shift, four-state reset, reference comparison, flat timing, clock report at both corners |
+| `make verify` | the project's own checks: scan shift, four-state reset, comparison with the sky130 references of the current RTL and of release 1.0 (`compare-ref`, `compare-ref-1.0`), flat timing, clock report at both corners |
+| `make port-checks` | every bench run with a checker on each station's and the top's output ports between valid beats |
+| `make sim-wrap` | a directed bench of clusters that close across the phi wrap |
 | `make signoff` | every level to GDS and the whole sign-off run of each, then every check below, each run even when one before it fails |
 | `make antenna-strict` | a stricter copy of the kit's antenna deck, written at build time, on a bad case and then on the top's GDS |
 | `make handoff` | the top's GDS, LEF and SPEF for each corner, Liberty and plain SDC for each mode and corner, netlists in `build/handoff`, and their check |
