@@ -207,6 +207,20 @@ mutants at 90% (bar 70%). Survivors on the new logic:
   Sign-off's mutation check runs the locked bench only, so it still counts
   as a survivor there.
 
+Fresh clone
+-----------
+
+``make signoff`` in a fresh clone of f689ce1, with an empty build folder and
+HOME, took 41 min 41 s and ended with exit 0. Both DEFs are byte-identical
+to the layouts above, both sign-off runs passed with their record checks
+(station 30 checks, top 31), and every project check passed
+(runs/excerpts/59_fresh_clone.txt).
+
+.. code-block:: text
+
+   SIGNOFF PASS mcf_station: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS mcf_top: 31 passed; not applicable: frozen, rebuilt, faults
+
 Not done or open
 ----------------
 

@@ -23,7 +23,11 @@ but load in a few cycles of a window behind clock gates, and signs off at
 built and signed off on the installed kit's own cell views (revision 0.1.4).
 Both sign off on the layouts that they build: SIGNOFF PASS for `mcf_station`
 (29 checks) and for `mcf_top` (30 checks, the stations by their Liberty
-views), run 59, and every project check passes (run 59). FRESHCLONE
+views), run 59, and every project check passes (run 59).
+A fresh clone of commit f689ce1 rebuilt both levels with `make signoff` in
+42 minutes, with an empty build folder and HOME, to byte-identical DEFs, and
+every sign-off run and project check passed with exit 0 (run 59).
+`signoff run --release` has not been run on these layouts.
 
 | target (specification) | measured | run | commit |
 |---|---|---|---|
