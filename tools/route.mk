@@ -56,16 +56,16 @@ cts-station: $(STATION_DIR)/8_cts.odb
 route-station: $(STATION_DIR)/10_droute.odb
 finish-station: $(STATION_DIR)/final.gds $(STATION_FINAL_VIEWS) $(PNR_DIR)/mcf_station_final.png
 
-$(STATION_DIR)/8_cts.odb: $(STATION_DIR)/7_place.odb flow/lib/cts.tcl tools/hooks/cts.tcl flow/mcf_station/clock.tcl constraints/mcf_station.func.sdc
+$(STATION_DIR)/8_cts.odb: $(STATION_DIR)/7_place.odb flow/lib/cts.tcl tools/hooks/cts.tcl tools/hooks/estimate.tcl tools/hooks/hold.tcl flow/mcf_station/clock.tcl constraints/mcf_station.func.sdc
 	$(call run_route_stage,mcf_station,cts,8_cts,$(STAGE_THREADS))
 
-$(STATION_DIR)/9_groute.odb: $(STATION_DIR)/8_cts.odb flow/lib/groute.tcl flow/mcf_station/route.tcl
+$(STATION_DIR)/9_groute.odb: $(STATION_DIR)/8_cts.odb flow/lib/groute.tcl tools/hooks/estimate.tcl tools/hooks/hold.tcl flow/mcf_station/route.tcl
 	$(call run_route_stage,mcf_station,groute,9_groute,$(STAGE_THREADS))
 
 $(STATION_DIR)/10_droute.odb: $(STATION_DIR)/9_groute.odb flow/lib/droute.tcl flow/lib/extract.tcl
 	$(call run_route_stage,mcf_station,droute,10_droute,$(ROUTE_THREADS))
 
-$(STATION_DIR)/10_eco.odb: $(STATION_DIR)/10_droute.odb flow/lib/eco.tcl flow/lib/extract.tcl flow/mcf_station/eco.tcl
+$(STATION_DIR)/10_eco.odb: $(STATION_DIR)/10_droute.odb flow/lib/eco.tcl tools/hooks/hold.tcl flow/lib/extract.tcl flow/mcf_station/eco.tcl
 	$(call run_route_stage,mcf_station,eco,10_eco,$(ROUTE_THREADS))
 
 $(STATION_DIR)/final.odb $(STATION_DIR)/final.def &: $(STATION_DIR)/10_eco.odb flow/lib/finish.tcl flow/lib/extract.tcl
@@ -113,16 +113,16 @@ cts-top: $(TOP_DIR)/8_cts.odb
 route-top: $(TOP_DIR)/10_droute.odb
 finish-top: $(TOP_DIR)/final.gds $(PNR_DIR)/mcf_top_final.png
 
-$(TOP_DIR)/8_cts.odb: $(TOP_DIR)/7_place.odb flow/lib/cts.tcl tools/hooks/cts.tcl constraints/mcf_top.flow.sdc constraints/mcf_top.func.sdc $(TOP_ROUTE_DEPS)
+$(TOP_DIR)/8_cts.odb: $(TOP_DIR)/7_place.odb flow/lib/cts.tcl tools/hooks/cts.tcl tools/hooks/estimate.tcl tools/hooks/hold.tcl constraints/mcf_top.flow.sdc constraints/mcf_top.func.sdc $(TOP_ROUTE_DEPS)
 	$(call run_top_stage,cts,8_cts,$(STAGE_THREADS))
 
-$(TOP_DIR)/9_groute.odb: $(TOP_DIR)/8_cts.odb flow/lib/groute.tcl $(TOP_ROUTE_DEPS)
+$(TOP_DIR)/9_groute.odb: $(TOP_DIR)/8_cts.odb flow/lib/groute.tcl tools/hooks/estimate.tcl tools/hooks/hold.tcl $(TOP_ROUTE_DEPS)
 	$(call run_top_stage,groute,9_groute,$(STAGE_THREADS))
 
 $(TOP_DIR)/10_droute.odb: $(TOP_DIR)/9_groute.odb flow/lib/droute.tcl flow/lib/extract.tcl $(TOP_ROUTE_DEPS)
 	$(call run_top_stage,droute,10_droute,$(ROUTE_THREADS))
 
-$(TOP_DIR)/10_eco.odb: $(TOP_DIR)/10_droute.odb flow/lib/eco.tcl flow/lib/extract.tcl flow/mcf_top/eco.tcl constraints/mcf_top.eco.sdc $(TOP_ROUTE_DEPS)
+$(TOP_DIR)/10_eco.odb: $(TOP_DIR)/10_droute.odb flow/lib/eco.tcl tools/hooks/hold.tcl flow/lib/extract.tcl flow/mcf_top/eco.tcl constraints/mcf_top.eco.sdc $(TOP_ROUTE_DEPS)
 	$(call run_top_stage,eco,10_eco,$(ROUTE_THREADS))
 
 $(TOP_DIR)/final.odb $(TOP_DIR)/final.def $(TOP_DIR)/final.v &: $(TOP_DIR)/10_eco.odb flow/lib/finish.tcl flow/lib/extract.tcl $(TOP_ROUTE_DEPS)
