@@ -87,6 +87,18 @@ detailed_placement
 # from here on.
 unset_dont_use [get_lib_cells $hold_cells]
 
+# ESTIMATE FROM THE EXTRACTION RULES
+# On the layers' unit resistance and capacitance the top's registers read
+# 0.10 ns later at the fast corner than extracted, against the stations'
+# views, which come from extracted wires, and hold repair padded 361 of the
+# combiner's landing registers for that offset (run 60). A level that sets
+# estimate_from_rules estimates from the rules that extraction reads, at
+# this stage and at global route.
+if {[info exists estimate_from_rules] && $estimate_from_rules} {
+    source tools/hooks/estimate.tcl
+}
+source tools/hooks/hold.tcl
+
 # CLOCK TREE
 estimate_parasitics -placement
 source tools/hooks/cts.tcl
@@ -132,7 +144,7 @@ if {[info exists sram_master]} {
     set sram_clocks [lmap pin $sram_clocks {expr {[get_property $pin lib_pin_name] in $sram_clock_pins ? $pin : [continue]}}]
     set_clock_uncertainty -hold [expr {0.05 + $sram_hold_margin}] $sram_clocks
 }
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin {*}$hold_tool_args
 if {[llength $sram_clocks]} {
     set_clock_uncertainty -hold 0.05 $sram_clocks
 }

@@ -6,6 +6,7 @@ set_propagated_clock [all_clocks]
 source flow/$::env(DESIGN_NAME)/route.tcl
 source flow/$::env(DESIGN_NAME)/eco.tcl
 source flow/lib/extract.tcl
+source tools/hooks/hold.tcl
 
 # REPORT
 proc eco_report {name} {
@@ -69,7 +70,7 @@ if {$repair_setup || $repair_hold || $repair_electrical || $clock_edits} {
         repair_timing -setup -setup_margin $eco_setup_margin -hold_margin $eco_hold_margin -skip_cell_moves
     }
     if {$repair_hold} {
-        repair_timing -hold -setup_margin $eco_setup_margin -hold_margin $eco_hold_margin -skip_cell_moves
+        repair_timing -hold -setup_margin $eco_setup_margin -hold_margin $eco_hold_margin -skip_cell_moves {*}$hold_tool_args
     }
     detailed_placement
     global_route -end_incremental

@@ -79,11 +79,12 @@ if {[catch {global_route -congestion_report_file $congestion -verbose} message]}
 # The estimate from the layers' unit resistance and capacitance put the
 # top's clock tree 0.44 ns late and 0.40 ns uneven at the fast corner, where
 # the routed wires gave 0.11 ns, and hold repair padded that (run 58). A
-# level that sets groute_estimate_from_rules estimates from the rules
-# that extraction reads.
-if {[info exists groute_estimate_from_rules] && $groute_estimate_from_rules} {
-    source tools/hooks/groute.tcl
+# level that sets estimate_from_rules estimates from the rules that
+# extraction reads.
+if {[info exists estimate_from_rules] && $estimate_from_rules} {
+    source tools/hooks/estimate.tcl
 }
+source tools/hooks/hold.tcl
 
 # PORT BUDGETS ON THE GLOBAL ROUTES
 # The port delays count from the register nearest the mean clock arrival,
@@ -121,7 +122,7 @@ if {[info exists sram_master]} {
 }
 estimate_parasitics -global_routing
 global_route -start_incremental
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin {*}$hold_tool_args
 detailed_placement
 global_route -end_incremental
 if {[llength $sram_clocks]} {

@@ -125,7 +125,19 @@ proc eco_clock_edits {} {
             }
         }
         if {$early} {
-            insert_buffer -buffer_cell $::clock_leaf_cell -load_pins [get_pins $names] \
+            # The leaf buffer takes the master of the leaf's driver, which
+            # the tree builder sized for the leaf's load. A sg13g2_buf_2 on
+            # two leaves of eight registers that a sg13g2_buf_8 had driven
+            # gave 207 ps of clock slew at the typical corner (run 60).
+            set cell $::clock_leaf_cell
+            set driver [get_pins -quiet -of_objects [get_nets $net] -filter "direction == output"]
+            if {[llength $driver] == 1} {
+                set master [get_property [get_cells -of_objects $driver] ref_name]
+                if {[string match sg13g2_buf_* $master]} {
+                    set cell $master
+                }
+            }
+            insert_buffer -buffer_cell $cell -load_pins [get_pins $names] \
                 -buffer_name clock_leaf_$count -net_name clock_leaf_$count
             incr count
             incr moved [llength $names]

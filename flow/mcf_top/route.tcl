@@ -7,7 +7,6 @@
 set layer_adjustments {Metal2 0.15 Metal3 0.15 Metal4 0.0 Metal5 0.0 TopMetal1 0.0}
 set setup_slack_min  -0.1                   ;# ns at global route, for detailed routing to start
 set groute_setup_margin 0.05                ;# setup repair on the global routes
-set groute_estimate_from_rules 1            ;# run 59
 
 # ANTENNAS
 set antenna_cell     sg13g2_antennanp

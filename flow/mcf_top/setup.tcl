@@ -124,3 +124,12 @@ for {set chain 0} {$chain < 8} {incr chain} {
 lappend scan_chain_plan {pclk scan_in[8] scan_out[8] {}}
 set scan_column_width 40.0
 set sync_first_stage  {*stage1*}
+
+# ESTIMATES AND HOLD REPAIR
+# The tree stage and global route estimate wires from the extraction rules,
+# since the layers' unit values put the top's clock tree late at the fast
+# corner against the stations' extracted views (runs 58 and 60). Hold repair
+# pads only the endpoints under the stage's margin, which the ECO then meets
+# on extracted wires (run 60).
+set estimate_from_rules 1
+set hold_missed_only    1
