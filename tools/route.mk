@@ -95,7 +95,7 @@ $(PNR_DIR)/mcf_station_final.png: $(STATION_DIR)/final.def flow/lib/picture.tcl
 # and its GDS takes the station's own layout for the four instances.
 TOP_DIR ?= $(PNR_DIR)/mcf_top
 TOP_PARTITION_DIR = $(STATION_DIR)/final
-TOP_ROUTE_DEPS = flow/mcf_top/setup.tcl flow/mcf_top/clock.tcl flow/mcf_top/route.tcl $(STATION_FINAL_VIEWS)
+TOP_ROUTE_DEPS = flow/mcf_top/setup.tcl flow/mcf_top/clock.tcl flow/mcf_top/route.tcl tools/hooks/trunk.tcl $(STATION_FINAL_VIEWS)
 
 # run_top_stage: stage script, stage name, threads
 define run_top_stage
