@@ -20,3 +20,14 @@ set droute_iterations 64
 # Decap cells break Metal1 spacing (M1.b) in the kit's deck, so the rows are
 # filled with plain fill cells alone.
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# STATION TRUNK
+# The input bus fills Metal2 and Metal4 in the west strip, and in run 57 the
+# router took the two halves of the station trunk different ways through it.
+# TopMetal1 there is less than a third used, so the trunk's nets keep to
+# TopMetal1 and Metal5, where each half can run straight from its driver.
+# They are also routed first, with a bound on their length, since the bus's
+# own TopMetal1 wires otherwise pushed the trunk's halves up to 90 um west.
+set trunk_layers Metal5-TopMetal1
+set trunk_length_margin 0.05                ;# share over the pins' half perimeter
+source tools/hooks/trunk.tcl
