@@ -4,7 +4,7 @@ Rhodizite-MCF integration notes
 These notes are for the team that places ``mcf_top`` in the chip. The ports
 and their behaviour are in the interface note, and the design plan gives the
 reasons behind the figures here. Every figure is from release 1.2, the
-station and the top of run 59, both built and signed off on the kit's own
+station of run 59 and the top of run 61, both built and signed off on the kit's own
 cell views (revision 0.1.4), unless stated.
 
 Views
@@ -84,14 +84,14 @@ the reference register:
 ============ ================== ================== ==================
 clock        slow_1p08V_125C    typ_1p20V_25C      fast_1p32V_m40C
 ============ ================== ================== ==================
-clk_core     2.8044, 2.4875 ns  1.8059, 1.5927 ns  1.2348, 1.0808 ns
-pclk         1.9511, 1.7257 ns  1.2798, 1.1257 ns  0.8830, 0.7767 ns
+clk_core     2.6670, 2.3431 ns  1.7586, 1.5396 ns  1.2320, 1.0845 ns
+pclk         1.4052, 1.2393 ns  0.9357, 0.8200 ns  0.6639, 0.5771 ns
 ============ ================== ================== ==================
 
 The table gives the late and early arrival of each reference register on the
-routed top of run 59, with the parasitics of the hand-off folder, as the
+routed top of run 61, with the parasitics of the hand-off folder, as the
 hand-off constraints print them. At the slow corner the hits therefore have
-an input delay of 6.8044 ns for setup and 2.4875 ns for hold.
+an input delay of 6.6670 ns for setup and 2.3431 ns for hold.
 
 These arrivals include the 5% derates, and they come from the flow's
 extraction in the hand-off folder, which gives clock nets more capacitance
@@ -101,7 +101,7 @@ arrivals under Clocks.
 ``make handoff-timing`` times every port of the top twice for each mode at
 the slow and fast corners: on the routed database with the committed
 constraints, and on the hand-off views alone (netlist, Liberty of the kit
-and of the partition, SPEF and the hand-off SDC). On run 59 the 947 timed
+and of the partition, SPEF and the hand-off SDC). On run 61 the 947 timed
 port paths of each mode agree within 0.1 ps at both corners once the
 common-path credit is taken out. The typical corner is not among the
 check's corners. It was timed once on the views of run 40
@@ -112,16 +112,17 @@ That credit is the one difference. With a reference register, the timer
 removes the pessimism of the clock path that an output's launching register
 shares with the reference register, and a plain number cannot carry that.
 The hand-off constraints are therefore more pessimistic at the outputs, by
-up to 0.197 ns at the slow corner and 0.095 ns at the fast corner (0.102 ns
-at the typical corner on run 40's views). The chip's capture register
+up to 0.179 ns at the slow corner and 0.049 ns at the fast corner on run 61
+(0.102 ns at the typical corner on run 40's views). The chip's capture register
 shares none of the block's clock tree, so we take the hand-off figures as
 the right ones. Inputs get no such credit and agree exactly. The top's ECO
 repairs output hold against a minimum output delay of -0.06 ns, so that the
 hand-off views meet hold without the credit: their worst port hold was
 +0.026 ns (trig_word[0], fast corner, run 54). In release 1.2 the trigger
-word leaves a gated register, and the hand-off views read -0.005 ns at
-trig_word[1] at the fast corner, where sign-off, with the credit, reads
-+0.083 ns of hold at the top (run 59).
+word leaves a gated register. On run 59 the hand-off views read -0.005 ns
+at trig_word[1] at the fast corner; on run 61 they read +0.004 ns at
+trig_word[59], where sign-off, with the credit, reads +0.040 ns of hold at
+the top. The credit at the fast corner is at most 0.049 ns on run 61.
 
 Timing views against the netlist
 --------------------------------
@@ -240,13 +241,13 @@ edges. Over a partition a strap is the partition's own and is covered by the
 TopMetal1 obstruction, so the chip's TopVia2 must land on the pin shapes.
 
 The static IR drop of 3% a rail is shared between the block and the chip.
-The block keeps 1.5% for itself (at most 0.099% in the top and 0.070% in a
+The block keeps 1.5% for itself (at most 0.095% in the top and 0.070% in a
 partition at sign-off, with ideal supplies on the TopMetal1 pins), and the
 chip's grid has the other 1.5% down to the block's pins.
 
-Power on the workload at sign-off is 65.58 mW for the whole block. Of that,
+Power on the workload at sign-off is 65.49 mW for the whole block. Of that,
 54.05 mW is the four partitions by their Liberty views (13.51 mW each at the
-partition's own sign-off) and 11.53 mW the top's own cells (run 59). The
+partition's own sign-off) and 11.44 mW the top's own cells (run 61). The
 design plan's Dynamic power section says what is gated.
 
 Clocks
@@ -254,43 +255,46 @@ Clocks
 
 clk_core runs at 100.20 MHz (9.98 ns) and pclk at 25 MHz, and the two are
 asynchronous. Each clock pin drives one sg13g2_buf_16 beside it, so the
-chip's clock driver sees 25.8 um of wire and 0.019 pF on clk_core and
-16.1 um and 0.017 pF on pclk at the slow corner, on sign-off's parasitics
-of run 54 (release 1.0: 1,339 um and 0.174 pF on clk_core, 242 um and 0.050 pF on
+chip's clock driver sees 19.4 um of wire and 0.018 pF on clk_core and
+18.7 um and 0.017 pF on pclk at the slow corner, on sign-off's parasitics
+of run 61 (release 1.0: 1,339 um and 0.174 pF on clk_core, 242 um and 0.050 pF on
 pclk). The block's own clock trees run from those buffers to the registers,
-and the chip sees their insertion delay. In the top, clk_core passes two
-buffers (sg13g2_buf_8) ahead of each station's clock pin, which bring the
-stations' mean arrival near that of the top's registers at both corners, and
-the ECO puts a buffer ahead of the early leaves of the top's tree, moves a
-late leaf beside its branch's driver, and can make smaller the drivers
-ahead of the registers that arrive first at the fast corner (none on run
-59). The figures below are the clock arrivals at the top's registers in run
-59 on sign-off's parasitics, without derates, the same in both modes. The skew is
+and the chip sees their insertion delay. In the top, clk_core reaches the
+four stations' clock pins through a trunk of its own, three sg13g2_buf_16
+drivers in a mirrored layout behind three sg13g2_buf_8 stages, which bring
+the stations' mean arrival near that of the top's registers at both corners
+(design plan, Clock distribution). The ECO puts a buffer ahead of the early
+leaves of the top's tree, moves a late leaf beside its branch's driver, and
+can make smaller the drivers ahead of the registers that arrive first at the
+fast corner (none on run 61). The figures below are the clock arrivals at
+the top's registers in run 61 on sign-off's parasitics, without derates, the
+same in both modes. The skew is
 the spread between the earliest and the latest register.
 
 =============== ======== ============= ======= ======== ======
 corner          clock    registers     mean    range    skew
 =============== ======== ============= ======= ======== ======
-slow_1p08V_125C clk_core 3261          2.652   2.578 to 0.165
-                                               2.742
-slow_1p08V_125C pclk     91            1.850   1.817 to 0.109
-                                               1.926
-fast_1p32V_m40C clk_core 3261          1.168   1.107 to 0.099
-                                               1.206
-fast_1p32V_m40C pclk     91            0.833   0.822 to 0.048
-                                               0.870
+slow_1p08V_125C clk_core 3261          2.511   2.459 to 0.124
+                                               2.583
+slow_1p08V_125C pclk     91            1.310   1.237 to 0.089
+                                               1.326
+fast_1p32V_m40C clk_core 3261          1.167   1.115 to 0.088
+                                               1.203
+fast_1p32V_m40C pclk     91            0.619   0.542 to 0.095
+                                               0.637
 =============== ======== ============= ======= ======== ======
 
 Times are in ns. The eight lockup latches that start the clk_core chains
 are not counted. The typical corner was not measured on these layouts.
 
 The partitions' registers sit behind their Liberty views in these figures.
-Counted flat with them, the project's clock report reads 2.578 to 2.859 ns at
-the slow corner and 1.107 to 1.229 ns at the fast corner, a skew of 0.281 ns
-and 0.123 ns against the design plan's targets of 0.30 ns and 0.15 ns. The
-top's mean arrival is 0.086 ns earlier (slow) and 0.016 ns earlier (fast)
-than the stations' mean. Sign-off's port skew, the spread at the registers
-next to the ports, is at most 0.088 ns.
+Counted flat with them, the project's clock report reads 2.459 to 2.730 ns at
+the slow corner and 1.085 to 1.203 ns at the fast corner, a skew of 0.272 ns
+and 0.118 ns against the design plan's targets of 0.30 ns and 0.15 ns. The
+top's mean arrival is 0.102 ns earlier (slow) and 0.042 ns later (fast)
+than the stations' mean, and the four stations' means lie within 14 ps
+(slow) and 8 ps (fast). Sign-off's port skew, the spread at the registers
+next to the ports, is at most 0.076 ns.
 
 Resets
 ------
@@ -393,14 +397,14 @@ corner) and 0.026 ns for hold (trig_word[0], fast corner).
 Sign-off's antenna check does not see the partitions' gates from the top. The
 top puts a diode beside every partition input and every gate a partition
 drives, and a stricter copy of the kit's antenna deck (``make
-antenna-strict``) finds no marker in the block's GDS of run 54 and 12 on its
+antenna-strict``) finds no marker in the block's GDS of run 61 and 12 on its
 bad case.
 
 Open
 ----
 
 - At the outputs the hand-off constraints are more pessimistic than the
-  committed ones by the common-path credit (up to 0.197 ns), as given under
+  committed ones by the common-path credit (up to 0.179 ns), as given under
   Constraints.
 - The abstract closes TopMetal1 over the whole outline, over the supply pin
   shapes too. No chip router has been tried on it.

@@ -81,16 +81,36 @@ sg13g2_buf_16 beside it, kept by dont_touch, that takes the pin's whole load,
 so that the chip's clock driver sees one buffer input and about 20 um of
 wire. Left to itself the tree builder had put the clk_core root in the
 middle channel, 1 mm from the pin (run 44). The tree builder takes clk_core
-from the root buffer into the west strip, where the trunk reaches the four stations'
-clock pins on their west edges and the west strip's registers, and through
-the middle channel to the east strip. It balances the top's registers
-against each station's timing view, whose largest clock tree path is the
+from the root buffer into the west strip, to the west strip's registers, and
+through the middle channel to the east strip.
+
+The four stations' clock pins, on their west edges, get a trunk of their
+own (run 61). Left to the tree builder they had hung on unlike nets, 24 to
+138 ps apart on the routed wires, and moved with any change to the tree
+stage (runs 54 and 60). The tree is built with the station pins on it, so
+that the top's own tree is the tree builder's, and the pins then leave it
+with the cells that drove only them. A sg13g2_buf_16 midway between the
+pins of stations 0 and 1 drives that pair, another midway between stations
+2 and 3 the other pair, and a third midway between those two drives both,
+from the clk_core root buffer. The script finds every position by query
+from the root net and the pins, fixes the drivers in one column of the west
+strip, mirrored about the head's row, and stops if the legs of one net
+differ by more than a row. The trunk's nets have a wiring rule of double
+width and spacing below TopMetal1, keep to Metal5 and TopMetal1, where the
+input bus leaves room, and are routed first within 5% of their pins' half
+perimeter. The four pins then arrive within 8 ps at the slow corner and
+4 ps at the fast one on the flow's extraction.
+
+The tree builder balances the top's registers against each station's timing view, whose largest clock tree path is the
 latest register inside the station (1.61 ns at the slow corner), so the top's
-registers come out 0.19 to 0.29 ns later than the stations' mean. The clock
-script of the top (flow/mcf_top/clock.tcl) then finds the stations' clock
-pins and the top's registers by query, measures that offset against the
-middle of the view's smallest and largest clock tree paths, and puts buffers
-ahead of every station's clock pin, a step at a time. The step must be
+registers come out 0.17 to 0.29 ns later than the stations' mean. The clock
+script of the top (flow/mcf_top/clock.tcl) then measures that offset against
+the view's clock tree paths, read at the slew that the station pins see, and
+puts equal stages ahead of the trunk or ahead of the top's tree, a step at a
+time, each kept where it lowers the larger flat skew over its target, or
+leaves it and lowers the larger offset over its target. A step may instead
+make one level of the trunk a size smaller, where the slew at the pins stays
+under 0.12 ns at the typical corner. The step must be
 small against the offset. A sg13g2_buf_2 on the station's 73 fF clock pin
 moved it 0.23 ns a step, and on run 42's layout that left the top's
 registers 0.06 ns before the stations' mean and the flat skew at 0.301 ns.
@@ -100,15 +120,17 @@ the top's scaled alike from slow to fast, and two steps chosen at the slow
 corner left the top within 0.04 ns of the stations at both corners (run
 44). On the 0.1.4 views the stations' tree keeps 0.465 of its slow delay at
 the fast corner and the top's registers 0.424, so the steps are chosen
-against both corners' offsets, each over its target, and a step goes in
-only where it lowers the larger of the two.
+against both corners, and the window that meets both flat skew targets is
+about one stage wide (run 61): the flat skew is 0.276 ns at the slow corner
+and 0.120 ns at the fast one on the flow's extraction, 24 and 30 ps under
+the targets.
 
 On the routed wires the top's tree reached the west strip about 0.14 ns
 before the east strip at the slow corner, which the tree builder's
 estimates had not shown (run 51). The top's ECO therefore measures every
-leaf clock net on the extracted wires, puts a sg13g2_buf_2 at the centre
-of the registers of each leaf that arrives early at both corners by more
-than half of what that buffer adds, and takes the station balance further
+leaf clock net on the extracted wires, puts a buffer of the leaf driver's
+size at the centre of the registers of each leaf that arrives early at both
+corners by more than half of what a sg13g2_buf_2 adds (run 60), and takes the station balance further
 there a measured step at a time (run 52). That left the flat skew at
 0.152 ns at the fast corner, because the top's earliest registers there, the
 gated entries of the readout merge and the accept buffer in the east strip,
@@ -118,7 +140,8 @@ one size smaller, a step at a time, each step timed on the extracted wires,
 while the top's latest register at the slow corner moves at most 0.02 ns and
 the clock pins stay under 0.12 ns of slew at the typical corner. The flat
 skew is then 0.259 ns at the slow corner and 0.145 ns at the fast one
-(run 54).
+(run 54). With the station trunk of run 61 the trim finds nothing to do, and
+the layout is the same with and without it.
 
 Clock gates are placed by their registers before the tree is built, where
 all of a gate's registers stand in one strip of the top, so that the gated
@@ -806,6 +829,14 @@ which the sweep found no cluster is not needed (24% of the windows of the
 workload), since no cell of that window's label map is valid. Port B could
 stay disabled in those slots while the slots stay reserved for the re-read,
 so that replay is served in the same cycles. It is not done in this release.
+
+The stations' clock pins are driven by a trunk of their own, matched wire
+and equal sg13g2_buf_16 drivers from the clk_core root buffer (Clock
+distribution, run 61), so that the gated and free branches inside each
+station see the same pin arrival at all four. The top's hold repair pads
+only the endpoints under its margin, on estimates from the extraction rules
+from the tree stage on (run 60): the top keeps 293 hold cells at 0.101 mW,
+where release 1.1 had 1,529 at 0.414 mW.
 
 Technology setup
 ----------------

@@ -85,6 +85,11 @@ run   level                        stage        WNS ns  TNS ns    hold ns   over
 55    mcf_top, fresh clone         sign-off     +0.939  0         +0.079    0        0      19,389      375,280
 59    mcf_station, clock gates     sign-off     +1.090  0         +0.082    0        0      22,317      457,833
 59    mcf_top, clock gates         sign-off     +0.314  0         +0.083    0        0      19,283      361,897
+60    mcf_top, hold repair         sign-off,    +0.754  0         +0.031    0        n/a    n/a         n/a
+      at its cause                 part
+61    mcf_station, same DEF, new   sign-off     +1.090  0         +0.082    0        0      22,317      457,833
+      GDS
+61    mcf_top, station trunk       sign-off     +1.595  0         +0.040    0        0      17,808      346,231
 ===== ============================ ============ ======= ========= ========= ======== ====== =========== ================
 
 Runs 33 (what the added cells are), 34 (the surviving mutants), 46 (the
@@ -95,4 +100,7 @@ top's hold cells come from) are scratch trials from run 54's placement, and
 their records give their figures. Runs 47 to 50 share one record,
 and runs 51 and 52 another.
 The station of run 50 is release 1.1's station, and runs 51, 52 and 54
-reuse it. Run 59 is release 1.2.
+reuse it. Run 60 ran sign-off's slack, electrical, clocks and power
+checks alone, and its clock report failed the flat skew; its record gives
+why. Run 61 is release 1.2, and its record also lists the trials of the
+station trunk, which are not rows.
