@@ -175,3 +175,20 @@ Open
 - The hit inputs keep about 250 hold cells for their port budget (run 60).
 - The typical corner's clock figures were not read beyond the slew at the
   station pins.
+
+Fresh clone and release runs
+----------------------------
+
+A fresh clone of bf05e08 (the design and flow of e4a7973 with this run's
+recorded figures), with an empty build folder and HOME, ran ``make signoff``
+in 56 minutes and exited 0 (runs/excerpts/61_fresh_clone.txt). Both DEFs
+came out byte for byte the same as this run's. The station signed off with
+30 checks and the top with 31, and every project check passed. We compared
+its figures with the README line by line: setup and hold at both levels and
+flat, the clock report at both corners, the hand-off port timing, the
+Liberty views, the reference comparisons, scan shift and the strict antenna
+check all read the same.
+
+``signoff run signoff/NAME.toml -j 8 --release`` then gave SIGNOFF PASS at
+both levels (mcf_station 30 checks, mcf_top 31), with signoff/pending
+empty (runs/excerpts/61_release.txt).
