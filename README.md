@@ -163,6 +163,10 @@ sign-off runs; repair buffers include the top's reset tree.
   common-path credit (up to 0.049 ns there); sign-off reads +0.040 ns of
   hold at the top.
 - The station's hold repair is unchanged (358 cells, run 59).
+- The drive include of the project's own benches (tests/mcf_drive.svh)
+  puts plan cycle f on the pins at the edge that the design and the model
+  take as frame cycle f - 1. The wrap bench plans one cycle late to allow
+  for it, and the other benches were not changed (run 59).
 - Sign-off's power takes the SRAMs at about half of the energy per access
   of their typical Liberty view, in both releases (run 56, an estimate from
   the typical view alone).
