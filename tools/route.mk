@@ -149,33 +149,36 @@ $(PNR_DIR)/mcf_top_final.png: $(TOP_DIR)/final.def flow/lib/picture.tcl
 # HAND-OFF
 # The top's own views for the chip, each corner and mode in a session of its
 # own, and the hand-off folder with GDS, LEF, Liberty, netlist, SPEF and
-# constraints. The functional views keep the corner's name alone.
-TOP_FINAL_VIEWS = $(addprefix $(TOP_DIR)/final/mcf_top,.lef _slow.lib _typ.lib _fast.lib)
-TOP_SHIFT_VIEWS = $(addprefix $(TOP_DIR)/final/mcf_top_shift,_slow.lib _typ.lib _fast.lib)
+# constraints. The functional views keep the corner's name alone. They are
+# made from the released top, which is the station mask ECO's layout.
+HANDOFF_TOP_DIR ?= $(PNR_DIR)/mcf_top_eco
+TOP_FINAL_VIEWS = $(addprefix $(HANDOFF_TOP_DIR)/final/mcf_top,.lef _slow.lib _typ.lib _fast.lib)
+TOP_SHIFT_VIEWS = $(addprefix $(HANDOFF_TOP_DIR)/final/mcf_top_shift,_slow.lib _typ.lib _fast.lib)
 HANDOFF_DIR ?= build/handoff
 
 # run_handoff_view: corner, mode
 define run_handoff_view
 	@echo "mcf_top: hand-off views at $(1), $(2) mode"
-	@mkdir -p $(TOP_DIR)/final
-	@$(call PNR_ENV,mcf_top) PARTITION_DIR=$(TOP_PARTITION_DIR) RC_RULES=$(RC_RULES) VIEW_CORNER=$(1) VIEW_MODE=$(2) \
-		REPORT_SDC_FILE=constraints/mcf_top.$(2).sdc VIEW_DIR=$(TOP_DIR)/final \
-		laypnr -threads $(STAGE_THREADS) -no_splash -exit -log $(TOP_DIR)/logs/handoff_view_$(2)_$(1).log flow/lib/handoff_views.tcl > /dev/null \
-		|| { tail -30 $(TOP_DIR)/logs/handoff_view_$(2)_$(1).log; exit 1; }
+	@mkdir -p $(HANDOFF_TOP_DIR)/final
+	@$(call PNR_ENV,mcf_top) RESULTS_DIR=$(HANDOFF_TOP_DIR) REPORTS_DIR=$(HANDOFF_TOP_DIR)/reports \
+		PARTITION_DIR=$(TOP_PARTITION_DIR) RC_RULES=$(RC_RULES) VIEW_CORNER=$(1) VIEW_MODE=$(2) \
+		REPORT_SDC_FILE=constraints/mcf_top.$(2).sdc VIEW_DIR=$(HANDOFF_TOP_DIR)/final \
+		laypnr -threads $(STAGE_THREADS) -no_splash -exit -log $(HANDOFF_TOP_DIR)/logs/handoff_view_$(2)_$(1).log flow/lib/handoff_views.tcl > /dev/null \
+		|| { tail -30 $(HANDOFF_TOP_DIR)/logs/handoff_view_$(2)_$(1).log; exit 1; }
 endef
 
-$(TOP_DIR)/final/mcf_top.lef $(TOP_DIR)/final/mcf_top_slow.lib &: $(TOP_DIR)/final.odb flow/lib/handoff_views.tcl
+$(HANDOFF_TOP_DIR)/final/mcf_top.lef $(HANDOFF_TOP_DIR)/final/mcf_top_slow.lib &: $(HANDOFF_TOP_DIR)/final.odb flow/lib/handoff_views.tcl
 	$(call run_handoff_view,slow,func)
 
-$(TOP_DIR)/final/mcf_top_typ.lib: $(TOP_DIR)/final.odb flow/lib/handoff_views.tcl
+$(HANDOFF_TOP_DIR)/final/mcf_top_typ.lib: $(HANDOFF_TOP_DIR)/final.odb flow/lib/handoff_views.tcl
 	$(call run_handoff_view,typ,func)
 
-$(TOP_DIR)/final/mcf_top_fast.lib: $(TOP_DIR)/final.odb flow/lib/handoff_views.tcl
+$(HANDOFF_TOP_DIR)/final/mcf_top_fast.lib: $(HANDOFF_TOP_DIR)/final.odb flow/lib/handoff_views.tcl
 	$(call run_handoff_view,fast,func)
 
 # A shift view reads the parasitics that the functional session of its
 # corner wrote.
-$(TOP_SHIFT_VIEWS): $(TOP_DIR)/final/mcf_top_shift_%.lib: $(TOP_DIR)/final/mcf_top_%.lib flow/lib/handoff_views.tcl constraints/mcf_top.shift.sdc
+$(TOP_SHIFT_VIEWS): $(HANDOFF_TOP_DIR)/final/mcf_top_shift_%.lib: $(HANDOFF_TOP_DIR)/final/mcf_top_%.lib flow/lib/handoff_views.tcl constraints/mcf_top.shift.sdc
 	$(call run_handoff_view,$*,shift)
 
 # HAND-OFF CONSTRAINTS
@@ -183,22 +186,22 @@ $(TOP_SHIFT_VIEWS): $(TOP_DIR)/final/mcf_top_shift_%.lib: $(TOP_DIR)/final/mcf_t
 # the committed constraints take from the clock tree stand as numbers.
 HANDOFF_MODES = func shift
 HANDOFF_CORNERS = slow typ fast
-HANDOFF_SDCS = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(TOP_DIR)/final/mcf_top_$(mode)_$(corner).sdc))
+HANDOFF_SDCS = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_TOP_DIR)/final/mcf_top_$(mode)_$(corner).sdc))
 
 # run_handoff_sdc: mode, corner
 define run_handoff_sdc
 	@echo "mcf_top: hand-off constraints, $(1) at $(2)"
 	@$(call PNR_ENV,mcf_top) HANDOFF_MODE=$(1) HANDOFF_CORNER=$(2) HANDOFF_SOURCE_SDC=constraints/mcf_top.$(1).sdc \
-		HANDOFF_SDC=$(TOP_DIR)/final/mcf_top_$(1)_$(2).sdc HANDOFF_DB=$(TOP_DIR)/final.odb \
-		HANDOFF_SPEF=$(TOP_DIR)/final/mcf_top_$(2).spef HANDOFF_PARTITION_LIB=$(TOP_PARTITION_DIR)/mcf_station_$(2).lib \
-		laypnr -threads $(STAGE_THREADS) -no_splash -exit -log $(TOP_DIR)/logs/handoff_sdc_$(1)_$(2).log scripts/handoff_sdc.tcl > /dev/null \
-		|| { tail -30 $(TOP_DIR)/logs/handoff_sdc_$(1)_$(2).log; exit 1; }
+		HANDOFF_SDC=$(HANDOFF_TOP_DIR)/final/mcf_top_$(1)_$(2).sdc HANDOFF_DB=$(HANDOFF_TOP_DIR)/final.odb \
+		HANDOFF_SPEF=$(HANDOFF_TOP_DIR)/final/mcf_top_$(2).spef HANDOFF_PARTITION_LIB=$(TOP_PARTITION_DIR)/mcf_station_$(2).lib \
+		laypnr -threads $(STAGE_THREADS) -no_splash -exit -log $(HANDOFF_TOP_DIR)/logs/handoff_sdc_$(1)_$(2).log scripts/handoff_sdc.tcl > /dev/null \
+		|| { tail -30 $(HANDOFF_TOP_DIR)/logs/handoff_sdc_$(1)_$(2).log; exit 1; }
 endef
 
-$(TOP_DIR)/final/mcf_top_func_%.sdc: $(TOP_DIR)/final/mcf_top_%.lib $(TOP_DIR)/final.odb constraints/mcf_top.func.sdc scripts/handoff_sdc.tcl
+$(HANDOFF_TOP_DIR)/final/mcf_top_func_%.sdc: $(HANDOFF_TOP_DIR)/final/mcf_top_%.lib $(HANDOFF_TOP_DIR)/final.odb constraints/mcf_top.func.sdc scripts/handoff_sdc.tcl
 	$(call run_handoff_sdc,func,$*)
 
-$(TOP_DIR)/final/mcf_top_shift_%.sdc: $(TOP_DIR)/final/mcf_top_%.lib $(TOP_DIR)/final.odb constraints/mcf_top.shift.sdc scripts/handoff_sdc.tcl
+$(HANDOFF_TOP_DIR)/final/mcf_top_shift_%.sdc: $(HANDOFF_TOP_DIR)/final/mcf_top_%.lib $(HANDOFF_TOP_DIR)/final.odb constraints/mcf_top.shift.sdc scripts/handoff_sdc.tcl
 	$(call run_handoff_sdc,shift,$*)
 
 # HAND-OFF CHECKS
@@ -223,10 +226,10 @@ handoff-timing: scripts/port_slacks.tcl scripts/compare_port_slacks.py
 		run=$(HANDOFF_CHECK_DIR)/$${mode}_$$corner; \
 		for view in mcf_top.v mcf_top_$$corner.spef mcf_station_$$corner.lib mcf_top_$${mode}_$$corner.sdc; do \
 			test -s $(HANDOFF_DIR)/$$view || { echo "missing $(HANDOFF_DIR)/$$view"; status=1; }; done; \
-		test -s $(TOP_DIR)/final.odb || { echo "missing $(TOP_DIR)/final.odb"; status=1; }; \
+		test -s $(HANDOFF_TOP_DIR)/final.odb || { echo "missing $(HANDOFF_TOP_DIR)/final.odb"; status=1; }; \
 		test $$status = 0 || break 2; \
 		$(call PNR_ENV,mcf_top) PORT_CORNER=$$corner PORT_PARTITION_LIB=$(TOP_PARTITION_DIR)/mcf_station_$$corner.lib \
-			PORT_SPEF=$(HANDOFF_DIR)/mcf_top_$$corner.spef PORT_SESSION=committed PORT_DB=$(TOP_DIR)/final.odb \
+			PORT_SPEF=$(HANDOFF_DIR)/mcf_top_$$corner.spef PORT_SESSION=committed PORT_DB=$(HANDOFF_TOP_DIR)/final.odb \
 			PORT_SDC=constraints/mcf_top.$$mode.sdc PORT_TABLE=$$run.committed.tsv \
 			laypnr -threads $(STAGE_THREADS) -no_splash -exit -log $$run.committed.log scripts/port_slacks.tcl > /dev/null 2>&1 \
 			|| { tail -20 $$run.committed.log; status=1; continue; }; \
@@ -272,13 +275,13 @@ liberty-views: scripts/view_wrapper.py scripts/view_slacks.tcl scripts/compare_v
 	done; done; exit $$status
 
 .PHONY: handoff
-handoff: $(TOP_DIR)/final.gds $(TOP_DIR)/final.v $(TOP_FINAL_VIEWS) $(TOP_SHIFT_VIEWS) $(STATION_FINAL_VIEWS) $(HANDOFF_SDCS)
+handoff: $(HANDOFF_TOP_DIR)/final.gds $(HANDOFF_TOP_DIR)/final.v $(TOP_FINAL_VIEWS) $(TOP_SHIFT_VIEWS) $(STATION_FINAL_VIEWS) $(HANDOFF_SDCS)
 	rm -rf $(HANDOFF_DIR)
 	mkdir -p $(HANDOFF_DIR)
-	cp $(TOP_DIR)/final.gds $(HANDOFF_DIR)/mcf_top.gds
-	cp $(TOP_DIR)/final.v $(HANDOFF_DIR)/mcf_top.v
+	cp $(HANDOFF_TOP_DIR)/final.gds $(HANDOFF_DIR)/mcf_top.gds
+	cp $(HANDOFF_TOP_DIR)/final.v $(HANDOFF_DIR)/mcf_top.v
 	cp $(STATION_DIR)/final.v $(HANDOFF_DIR)/mcf_station.v
-	cp $(TOP_FINAL_VIEWS) $(TOP_SHIFT_VIEWS) $(TOP_DIR)/final/mcf_top_*.spef $(STATION_DIR)/final/mcf_station_*.spef $(HANDOFF_DIR)/
+	cp $(TOP_FINAL_VIEWS) $(TOP_SHIFT_VIEWS) $(HANDOFF_TOP_DIR)/final/mcf_top_*.spef $(STATION_DIR)/final/mcf_station_*.spef $(HANDOFF_DIR)/
 	cp $(filter %.lib,$(STATION_FINAL_VIEWS)) $(HANDOFF_SDCS) $(HANDOFF_DIR)/
 	python3 scripts/check_handoff.py $(HANDOFF_DIR) --interface doc/interface.rst \
 		--layer-map $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.map

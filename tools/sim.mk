@@ -7,9 +7,14 @@ SIM_IHP_MODELS = $(SIM_KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_1024x32_c2_bm_bist
 	$(SIM_KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
 SIM_CELLS = $(SIM_KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v $(SIM_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v
 SIM_SKY_MODELS = $(SIM_SKY)/sky130_sram_macros/verilog/sky130_sram_2kbyte_1rw1r_32x512_8.v
-SIM_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/mcf_top.json"))["files"]))')
-SIM_RUNS = $(shell python3 -c 'import json; print(" ".join(p.replace(" ", ",") for p in json.load(open("designs/mcf_top.json"))["bench"]["plusargs"]))')
-TB_FILES = tb/mcf_model.sv tb/mcf_tb.sv
+# The sources under test: the Makefile names the released design's
+SIM_DESIGN ?= designs/mcf_top.json
+RTL_SRC ?= rtl
+TB_SRC ?= tb
+TEST_SRC ?= tests
+SIM_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(SIM_DESIGN)"))["files"]))')
+SIM_RUNS = $(shell python3 -c 'import json; print(" ".join(p.replace(" ", ",") for p in json.load(open("$(SIM_DESIGN)"))["bench"]["plusargs"]))')
+TB_FILES = $(TB_SRC)/mcf_model.sv $(TB_SRC)/mcf_tb.sv
 TEST ?= workload
 SEED ?= 1
 PERIOD_NS ?= 9.98
@@ -22,7 +27,7 @@ SIM_VERDICT = $(SIM_LAST) | grep -qx 'BENCH PASS' || { grep -E 'MISMATCH|FAIL|mi
 
 .PHONY: sim sim-bench sim-hitlist sim-model
 
-$(SIM_DIR)/mcf_tb.f: designs/mcf_top.json tools/sim.mk
+$(SIM_DIR)/mcf_tb.f: $(SIM_DESIGN) tools/sim.mk
 	mkdir -p $(@D)
 	printf '%s\n' $(TB_FILES) $(SIM_RTL) $(SIM_IHP_MODELS) $(SIM_CELLS) > $@
 
@@ -49,17 +54,17 @@ sim-bench: $(SIM_DIR)/verilator/Vmcf_tb
 # Read timing of the hit-list wrapper in both builds
 sim-hitlist:
 	mkdir -p $(SIM_DIR)
-	$(SIM) sim tb/hitlist_ram_tb.sv rtl/ihp/hitlist_ram.v $(SIM_IHP_MODELS) --top hitlist_ram_tb \
+	$(SIM) sim $(TB_SRC)/hitlist_ram_tb.sv rtl/ihp/hitlist_ram.v $(SIM_IHP_MODELS) --top hitlist_ram_tb \
 		+latency=$(HITLIST_LATENCY) +period_ns=$(PERIOD_NS) > $(SIM_DIR)/hitlist_ihp.log 2>&1 || true
 	@$(call SIM_VERDICT,$(SIM_DIR)/hitlist_ihp.log)
-	$(SIM) sim tb/hitlist_ram_tb.sv rtl/sky130/hitlist_ram.v $(SIM_SKY_MODELS) --top hitlist_ram_tb \
+	$(SIM) sim $(TB_SRC)/hitlist_ram_tb.sv rtl/sky130/hitlist_ram.v $(SIM_SKY_MODELS) --top hitlist_ram_tb \
 		+latency=$(HITLIST_LATENCY) +period_ns=$(PERIOD_NS) > $(SIM_DIR)/hitlist_sky130.log 2>&1 || true
 	@$(call SIM_VERDICT,$(SIM_DIR)/hitlist_sky130.log)
 
 # Hand-worked cases of the reference model alone
 sim-model:
 	mkdir -p $(SIM_DIR)
-	$(SIM) sim tb/mcf_model.sv tb/mcf_model_check.sv --top mcf_model_check > $(SIM_DIR)/model_check.log 2>&1 || true
+	$(SIM) sim $(TB_SRC)/mcf_model.sv $(TB_SRC)/mcf_model_check.sv --top mcf_model_check > $(SIM_DIR)/model_check.log 2>&1 || true
 	@tail -1 $(SIM_DIR)/model_check.log | grep -qx 'MODEL CHECK PASS' || { cat $(SIM_DIR)/model_check.log; exit 1; }
 
 # PORT CHECKS
@@ -75,11 +80,11 @@ PORT_RTL = $(if $(PORT_MUTANT),$(addprefix $(PORT_DIR)/,$(SIM_RTL)),$(SIM_RTL))
 
 # Each mutant removes the term that clears a register in the cycle after its
 # valid beat
-PORT_FILE_records = rtl/station_records.v
+PORT_FILE_records = $(RTL_SRC)/station_records.v
 PORT_EDIT_records = s/(first_beat || second_beat || rec_valid)/(first_beat || second_beat)/
-PORT_FILE_replay = rtl/station_replay.v
+PORT_FILE_replay = $(RTL_SRC)/station_replay.v
 PORT_EDIT_replay = s/(dequeue || replay_valid)/(dequeue)/
-PORT_FILE_word = rtl/top_combiner.v
+PORT_FILE_word = $(RTL_SRC)/top_combiner.v
 PORT_EDIT_word = s/(word_due || trig_valid)/(word_due)/
 
 .PHONY: port-checks
@@ -93,17 +98,18 @@ endif
 # Every run of the bench list with the port checker bound into the design. A
 # run passes with the bench's verdict, the checker's as its last line and a
 # clean exit of the simulator.
-port-checks: tests/port_checks.sv $(TB_FILES) $(SIM_RTL)
+port-checks: $(TEST_SRC)/port_checks.sv $(TB_FILES) $(SIM_RTL)
 	rm -rf $(PORT_DIR)
 	mkdir -p $(PORT_DIR)
 ifneq ($(PORT_MUTANT),)
-	cp -r rtl $(PORT_DIR)/rtl
+	mkdir -p $(dir $(PORT_DIR)/$(RTL_SRC))
+	cp -r $(RTL_SRC) $(PORT_DIR)/$(RTL_SRC)
 	sed -i '$(PORT_EDIT_$(PORT_MUTANT))' $(PORT_DIR)/$(PORT_FILE_$(PORT_MUTANT))
 	@diff $(PORT_FILE_$(PORT_MUTANT)) $(PORT_DIR)/$(PORT_FILE_$(PORT_MUTANT)) || true
 	@changed=$$(diff $(PORT_FILE_$(PORT_MUTANT)) $(PORT_DIR)/$(PORT_FILE_$(PORT_MUTANT)) | grep -c '^>'); \
 		test $$changed -eq 1 || { echo "mutant $(PORT_MUTANT) changed $$changed lines, 1 expected"; exit 1; }
 endif
-	printf '%s\n' $(TB_FILES) $(PORT_RTL) $(SIM_IHP_MODELS) $(SIM_CELLS) tests/port_checks.sv > $(PORT_DIR)/port_checks.f
+	printf '%s\n' $(TB_FILES) $(PORT_RTL) $(SIM_IHP_MODELS) $(SIM_CELLS) $(TEST_SRC)/port_checks.sv > $(PORT_DIR)/port_checks.f
 	@status=0; for run in $(SIM_RUNS); do \
 		log=$(PORT_DIR)/$$(echo $$run | tr -d '+' | tr ',=' '__').log; \
 		seed=$$(echo $$run | sed -n 's/.*seed=\([0-9]*\).*/\1/p'); \
@@ -127,9 +133,9 @@ WRAP_MUTANT ?=
 WRAP_ARGS ?=
 WRAP_DIR = $(if $(WRAP_MUTANT),$(SIM_DIR)/wrap_mutant/$(WRAP_MUTANT),$(SIM_DIR)/wrap)
 WRAP_RTL = $(if $(WRAP_MUTANT),$(addprefix $(WRAP_DIR)/,$(SIM_RTL)),$(SIM_RTL))
-WRAP_FILE_label = rtl/station_sweep.v
+WRAP_FILE_label = $(RTL_SRC)/station_sweep.v
 WRAP_EDIT_label = s/end else if (label_step) begin/end else if (1'b1) begin/
-WRAP_FILE_member = rtl/station_sweep.v
+WRAP_FILE_member = $(RTL_SRC)/station_sweep.v
 WRAP_EDIT_member = s/if (member\[2\] && member\[3\])/if (1'b1)/
 
 .PHONY: sim-wrap
@@ -142,18 +148,19 @@ endif
 
 # Clusters closed only by the wrap step, against the model and words worked
 # out by hand. A run passes with a clean exit and BENCH PASS as its last line.
-sim-wrap: tests/wrap_clusters_tb.sv tests/mcf_drive.svh $(TB_FILES) $(SIM_RTL)
+sim-wrap: $(TEST_SRC)/wrap_clusters_tb.sv $(TEST_SRC)/mcf_drive.svh $(TB_FILES) $(SIM_RTL)
 	rm -rf $(WRAP_DIR)
 	mkdir -p $(WRAP_DIR)
 ifneq ($(WRAP_MUTANT),)
-	cp -r rtl $(WRAP_DIR)/rtl
+	mkdir -p $(dir $(WRAP_DIR)/$(RTL_SRC))
+	cp -r $(RTL_SRC) $(WRAP_DIR)/$(RTL_SRC)
 	sed -i "$(WRAP_EDIT_$(WRAP_MUTANT))" $(WRAP_DIR)/$(WRAP_FILE_$(WRAP_MUTANT))
 	@diff $(WRAP_FILE_$(WRAP_MUTANT)) $(WRAP_DIR)/$(WRAP_FILE_$(WRAP_MUTANT)) || true
-	@changed=$$(diff -r rtl $(WRAP_DIR)/rtl | grep -c '^>'); \
+	@changed=$$(diff -r $(RTL_SRC) $(WRAP_DIR)/$(RTL_SRC) | grep -c '^>'); \
 		test $$changed -eq 1 || { echo "mutant $(WRAP_MUTANT) changed $$changed lines, 1 expected"; exit 1; }
 endif
-	printf '%s\n' $(TB_FILES) tests/wrap_clusters_tb.sv $(WRAP_RTL) $(SIM_IHP_MODELS) $(SIM_CELLS) > $(WRAP_DIR)/wrap_clusters_tb.f
-	$(SIM) sim -Itests -f $(WRAP_DIR)/wrap_clusters_tb.f --top wrap_clusters_tb -nospecify --seed $(SEED) \
+	printf '%s\n' $(TB_FILES) $(TEST_SRC)/wrap_clusters_tb.sv $(WRAP_RTL) $(SIM_IHP_MODELS) $(SIM_CELLS) > $(WRAP_DIR)/wrap_clusters_tb.f
+	$(SIM) sim -I$(TEST_SRC) -f $(WRAP_DIR)/wrap_clusters_tb.f --top wrap_clusters_tb -nospecify --seed $(SEED) \
 		+period_ns=$(PERIOD_NS) $(WRAP_ARGS) > $(WRAP_DIR)/wrap_clusters.log 2>&1 \
 		|| { grep -e MISMATCH -e 'BENCH FAIL' $(WRAP_DIR)/wrap_clusters.log | cut -c1-160 | head -20; exit 1; }
 	@grep -e 'trigger words checked' -e 'readout hits checked' $(WRAP_DIR)/wrap_clusters.log

@@ -143,3 +143,40 @@ eq-top: $(SYNTH_DIR)/mcf_top/synth.v tools/eqcheck/job.yaml.in tools/eqcheck/str
 	echo "control_rule: off" >> $(EQ_DIR)/mcf_top/job.yaml
 	cd $$(realpath $(EQ_DIR)/mcf_top) && $(EQCHECK) --config job.yaml > eqcheck.out 2>&1; \
 		status=$$?; tail -3 eqcheck.out; echo "equivalence exit $$status"; exit $$status
+
+# SURVIVING STATION MUTANTS
+# Mutants 94 and 105 of the station's mutation check change registers only in
+# states that the reset never reaches, so no bench catches them. Each is a
+# patch in tests/cases applied to a copy of the RTL, synthesized as the
+# station is, and proved equal to the station's RTL from a reset of
+# rst_core_n held for 4 cycles. Bad input that must make it fail:
+#   make eq-mutants EQ_MUTANTS=mutant_30_all     phi_hi of a wrap group in every slot
+EQ_MUTANTS ?= mutant_94 mutant_105
+EQ_MUTANT_DIR = $(EQ_DIR)/mutants
+
+.PHONY: eq-mutants
+eq-mutants: tools/eqcheck/job.yaml.in tools/eqcheck/strip_ports.tcl $(KIT_OUTPUTS) $(STATION_SOURCES)
+	rm -rf $(EQ_MUTANT_DIR)
+	mkdir -p $(EQ_MUTANT_DIR)/ref
+	$(SYNTH) ref --top mcf_station $(addprefix --lib ,$(EQ_IHP_LIBS)) --remove-port scan_out \
+		--findings $(EQ_MUTANT_DIR)/ref/ref.findings -o $(EQ_MUTANT_DIR)/ref/ref.v $(STATION_SOURCES) \
+		> $(EQ_MUTANT_DIR)/ref.log 2>&1 || { tail -20 $(EQ_MUTANT_DIR)/ref.log; exit 1; }
+	@status=0; for mutant in $(EQ_MUTANTS); do \
+		dir=$(EQ_MUTANT_DIR)/$$mutant; \
+		mkdir -p $$dir/synth $$dir/eq/in; \
+		cp -r rtl $$dir/rtl; \
+		patch -d $$dir -p1 --quiet < tests/cases/$$mutant.patch || { status=1; continue; }; \
+		$(SYNTH_IHP_ENV) SYNTH_TOP=mcf_station SYNTH_OUT=$$dir/synth SYNTH_RESETS=rst_core_n \
+			SYNTH_SOURCES="$(addprefix $$dir/,$(STATION_SOURCES))" SYNTH_SDC=constraints/mcf_station.flow.sdc \
+			$(SYNTH) tools/synth.tcl > $$dir/synth/synth.log 2>&1 || { tail -20 $$dir/synth/synth.log; status=1; continue; }; \
+		cp $(EQ_MUTANT_DIR)/ref/ref.* $$dir/eq/in/; \
+		tclsh tools/eqcheck/strip_ports.tcl $$dir/synth/synth.v $$dir/eq/in/net.v mcf_station scan_out; \
+		cp -rL $$dir/synth/stages $$dir/eq/in/stages; \
+		sed -e "s|@TOP@|mcf_station|" -e "s|@CLOCKS@|'clk_core'|" -e "s|@CONSTANTS@|scan_en: 0, test_mode: 0|" \
+			-e "s|@BUDGET@|1200|" -e "s|@THREADS@|$(THREADS)|" -e "s|@LIBS@|$(foreach lib,$(EQ_IHP_LIBS),'$(lib)',)|" -e "s|,\]|]|" \
+			-e "s|^mode: replace|mode: reset\nreset: {rst_core_n: 0}\nreset_cycles: 4|" \
+			tools/eqcheck/job.yaml.in > $$dir/eq/job.yaml; \
+		( cd $$(realpath $$dir/eq) && $(EQCHECK) --config job.yaml > eqcheck.out 2>&1 ); \
+		result=$$?; echo "$$mutant: equivalence exit $$result"; tail -2 $$dir/eq/eqcheck.out | cut -c1-200; \
+		test $$result = 0 || status=1; \
+	done; exit $$status

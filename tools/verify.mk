@@ -5,6 +5,7 @@
 #   make four-state FOUR_STATE_ARGS=+skip_resets                        never asserts either reset
 #   make compare-ref COMPARE_ARGS=+flip_trigger=5                       inverts a bit of the reference's sixth trigger word
 #   make compare-ref REF_NETLIST=build/ref/mcf_top.sky130.v             compares with a reference built from older RTL
+#   make compare-ref-mask REF_NETLIST=build/ref/release-1.0/mcf_top.sky130.v   a reference without the register
 #   make compare-ref-1.0 COMPARE_FLIP='trig_word[5]'                    inverts one output bit of a copy of the routed top
 #   make flat-timing FLAT_TOP=build/pnr/mcf_top/7_place.v FLAT_PROPAGATED=1   propagates clocks through a top without its tree
 #   make clock-report CLOCK_STATION_DB=build/pnr/mcf_station/7_place.odb   measures the station before its tree
@@ -13,21 +14,24 @@ VERIFY_DIR = build/verify
 VERIFY_CELLS = $(SIM_CELLS) $(SIM_IHP_MODELS)
 VERIFY_SKY_CELLS = $(SIM_SKY)/sky130_fd_sc_hd/verilog/primitives.v $(SIM_SKY)/sky130_fd_sc_hd/verilog/sky130_fd_sc_hd.v \
 	$(SIM_SKY_MODELS)
-VERIFY_BENCH = tb/mcf_model.sv tb/mcf_tb.sv tests/mcf_drive.svh
+VERIFY_BENCH = $(TB_SRC)/mcf_model.sv $(TB_SRC)/mcf_tb.sv $(TEST_SRC)/mcf_drive.svh
 VERIFY_VERDICT = grep -v -e ': warning: ' -e '^poppy: ' $(1) | tail -1 | grep -qx '$(2)' || { grep -v ': warning: ' $(1) | tail -25; exit 1; }
 
 # Netlists, databases and reports of the flow are read as they stand and
 # never rebuilt from here, so a check fails at once where one is missing.
 VERIFY_INPUTS = @for file in $(1); do test -f $$file || { echo "missing $$file"; exit 1; }; done
 
+# The released top's layout and synthesis: the Makefile names them
+RELEASED_TOP_DIR ?= build/pnr/mcf_top
+RELEASED_SYNTH ?= $(SYNTH_DIR)/mcf_top/synth.v
 STATION_FINAL = build/pnr/mcf_station/final.v
 TOP_STAGES = 7_place 8_cts 9_groute 10_droute final
-TOP_LATEST = $(or $(lastword $(wildcard $(TOP_STAGES:%=build/pnr/mcf_top/%.v))),build/pnr/mcf_top/final.v)
+TOP_LATEST = $(or $(lastword $(wildcard $(TOP_STAGES:%=$(RELEASED_TOP_DIR)/%.v))),$(RELEASED_TOP_DIR)/final.v)
 STATION_CHAINS = build/pnr/mcf_station/reports/scan_chains.rpt
-TOP_CHAINS = build/pnr/mcf_top/reports/scan_chains.rpt
+TOP_CHAINS = $(RELEASED_TOP_DIR)/reports/scan_chains.rpt
 
-.PHONY: verify scan-shift-station scan-shift-top four-state compare-ref compare-ref-1.0 flat-timing clock-report
-verify: scan-shift-station scan-shift-top four-state compare-ref compare-ref-1.0 flat-timing clock-report
+.PHONY: verify scan-shift-station scan-shift-top four-state compare-ref compare-ref-mask compare-ref-1.0 flat-timing clock-report
+verify: scan-shift-station scan-shift-top four-state compare-ref compare-ref-mask compare-ref-1.0 flat-timing clock-report
 
 # SCAN SHIFT
 
@@ -35,20 +39,20 @@ SCAN_ARGS ?=
 SCAN_CUT ?=
 SCAN_STATION = $(if $(SCAN_CUT),$(VERIFY_DIR)/scan_station/cut.v,$(STATION_FINAL))
 
-scan-shift-station: tests/scan_shift_tb.sv
+scan-shift-station: $(TEST_SRC)/scan_shift_tb.sv
 	$(call VERIFY_INPUTS,$(STATION_FINAL) $(STATION_CHAINS))
 	mkdir -p $(VERIFY_DIR)/scan_station
 	$(if $(SCAN_CUT),python3 scripts/cut_scan_link.py $(STATION_FINAL) $(SCAN_STATION) $(SCAN_CUT))
-	$(SIM) sim tests/scan_shift_tb.sv $(SCAN_STATION) $(VERIFY_CELLS) --top scan_shift_tb -nospecify --threads $(THREADS) \
+	$(SIM) sim $(TEST_SRC)/scan_shift_tb.sv $(SCAN_STATION) $(VERIFY_CELLS) --top scan_shift_tb -nospecify --threads $(THREADS) \
 		$$(python3 scripts/scan_lengths.py $(STATION_CHAINS)) $(SCAN_ARGS) > $(VERIFY_DIR)/scan_station/shift.log 2>&1 || true
 	@grep -E '^chain|compared' $(VERIFY_DIR)/scan_station/shift.log
 	@$(call VERIFY_VERDICT,$(VERIFY_DIR)/scan_station/shift.log,SCAN PASS)
 
-scan-shift-top: tests/scan_shift_tb.sv
+scan-shift-top: $(TEST_SRC)/scan_shift_tb.sv
 	$(call VERIFY_INPUTS,$(TOP_LATEST) $(STATION_FINAL) $(STATION_CHAINS) $(TOP_CHAINS))
 	mkdir -p $(VERIFY_DIR)/scan_top
 	$(if $(SCAN_CUT),python3 scripts/cut_scan_link.py $(TOP_LATEST) $(VERIFY_DIR)/scan_top/cut.v $(SCAN_CUT))
-	$(SIM) sim +define+SCAN_TOP tests/scan_shift_tb.sv $(if $(SCAN_CUT),$(VERIFY_DIR)/scan_top/cut.v,$(TOP_LATEST)) \
+	$(SIM) sim +define+SCAN_TOP $(TEST_SRC)/scan_shift_tb.sv $(if $(SCAN_CUT),$(VERIFY_DIR)/scan_top/cut.v,$(TOP_LATEST)) \
 		$(STATION_FINAL) $(VERIFY_CELLS) --top scan_shift_tb -nospecify --threads $(THREADS) \
 		$$(python3 scripts/scan_lengths.py $(STATION_CHAINS) $(TOP_CHAINS)) $(SCAN_ARGS) > $(VERIFY_DIR)/scan_top/shift.log 2>&1 || true
 	@grep -E '^chain|compared' $(VERIFY_DIR)/scan_top/shift.log
@@ -57,16 +61,16 @@ scan-shift-top: tests/scan_shift_tb.sv
 # FOUR-STATE RESET CHECK
 
 FOUR_STATE_ARGS ?=
-FOUR_STATE_NETLISTS = $(SYNTH_DIR)/mcf_top/synth.v $(SYNTH_DIR)/mcf_station/synth.v
+FOUR_STATE_NETLISTS = $(RELEASED_SYNTH) $(SYNTH_DIR)/mcf_station/synth.v
 
-four-state: tests/four_state_tb.sv $(VERIFY_BENCH) $(SIM_RTL)
+four-state: $(TEST_SRC)/four_state_tb.sv $(VERIFY_BENCH) $(SIM_RTL)
 	$(call VERIFY_INPUTS,$(FOUR_STATE_NETLISTS))
 	mkdir -p $(VERIFY_DIR)/four_state
-	$(SIM) sim -Itests $(VERIFY_BENCH:%.svh=) tests/four_state_tb.sv $(SIM_RTL) $(VERIFY_CELLS) --top four_state_tb \
+	$(SIM) sim -I$(TEST_SRC) $(VERIFY_BENCH:%.svh=) $(TEST_SRC)/four_state_tb.sv $(SIM_RTL) $(VERIFY_CELLS) --top four_state_tb \
 		-nospecify $(FOUR_STATE_ARGS) > $(VERIFY_DIR)/four_state/rtl.log 2>&1 || true
 	@echo "RTL: $$(grep 'cycles checked' $(VERIFY_DIR)/four_state/rtl.log)"
 	@$(call VERIFY_VERDICT,$(VERIFY_DIR)/four_state/rtl.log,FOUR-STATE PASS)
-	$(SIM) sim -Itests $(VERIFY_BENCH:%.svh=) tests/four_state_tb.sv $(FOUR_STATE_NETLISTS) $(VERIFY_CELLS) --top four_state_tb \
+	$(SIM) sim -I$(TEST_SRC) $(VERIFY_BENCH:%.svh=) $(TEST_SRC)/four_state_tb.sv $(FOUR_STATE_NETLISTS) $(VERIFY_CELLS) --top four_state_tb \
 		-nospecify --threads $(THREADS) $(FOUR_STATE_ARGS) > $(VERIFY_DIR)/four_state/synth.log 2>&1 || true
 	@echo "synthesized: $$(grep 'cycles checked' $(VERIFY_DIR)/four_state/synth.log)"
 	@$(call VERIFY_VERDICT,$(VERIFY_DIR)/four_state/synth.log,FOUR-STATE PASS)
@@ -90,6 +94,12 @@ $(VERIFY_DIR)/ref/mcf_top.sky130.v: $(REF_DIR)/mcf_top.sky130.v
 compare-ref: $(filter $(VERIFY_DIR)/%,$(REF_NETLIST))
 compare-ref: COMPARE_REFERENCE = $(REF_NETLIST)
 compare-ref: COMPARE_LOGS = $(VERIFY_DIR)/compare
+# compare-ref-mask writes STATION_MASK = 2 in both designs before the
+# workload, so that station 1 takes no part in the match.
+compare-ref-mask: $(filter $(VERIFY_DIR)/%,$(REF_NETLIST))
+compare-ref-mask: COMPARE_REFERENCE = $(REF_NETLIST)
+compare-ref-mask: COMPARE_LOGS = $(VERIFY_DIR)/compare-mask
+compare-ref-mask: COMPARE_ARGS += +mask=2
 compare-ref-1.0: $(RELEASE_DIR)/mcf_top.sky130.v
 compare-ref-1.0: COMPARE_REFERENCE = $(RELEASE_DIR)/mcf_top.sky130.v
 compare-ref-1.0: COMPARE_LOGS = $(VERIFY_DIR)/$(if $(COMPARE_FLIP),compare-flip,compare-1.0)
@@ -97,15 +107,15 @@ compare-ref-1.0: COMPARE_FLIPPED = $(if $(COMPARE_FLIP),$(VERIFY_DIR)/compare-fl
 
 # The reference's own modules get a prefix so that both designs stand side
 # by side, and its SRAMs are taken through the sampling shell.
-compare-ref compare-ref-1.0: tests/compare_ref_tb.sv tests/sky130_sram_sampled.v $(VERIFY_BENCH)
+compare-ref compare-ref-mask compare-ref-1.0: $(TEST_SRC)/compare_ref_tb.sv $(TEST_SRC)/sky130_sram_sampled.v $(VERIFY_BENCH)
 	$(call VERIFY_INPUTS,$(COMPARE_REFERENCE) $(COMPARE_TOP) $(COMPARE_STATION))
 	mkdir -p $(COMPARE_LOGS)
 	$(if $(COMPARE_FLIPPED),python3 scripts/flip_output_bit.py $(COMPARE_TOP) $(COMPARE_FLIPPED) '$(COMPARE_FLIP)')
 	python3 scripts/prefix_netlist.py $(COMPARE_REFERENCE) $(COMPARE_LOGS)/reference.v --prefix ref_ \
 		--map sky130_sram_2kbyte_1rw1r_32x512_8=sky130_sram_sampled
-	$(SIM) sim -Itests +define+FUNCTIONAL +define+UNIT_DELAY= $(VERIFY_BENCH:%.svh=) tests/compare_ref_tb.sv \
+	$(SIM) sim -I$(TEST_SRC) +define+FUNCTIONAL +define+UNIT_DELAY= $(VERIFY_BENCH:%.svh=) $(TEST_SRC)/compare_ref_tb.sv \
 		$(or $(COMPARE_FLIPPED),$(COMPARE_TOP)) $(COMPARE_STATION) $(VERIFY_CELLS) \
-		$(COMPARE_LOGS)/reference.v tests/sky130_sram_sampled.v $(VERIFY_SKY_CELLS) \
+		$(COMPARE_LOGS)/reference.v $(TEST_SRC)/sky130_sram_sampled.v $(VERIFY_SKY_CELLS) \
 		--top compare_ref_tb -nospecify --threads $(THREADS) $(COMPARE_ARGS) > $(COMPARE_LOGS)/compare.log 2>&1 || true
 	@grep -E -A2 '^FIRST DIFFERENCE|cycles compared' $(COMPARE_LOGS)/compare.log
 	@$(call VERIFY_VERDICT,$(COMPARE_LOGS)/compare.log,COMPARE PASS)
@@ -144,7 +154,7 @@ flat-timing: scripts/flat_timing.tcl
 # CLOCK REPORT
 
 CLOCK_STATION_DB ?= build/pnr/mcf_station/final.odb
-CLOCK_TOP_DB ?= $(or $(lastword $(wildcard $(TOP_STAGES:%=build/pnr/mcf_top/%.odb))),build/pnr/mcf_top/final.odb)
+CLOCK_TOP_DB ?= $(or $(lastword $(wildcard $(TOP_STAGES:%=$(RELEASED_TOP_DIR)/%.odb))),$(RELEASED_TOP_DIR)/final.odb)
 CLOCK_CORNERS = slow fast
 
 # Each level and the flat top at the slow and the fast corner, on sign-off's
