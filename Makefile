@@ -3,8 +3,25 @@
 .PHONY: all
 all: place-station place-top
 
--include tools/*.mk
+# RELEASED DESIGN
+# Release 1.3 is release 1.2's frozen design with the station mask ECO. Its
+# RTL and bench are the patch in eco/ applied to a copy of the sources, and
+# its top is the ECO's layout, so the checks of the function, the hand-off
+# views and the routed top read those.
+RELEASED_TOP_DIR = build/pnr/mcf_top_eco
+RELEASED_SYNTH = build/eco/synth/mcf_top/synth.v
+HANDOFF_TOP_DIR = $(RELEASED_TOP_DIR)
+SIM_DESIGN = designs/mcf_top_eco.json
+RTL_SRC = build/eco/src/rtl
+TB_SRC = build/eco/src/tb
+TEST_SRC = build/eco/src/tests
+REF_SOURCES = $(addprefix build/eco/src/,$(TOP_RTL) $(STATION_RTL) rtl/sync_cell.v rtl/sky130/hitlist_ram.v rtl/sky130/clock_gate.v)
+
+-include $(filter-out tools/eco.mk,$(wildcard tools/*.mk))
 -include flow/*.mk
+
+# The ECO's stages build on every level's own, so they are read last.
+include tools/eco.mk
 
 # CONTINUOUS INTEGRATION
 
@@ -28,11 +45,11 @@ ci-early-top: place-top
 	signoff run signoff/mcf_top.toml --early build/pnr/mcf_top/7_place.def -D station_views=build/pnr/mcf_station --out $(CI_DIR)/early_top
 
 # SIGN-OFF
-# Every level from the RTL to GDS, the whole sign-off run of each (the
-# station first, since the top's levels check reads its run), then the
-# hand-off views and the project's own checks. Each check runs even when one
+# Every level from the RTL to GDS, the station mask ECO on the top, the whole
+# sign-off run of each (the station first, since the top's levels check reads
+# its run), then the hand-off views and the project's own checks. Each check runs even when one
 # before it fails, and the target fails if any did.
-SIGNOFF_CHECKS = antenna-strict handoff handoff-timing liberty-views sim-hitlist port-checks sim-wrap check-kit verify
+SIGNOFF_CHECKS = check-start eq-mutants mutants-eco antenna-strict handoff handoff-timing liberty-views sim-hitlist port-checks sim-wrap check-kit verify eco-paths
 
 .PHONY: signoff signoff-station signoff-top
 signoff: signoff-station signoff-top
@@ -40,17 +57,20 @@ signoff: signoff-station signoff-top
 		$(MAKE) --no-print-directory $$check || { echo "CHECK FAILED: $$check"; status=1; }; \
 	done; exit $$status
 
-signoff-station: finish-station
+# The frozen checks compare each level with release 1.2 as its commit builds
+# it, and the top is signed off as the station mask ECO left it.
+signoff-station: finish-station release-1.2
 	signoff run signoff/mcf_station.toml -j 8
 
-signoff-top: signoff-station finish-top
+signoff-top: signoff-station eco-top release-1.2 eco-sources
 	signoff run signoff/mcf_top.toml -j 8
 
 # The pictures in doc/images are the routed levels' pictures, scaled to 600
 # pixels wide by ImageMagick.
 .PHONY: doc-images
-doc-images: $(PNR_DIR)/mcf_top_final.png $(PNR_DIR)/mcf_station_final.png
-	convert -resize 600x $(PNR_DIR)/mcf_top_final.png doc/images/mcf_top.png
+doc-images: $(PNR_DIR)/mcf_top_eco_final.png $(PNR_DIR)/mcf_station_final.png $(PNR_DIR)/mcf_top_eco_cells.png
+	convert -resize 600x $(PNR_DIR)/mcf_top_eco_final.png doc/images/mcf_top.png
+	convert -resize 600x $(PNR_DIR)/mcf_top_eco_cells.png doc/images/mcf_top_eco_cells.png
 	convert -resize 600x $(PNR_DIR)/mcf_station_final.png doc/images/mcf_station.png
 
 # STRICT ANTENNA CHECK
@@ -63,7 +83,7 @@ ANTENNA_DIR = build/verify/antenna
 KIT_DECK_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
 
 .PHONY: antenna-strict
-antenna-strict: $(PNR_DIR)/mcf_top/final.gds scripts/strict_antenna_deck.py scripts/antenna_bad_case.py scripts/count_markers.py
+antenna-strict: $(RELEASED_TOP_DIR)/final.gds scripts/strict_antenna_deck.py scripts/antenna_bad_case.py scripts/count_markers.py
 	rm -rf $(ANTENNA_DIR)
 	mkdir -p $(ANTENNA_DIR)
 	python3 scripts/strict_antenna_deck.py $(KIT_DECK_DIR) $(ANTENNA_DIR)/strict.drc
@@ -71,7 +91,7 @@ antenna-strict: $(PNR_DIR)/mcf_top/final.gds scripts/strict_antenna_deck.py scri
 	klayout -b -r $(ANTENNA_DIR)/strict.drc -rd input=$(abspath $(ANTENNA_DIR)/bad.gds) -rd topcell=antenna_bad \
 		-rd report=$(abspath $(ANTENNA_DIR)/bad.lyrdb) > $(ANTENNA_DIR)/bad.log 2>&1
 	python3 scripts/count_markers.py $(ANTENNA_DIR)/bad.lyrdb some "bad case"
-	klayout -b -r $(ANTENNA_DIR)/strict.drc -rd input=$(abspath $(PNR_DIR)/mcf_top/final.gds) -rd topcell=mcf_top \
+	klayout -b -r $(ANTENNA_DIR)/strict.drc -rd input=$(abspath $(RELEASED_TOP_DIR)/final.gds) -rd topcell=mcf_top \
 		-rd report=$(abspath $(ANTENNA_DIR)/mcf_top.lyrdb) > $(ANTENNA_DIR)/mcf_top.log 2>&1
 	python3 scripts/count_markers.py $(ANTENNA_DIR)/mcf_top.lyrdb zero mcf_top
 	@echo "ANTENNA STRICT PASS"
@@ -105,3 +125,19 @@ check-kit: $(KIT_OUTPUTS) scripts/check_kit.py $(KIT_SIGNOFF_CONFIGS)
 	grep 'DIFF *LEF:' $(KIT_CHECK_DIR)/platform_views.log
 	grep 'DIFF *Liberty slow cells' $(KIT_CHECK_DIR)/platform_views.log
 	python3 scripts/check_kit.py $(KIT_DIR) $(KIT_SIGNOFF_CONFIGS)
+
+# ECO MUTANTS
+# Sign-off's mutants check drawn over the modules that the station mask
+# changes alone: a copy of the top's configuration keeps every other module
+# free of mutants. The extra bench counts here, as it does outside a release.
+ECO_MUTANT_MODULES = top_regfile top_combiner
+ECO_KEPT_MODULES = $(filter-out $(ECO_MUTANT_MODULES),$(basename $(notdir $(TOP_SOURCES))))
+
+.PHONY: mutants-eco
+mutants-eco: $(ECO_STAMP)
+	mkdir -p build/eco/mutants
+	{ echo 'include = ["signoff/mcf_top.toml"]'; \
+	  for module in $(ECO_KEPT_MODULES); do \
+		printf '[[mutants.keep]]\nmodule = "%s"\nreason = "not changed by the station mask"\n' $$module; done; \
+	} > build/eco/mutants/mcf_top_mask.toml
+	signoff run build/eco/mutants/mcf_top_mask.toml --only mutants -j 8 --out build/eco/mutants/run

@@ -8,6 +8,15 @@ the plan and were settled in the specification before the RTL was written.
 The last column names the test or run that covers the finding, and says so
 where that test does not exist yet.
 
+Findings R19 to R25 come from the review of the station mask of release 1.3
+(interface note, Station mask). The reviewer was given the requirements, the
+plan and the proposal (the register, its crossing into clk_core through the
+bridge handshake, the mask at the combiner's landing registers and the point
+at which a window takes it), worked the cases below on the changed RTL with a
+bench of its own, and had no part in the proposal. R25 came from writing the
+reference model. The ECO was scripted after the review and takes R22 and R23
+into account.
+
 Findings R14 to R18 come from the review of the clock gating of release 1.2
 (design plan, Dynamic power). The reviewer was given the requirements, the
 plan, the proposed gates and the power breakdown of run 56, worked the cases
@@ -114,6 +123,41 @@ changed it afterwards. The cases below the table showed no fault.
      - minor
      - The plan's list of gated groups points to Dynamic power. read_data stays free, since the wrapper's ports are fixed by its own testbench.
      - design plan, Test and clock gating; ``make sim-hitlist``
+   * - R19
+     - The bench run ``registers`` on the changed RTL read 0x014 as an unmapped address and failed with "read of 014: pslverr 0, expected 1".
+     - medium
+     - The reference model and the bench know STATION_MASK (4 bits, reset 0, values 0 to 15, refused from 16), and 0x038 takes 0x014's place as an unmapped address. The change is part of the ECO's patch.
+     - ``registers``
+   * - R20
+     - At STATION_MASK 0 the block is not cycle for cycle as release 1.2 at the APB port, since a read of 0x014, or a write of 0 to 15, ends without apb_pslverr on release 1.3 and with it on release 1.2 and the production part. A sky130 reference from release 1.2's RTL would differ from the IHP netlist in more than the wrappers.
+     - medium
+     - The interface note states the exception and that a read of 0x014 tells the parts apart. Both builds take the patch, so the sky130 reference is synthesized from the changed RTL.
+     - ``make compare-ref`` at mask 0 and with a station masked, ``make compare-ref-1.0`` at mask 0
+   * - R21
+     - No bench run wrote an accepted value to STATION_MASK, so an RTL that ignores the mask, or takes it at slot 5, passed all 12 runs.
+     - medium
+     - Five mask runs, and masked traffic in the main bench. Two deliberate faults hold the bench and equivalence to the mask.
+     - ``mask_each``, ``mask_many``, ``mask_change``, ``mask_core_reset``, ``mask_bridge_reset``; sign-off faults
+   * - R22
+     - Placing the new cells and routing their nets adds no buffers. The nets from the bridge's write data in the west strip to the mask in the east strip, and the read select from request_address, are about 2.6 mm long, about 0.45 pF against the 300 fF limit.
+     - medium
+     - The ECO routes its nets, extracts the whole top and repairs slew, capacitance, setup and hold on new and touched nets before it routes them again. A new bit of an existing register (request_legal[3]) stands beside that register's bits.
+     - sign-off electrical and slack of the ECO's layout
+   * - R23
+     - Scan: the chain lengths that the scan shift bench takes would not count the new flops, a neighbour by the response registers can be a pclk flop of chain 8, and the proposal counted 11 chains where the top has 9 (11 with the station's 2).
+     - low
+     - Each new flop goes into the chain ahead of the nearest start register on the free clk_core, and the ECO writes the chain report with the new lengths.
+     - ``make scan-shift-top`` on the ECO's netlist
+   * - R24
+     - The change was made in place in rtl/, so make would no longer rebuild the frozen design's database.
+     - low
+     - The RTL and bench change is a patch in eco/ that make applies to a copy of the sources, and both levels hold a [frozen] section with release 1.2 as its commit builds it as the start.
+     - ``make check-start``, sign-off frozen
+   * - R25
+     - The edge at which a write lands inside its transfer is not specified, and a transfer spans about 36 core edges, so a copy of the RTL that takes the mask one to four edges before n + 46 passes every run.
+     - low
+     - None at the ports. The mask point is stated in the interface note and shown by the review's own bench, which is not part of the project.
+     - none (listed as open)
 
 Cases of the release 1.2 review that showed no fault, each worked on the
 RTL and on simulation copies with the gates, 12 bench runs and two more
@@ -133,3 +177,20 @@ random seeds with every port equal to release 1.1 in every cycle:
 - lane_data of a lane whose only hit is illegal;
 - the enables' own timing at the slow corner (at least 2.08 ns of slack on
   release 1.1's paths into them).
+
+Cases of the release 1.3 review that showed no fault, worked on the changed
+RTL with the review's own bench:
+
+- a write landing in each of the 20 slots of a window: a write that lands at
+  edge n + 45 applies to window w and one at n + 46 from window w + 1, and
+  both record beats of a window see one mask;
+- masks 0001, 0010, 0100, 1000, 1011, 1110 and 1111 against runs with the
+  masked stations' cluster hits removed, 101 windows each: every field of
+  every word equal, excess and illegal as the router gives them;
+- the multiplicity with a station out: a four-station group gives
+  multiplicity 3 and class 5, three stations masked give class 1, and four
+  give class 0 with zero fields;
+- read-back, refused writes of 16 and 0xFFFFFFF3, the byte address 0x015,
+  presetn alone with a mask set, a write during rst_n, rst_n with a mask set
+  and writes that start 2 to 8 pclk cycles after rst_n rises;
+- window 0 after a core reset, whose mask point is edge R + 67.

@@ -266,34 +266,73 @@ of 0x101 is out of range.
 Register map
 ~~~~~~~~~~~~
 
-====== =========== ==== ======== =============================================
-offset name        bits reset    meaning
-====== =========== ==== ======== =============================================
-0x000  ID          32   4D434631 read only
-0x004  THRESHOLD   3    2        dense threshold, hits in a cell, 1 to 7
-0x008  LATENCY     6    20       level-1 latency in windows, 8 to 32
-0x00C  SPREAD      7    8        widest time spread of a narrow group
-0x010  WINDOW      16   0        window of the latest sampled inputs, wraps
-0x020  EXCESS0     16   0        hits dropped by the router, station 0
-0x024  EXCESS1     16   0        station 1
-0x028  EXCESS2     16   0        station 2
-0x02C  EXCESS3     16   0        station 3
-0x030  ILLEGAL     16   0        hits dropped for phi above 35
-0x040  SLOTOVF0    16   0        components that found no free slot, station 0
-0x044  SLOTOVF1    16   0        station 1
-0x048  SLOTOVF2    16   0        station 2
-0x04C  SLOTOVF3    16   0        station 3
-0x050  LISTOVF0    16   0        hits binned but not stored, station 0
-0x054  LISTOVF1    16   0        station 1
-0x058  LISTOVF2    16   0        station 2
-0x05C  LISTOVF3    16   0        station 3
-0x060  L1ADROP     16   0        accepts dropped for a full queue
-0x064  L1AOOR      16   0        accepts answered out of range
-0x068  TRUNCATED   16   0        events stopped by the age guard
-====== =========== ==== ======== =============================================
+====== ============ ==== ======== =============================================
+offset name         bits reset    meaning
+====== ============ ==== ======== =============================================
+0x000  ID           32   4D434631 read only
+0x004  THRESHOLD    3    2        dense threshold, hits in a cell, 1 to 7
+0x008  LATENCY      6    20       level-1 latency in windows, 8 to 32
+0x00C  SPREAD       7    8        widest time spread of a narrow group
+0x010  WINDOW       16   0        window of the latest sampled inputs, wraps
+0x014  STATION_MASK 4    0        bit k takes station k out of the match, 0 to 15
+0x020  EXCESS0      16   0        hits dropped by the router, station 0
+0x024  EXCESS1      16   0        station 1
+0x028  EXCESS2      16   0        station 2
+0x02C  EXCESS3      16   0        station 3
+0x030  ILLEGAL      16   0        hits dropped for phi above 35
+0x040  SLOTOVF0     16   0        components that found no free slot, station 0
+0x044  SLOTOVF1     16   0        station 1
+0x048  SLOTOVF2     16   0        station 2
+0x04C  SLOTOVF3     16   0        station 3
+0x050  LISTOVF0     16   0        hits binned but not stored, station 0
+0x054  LISTOVF1     16   0        station 1
+0x058  LISTOVF2     16   0        station 2
+0x05C  LISTOVF3     16   0        station 3
+0x060  L1ADROP      16   0        accepts dropped for a full queue
+0x064  L1AOOR       16   0        accepts answered out of range
+0x068  TRUNCATED    16   0        events stopped by the age guard
+====== ============ ==== ======== =============================================
 
 Unused bits read 0. The counters at 0x020 to 0x068 saturate at 65535, and a
 write of any value clears one. WINDOW is read only.
+
+Station mask
+~~~~~~~~~~~~
+
+STATION_MASK (0x014) takes stations whose
+chambers are off out of the cluster match. Its bit k set masks station k.
+The trigger word of a window is then the word that the block gives when the
+masked stations found no cluster in that window: they take no part in the
+group, the multiplicity, the stations field, the clusters count (bits 9:6)
+and the overflow field (bits 5:2, so a masked station's bit is 0 even when it
+ran out of slots). The window, excess and illegal fields, the hit lists, the
+replay, the readout stream and every counter are unchanged by the mask, so
+SLOTOVF and LISTOVF still count a masked station.
+
+The combiner takes the mask once a window. Let n be the edge at which slot
+19 of window w is sampled. The trigger word of window w uses the value that
+STATION_MASK holds before edge n + 46, 10 edges before the word's trig_valid
+is sampled. A write that lands at edge n + 45 or earlier applies from window
+w on, and one that lands at n + 46 or later from window w + 1. A window whose
+edge n + 46 has passed keeps the mask that it took, whatever is written
+after. Like every configuration write, a STATION_MASK write lands at one edge
+inside its transfer, which edge is not specified, but it lands at least 4
+pclk cycles before the cycle in which apb_pready is high, since the
+acknowledge of the landing passes two pclk flops and the bridge waits three
+more edges before it raises apb_pready.
+
+A read of STATION_MASK returns the value last written, not the copy that the
+combiner took. Values of 16 or more are out of range, so a write of 0x10 ends
+with apb_pslverr and changes nothing. rst_n clears STATION_MASK and the
+combiner's copy, so the first windows after a core reset are unmasked until a
+write lands. presetn alone leaves both as they are.
+
+Release 1.2 and the production sky130 part have no register at 0x014. There
+a read ends with apb_pslverr and returns 0, and a write ends with
+apb_pslverr and changes nothing. A read of 0x014 tells the parts apart: it
+ends without apb_pslverr only on a part with the station mask. With
+STATION_MASK at 0 the parts give the same trigger words and readout, cycle
+for cycle.
 
 Reset
 -----
@@ -370,6 +409,16 @@ Register file
    * - SPREAD write and the classification of a window
      - A window uses the value held when its word is classified.
      - ``registers``
+   * - STATION_MASK write and a window's trigger word
+     - A window uses the value held before the edge 10 cycles ahead of its
+       trig_valid, so a write that lands later takes effect from the next
+       window. Both record beats of a window see the same mask.
+     - ``mask_change`` (writes moved one cycle at a time over the mask
+       point, and writes in the middle of a window)
+   * - STATION_MASK with one, three or four stations masked
+     - The trigger word is the word of the same window without the masked
+       stations' clusters.
+     - ``mask_each``, ``mask_many``
    * - LATENCY write while accepts are queued
      - An accept keeps the check made with the LATENCY held when it was
        sampled.
@@ -524,6 +573,16 @@ cycle after it ends. The two resets together are not tested.
      - As under Reset.
      - ``reset_apb``, ``core_reset`` (a read in the first pclk cycle, in
        traffic)
+   * - rst_n in traffic with STATION_MASK set
+     - STATION_MASK and the combiner's copy return to 0, so the words after
+       the release are unmasked. A read or a write of STATION_MASK in the
+       first pclk cycle after the release behaves as under Reset.
+     - ``mask_core_reset``
+   * - presetn in traffic with STATION_MASK set
+     - The mask is kept and the words stay masked. A read or a write of
+       STATION_MASK in the first pclk cycle after presetn rises completes
+       normally.
+     - ``mask_bridge_reset``
    * - presetn during an APB transfer, with hits and accepts running
      - The transfer is cut off and may or may not have taken effect. The
        core keeps its configuration and counters, and the trigger words and

@@ -437,6 +437,17 @@ Only candidates take part, so a second cluster of a station never joins a
 group. The choice needs 6 pairwise matches and a comparison of 4 groups,
 which fits the six combiner cycles.
 
+From release 1.3 the register STATION_MASK takes stations out of the match
+(interface note, Station mask). The combiner copies it once a window, one
+slot ahead of the first record beat, and a masked station's beats land with
+their valid flag cleared. Both beats of a window therefore see one mask, and
+everything behind the landing registers treats a masked station as one that
+sent no record. The mask register stands in the register file, written
+through the bridge like the other configuration, and its read bypasses the
+value stage, since it stands beside the response registers. The change was
+made by ECO on release 1.2's routed top (run 62), and its RTL is the patch in
+eco/ on release 1.2's RTL.
+
 Accept queue and readout merge
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 

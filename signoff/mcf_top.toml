@@ -1,5 +1,5 @@
 include = "signoff/mcf_top.limits.toml"
-design = "designs/mcf_top.json"
+design = "designs/mcf_top_eco.json"
 patience = 3
 
 # The routed station's views; the early check of a placed top takes the
@@ -7,10 +7,48 @@ patience = 3
 [vars]
 station_views = "build/pnr/mcf_station/final"
 
+# Release 1.3 is release 1.2's routed top with the station mask ECO: the
+# changed RTL and bench are the patch in eco/ applied to a copy of the
+# sources (make eco-sources), and the layout is the ECO's.
 [files]
-synth = "build/synth/mcf_top/synth.v"
-def = "build/pnr/mcf_top/final.def"
-gds = "build/pnr/mcf_top/final.gds"
+synth = "build/eco/synth/mcf_top/synth.v"
+def = "build/pnr/mcf_top_eco/final.def"
+gds = "build/pnr/mcf_top_eco/final.gds"
+
+[frozen]
+start = "build/release-1.2/tree/build/pnr/mcf_top/final.def"
+keep = ["ports", "placement", "pins", "pin_order", "outline"]
+reason = "the station mask ECO adds cells in free sites and moves, sizes or removes no start cell"
+
+# The station mask runs. The main bench holds the twelve runs that sign-off
+# allows, so these stand apart.
+[[extra_bench]]
+top = "mcf_tb"
+files = ["build/eco/src/tb/mcf_model.sv", "build/eco/src/tb/mcf_tb.sv"]
+plusargs = ["+test=mask_each", "+test=mask_many", "+test=mask_change", "+test=mask_core_reset", "+test=mask_bridge_reset"]
+
+# ECO targets: release 1.2's power on the workload within 1%, and the
+# specification's trigger latency
+[[goal]]
+figure = "power_mw"
+min = 64.84
+max = 66.14
+
+[[goal]]
+figure = "bench_trigger_latency"
+max = 58
+
+# Deliberate faults: the combiner ignoring the mask must fail the bench, and
+# a mask gate of the ECO's netlist with one input tied off must fail
+# equivalence with the changed synthesis.
+[[fault]]
+patch = "tests/faults/mask_ignored.patch"
+fails = "bench"
+
+[[fault]]
+name = "mask_gate_tied"
+build = "python3 scripts/tie_mask_gate.py build/pnr/mcf_top_eco/final.def"
+fails = "equiv"
 
 # The installed kit's own cell views, the same files that the flow's setup
 # reads (make check-kit compares them)
