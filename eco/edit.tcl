@@ -353,9 +353,10 @@ dict for {name inst} $new_insts {
 # that shares the signal in the resynthesized netlist, on a net with room
 # under the fanout limit, so that it hangs on an existing leaf of the tree.
 # Most clock leaves already drive the limit of 8 sinks, so where the nearest
-# leaf is full the new registers get a leaf buffer of their own, of the same
-# cell as that leaf's, on the same branch.
+# leaf is full the new registers get a leaf buffer of their own on the same
+# branch, beside that leaf's buffer.
 set fanout_limit 8
+set new_leaf_cell sg13g2_buf_4
 set new_leaves {}
 set leaf_count 0
 proc input_loads {net} {
@@ -423,12 +424,26 @@ proc clock_leaf {inst like} {
             return $net
         }
     }
+    # Leaves with room near the register, else branches with room above the
+    # nearest full leaves. A branch that takes a new leaf grows by a pin and
+    # its wire, which makes its other leaves later (about 30 ps at the fast
+    # corner on the top's latest branch), so among the branches of full
+    # leaves within twice the nearest one's distance the one whose leaves
+    # arrive earliest is taken.
+    set branches {}
+    set nearest ""
     foreach item [lrange [nearest_any $inst CLK $like] 0 40] {
         lassign $item distance other
         set leaf [pin_net $other CLK]
         if {[input_loads $leaf] < $::fanout_limit} {
             puts [format "edit: %s/CLK from %s (%s), %.1f um" [$inst getName] [$leaf getName] [$other getName] [expr {$distance / double($::dbu)}]]
             return $leaf
+        }
+        if {$nearest eq ""} {
+            set nearest $distance
+        }
+        if {$distance > 2 * $nearest} {
+            break
         }
         set driver [driver_of $leaf]
         if {$driver eq ""} {
@@ -440,13 +455,34 @@ proc clock_leaf {inst like} {
             continue
         }
         set branch [$input getNet]
-        if {[input_loads $branch] >= $::fanout_limit} {
+        if {[input_loads $branch] >= $::fanout_limit || [dict exists $branches [$branch getName]]} {
             continue
         }
+        set latest 0.0
+        foreach load [$branch getITerms] {
+            if {![$load isInputSignal]} {
+                continue
+            }
+            set output [get_pins -quiet -of_objects [get_cells [[$load getInst] getName]] -filter "direction == output"]
+            if {[llength $output]} {
+                set arrival [get_property [lindex $output 0] arrival_max_rise]
+                if {[string is double -strict $arrival]} {
+                    set latest [expr {max($latest, $arrival)}]
+                }
+            }
+        }
+        dict set branches [$branch getName] [list $latest $branch $buffer $driver $leaf]
+    }
+    if {[dict size $branches]} {
+        set choice [lindex [lsort -real -index 0 [dict values $branches]] 0]
+        lassign $choice latest branch buffer driver leaf
         incr ::leaf_count
         set name eco_clock_leaf_$::leaf_count
-        set new [odb::dbInst_create $::block [$buffer getMaster] $name]
-        $new setLocation {*}[$inst getLocation]
+        # The new leaf buffer stands beside the full leaf's buffer, so that
+        # the branch gains a pin and little wire, and it is a small cell, so
+        # that the branch's slew stays near what it was.
+        set new [odb::dbInst_create $::block [$::db findMaster $::new_leaf_cell] $name]
+        $new setLocation {*}[$buffer getLocation]
         $new setPlacementStatus PLACED
         set net [odb::dbNet_create $::block ${name}_net]
         $net setSigType CLOCK
@@ -455,8 +491,8 @@ proc clock_leaf {inst like} {
         dict set ::new_insts $name $new
         dict set ::new_leaves $name [list $net $x $y]
         touch $branch
-        puts [format "edit: %s/CLK from the new leaf %s on %s, beside %s (%s full)" [$inst getName] $name \
-            [$branch getName] [$buffer getName] [$leaf getName]]
+        puts [format "edit: %s/CLK from the new leaf %s on %s, beside %s (%s full), of %d branches the earliest (%.3f ns)" \
+            [$inst getName] $name [$branch getName] [$buffer getName] [$leaf getName] [dict size $branches] $latest]
         return $net
     }
     error "edit: no clock leaf or branch with room for [$inst getName]"
