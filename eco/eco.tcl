@@ -124,6 +124,61 @@ if {$electrical || $repair_setup || $repair_hold} {
     set rerouted [reroute]
     puts "eco: $rerouted nets routed again after the repair"
 }
+# The routed wires of a long new net can still break the slew limit at the
+# slow corner by a few ps where the first repair met it on its estimate
+# (run 62: 2.517 ns against 2.507 ns), and an electrical repair alone then
+# cost setup (-0.099 ns). So the repair runs again on the extracted wires,
+# electrical with a wider margin and setup and hold as before, until the
+# extracted layout meets all three or three rounds have run.
+set electrical_margin_again 20              ;# percent under the slew and capacitance limits
+for {set round 1} {$round <= 3} {incr round} {
+    extract_corners $::env(RESULTS_DIR)/12_repair
+    read_sdc $::env(REPORT_SDC_FILE)
+    set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] + [sta::max_fanout_violation_count]}]
+    set repair_setup [expr {[worst_slack_all max] < $eco_setup_margin}]
+    set repair_hold  [expr {[worst_slack_all min] < $eco_hold_margin}]
+    puts [format "eco: round %d on the extracted wires: %d slew, capacitance and fanout violations, setup %.3f ns, hold %.3f ns" \
+        $round $electrical [worst_slack_all max] [worst_slack_all min]]
+    if {!$electrical && !$repair_setup && !$repair_hold} {
+        break
+    }
+    set held_insts {}
+    foreach inst [$block getInsts] {
+        if {![dict exists $new_insts [$inst getName]]} {
+            lappend held_insts [$inst getName]
+        }
+    }
+    set held_nets {}
+    foreach net [$block getNets] {
+        if {![dict exists $touched [$net getName]] && [$net getSigType] ni {POWER GROUND}} {
+            lappend held_nets [$net getName]
+        }
+    }
+    set_dont_touch [get_cells $held_insts]
+    set_dont_touch [get_nets $held_nets]
+    global_route -start_incremental
+    if {$electrical} {
+        repair_design -slew_margin $electrical_margin_again -cap_margin $electrical_margin_again
+    }
+    if {$repair_setup || $electrical} {
+        repair_timing -setup -setup_margin $eco_setup_margin -hold_margin $eco_hold_margin -skip_cell_moves -skip_pin_swap
+    }
+    if {$repair_hold} {
+        repair_timing -hold -setup_margin $eco_setup_margin -hold_margin $eco_hold_margin -skip_cell_moves -skip_pin_swap {*}$hold_tool_args
+    }
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![dict exists $new_insts $name] && [lsearch -exact -sorted $start_sorted $name] < 0} {
+            dict set new_insts $name $inst
+            touch_all $inst
+        }
+    }
+    legalize $new_insts
+    unset_dont_touch [get_cells $held_insts]
+    unset_dont_touch [get_nets $held_nets]
+    puts "eco: [reroute] nets routed again after round $round"
+}
+
 set violations [detailed_route_num_drvs]
 set antennas [check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.rpt]
 puts "eco: $violations router violations, $antennas antenna violations"
