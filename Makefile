@@ -128,10 +128,14 @@ check-kit: $(KIT_OUTPUTS) scripts/check_kit.py $(KIT_SIGNOFF_CONFIGS)
 
 # ECO MUTANTS
 # Sign-off's mutants check drawn over the modules that the station mask
-# changes alone: a copy of the top's configuration keeps every other module
-# free of mutants. The extra bench counts here, as it does outside a release.
-ECO_MUTANT_MODULES = top_regfile top_combiner
-ECO_KEPT_MODULES = $(filter-out $(ECO_MUTANT_MODULES),$(basename $(notdir $(TOP_SOURCES))))
+# changes alone (the register file, the combiner and the top's wiring, since
+# sign-off cannot keep the top out). A copy of the top's configuration
+# keeps every other module free of mutants. The extra bench counts here, as it does outside a release.
+ECO_MUTANT_MODULES = mcf_top top_regfile top_combiner
+# The top's own modules. The stations are hardened blocks, and sign-off finds
+# no instance of top_replay_buffer by that name (its copies stand in the
+# readout unit's generate loop), so neither is listed.
+ECO_KEPT_MODULES = $(filter-out $(ECO_MUTANT_MODULES) top_replay_buffer,$(basename $(notdir $(TOP_RTL) rtl/sync_cell.v rtl/ihp/clock_gate.v)))
 
 .PHONY: mutants-eco
 mutants-eco: $(ECO_STAMP)
