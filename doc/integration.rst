@@ -3,9 +3,26 @@ Rhodizite-MCF integration notes
 
 These notes are for the team that places ``mcf_top`` in the chip. The ports
 and their behaviour are in the interface note, and the design plan gives the
-reasons behind the figures here. Every figure is from release 1.2, the
-station of run 59 and the top of run 61, both built and signed off on the kit's own
-cell views (revision 0.1.4), unless stated.
+reasons behind the figures here. Every figure is from release 1.3, the
+station of run 59 and the top of run 62, built on the kit's own cell views
+(revision 0.1.4), unless stated. Release 1.3 is release 1.2 with one late
+change, the register STATION_MASK, made by ECO on release 1.2's routed top:
+the stations, the outline, the pins and every cell of release 1.2's top are
+where they were, and 165 cells were added.
+
+Release 1.3 and the production part
+-----------------------------------
+
+The production sky130 part and release 1.2 have no register at 0x014, so a
+read there ends with apb_pslverr and returns 0, and a write ends with
+apb_pslverr and changes nothing. On release 1.3 STATION_MASK stands there
+(interface note, Station mask), and a read of 0x014 ends without
+apb_pslverr. Board software can tell the parts apart by that read. With
+STATION_MASK at its reset value of 0, release 1.3 gives the trigger words
+and readout of release 1.2 and of the production part, cycle for cycle on
+the workload (``make compare-ref`` and ``make compare-ref-1.0``), and with a
+station masked the IHP netlist and a sky130 reference of the same RTL agree
+(``make compare-ref-mask``).
 
 Views
 -----
@@ -245,10 +262,23 @@ The block keeps 1.5% for itself (at most 0.095% in the top and 0.070% in a
 partition at sign-off, with ideal supplies on the TopMetal1 pins), and the
 chip's grid has the other 1.5% down to the block's pins.
 
-Power on the workload at sign-off is 65.49 mW for the whole block. Of that,
+Power on the workload at sign-off is 65.59 mW for the whole block. Of that,
 54.05 mW is the four partitions by their Liberty views (13.51 mW each at the
-partition's own sign-off) and 11.44 mW the top's own cells (run 61). The
-design plan's Dynamic power section says what is gated.
+partition's own sign-off, run 59) and 11.54 mW the top's own cells
+(run 62). The design plan's Dynamic power section says what is gated.
+
+The chip's power budget should not be set from the sign-off figure alone.
+Sign-off takes each SRAM at 2.58 mW on the workload, which is what its
+typical Liberty view gives when every pin of the macro switches as an
+independent signal. An estimate from the macro's energy per access (58.92 pJ
+a write and 48.27 pJ a read at the typical corner, with the enable duties of
+the workload: writes in 42% of cycles, reads in 55%) gives about 5.21 mW a
+macro, twice sign-off's figure (run 56). The hit lists' enables are the same
+in releases 1.1 to 1.3. On that estimate each partition draws about 5.2 mW
+more than sign-off reports, and the block about 86.6 mW on the workload.
+Both figures rest on the macro's typical view alone, and neither was checked
+against another model of the macro. We advise budgeting the block's supply
+for the estimate.
 
 Clocks
 ------
@@ -377,22 +407,24 @@ crossed only through synchronizers, each crossing bounded at 9.0 ns.
 Sign-off state
 --------------
 
-Both levels pass the sign-off command (SIGNOFF PASS) on the kit's own cell
-views, the station in run 50 and the top in run 54, the top with the
-partitions by their Liberty views. The station leaves 0.712 ns of setup
-slack at the slow corner and 0.069 ns of hold slack at the fast corner. The
-top's worst setup path, the register file's read from its request address
-to its error flag, leaves 0.939 ns, and its worst hold, 0.079 ns at the fast
-corner, is at an input port (apb_pwdata[7]). Flat timing of the top and four
-partitions on sign-off's parasitics passes at the slow and fast corners in
-both modes, with 0.714 ns of setup slack (slow, func, inside a station) and
-0.077 ns of hold slack between registers (fast). With the ports, a flat run
-reads -0.016 ns of hold at the fast corner, because it counts the port
-budgets from the flat mean arrival, 0.065 ns later than the top's own.
+Release 1.3 is not signed off with SIGNOFF PASS. The top passes 31 checks
+of the sign-off command, the stations by their Liberty views, and the
+station 30 (run 62). The one open item is the station's frozen check, which
+sign-off refuses because the unchanged station's layout equals its start,
+release 1.2's station, byte for byte; the top's levels check carries it. A
+project check compares both levels' DEFs and the station's GDS, LEF and
+Liberty views with release 1.2's build instead (``make check-start``).
 
-With the hand-off views and constraints, the worst slack at a port is
-1.450 ns for setup (rst_n into the bridge's flag of a core in reset, slow
-corner) and 0.026 ns for hold (trig_word[0], fast corner).
+The top leaves 1.053 ns of setup slack at the slow corner, on the read
+decode of STATION_MASK from the request address in the west strip to the
+response registers in the east strip, and 0.036 ns of hold slack at the fast
+corner. Flat timing of the top and four partitions on sign-off's parasitics
+passes at the slow and fast corners in both modes, with 1.050 ns of setup
+slack and 0.031 ns of hold slack. The station is release 1.2's, with 1.090
+ns of setup and 0.082 ns of hold slack.
+
+With the hand-off views and constraints, the worst hold slack at a port is
+0.001 ns (trig_word[59], fast corner), without the common-path credit.
 
 Sign-off's antenna check does not see the partitions' gates from the top. The
 top puts a diode beside every partition input and every gate a partition
@@ -410,7 +442,10 @@ Open
   shapes too. No chip router has been tried on it.
 - The timing views are compared with the netlist at one point of their
   tables, the slews of the hand-off SDC's driving cell and its 10 fF load.
-- The flat clock skew at the slow corner is 0.281 ns, 19 ps under the
-  design plan's target.
-- The hand-off views read -0.005 ns of hold at trig_word[1] at the fast
+- The flat clock skew at the slow corner is 0.282 ns, 18 ps under the
+  design plan's target (run 62).
+- The hand-off views read +0.001 ns of hold at trig_word[59] at the fast
   corner, without the common-path credit, as given under Constraints.
+- Sign-off's power takes each SRAM at about half of its per-access estimate,
+  as given under Power.
+- The station's frozen check is open, as given under Sign-off state.

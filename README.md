@@ -12,56 +12,81 @@ the readout stream. Configuration is APB3 on its own clock.
 One station partition, `mcf_station`, with two 1024x32 two-port SRAMs, is
 hardened and placed four times in the top level, `mcf_top`.
 
-![The routed top level of run 61: four station partitions between the west strip (router) and the east strip (combiner, accept queue, readout, registers)](doc/images/mcf_top.png)
+![The routed top level of run 62, release 1.2's layout with the station mask ECO: four station partitions between the west strip (router) and the east strip (combiner, accept queue, readout, registers)](doc/images/mcf_top.png)
 
-## Release 1.2
+## Release 1.3
 
-This is release 1.2 of the block. Its design, constraints and flow are
-those of commit e4a7973, and its sign-off figures are recorded at bf05e08.
-It puts the register groups that ran on the free clock but load in a few
-cycles of a window behind clock gates, drives the four
-stations' clock pins by a designed trunk, and repairs the top's hold at its
-cause. It signs off at 65.49 mW on the workload, 19.6% under release 1.1's
-81.42 mW. Both levels are built and signed off on the installed kit's own
-cell views (revision 0.1.4): SIGNOFF PASS for `mcf_station` (29 checks with
-`--record`, run 59, and 30 on the rebuilt GDS, run 61) and for `mcf_top`
-(30 checks, the stations by their Liberty views, run 61), and every project
-check passes (run 61).
-A fresh clone of commit bf05e08 rebuilt both levels with `make signoff` in
-56 minutes, with an empty build folder and HOME, to DEFs byte-identical to
-run 61's, and every sign-off run (station 30 checks, top 31) and project
-check passed with exit 0. Its figures match this README line by line
-(run 61).
-`signoff run --release` then gave SIGNOFF PASS at both levels (`mcf_station`
-30 checks, `mcf_top` 31) with nothing pending (run 61).
+This is release 1.3 of the block. Its layout is release 1.2's with one late
+change, made by ECO on release 1.2's routed top: the register STATION_MASK
+(0x014), whose bit k takes station k out of the cluster match while its
+chambers are off (interface note, Station mask). A masked station's
+clusters take no part in the trigger word, and the hit lists, replay,
+readout and counters are unchanged. The stations are release 1.2's,
+unchanged, and so are the top's outline, pins and every cell of its start:
+the ECO added 165 cells in free sites, moved, sized or removed none, and
+routed the nets that it touched (run 62). The RTL and bench change is the
+patch in `eco/`, which make applies to a copy of release 1.2's sources, and
+the frozen design's RTL, scripts and database stay as release 1.2 has them.
+A release that may change the base layers would instead apply the patch to
+`rtl/` and `tb/` and rebuild the top with the whole flow, from synthesis to
+GDS, and sign it off without a frozen section; the stations would not be
+rebuilt.
+
+Sign-off (run 62): `mcf_top` passes 31 checks with `--record`, among them
+frozen (against release 1.2's top as its commit builds it), equiv against
+the synthesis of the changed RTL, both deliberate faults, slack, electrical,
+clocks, DRC, LVS and power, and is SIGNOFF OPEN with only its levels check
+open. That check carries the station's open item: `mcf_station` passes 30
+checks and stands SIGNOFF OPEN, because sign-off's frozen check refuses a
+start that equals the final layout, which the unchanged station's is (a
+'tool:' row in `signoff/pending`, Open below). Neither level is therefore
+signed off with SIGNOFF PASS in this release, and `--release` was not run.
+Every project check passes on the ECO's layout (run 62).
 
 | target (specification) | measured | run | commit |
 |---|---|---|---|
-| clk_core 9.98 ns at slow_1p08V_125C, setup | station +1.090 ns; top +1.595 ns (sign-off, the stations by their Liberty views) | 59, 61 | e4a7973 |
-| hold at the fast corner | station +0.082 ns; top +0.040 ns | 59, 61 | e4a7973 |
-| flat timing through the partitions | passes at slow and fast, func and shift: setup +1.088 ns, hold +0.033 ns between registers, +0.031 ns with the ports (project check, sign-off parasitics) | 61 | e4a7973 |
-| trigger word at most 58 cycles after the last hit slot | 56 cycles (bench, workload run) | 61 | e4a7973 |
-| one trigger word per 20-cycle window | 20 cycles | 61 | e4a7973 |
-| about 18,000 cells a partition, 13,000 at the top, 85,000 placed in all | 17,261 and 12,819 at synthesis, 81,863 flat; 22,317 and 17,808, 107,076 flat placed | 59, 61 | e4a7973 |
-| outline 1.3:1, 52% starting utilization, channels at most 40 um | die 2830.56 x 2177.28 um (1.300:1); partition 2561.28 x 525.42 um; 52.0% station, 53.9% top at the start (floorplan check); channels 22.68 um | 31, 61 | 7ead0d9 (outline), e4a7973 |
-| static IR drop at most 3% a rail (1.5% a level) | station 0.07% (0.84 mV); top 0.09% (1.14 mV) | 59, 61 | e4a7973 |
-| routing: partitions Metal1 to Metal5, top to TopMetal1, TopMetal2 free | 0 router violations, 0 DRC markers at both levels; no shape on TopMetal2 (hand-off check) | 61 | e4a7973 |
-| clock skew and offset within the plan's targets (0.30 ns slow, 0.15 ns fast) | skew: station 0.192 / 0.066 ns, top 0.124 / 0.088 ns, flat 0.272 / 0.118 ns; top against stations -0.102 / +0.042 ns; the four station clock pins' means within 14 / 8 ps | 61 | e4a7973 |
-| requirement 8: sky130 reference and IHP netlists equal | equal over 4,119 cycles of the workload, 203 trigger words and 444 readout words, against references of the current RTL and of release 1.0's (routed netlists) | 61 | e4a7973 |
-| the top's Liberty views against the routed netlist | 1892 arcs a mode and corner, largest difference 5.0 ps (`make liberty-views`) | 61 | e4a7973 |
-| technology setup from the installed kit, TopMetal2 removed and nothing else | the kit's cell views, track grid, dont-use list, layer map and layer estimates; sign-off reads the same views (`make check-kit` passes) | 47, 61 | d6959d4 |
-| power on the workload at most 69.2 mW (15% under release 1.1) | station 13.51 mW; top 65.49 mW with four stations | 59, 61 | e4a7973 |
-| sign-off | station SIGNOFF PASS (29 checks with --record, 30 on the rebuilt GDS); top SIGNOFF PASS (30 checks) | 59, 61 | e4a7973 |
+| clk_core 9.98 ns at slow_1p08V_125C, setup | station +1.090 ns (release 1.2's); top +1.053 ns (sign-off, the stations by their Liberty views) | 59, 62 | 21bc9dc |
+| hold at the fast corner | station +0.082 ns; top +0.036 ns | 59, 62 | 21bc9dc |
+| flat timing through the partitions | passes at slow and fast, func and shift: setup +1.050 ns, hold +0.031 ns between registers and with the ports (project check, sign-off parasitics) | 62 | 21bc9dc |
+| trigger word at most 58 cycles after the last hit slot | 56 cycles (bench, workload run) | 62 | 21bc9dc |
+| one trigger word per 20-cycle window | 20 cycles | 62 | 21bc9dc |
+| about 18,000 cells a partition, 13,000 at the top, 85,000 placed in all | 17,261 and 12,817 at synthesis, 81,861 flat; 22,317 and 17,978 placed | 59, 62 | 21bc9dc |
+| outline 1.3:1, 52% starting utilization, channels at most 40 um | die 2830.56 x 2177.28 um (1.300:1), unchanged by the ECO (frozen outline, pins and pin order) | 31, 62 | 7ead0d9 (outline) |
+| static IR drop at most 3% a rail (1.5% a level) | station 0.07% (0.84 mV); top 0.09% (1.13 mV) | 59, 62 | 21bc9dc |
+| routing: partitions Metal1 to Metal5, top to TopMetal1, TopMetal2 free | 0 router violations, 0 DRC markers at both levels; no shape on TopMetal2 (hand-off check) | 62 | 21bc9dc |
+| clock skew and offset within the plan's targets (0.30 ns slow, 0.15 ns fast), no trim | skew: station 0.192 / 0.066 ns, top 0.140 / 0.100 ns, flat 0.282 / 0.129 ns; top against stations -0.103 / +0.043 ns | 62 | 21bc9dc |
+| requirement 8: sky130 reference and IHP netlists equal | equal over 4,119 cycles of the workload, 203 trigger words and 444 readout words, against a reference of the changed RTL at STATION_MASK 0 and with station 1 masked, and of release 1.0's RTL at 0 (routed netlists) | 62 | 21bc9dc |
+| the top's Liberty views against the routed netlist | 1892 arcs a mode and corner, largest difference 5.0 ps (`make liberty-views`) | 62 | 21bc9dc |
+| power on the workload within 1% of release 1.2's 65.49 mW | 65.59 mW (+0.15%), station 13.51 mW; about 86.6 mW with the SRAMs' per-access estimate (integration notes, Power) | 62 | 21bc9dc |
+| sign-off | station SIGNOFF OPEN (30 checks, frozen open: tool); top SIGNOFF OPEN (31 checks, levels open) | 62 | 21bc9dc |
 
-Run numbers refer to `runs/runs.rst` and the records beside it. Release 1.1
-is commit 7d9a2fc (design and flow of d3d30c4, runs 50 and 54) and release
-1.0 is commit 53e01d5 (run 44). To rebuild either, check out its commit in a
-fresh clone and run `make signoff`.
+Run numbers refer to `runs/runs.rst` and the records beside it. Release 1.2
+is commit 5434d90 (design, constraints and flow of e4a7973, runs 59 to 61),
+release 1.1 is commit 7d9a2fc (design and flow of d3d30c4, runs 50 and 54)
+and release 1.0 is commit 53e01d5 (run 44). To rebuild one of them, check out
+its commit in a fresh clone and run `make signoff`; `make release-1.2`
+rebuilds release 1.2's layouts from its commit inside this checkout, as the
+start of the ECO's frozen checks.
 
 The statement of work's 85,000 placed cells matches the synthesized count
-(81,863 flat). The layout adds repair buffers, clock tree cells, hold delay
+(81,861 flat). The layout adds repair buffers, clock tree cells, hold delay
 cells, tie cells, port buffers and antenna diodes (cell breakdown, run 56
 for release 1.1). Fill and tap cells are not counted.
+
+### The station mask ECO
+
+| figure | release 1.2 (run 61) | release 1.3 (run 62) |
+|---|---|---|
+| cells added / removed / resized / moved (frozen check) | n/a | 165 / 0 / 0 / 0 |
+| new cells in the DEF: gates from synthesis, registers, clock leaf buffers, repair buffers, antenna diodes (the frozen check leaves the diodes out) | n/a | 100, 9, 6, 50, 5 |
+| nets touched by the ECO / rerouted (frozen check) | n/a | 267 / 1,147 |
+| top setup / hold (sign-off) | +1.595 / +0.040 ns | +1.053 / +0.036 ns |
+| worst paths through the new cells, setup slow / hold fast | n/a | +1.071 / +0.150 ns |
+| power, block / top cells | 65.49 / 11.44 mW | 65.59 / 11.54 mW |
+| wire length, top | 1.782 m | 1.870 m |
+| skew top / flat (slow / fast) | 0.124 / 0.088, 0.272 / 0.118 ns | 0.140 / 0.100, 0.282 / 0.129 ns |
+| hand-off port hold, fast corner, no common-path credit | +0.004 ns | +0.001 ns |
+| scan chains (top) | 9 chains, 3,352 flops in the top's segments | 9 chains, 3,361 flops |
 
 ### Deliverables
 
@@ -73,12 +98,14 @@ and runs every check below.
 | IHP technology setup, generated from the installed kit | `flow/kit/make_kit.tcl`, writes `build/kit/` | `kit` (every flow target needs it) | `make check-kit`: the setup and both sign-off configurations against the kit item by item, after copies that drop TopMetal1, take the flow platform's track script or read its 0.1.3 cell views have failed |
 | memory and clock-cell map | design plan, Memory and clock cell map; `rtl/ihp/`, `rtl/sky130/`, `rtl/sync_cell.v` | none | `make sim-hitlist`: each build's hit-list wrapper on the kit's macro model gives read data two edges after the address (3,740 reads each) |
 | routed partition: database, DEF, netlist, SPEF by corner, GDS, LEF and Liberty by corner | `build/pnr/mcf_station/final.*`, `final/` | `finish-station` | `make signoff-station` (sign-off) |
-| routed top: database, DEF, netlist, SPEF by corner, GDS | `build/pnr/mcf_top/final.*` | `finish-top` | `make signoff-top` (sign-off), `make antenna-strict` |
+| routed top of release 1.2, the frozen design | `build/pnr/mcf_top/final.*` | `finish-top` | `make check-start`: its DEF and the station's against release 1.2's digests, and the station's GDS, LEF and Liberty views against the build of release 1.2's commit (`make release-1.2`) |
+| station mask change: RTL and bench patch | `eco/station_mask.patch`, applied in `build/eco/src/` | `eco-sources` | the bench and its mask runs (sign-off), `make mutants-eco` over the changed modules |
+| routed top of release 1.3, the ECO's: database, DEF, netlist, SPEF by corner, GDS | `build/pnr/mcf_top_eco/final.*`; scripts in `eco/` | `eco-top` | `make signoff-top` (sign-off, with a frozen section against release 1.2's top), `make antenna-strict`, `make eco-paths` |
 | hand-off views: GDS, LEF, SPEF by corner, Liberty and SDC by mode and corner, netlists | `build/handoff/` | `handoff` | the views' own check (run by `make handoff`), `make handoff-timing`, which times every port of the hand-off views against the committed constraints, and `make liberty-views`, which times every arc of the top's Liberty views against the routed netlist |
-| sky130 reference synthesis | `build/ref/mcf_top.sky130.v` | `synth-ref` | `make compare-ref` (in `make verify`); 68,864 cells and 5,414,273 um2 at the typical corner, of which 16 SRAMs are 4,552,616 um2 |
+| sky130 reference synthesis, from the patched RTL | `build/ref/mcf_top.sky130.v` | `synth-ref` | `make compare-ref` and `make compare-ref-mask` (in `make verify`) |
 | run records | `runs/runs.rst`, a record per run, `runs/excerpts/` | none | `signoff run ... --record` writes `runs/signoff.csv`, which each later run compares |
 
-### Changes from release 1.1
+### Release 1.2: changes from release 1.1
 
 | figure | release 1.1 (runs 50, 54) | release 1.2 (runs 59, 61) |
 |---|---|---|
@@ -134,46 +161,56 @@ sign-off runs; repair buffers include the top's reset tree.
 
 - Specification, interface note with the outcome of every meeting of
   requests, review table, reference model, RTL of every unit, and a
-  self-checking bench of 12 runs, with the port checks and the wrap bench.
-  Mutants and coverage pass their bars at both levels (runs 59 and 61).
-- Both levels to GDS from a clean checkout on the kit's own cell views, and
-  both sign off (runs 59 and 61).
-- The project's checks pass: scan shift through all 11 chains, four-state
-  reset, the sky130 references of the current RTL and of release 1.0
-  against the routed IHP netlists, the port checks, the wrap bench, flat
-  timing, the strict antenna check, the hand-off views and their port
-  timing, the top's timing views against the routed netlist, the kit check,
-  and the clock report's skew and offset targets at both corners, at each
-  level and flat (run 61).
-- The block draws 65.49 mW on the workload, 19.6% under release 1.1.
-- The top's hold cells are explained and fixed at their cause (runs 58, 60
-  and 61), and the stations' clock pins have a designed trunk that meets
-  the skew targets at both corners without the ECO's trim (run 61).
-- The hand-off views' port hold is positive at both corners: +0.004 ns at
-  trig_word[59] at the fast corner, where run 59 read -0.005 ns.
+  self-checking bench of 12 runs with five more station mask runs, the port
+  checks and the wrap bench. Mutants and coverage pass their bars at both
+  levels, and over the changed modules alone (runs 59 and 62).
+- The station mask, specified in the interface note, reviewed before the
+  ECO (design review, R19 to R25) and made by a scripted ECO on release
+  1.2's routed top that moves, sizes and removes no start cell (run 62).
+- Mutants 94 and 105 of the station, which no bench can catch, are proved
+  equal to the station's RTL from a reset by the equivalence checker (`make
+  eq-mutants`, run 62), which fails on a mutant that the wrap bench catches.
+- The integration notes give the chip team the SRAMs' per-access estimate
+  of the block's power beside sign-off's figure.
+- The project's checks pass on the ECO's layout: scan shift through all 11
+  chains, four-state reset, the sky130 references against the routed
+  netlists, the port checks, the wrap bench, flat timing, the strict antenna
+  check, the hand-off views and their port timing, the top's timing views
+  against the routed netlist, the kit check, the release 1.2 start check,
+  and the clock report's skew and offset targets (run 62).
 
 ### Open
 
-- The flat skew meets its targets with 28 ps (slow) and 32 ps (fast) of
-  margin on sign-off's parasitics. The balance has about one stage of room,
-  since a buffer stage moves the slow and the fast corner unequally, and on
-  a trial layout with the trunk's drivers 2 um further west neither three
-  nor four stages met both targets (run 61).
-- The hand-off views' port hold at the fast corner is +0.004 ns, with no
-  common-path credit (up to 0.049 ns there); sign-off reads +0.040 ns of
+- The station's frozen check: sign-off stops with "frozen.start is the
+  final layout itself", since the unchanged station's DEF equals release
+  1.2's byte for byte. It stands in `signoff/pending` with a 'tool:'
+  reason, and `make check-start` stands in for it: the DEFs of both levels
+  against release 1.2's digests, and the station's GDS, LEF and Liberty
+  views against the build of release 1.2's commit. The station's verdict is
+  therefore SIGNOFF OPEN, the top's levels check carries it, and neither
+  level is signed off with SIGNOFF PASS or can pass `--release` while the
+  row stands (run 62).
+- No fresh clone of release 1.3 ran `make signoff` to its end, and
+  `signoff run --release` was not run (run 62).
+- The ECO's detailed routing moved the wires of neighbouring nets: sign-off
+  counts 1,147 rerouted nets where the ECO touched 267 (run 62).
+- The mask point cannot be pinned from the ports to one edge: a copy of the
+  RTL that takes the mask a few edges early passes every run (design
+  review, R25).
+- Five start cells that drove only the old inputs of the changed response
+  registers are left in place without a load.
+- The top's worst setup path is now the read decode of STATION_MASK across
+  the die, +1.053 ns, where release 1.2 had +1.595 ns.
+- The hand-off views' port hold at the fast corner is +0.001 ns at
+  trig_word[59], with no common-path credit; sign-off reads +0.036 ns of
   hold at the top.
 - The station's hold repair is unchanged (358 cells, run 59).
 - The drive include of the project's own benches (tests/mcf_drive.svh)
   puts plan cycle f on the pins at the edge that the design and the model
   take as frame cycle f - 1. The wrap bench plans one cycle late to allow
   for it, and the other benches were not changed (run 59).
-- Sign-off's power takes the SRAMs at about half of the energy per access
-  of their typical Liberty view, in both releases (run 56, an estimate from
-  the typical view alone).
 - pclk's tree skew, the flow's extraction pessimism and the top abstract's
   closed TopMetal1 stand as in release 1.1 (integration notes, Open).
-- Mutants 94 and 105 of the station, on the new gates, are equivalent by
-  argument and a 1,000-window comparison, not by proof (run 59).
 
 ## Documents
 
@@ -203,10 +240,13 @@ Everything that names them is in `tools/`.
 | `make synth-station synth-top` | IHP synthesis of both levels |
 | `make synth-ref` | sky130 reference synthesis of the whole design |
 | `make place-station place-top` | both levels through detailed placement |
-| `make finish-station finish-top` | both levels through routing and the ECO stage to GDS and views |
+| `make finish-station finish-top` | both levels of the frozen design through routing and the ECO stage to GDS and views |
+| `make eco-top` | the station mask ECO on the frozen top, to GDS and pictures |
+| `make release-1.2`, `make check-start` | release 1.2's layouts from its commit, and the frozen design's against them |
+| `make eq-mutants`, `make mutants-eco` | proofs of the station's two surviving mutants; sign-off's mutants over the changed modules |
 | `make check-floorplan` | floorplan and scan targets on the placed levels |
 | `make sim TEST=workload` | one bench run in the simulator |
-| `make verify` | the project's own checks: scan shift, four-state reset, comparison with the sky130 references of the current RTL and of release 1.0 (`compare-ref`, `compare-ref-1.0`), flat timing, clock report at both corners |
+| `make verify` | the project's own checks: scan shift, four-state reset, comparison with the sky130 references of the current RTL, at mask 0 and with station 1 masked, and of release 1.0 (`compare-ref`, `compare-ref-mask`, `compare-ref-1.0`), flat timing, clock report at both corners |
 | `make port-checks` | every bench run with a checker on each station's and the top's output ports between valid beats |
 | `make sim-wrap` | a directed bench of clusters that close across the phi wrap |
 | `make signoff` | every level to GDS and the whole sign-off run of each, then every check below, each run even when one before it fails |
