@@ -214,6 +214,14 @@ What stays open
   lands somewhere in the last part of its transfer: a copy of the RTL that
   takes the mask a few edges early passes every run (design review, R25).
 - Five start cells are left without a load.
+- Mutants over the changed modules alone (``make mutants-eco``): sign-off
+  cannot keep the top out, and finds no instance of the stations' modules
+  by name at the top, so it cannot keep those either. Of the 52 mutants it
+  drew, 8 fell in the changed modules (register file, combiner, the top's
+  wiring) and all 8 were caught; 43 fell in the stations' modules, where 10
+  survived, and the check failed its bars (76.7% and 85.0%). The top's own
+  mutants check, drawn over all modules, passes (above). The target is
+  not part of ``make signoff``.
 - No fresh clone of this release ran ``make signoff`` to its end: one started
   on an earlier layout of this run was stopped when the layout changed, and
   the last layout left no time for another.

@@ -99,7 +99,7 @@ and runs every check below.
 | memory and clock-cell map | design plan, Memory and clock cell map; `rtl/ihp/`, `rtl/sky130/`, `rtl/sync_cell.v` | none | `make sim-hitlist`: each build's hit-list wrapper on the kit's macro model gives read data two edges after the address (3,740 reads each) |
 | routed partition: database, DEF, netlist, SPEF by corner, GDS, LEF and Liberty by corner | `build/pnr/mcf_station/final.*`, `final/` | `finish-station` | `make signoff-station` (sign-off) |
 | routed top of release 1.2, the frozen design | `build/pnr/mcf_top/final.*` | `finish-top` | `make check-start`: its DEF and the station's against release 1.2's digests, and the station's GDS, LEF and Liberty views against the build of release 1.2's commit (`make release-1.2`) |
-| station mask change: RTL and bench patch | `eco/station_mask.patch`, applied in `build/eco/src/` | `eco-sources` | the bench and its mask runs (sign-off), `make mutants-eco` over the changed modules |
+| station mask change: RTL and bench patch | `eco/station_mask.patch`, applied in `build/eco/src/` | `eco-sources` | the bench and its mask runs (sign-off) |
 | routed top of release 1.3, the ECO's: database, DEF, netlist, SPEF by corner, GDS | `build/pnr/mcf_top_eco/final.*`; scripts in `eco/` | `eco-top` | `make signoff-top` (sign-off, with a frozen section against release 1.2's top), `make antenna-strict`, `make eco-paths` |
 | hand-off views: GDS, LEF, SPEF by corner, Liberty and SDC by mode and corner, netlists | `build/handoff/` | `handoff` | the views' own check (run by `make handoff`), `make handoff-timing`, which times every port of the hand-off views against the committed constraints, and `make liberty-views`, which times every arc of the top's Liberty views against the routed netlist |
 | sky130 reference synthesis, from the patched RTL | `build/ref/mcf_top.sky130.v` | `synth-ref` | `make compare-ref` and `make compare-ref-mask` (in `make verify`) |
@@ -199,6 +199,10 @@ sign-off runs; repair buffers include the top's reset tree.
   review, R25).
 - Five start cells that drove only the old inputs of the changed response
   registers are left in place without a load.
+- Sign-off's mutants check could not be drawn over the changed modules
+  alone, since it cannot keep the top or the stations' modules out; such a
+  draw caught all 8 mutants in the changed modules and failed its bars on
+  the stations' (run 62).
 - The top's worst setup path is now the read decode of STATION_MASK across
   the die, +1.053 ns, where release 1.2 had +1.595 ns.
 - The hand-off views' port hold at the fast corner is +0.001 ns at
@@ -243,7 +247,7 @@ Everything that names them is in `tools/`.
 | `make finish-station finish-top` | both levels of the frozen design through routing and the ECO stage to GDS and views |
 | `make eco-top` | the station mask ECO on the frozen top, to GDS and pictures |
 | `make release-1.2`, `make check-start` | release 1.2's layouts from its commit, and the frozen design's against them |
-| `make eq-mutants`, `make mutants-eco` | proofs of the station's two surviving mutants; sign-off's mutants over the changed modules |
+| `make eq-mutants`, `make mutants-eco` | proofs of the station's two surviving mutants; sign-off's mutants drawn with the unchanged top modules kept out (fails its bars, run 62) |
 | `make check-floorplan` | floorplan and scan targets on the placed levels |
 | `make sim TEST=workload` | one bench run in the simulator |
 | `make verify` | the project's own checks: scan shift, four-state reset, comparison with the sky130 references of the current RTL, at mask 0 and with station 1 masked, and of release 1.0 (`compare-ref`, `compare-ref-mask`, `compare-ref-1.0`), flat timing, clock report at both corners |
