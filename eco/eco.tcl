@@ -7,11 +7,7 @@ source flow/$::env(DESIGN_NAME)/route.tcl
 source flow/lib/extract.tcl
 source tools/hooks/hold.tcl
 
-# MARGINS
-# The same as the frozen top's own ECO stage
-set eco_setup_margin 0.1
-set eco_hold_margin  0.03
-set eco_electrical_margin 10               ;# percent under the slew and capacitance limits
+source eco/margins.tcl
 
 # PARASITICS
 # The start's extraction times the nets that the edit leaves alone, and the
@@ -124,13 +120,9 @@ if {$electrical || $repair_setup || $repair_hold} {
     set rerouted [reroute]
     puts "eco: $rerouted nets routed again after the repair"
 }
-# The routed wires of a long new net can still break the slew limit at the
-# slow corner by a few ps where the first repair met it on its estimate
-# (run 62: 2.517 ns against 2.507 ns), and an electrical repair alone then
-# cost setup (-0.099 ns). So the repair runs again on the extracted wires,
-# electrical with a wider margin and setup and hold as before, until the
-# extracted layout meets all three or three rounds have run.
-set electrical_margin_again 20              ;# percent under the slew and capacitance limits
+# The repair runs again on the extracted wires, electrical with the wider
+# margin (eco/margins.tcl) and setup and hold as before, until the extracted
+# layout meets all three or three rounds have run.
 for {set round 1} {$round <= 3} {incr round} {
     extract_corners $::env(RESULTS_DIR)/12_repair
     read_sdc $::env(REPORT_SDC_FILE)
@@ -158,7 +150,7 @@ for {set round 1} {$round <= 3} {incr round} {
     set_dont_touch [get_nets $held_nets]
     global_route -start_incremental
     if {$electrical} {
-        repair_design -slew_margin $electrical_margin_again -cap_margin $electrical_margin_again
+        repair_design -slew_margin $eco_electrical_margin_again -cap_margin $eco_electrical_margin_again
     }
     if {$repair_setup || $electrical} {
         repair_timing -setup -setup_margin $eco_setup_margin -hold_margin $eco_hold_margin -skip_cell_moves -skip_pin_swap
