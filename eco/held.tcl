@@ -15,6 +15,15 @@
 # last pass's stands.
 source flow/lib/open.tcl
 read_def $::env(HELD_DEF)
+
+# SUPPLY NETS
+# A database read from DEF holds no global connection rules, and the finish
+# stage joins its fill cells to the supplies by them: the top's grid stage's
+# rules (flow/mcf_top/grid.tcl), which the frozen design keeps as it is. Run
+# 63's first sign-off found 52,944 fill pins on no net without them.
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
 set ::clock_tree_built 1
 source flow/lib/timing.tcl
 set_propagated_clock [all_clocks]
