@@ -55,7 +55,7 @@ define run_eco_stage
 	@echo "mcf_top_eco: $(2)"
 	@$(call PNR_ENV,mcf_top) RESULTS_DIR=$(ECO_TOP_DIR) REPORTS_DIR=$(ECO_TOP_DIR)/reports \
 		PARTITION_DIR=$(TOP_PARTITION_DIR) RC_RULES=$(RC_RULES) ECO_PATCH=$(ECO_DIR)/patch.tcl \
-		ECO_START_DB=$(TOP_DIR)/final.odb ECO_START_CHAINS=$(TOP_DIR)/reports/scan_chains.rpt ROUTED_STAGE=12_held \
+		ECO_START_DB=$(TOP_DIR)/final.odb ECO_START_CHAINS=$(TOP_DIR)/reports/scan_chains.rpt ROUTED_STAGE=12_eco \
 		/usr/bin/time -f "mcf_top_eco $(2): %e s, %M kB" -o $(ECO_TOP_DIR)/logs/$(2).time \
 		laypnr -threads $(3) -no_splash -exit -log $(ECO_TOP_DIR)/logs/$(2).log $(1) > /dev/null \
 		|| { tail -30 $(ECO_TOP_DIR)/logs/$(2).log; exit 1; }
@@ -70,11 +70,15 @@ ECO_DEPS = $(TOP_ROUTE_DEPS) flow/lib/open.tcl flow/lib/save.tcl flow/lib/cells.
 $(ECO_TOP_DIR)/12_eco.odb: $(TOP_DIR)/final.odb $(ECO_DIR)/patch.tcl eco/eco.tcl eco/edit.tcl tools/hooks/hold.tcl flow/lib/extract.tcl $(ECO_DEPS)
 	$(call run_eco_stage,eco/eco.tcl,12_eco,$(ROUTE_THREADS))
 
-# THE START'S WIRES HELD
-# The ECO stage's router moves neighbours' wires too. The touched nets are
-# routed again among the start's own wires, held as fixed shapes, and every
-# other net takes the start's wiring byte for byte (scripts/eco_wires.py,
-# eco/wires.tcl, eco/held.tcl). A pass whose extracted timing misses the
+# THE START'S WIRES HELD (TRIAL, NOT THE RELEASE)
+# The ECO stage's router moves neighbours' wires too. This trial routes the
+# touched nets again among the start's own wires, held as fixed shapes, and
+# every other net takes the start's wiring byte for byte
+# (scripts/eco_wires.py, eco/wires.tcl, eco/held.tcl). Its layout made the
+# top's clock tree later through coupling on its upper branches, and the
+# flat skew at the fast corner missed the design plan's target (run 63), so
+# the release finishes from the ECO stage and this stage is built only by
+# make eco-held, in a folder of its own. A pass whose extracted timing misses the
 # ECO's margins repairs the ECO's own cells, and the next pass routes only
 # the nets that the repair changed, among the wires of the pass before; the
 # last pass only reports. ECO_CELLS and ECO_NETS list all that the ECO added and
@@ -84,26 +88,31 @@ $(ECO_TOP_DIR)/12_eco.odb: $(TOP_DIR)/final.odb $(ECO_DIR)/patch.tcl eco/eco.tcl
 #   splice with a held net added to the routed list    (it has no wiring)
 #   held.tcl on a DEF with one net's wire copied onto another's (a short)
 ECO_HELD_PASSES = 3
-ECO_CELLS = $(ECO_TOP_DIR)/eco_cells.txt
-ECO_NETS = $(ECO_TOP_DIR)/eco_nets.txt
+HELD_DIR = $(PNR_DIR)/mcf_top_held
+ECO_CELLS = $(HELD_DIR)/eco_cells.txt
+ECO_NETS = $(HELD_DIR)/eco_nets.txt
+
+.PHONY: eco-held
+eco-held: $(HELD_DIR)/12_held.odb
 
 # run_held_session: script, log name, extra environment
 define run_held_session
-	$(call PNR_ENV,mcf_top) RESULTS_DIR=$(ECO_TOP_DIR) REPORTS_DIR=$(ECO_TOP_DIR)/reports \
+	$(call PNR_ENV,mcf_top) RESULTS_DIR=$(HELD_DIR) REPORTS_DIR=$(HELD_DIR)/reports \
 		PARTITION_DIR=$(TOP_PARTITION_DIR) RC_RULES=$(RC_RULES) $(3) \
-		laypnr -threads $(ROUTE_THREADS) -no_splash -exit -log $(ECO_TOP_DIR)/logs/$(2).log $(1) > /dev/null \
-		|| { tail -30 $(ECO_TOP_DIR)/logs/$(2).log; exit 1; }; \
-	grep -E '^(wires|held)' $(ECO_TOP_DIR)/logs/$(2).log
+		laypnr -threads $(ROUTE_THREADS) -no_splash -exit -log $(HELD_DIR)/logs/$(2).log $(1) > /dev/null \
+		|| { tail -30 $(HELD_DIR)/logs/$(2).log; exit 1; }; \
+	grep -E '^(wires|held)' $(HELD_DIR)/logs/$(2).log
 endef
 
-$(ECO_TOP_DIR)/12_held.odb $(ECO_CELLS) $(ECO_NETS) &: $(ECO_TOP_DIR)/12_eco.odb $(TOP_DIR)/final.def scripts/eco_wires.py \
+$(HELD_DIR)/12_held.odb $(ECO_CELLS) $(ECO_NETS) &: $(ECO_TOP_DIR)/12_eco.odb $(TOP_DIR)/final.def scripts/eco_wires.py \
 		eco/wires.tcl eco/held.tcl eco/margins.tcl tools/hooks/hold.tcl flow/lib/extract.tcl $(ECO_DEPS)
-	@echo "mcf_top_eco: 12_held"
-	@rm -f $(ECO_TOP_DIR)/held_*.def $(ECO_TOP_DIR)/held_*.txt $(ECO_TOP_DIR)/12_held.odb
+	@echo "mcf_top_held: 12_held"
+	@rm -rf $(HELD_DIR)
+	@mkdir -p $(HELD_DIR)/logs $(HELD_DIR)/reports
 	@set -e; base=$(TOP_DIR)/final.def; def=$(ECO_TOP_DIR)/12_eco.def; nets=$(ECO_TOP_DIR)/touched_nets.txt; \
 	cells=$(ECO_TOP_DIR)/new_cells.txt; changed=$$cells; : > $(ECO_NETS); \
 	for pass in $$(seq 1 $(ECO_HELD_PASSES)); do \
-		out=$(ECO_TOP_DIR)/held_$$pass; \
+		out=$(HELD_DIR)/held_$$pass; \
 		python3 scripts/eco_wires.py prepare $$base $$def $$nets $${out}_start.def; \
 		$(call run_held_session,eco/wires.tcl,12_wires_$$pass,HELD_PASS=$$pass WIRES_DEF=$${out}_start.def \
 			WIRES_NETS=$$nets WIRES_CELLS=$$changed WIRES_OUT=$${out}_routed.def WIRES_RELEASED=$${out}_nets.txt); \
@@ -117,9 +126,9 @@ $(ECO_TOP_DIR)/12_held.odb $(ECO_CELLS) $(ECO_NETS) &: $(ECO_TOP_DIR)/12_eco.odb
 		test -f $${out}_fix.def || break; \
 		base=$${out}.def; def=$${out}_fix.def; nets=$${out}_fix_nets.txt; cells=$${out}_fix_cells.txt; \
 		changed=$${out}_fix_changed.txt; \
-	done; test -f $(ECO_TOP_DIR)/12_held.odb
+	done; test -f $(HELD_DIR)/12_held.odb
 
-$(ECO_TOP_DIR)/final.odb $(ECO_TOP_DIR)/final.def $(ECO_TOP_DIR)/final.v &: $(ECO_TOP_DIR)/12_held.odb flow/lib/finish.tcl flow/lib/extract.tcl $(ECO_DEPS)
+$(ECO_TOP_DIR)/final.odb $(ECO_TOP_DIR)/final.def $(ECO_TOP_DIR)/final.v &: $(ECO_TOP_DIR)/12_eco.odb flow/lib/finish.tcl flow/lib/extract.tcl $(ECO_DEPS)
 	$(call run_eco_stage,flow/lib/finish.tcl,13_finish,$(STAGE_THREADS))
 
 $(ECO_TOP_DIR)/final.gds: $(ECO_TOP_DIR)/final.def $(STATION_DIR)/final.gds $(TOP_PARTITION_DIR)/mcf_station.lef
@@ -130,10 +139,10 @@ $(ECO_TOP_DIR)/final.gds: $(ECO_TOP_DIR)/final.def $(STATION_DIR)/final.gds $(TO
 		$(STATION_DIR)/final.gds+$(ECO_TOP_DIR)/final.def $@ > $(ECO_TOP_DIR)/logs/stream.log 2>&1 \
 		|| { tail -20 $(ECO_TOP_DIR)/logs/stream.log; exit 1; }
 
-# The new cells alone, with the wires of the nets that the ECO routed
-$(PNR_DIR)/mcf_top_eco_cells.png: $(ECO_TOP_DIR)/final.def $(ECO_CELLS) $(ECO_NETS) eco/picture.tcl
+# The new cells alone, with the wires of the nets that the ECO touched
+$(PNR_DIR)/mcf_top_eco_cells.png: $(ECO_TOP_DIR)/final.def eco/picture.tcl
 	@$(call PNR_ENV,mcf_top) PARTITION_DIR=$(TOP_PARTITION_DIR) PICTURE_DEF=$< PICTURE=$@ QT_QPA_PLATFORM=offscreen \
-		PICTURE_CELLS=$(ECO_CELLS) PICTURE_NETS=$(ECO_NETS) \
+		PICTURE_CELLS=$(ECO_TOP_DIR)/new_cells.txt PICTURE_NETS=$(ECO_TOP_DIR)/touched_nets.txt \
 		$(OPENROAD) eco/picture.tcl > $(ECO_TOP_DIR)/logs/cells_picture.log 2>&1 \
 		|| { tail -20 $(ECO_TOP_DIR)/logs/cells_picture.log; exit 1; }
 	@echo "mcf_top_eco: $@"
@@ -196,14 +205,14 @@ check-start: $(RELEASE_12_STAMP) $(STATION_DIR)/final.gds $(STATION_FINAL_VIEWS)
 # sign-off's parasitics, each corner in a session of its own
 .PHONY: eco-paths
 eco-paths: eco/paths.tcl
-	$(call VERIFY_INPUTS,$(ECO_TOP_DIR)/final.v $(ECO_CELLS))
+	$(call VERIFY_INPUTS,$(ECO_TOP_DIR)/final.v $(ECO_TOP_DIR)/new_cells.txt)
 	@mkdir -p $(ECO_DIR)/paths
 	@status=0; for corner in slow fast; do \
 		case $$corner in slow) cells=$(KIT_CELL_LIB_SLOW); sram=$(KIT_SRAM_LIB_SLOW); name=slow_1p08V_125C;; \
 			*) cells=$(KIT_CELL_LIB_FAST); sram=$(KIT_SRAM_LIB_FAST); name=fast_1p32V_m40C;; esac; \
 		PATHS_CORNER=$$corner PATHS_CELL_LIB=$$cells PATHS_SRAM_LIB=$$sram \
 			PATHS_PARTITION_LIB=$(TOP_PARTITION_DIR)/mcf_station_$$corner.lib PATHS_NETLIST=$(ECO_TOP_DIR)/final.v \
-			PATHS_SPEF=build/signoff/mcf_top/parasitics/$$name.spef PATHS_CELLS=$(ECO_CELLS) \
+			PATHS_SPEF=build/signoff/mcf_top/parasitics/$$name.spef PATHS_CELLS=$(ECO_TOP_DIR)/new_cells.txt \
 			PATHS_REPORT=$(ECO_DIR)/paths/$$corner.rpt \
 			$(LAYPNR) -log $(ECO_DIR)/paths/$$corner.log eco/paths.tcl > /dev/null 2>&1 || status=1; \
 		grep -E '^(paths|PATHS)' $(ECO_DIR)/paths/$$corner.log || status=1; \
