@@ -92,6 +92,8 @@ run   level                        stage        WNS ns  TNS ns    hold ns   over
 61    mcf_top, station trunk       sign-off     +1.595  0         +0.040    0        0      17,808      346,231
 62    mcf_station, release 1.2's   sign-off     +1.090  0         +0.082    0        0      22,317      457,833
 62    mcf_top, station mask ECO    sign-off     +1.053  0         +0.036    0        0      17,978      348,380
+63    mcf_top, ECO with the        sign-off     +0.458  0         +0.031    0        0      17,983      348,430
+      start's wires held (trial)
 ===== ============================ ============ ======= ========= ========= ======== ====== =========== ================
 
 Runs 33 (what the added cells are), 34 (the surviving mutants), 46 (the
@@ -106,6 +108,7 @@ reuse it. Run 60 ran sign-off's slack, electrical, clocks and power
 checks alone, and its clock report failed the flat skew; its record gives
 why. Run 61 is release 1.2, and its record also lists the trials of the
 station trunk, which are not rows.
-Run 62 is release 1.3: release 1.2's station unchanged, and release 1.2's
-top with the station mask ECO; its record also gives the layouts of the
-ECO that were tried before it.
+Run 62 is release 1.3: the station mask ECO on release 1.2's top, with
+release 1.2's station unchanged; its record also gives the layouts of the
+ECO that were tried before it. Run 63 routed run 62's edit again among
+release 1.2's own wires, as a trial that release 1.3 does not take.

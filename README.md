@@ -40,8 +40,15 @@ open. That check carries the station's open item: `mcf_station` passes 30
 checks and stands SIGNOFF OPEN, because sign-off's frozen check refuses a
 start that equals the final layout, which the unchanged station's is (a
 'tool:' row in `signoff/pending`, Open below). Neither level is therefore
-signed off with SIGNOFF PASS in this release, and `--release` was not run.
-Every project check passes on the ECO's layout (run 62).
+signed off with SIGNOFF PASS in this release, and `--release` was not run,
+since a release run fails on any open item. Every project check passes on
+the ECO's layout (run 62). A fresh clone of commit 284ad1e, with an empty
+build folder and HOME, ran `make signoff` to its end in 91 minutes with
+exit 0: the DEFs of the station, release 1.2's top and the ECO's top
+identical to run 62's, the station SIGNOFF OPEN with 30 checks passed, the
+top SIGNOFF OPEN with 32 (levels open; the record check, which a `--record`
+run leaves out, passed), and every project check passed (run 63). The figures below were
+compared with that run's line by line.
 
 | target (specification) | measured | run | commit |
 |---|---|---|---|
@@ -189,11 +196,18 @@ sign-off runs; repair buffers include the top's reset tree.
   views against the build of release 1.2's commit. The station's verdict is
   therefore SIGNOFF OPEN, the top's levels check carries it, and neither
   level is signed off with SIGNOFF PASS or can pass `--release` while the
-  row stands (run 62).
-- No fresh clone of release 1.3 ran `make signoff` to its end, and
-  `signoff run --release` was not run (run 62).
+  row stands (run 62). Sign-off 1.6d stops the same way, and release 1.2's
+  routed database (.odb) as the start can't be read by sign-off's own
+  OpenROAD (run 63).
+- `signoff run --release` was not run at either level: with the station's
+  row open it fails by its own rule.
 - The ECO's detailed routing moved the wires of neighbouring nets: sign-off
-  counts 1,147 rerouted nets where the ECO touched 267 (run 62).
+  counts 1,147 rerouted nets where the ECO touched 267 (run 62). A trial
+  that routed the touched nets among release 1.2's own wires, held fixed
+  (`make eco-held`, run 63), brought that to 551, but it made the top's
+  clock tree 20 to 70 ps later through released nets beside its upper
+  branches, and the flat clock skew at the fast corner came to 0.160 ns
+  against the target of 0.150 ns, so release 1.3 keeps run 62's layout.
 - The mask point cannot be pinned from the ports to one edge: a copy of the
   RTL that takes the mask a few edges early passes every run (design
   review, R25).
@@ -247,6 +261,7 @@ Everything that names them is in `tools/`.
 | `make finish-station finish-top` | both levels of the frozen design through routing and the ECO stage to GDS and views |
 | `make eco-top` | the station mask ECO on the frozen top, to GDS and pictures |
 | `make release-1.2`, `make check-start` | release 1.2's layouts from its commit, and the frozen design's against them |
+| `make eco-held` | a trial of the ECO's touched nets routed among release 1.2's own wires, held fixed, to the held database (run 63; not the release) |
 | `make eq-mutants`, `make mutants-eco` | proofs of the station's two surviving mutants; sign-off's mutants drawn with the unchanged top modules kept out (fails its bars, run 62) |
 | `make check-floorplan` | floorplan and scan targets on the placed levels |
 | `make sim TEST=workload` | one bench run in the simulator |
