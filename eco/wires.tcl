@@ -165,48 +165,99 @@ proc wire_shapes {wire} {
     return $shapes
 }
 
-# How far each side of a wire may grow: the layer's spacing kept to every
-# fixed shape of another owner beside it
-proc side_growth {owner layer box grow spacing} {
+# How far one side of a wire may grow, piece by piece along it: a list of
+# {from to growth}. A fixed shape of another owner beside the side limits
+# the growth to the layer's spacing from it, and a shape that reaches the
+# wire's own span to none, each only along the shape's own extent widened by
+# the spacing; an area where the router met the widened wire limits it to
+# none along the area. The rest of the side grows in full, so that one
+# neighbour or one violation no longer narrows a whole branch.
+set grid 5                                  ;# manufacturing grid, database units
+proc side_pieces {owner layer box grow spacing side areas} {
     lassign $box x0 y0 x1 y1
     set horizontal [expr {$x1 - $x0 >= $y1 - $y0}]
-    set low $grow
-    set high $grow
     set probe [expr {$grow + $spacing}]
     if {$horizontal} {
-        set area [list $x0 [expr {$y0 - $probe}] $x1 [expr {$y1 + $probe}]]
+        set a0 $x0
+        set a1 $x1
+        set edge [expr {$side eq "low" ? $y0 : $y1}]
+        set outer [expr {$side eq "low" ? $y0 - $probe : $y1 + $probe}]
+        set area [list [expr {$x0 - $spacing}] [expr {min($edge, $outer)}] [expr {$x1 + $spacing}] [expr {max($edge, $outer)}]]
     } else {
-        set area [list [expr {$x0 - $probe}] $y0 [expr {$x1 + $probe}] $y1]
+        set a0 $y0
+        set a1 $y1
+        set edge [expr {$side eq "low" ? $x0 : $x1}]
+        set outer [expr {$side eq "low" ? $x0 - $probe : $x1 + $probe}]
+        set area [list [expr {min($edge, $outer)}] [expr {$y0 - $spacing}] [expr {max($edge, $outer)}] [expr {$y1 + $spacing}]]
     }
+    # grown area, used to find the obstacles that touch the side at all
+    lassign $area ax0 ay0 ax1 ay1
+    set limits {}
+    set items {}
     foreach key [bucket_keys $layer $area] {
-        if {![dict exists $::fixed $key]} {
+        if {[dict exists $::fixed $key]} {
+            lappend items {*}[dict get $::fixed $key]
+        }
+    }
+    foreach item [lsort -unique $items] {
+        lassign $item other ox0 oy0 ox1 oy1
+        if {$other eq $owner || ![overlaps $area [list $ox0 $oy0 $ox1 $oy1]]} {
             continue
         }
-        foreach item [dict get $::fixed $key] {
-            lassign $item other ox0 oy0 ox1 oy1
-            if {$other eq $owner || ![overlaps $area [list $ox0 $oy0 $ox1 $oy1]]} {
-                continue
-            }
-            if {$horizontal} {
-                if {$oy0 >= $y1} {
-                    set high [expr {min($high, $oy0 - $y1 - $spacing)}]
-                } elseif {$oy1 <= $y0} {
-                    set low [expr {min($low, $y0 - $oy1 - $spacing)}]
-                } else {
-                    return {0 0}
-                }
-            } else {
-                if {$ox0 >= $x1} {
-                    set high [expr {min($high, $ox0 - $x1 - $spacing)}]
-                } elseif {$ox1 <= $x0} {
-                    set low [expr {min($low, $x0 - $ox1 - $spacing)}]
-                } else {
-                    return {0 0}
-                }
-            }
+        if {$horizontal} {
+            set from [expr {$ox0 - $spacing}]
+            set to [expr {$ox1 + $spacing}]
+            set gap [expr {$side eq "low" ? $y0 - $oy1 : $oy0 - $y1}]
+        } else {
+            set from [expr {$oy0 - $spacing}]
+            set to [expr {$oy1 + $spacing}]
+            set gap [expr {$side eq "low" ? $x0 - $ox1 : $ox0 - $x1}]
+        }
+        lappend limits [list $from $to [expr {max(0, $gap - $spacing)}]]
+    }
+    foreach narrow $areas {
+        lassign $narrow nx0 ny0 nx1 ny1
+        if {![overlaps $area $narrow]} {
+            continue
+        }
+        if {$horizontal} {
+            lappend limits [list $nx0 $nx1 0]
+        } else {
+            lappend limits [list $ny0 $ny1 0]
         }
     }
-    return [list [expr {max(0, $low)}] [expr {max(0, $high)}]]
+    set points [list $a0 $a1]
+    foreach limit $limits {
+        lassign $limit from to value
+        set from [expr {int(floor(double($from) / $::grid)) * $::grid}]
+        set to [expr {int(ceil(double($to) / $::grid)) * $::grid}]
+        if {$from > $a0 && $from < $a1} {
+            lappend points $from
+        }
+        if {$to > $a0 && $to < $a1} {
+            lappend points $to
+        }
+    }
+    set points [lsort -integer -unique $points]
+    set pieces {}
+    for {set i 0} {$i < [llength $points] - 1} {incr i} {
+        set p [lindex $points $i]
+        set q [lindex $points [expr {$i + 1}]]
+        set value $grow
+        foreach limit $limits {
+            lassign $limit from to limit_value
+            if {$from < $q && $to > $p} {
+                set value [expr {min($value, $limit_value)}]
+            }
+        }
+        set value [expr {($value / $::grid) * $::grid}]
+        if {[llength $pieces] && [lindex $pieces end 2] == $value && [lindex $pieces end 1] == $p} {
+            lset pieces end 1 $q
+        } else {
+            lappend pieces [list $p $q $value]
+        }
+    }
+    return $pieces
 }
 
 # The shapes of a held net's wire, kept so that its special wiring can be
@@ -251,6 +302,7 @@ proc build_special {net widen} {
         }
         lassign $item kind layer x0 y0 x1 y1
         set box [list $x0 $y0 $x1 $y1]
+        odb::dbSBox_create $swire $layer {*}$box NONE
         set grow 0
         if {$widen && $rule ne "NULL" && [$layer getName] ni {Metal1 Metal2}} {
             set layer_rule [$rule getLayerRule $layer]
@@ -258,23 +310,28 @@ proc build_special {net widen} {
                 set grow [expr {max(0, [$layer_rule getSpacing] - [$layer getSpacing])}]
             }
         }
-        foreach area $areas {
-            if {[overlaps $box $area]} {
-                set grow 0
-                break
+        if {!$grow} {
+            continue
+        }
+        set horizontal [expr {$x1 - $x0 >= $y1 - $y0}]
+        foreach side {low high} {
+            foreach piece [side_pieces $name [$layer getName] $box $grow [$layer getSpacing] $side $areas] {
+                lassign $piece from to value
+                if {$value <= 0} {
+                    continue
+                }
+                if {$horizontal} {
+                    set grown [expr {$side eq "low" ? [list $from [expr {$y0 - $value}] $to $y0] : [list $from $y1 $to [expr {$y1 + $value}]]}]
+                } else {
+                    set grown [expr {$side eq "low" ? [list [expr {$x0 - $value}] $from $x0 $to] : [list $x1 $from [expr {$x1 + $value}] $to]}]
+                }
+                odb::dbSBox_create $swire $layer {*}$grown NONE
+                incr ::grown_pieces
             }
         }
-        if {$grow} {
-            lassign [side_growth $name [$layer getName] $box $grow [$layer getSpacing]] low high
-            if {$x1 - $x0 >= $y1 - $y0} {
-                set box [list $x0 [expr {$y0 - $low}] $x1 [expr {$y1 + $high}]]
-            } else {
-                set box [list [expr {$x0 - $low}] $y0 [expr {$x1 + $high}] $y1]
-            }
-        }
-        odb::dbSBox_create $swire $layer {*}$box NONE
     }
 }
+set grown_pieces 0
 
 # GLOBAL ROUTE OF THE RELEASED NETS
 # The global router's incremental mode counts the held nets' wires as they
@@ -347,27 +404,28 @@ foreach net [$block getNets] {
     make_special $net
     dict set held $name 1
 }
+puts "wires: $grown_pieces pieces widen the held clock wires"
 puts "wires: [dict size $held] nets held as special wiring, [expr {[dict size $released] - $touched_count}] released where their wires meet new cells or touched pins"
 
 # DETAILED ROUTE
 # Where the router reports a violation against a held net, that net is
 # released too (its special wiring removed) and the route is repaired
 # incrementally. A held net with a non-default rule is not released: its
-# special wiring is made again at its own size.
+# special wiring is made again, at its own size only beside the violation.
 set drc_report $::env(REPORTS_DIR)/wires_$::env(HELD_PASS)_drc.rpt
 detailed_route -output_drc $drc_report -droute_end_iter $droute_iterations -verbose 1
 set violations [detailed_route_num_drvs]
 puts "wires: round 0, $violations router violations"
-for {set round 1} {$violations && $round <= 5} {incr round} {
+for {set round 1} {$violations && $round <= 8} {incr round} {
     set channel [open $drc_report]
     set text [read $channel]
     close $channel
     set more {}
     set narrowed {}
-    # Each violation's held nets are released, and a held clock net's wires
-    # beside it go back to their own size. A violation between routed nets
-    # alone releases the held nets beside it, so that the router has room
-    # to mend it.
+    # Each violation's plain held nets are released, and where it names
+    # only a held clock net, that net's wires go back to their own size
+    # within 2 um of it. A violation between routed nets alone releases the
+    # held nets beside it, so that the router has room to mend it.
     foreach marker [lrange [split [string map {"violation type:" \x01} $text] \x01] 1 end] {
         if {![regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)} $marker -> x0 y0 x1 y1 layer]} {
             error "wires: unparsed violation in $drc_report: $marker"
@@ -395,12 +453,25 @@ for {set round 1} {$violations && $round <= 5} {incr round} {
                 }
             }
         }
+        # Plain held nets are released first; a clock net goes back to its
+        # own size, and only inside the violation's area, where no plain
+        # held net is there to make room.
+        set plain {}
+        set clocks {}
         foreach name $names {
             if {[[$block findNet $name] getNonDefaultRule] ne "NULL"} {
+                lappend clocks $name
+            } else {
+                lappend plain $name
+            }
+        }
+        foreach name $plain {
+            dict set more $name 1
+        }
+        if {![llength $plain]} {
+            foreach name $clocks {
                 dict lappend narrow_areas $name $area
                 dict set narrowed $name 1
-            } else {
-                dict set more $name 1
             }
         }
     }
