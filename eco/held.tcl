@@ -6,9 +6,9 @@
 # routing session.
 #
 # Where the timing or the electrical limits miss the ECO stage's margins,
-# the repair runs as in the ECO stage: every start cell and every net without
-# a pin on the ECO's own cells is held, so that only the ECO's own cells are
-# sized or buffered. The repaired netlist is then written as HELD_FIX_DEF, with the
+# the repair runs as in the ECO stage: every start cell is held, and every
+# net without a pin on the ECO's own cells that no pass has routed again, so
+# that only the ECO's own cells are sized and only those nets buffered. The repaired netlist is then written as HELD_FIX_DEF, with the
 # nets that the repair changed added to the routed ones (HELD_FIX_NETS) and
 # its cells to the new ones (HELD_FIX_CELLS), and the wires stage runs
 # again. Every pass saves its database as the stage 12_held, so that the
@@ -107,13 +107,25 @@ if {($electrical || $repair_setup || $repair_hold) && $::env(HELD_PASS) < $::env
             lappend held_insts [$inst getName]
         }
     }
-    # Only the nets on the ECO's own cells may change
+    # Only the nets on the ECO's own cells may change, and the nets that
+    # the passes so far routed again (HELD_ROUTED): a start net released
+    # beside a violation can come back longer than the start's (run 64:
+    # u_station1's scan_out[1] 150 um longer, over the capacitance limit),
+    # and only a buffer of the repair's own mends it there.
     set own_nets {}
     foreach name $new_cells {
         foreach iterm [[$block findInst $name] getITerms] {
             if {[$iterm getNet] ne "NULL"} {
                 dict set own_nets [[$iterm getNet] getName] 1
             }
+        }
+    }
+    foreach path $::env(HELD_ROUTED) {
+        foreach name [read_names $path] {
+            if {[$block findNet $name] eq "NULL"} {
+                error "held: routed net $name of $path is not in $::env(HELD_DEF)"
+            }
+            dict set own_nets $name 1
         }
     }
     set held_nets {}
@@ -186,6 +198,6 @@ if {($electrical || $repair_setup || $repair_hold) && $::env(HELD_PASS) < $::env
 }
 if {!$changed} {
     if {$electrical || [worst_slack_all max] < 0 || [worst_slack_all min] < 0} {
-        puts "held: pass $::env(HELD_PASS) misses timing or the electrical limits, and no repair pass is left"
+        error "held: pass $::env(HELD_PASS) misses timing or the electrical limits, and no repair pass is left"
     }
 }
