@@ -49,13 +49,13 @@ $(ECO_DIR)/patch.tcl: $(ECO_DIR)/changed.txt scripts/eco_cones.py
 		$< $@ --macro mcf_station=$(SYNTH_DIR)/mcf_station/synth.v
 
 # LAYOUT STAGES
-# run_eco_stage: script, stage name, threads
+# run_eco_stage: script, stage name, threads, routed stage that it reads (12_eco if none)
 define run_eco_stage
 	@mkdir -p $(ECO_TOP_DIR)/logs $(ECO_TOP_DIR)/reports
 	@echo "mcf_top_eco: $(2)"
 	@$(call PNR_ENV,mcf_top) RESULTS_DIR=$(ECO_TOP_DIR) REPORTS_DIR=$(ECO_TOP_DIR)/reports \
 		PARTITION_DIR=$(TOP_PARTITION_DIR) RC_RULES=$(RC_RULES) ECO_PATCH=$(ECO_DIR)/patch.tcl \
-		ECO_START_DB=$(TOP_DIR)/final.odb ECO_START_CHAINS=$(TOP_DIR)/reports/scan_chains.rpt ROUTED_STAGE=12_eco \
+		ECO_START_DB=$(TOP_DIR)/final.odb ECO_START_CHAINS=$(TOP_DIR)/reports/scan_chains.rpt ROUTED_STAGE=$(or $(4),12_eco) \
 		/usr/bin/time -f "mcf_top_eco $(2): %e s, %M kB" -o $(ECO_TOP_DIR)/logs/$(2).time \
 		laypnr -threads $(3) -no_splash -exit -log $(ECO_TOP_DIR)/logs/$(2).log $(1) > /dev/null \
 		|| { tail -30 $(ECO_TOP_DIR)/logs/$(2).log; exit 1; }
@@ -70,24 +70,23 @@ ECO_DEPS = $(TOP_ROUTE_DEPS) flow/lib/open.tcl flow/lib/save.tcl flow/lib/cells.
 $(ECO_TOP_DIR)/12_eco.odb: $(TOP_DIR)/final.odb $(ECO_DIR)/patch.tcl eco/eco.tcl eco/edit.tcl tools/hooks/hold.tcl flow/lib/extract.tcl $(ECO_DEPS)
 	$(call run_eco_stage,eco/eco.tcl,12_eco,$(ROUTE_THREADS))
 
-# THE START'S WIRES HELD (TRIAL, NOT THE RELEASE)
-# The ECO stage's router moves neighbours' wires too. This trial routes the
-# touched nets again among the start's own wires, held as fixed shapes, and
-# every other net takes the start's wiring byte for byte
-# (scripts/eco_wires.py, eco/wires.tcl, eco/held.tcl). Its layout made the
-# top's clock tree later through coupling on its upper branches, and the
-# flat skew at the fast corner missed the design plan's target (run 63), so
-# the release finishes from the ECO stage and this stage is built only by
-# make eco-held, in a folder of its own. A pass whose extracted timing misses the
+# THE START'S WIRES HELD
+# The ECO stage's router moves neighbours' wires too (run 62: 1,147 nets
+# rerouted for 267 touched). The touched nets are routed again among the
+# start's own wires, held as fixed shapes, and every other net takes the
+# start's wiring byte for byte (scripts/eco_wires.py, eco/wires.tcl,
+# eco/held.tcl); the held clock wires are widened piece by piece by their
+# rule's extra spacing, so that routed nets keep it from them (run 64). A
+# pass whose extracted timing misses the
 # ECO's margins repairs the ECO's own cells, and the next pass routes only
 # the nets that the repair changed, among the wires of the pass before; the
-# last pass only reports. ECO_CELLS and ECO_NETS list all that the ECO added and
+# last pass reports, and stops the stage if it still misses. ECO_CELLS and ECO_NETS list all that the ECO added and
 # routed, for the picture and the paths through the new cells. Bad inputs
 # that must make a pass fail (each seen to, run 63):
 #   prepare with a touched net left out of its list    (its pins differ)
 #   splice with a held net added to the routed list    (it has no wiring)
 #   held.tcl on a DEF with one net's wire copied onto another's (a short)
-ECO_HELD_PASSES = 3
+ECO_HELD_PASSES = 4
 HELD_DIR = $(PNR_DIR)/mcf_top_held
 ECO_CELLS = $(HELD_DIR)/eco_cells.txt
 ECO_NETS = $(HELD_DIR)/eco_nets.txt
@@ -119,7 +118,7 @@ $(HELD_DIR)/12_held.odb $(ECO_CELLS) $(ECO_NETS) &: $(ECO_TOP_DIR)/12_eco.odb $(
 		python3 scripts/eco_wires.py splice $${out}_start.def $${out}_routed.def $${out}_nets.txt $${out}.def \
 			$$cells $${out}_cells.txt; \
 		$(call run_held_session,eco/held.tcl,12_held_$$pass,HELD_PASS=$$pass HELD_PASSES=$(ECO_HELD_PASSES) \
-			HELD_DEF=$${out}.def HELD_CELLS=$${out}_cells.txt \
+			HELD_DEF=$${out}.def HELD_CELLS=$${out}_cells.txt HELD_ROUTED="$(ECO_NETS) $${out}_nets.txt" \
 			HELD_FIX_DEF=$${out}_fix.def HELD_FIX_NETS=$${out}_fix_nets.txt HELD_FIX_CELLS=$${out}_fix_cells.txt \
 			HELD_FIX_CHANGED=$${out}_fix_changed.txt); \
 		cp $${out}_cells.txt $(ECO_CELLS); sort -u -o $(ECO_NETS) $(ECO_NETS) $${out}_nets.txt; \
@@ -128,8 +127,12 @@ $(HELD_DIR)/12_held.odb $(ECO_CELLS) $(ECO_NETS) &: $(ECO_TOP_DIR)/12_eco.odb $(
 		changed=$${out}_fix_changed.txt; \
 	done; test -f $(HELD_DIR)/12_held.odb
 
-$(ECO_TOP_DIR)/final.odb $(ECO_TOP_DIR)/final.def $(ECO_TOP_DIR)/final.v &: $(ECO_TOP_DIR)/12_eco.odb flow/lib/finish.tcl flow/lib/extract.tcl $(ECO_DEPS)
-	$(call run_eco_stage,flow/lib/finish.tcl,13_finish,$(STAGE_THREADS))
+# The finish stage is the flow's own, from the held stage's database
+$(ECO_TOP_DIR)/12_held.odb: $(HELD_DIR)/12_held.odb
+	cp $< $@
+
+$(ECO_TOP_DIR)/final.odb $(ECO_TOP_DIR)/final.def $(ECO_TOP_DIR)/final.v &: $(ECO_TOP_DIR)/12_held.odb flow/lib/finish.tcl flow/lib/extract.tcl $(ECO_DEPS)
+	$(call run_eco_stage,flow/lib/finish.tcl,13_finish,$(STAGE_THREADS),12_held)
 
 $(ECO_TOP_DIR)/final.gds: $(ECO_TOP_DIR)/final.def $(STATION_DIR)/final.gds $(TOP_PARTITION_DIR)/mcf_station.lef
 	@echo "mcf_top_eco: GDS"
@@ -139,10 +142,10 @@ $(ECO_TOP_DIR)/final.gds: $(ECO_TOP_DIR)/final.def $(STATION_DIR)/final.gds $(TO
 		$(STATION_DIR)/final.gds+$(ECO_TOP_DIR)/final.def $@ > $(ECO_TOP_DIR)/logs/stream.log 2>&1 \
 		|| { tail -20 $(ECO_TOP_DIR)/logs/stream.log; exit 1; }
 
-# The new cells alone, with the wires of the nets that the ECO touched
-$(PNR_DIR)/mcf_top_eco_cells.png: $(ECO_TOP_DIR)/final.def eco/picture.tcl
+# The new cells alone, with the wires of the nets that the ECO routed
+$(PNR_DIR)/mcf_top_eco_cells.png: $(ECO_TOP_DIR)/final.def $(ECO_CELLS) $(ECO_NETS) eco/picture.tcl
 	@$(call PNR_ENV,mcf_top) PARTITION_DIR=$(TOP_PARTITION_DIR) PICTURE_DEF=$< PICTURE=$@ QT_QPA_PLATFORM=offscreen \
-		PICTURE_CELLS=$(ECO_TOP_DIR)/new_cells.txt PICTURE_NETS=$(ECO_TOP_DIR)/touched_nets.txt \
+		PICTURE_CELLS=$(ECO_CELLS) PICTURE_NETS=$(ECO_NETS) \
 		$(OPENROAD) eco/picture.tcl > $(ECO_TOP_DIR)/logs/cells_picture.log 2>&1 \
 		|| { tail -20 $(ECO_TOP_DIR)/logs/cells_picture.log; exit 1; }
 	@echo "mcf_top_eco: $@"
@@ -205,14 +208,14 @@ check-start: $(RELEASE_12_STAMP) $(STATION_DIR)/final.gds $(STATION_FINAL_VIEWS)
 # sign-off's parasitics, each corner in a session of its own
 .PHONY: eco-paths
 eco-paths: eco/paths.tcl
-	$(call VERIFY_INPUTS,$(ECO_TOP_DIR)/final.v $(ECO_TOP_DIR)/new_cells.txt)
+	$(call VERIFY_INPUTS,$(ECO_TOP_DIR)/final.v $(ECO_CELLS))
 	@mkdir -p $(ECO_DIR)/paths
 	@status=0; for corner in slow fast; do \
 		case $$corner in slow) cells=$(KIT_CELL_LIB_SLOW); sram=$(KIT_SRAM_LIB_SLOW); name=slow_1p08V_125C;; \
 			*) cells=$(KIT_CELL_LIB_FAST); sram=$(KIT_SRAM_LIB_FAST); name=fast_1p32V_m40C;; esac; \
 		PATHS_CORNER=$$corner PATHS_CELL_LIB=$$cells PATHS_SRAM_LIB=$$sram \
 			PATHS_PARTITION_LIB=$(TOP_PARTITION_DIR)/mcf_station_$$corner.lib PATHS_NETLIST=$(ECO_TOP_DIR)/final.v \
-			PATHS_SPEF=build/signoff/mcf_top/parasitics/$$name.spef PATHS_CELLS=$(ECO_TOP_DIR)/new_cells.txt \
+			PATHS_SPEF=build/signoff/mcf_top/parasitics/$$name.spef PATHS_CELLS=$(ECO_CELLS) \
 			PATHS_REPORT=$(ECO_DIR)/paths/$$corner.rpt \
 			$(LAYPNR) -log $(ECO_DIR)/paths/$$corner.log eco/paths.tcl > /dev/null 2>&1 || status=1; \
 		grep -E '^(paths|PATHS)' $(ECO_DIR)/paths/$$corner.log || status=1; \
