@@ -4,11 +4,11 @@ Rhodizite-MCF integration notes
 These notes are for the team that places ``mcf_top`` in the chip. The ports
 and their behaviour are in the interface note, and the design plan gives the
 reasons behind the figures here. Every figure is from release 1.3, the
-station of run 59 and the top of run 62, built on the kit's own cell views
+station of run 59 and the top of run 64, built on the kit's own cell views
 (revision 0.1.4), unless stated. Release 1.3 is release 1.2 with one late
 change, the register STATION_MASK, made by ECO on release 1.2's routed top:
 the stations, the outline, the pins and every cell of release 1.2's top are
-where they were, and 165 cells were added.
+where they were, and 179 cells were added.
 
 Release 1.3 and the production part
 -----------------------------------
@@ -262,10 +262,10 @@ The block keeps 1.5% for itself (at most 0.095% in the top and 0.070% in a
 partition at sign-off, with ideal supplies on the TopMetal1 pins), and the
 chip's grid has the other 1.5% down to the block's pins.
 
-Power on the workload at sign-off is 65.59 mW for the whole block. Of that,
+Power on the workload at sign-off is 65.60 mW for the whole block. Of that,
 54.05 mW is the four partitions by their Liberty views (13.51 mW each at the
-partition's own sign-off, run 59) and 11.54 mW the top's own cells
-(run 62). The design plan's Dynamic power section says what is gated.
+partition's own sign-off, run 59) and 11.55 mW the top's own cells
+(run 64). The design plan's Dynamic power section says what is gated.
 
 The chip's power budget should not be set from the sign-off figure alone.
 Sign-off takes each SRAM at 2.58 mW on the workload, which is what its
@@ -409,27 +409,27 @@ Sign-off state
 
 Release 1.3 is not signed off with SIGNOFF PASS. The top passes 31 checks
 of the sign-off command, the stations by their Liberty views, and the
-station 30 (run 62). The one open item is the station's frozen check, which
+station 30 (run 64). The one open item is the station's frozen check, which
 sign-off refuses because the unchanged station's layout equals its start,
 release 1.2's station, byte for byte; the top's levels check carries it. A
 project check compares both levels' DEFs and the station's GDS, LEF and
 Liberty views with release 1.2's build instead (``make check-start``).
 
-The top leaves 1.053 ns of setup slack at the slow corner, on the read
+The top leaves 0.255 ns of setup slack at the slow corner, on the read
 decode of STATION_MASK from the request address in the west strip to the
 response registers in the east strip, and 0.036 ns of hold slack at the fast
 corner. Flat timing of the top and four partitions on sign-off's parasitics
-passes at the slow and fast corners in both modes, with 1.050 ns of setup
-slack and 0.031 ns of hold slack. The station is release 1.2's, with 1.090
+passes at the slow and fast corners in both modes, with 0.254 ns of setup
+slack and 0.030 ns of hold slack (run 64). The station is release 1.2's, with 1.090
 ns of setup and 0.082 ns of hold slack.
 
 With the hand-off views and constraints, the worst hold slack at a port is
-0.001 ns (trig_word[59], fast corner), without the common-path credit.
+0.0007 ns (trig_word[59], fast corner), without the common-path credit.
 
 Sign-off's antenna check does not see the partitions' gates from the top. The
 top puts a diode beside every partition input and every gate a partition
 drives, and a stricter copy of the kit's antenna deck (``make
-antenna-strict``) finds no marker in the block's GDS of run 61 and 12 on its
+antenna-strict``) finds no marker in the block's GDS of run 64 and 12 on its
 bad case.
 
 Open
@@ -442,9 +442,9 @@ Open
   shapes too. No chip router has been tried on it.
 - The timing views are compared with the netlist at one point of their
   tables, the slews of the hand-off SDC's driving cell and its 10 fF load.
-- The flat clock skew at the slow corner is 0.282 ns, 18 ps under the
-  design plan's target (run 62).
-- The hand-off views read +0.001 ns of hold at trig_word[59] at the fast
+- The flat clock skew at the slow corner is 0.273 ns, 27 ps under the
+  design plan's target (run 64).
+- The hand-off views read +0.0007 ns of hold at trig_word[59] at the fast
   corner, without the common-path credit, as given under Constraints.
 - Sign-off's power takes each SRAM at about half of its per-access estimate,
   as given under Power.

@@ -183,6 +183,10 @@ empty HOME, running ``make signoff``:
 What stays open
 ---------------
 
+Run 64 took up the cure below: it found that one neighbour or one violation
+had kept a whole clock segment at its own size, widened the clock wires
+piece by piece, and its layout is release 1.3's (runs/64_held_wires_release.rst).
+
 - The trial misses the flat skew target at the fast corner (0.160 ns), puts
   the flat hold with the ports at -0.008 ns and the hand-off port hold at
   -0.004 ns, so it is not the release; run 62's layout stands, with 1,147

@@ -94,6 +94,9 @@ run   level                        stage        WNS ns  TNS ns    hold ns   over
 62    mcf_top, station mask ECO    sign-off     +1.053  0         +0.036    0        0      17,978      348,380
 63    mcf_top, ECO with the        sign-off     +0.458  0         +0.031    0        0      17,983      348,430
       start's wires held (trial)
+64    mcf_top, ECO with the        sign-off     +0.255  0         +0.036    0        0      17,992      348,505
+      start's wires held
+      (release 1.3)
 ===== ============================ ============ ======= ========= ========= ======== ====== =========== ================
 
 Runs 33 (what the added cells are), 34 (the surviving mutants), 46 (the
@@ -111,4 +114,6 @@ station trunk, which are not rows.
 Run 62 is release 1.3: the station mask ECO on release 1.2's top, with
 release 1.2's station unchanged; its record also gives the layouts of the
 ECO that were tried before it. Run 63 routed run 62's edit again among
-release 1.2's own wires, as a trial that release 1.3 does not take.
+release 1.2's own wires, as a trial. Run 64 found why run 63's clock came
+later, mended the held-wire stage, and is release 1.3; it replaces run 62's
+layout.

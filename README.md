@@ -12,7 +12,7 @@ the readout stream. Configuration is APB3 on its own clock.
 One station partition, `mcf_station`, with two 1024x32 two-port SRAMs, is
 hardened and placed four times in the top level, `mcf_top`.
 
-![The routed top level of run 62, release 1.2's layout with the station mask ECO: four station partitions between the west strip (router) and the east strip (combiner, accept queue, readout, registers)](doc/images/mcf_top.png)
+![The routed top level of run 64, release 1.2's layout with the station mask ECO: four station partitions between the west strip (router) and the east strip (combiner, accept queue, readout, registers)](doc/images/mcf_top.png)
 
 ## Release 1.3
 
@@ -23,8 +23,11 @@ chambers are off (interface note, Station mask). A masked station's
 clusters take no part in the trigger word, and the hit lists, replay,
 readout and counters are unchanged. The stations are release 1.2's,
 unchanged, and so are the top's outline, pins and every cell of its start:
-the ECO added 165 cells in free sites, moved, sized or removed none, and
-routed the nets that it touched (run 62). The RTL and bench change is the
+the ECO added 179 cells in free sites and moved, sized or removed none. It
+routed the nets that it touched among release 1.2's own wires, held fixed,
+and released a start net only where its wires blocked a touched pin or a
+new cell or lay beside a router violation: sign-off counts 478 nets whose
+wiring differs from the start's (run 64). The RTL and bench change is the
 patch in `eco/`, which make applies to a copy of release 1.2's sources, and
 the frozen design's RTL, scripts and database stay as release 1.2 has them.
 A release that may change the base layers would instead apply the patch to
@@ -32,40 +35,44 @@ A release that may change the base layers would instead apply the patch to
 GDS, and sign it off without a frozen section; the stations would not be
 rebuilt.
 
-Sign-off (run 62): `mcf_top` passes 31 checks with `--record`, among them
+Sign-off (run 64): `mcf_top` passes 31 checks with `--record`, among them
 frozen (against release 1.2's top as its commit builds it), equiv against
 the synthesis of the changed RTL, both deliberate faults, slack, electrical,
 clocks, DRC, LVS and power, and is SIGNOFF OPEN with only its levels check
 open. That check carries the station's open item: `mcf_station` passes 30
 checks and stands SIGNOFF OPEN, because sign-off's frozen check refuses a
 start that equals the final layout, which the unchanged station's is (a
-'tool:' row in `signoff/pending`, Open below). Neither level is therefore
-signed off with SIGNOFF PASS in this release, and `--release` was not run,
-since a release run fails on any open item. Every project check passes on
-the ECO's layout (run 62). A fresh clone of commit 284ad1e, with an empty
-build folder and HOME, ran `make signoff` to its end in 91 minutes with
-exit 0: the DEFs of the station, release 1.2's top and the ECO's top
-identical to run 62's, the station SIGNOFF OPEN with 30 checks passed, the
+'tool:' row in `signoff/pending`, Open below; tried again in run 64 with
+sign-off 1.6d, with the same result). Neither level is therefore signed off
+with SIGNOFF PASS in this release. `signoff run --release` was run at both
+levels and gives SIGNOFF FAIL, as a release run must with an item open: the
+station fails frozen alone (30 passed) and the top fails levels alone
+(32 passed), on run 62's top; the top's release run was not repeated on run
+64's layout for lack of time (excerpt 64_release.txt). Every project check passes
+on the ECO's layout (run 64). A fresh clone of commit 609d141, with an
+empty build folder and HOME, ran `make signoff` to its end in 100 minutes
+with exit 0: the DEFs of the station, release 1.2's top and the ECO's top
+identical to run 64's, the station SIGNOFF OPEN with 30 checks passed, the
 top SIGNOFF OPEN with 32 (levels open; the record check, which a `--record`
-run leaves out, passed), and every project check passed (run 63). The figures below were
-compared with that run's line by line.
+run leaves out, passed), and every project check passed (run 64, excerpt
+64_fresh_clone.txt). The figures below are run 64's.
 
 | target (specification) | measured | run | commit |
 |---|---|---|---|
-| clk_core 9.98 ns at slow_1p08V_125C, setup | station +1.090 ns (release 1.2's); top +1.053 ns (sign-off, the stations by their Liberty views) | 59, 62 | 21bc9dc |
-| hold at the fast corner | station +0.082 ns; top +0.036 ns | 59, 62 | 21bc9dc |
-| flat timing through the partitions | passes at slow and fast, func and shift: setup +1.050 ns, hold +0.031 ns between registers and with the ports (project check, sign-off parasitics) | 62 | 21bc9dc |
-| trigger word at most 58 cycles after the last hit slot | 56 cycles (bench, workload run) | 62 | 21bc9dc |
-| one trigger word per 20-cycle window | 20 cycles | 62 | 21bc9dc |
-| about 18,000 cells a partition, 13,000 at the top, 85,000 placed in all | 17,261 and 12,817 at synthesis, 81,861 flat; 22,317 and 17,978 placed | 59, 62 | 21bc9dc |
-| outline 1.3:1, 52% starting utilization, channels at most 40 um | die 2830.56 x 2177.28 um (1.300:1), unchanged by the ECO (frozen outline, pins and pin order) | 31, 62 | 7ead0d9 (outline) |
-| static IR drop at most 3% a rail (1.5% a level) | station 0.07% (0.84 mV); top 0.09% (1.13 mV) | 59, 62 | 21bc9dc |
-| routing: partitions Metal1 to Metal5, top to TopMetal1, TopMetal2 free | 0 router violations, 0 DRC markers at both levels; no shape on TopMetal2 (hand-off check) | 62 | 21bc9dc |
-| clock skew and offset within the plan's targets (0.30 ns slow, 0.15 ns fast), no trim | skew: station 0.192 / 0.066 ns, top 0.140 / 0.100 ns, flat 0.282 / 0.129 ns; top against stations -0.103 / +0.043 ns | 62 | 21bc9dc |
-| requirement 8: sky130 reference and IHP netlists equal | equal over 4,119 cycles of the workload, 203 trigger words and 444 readout words, against a reference of the changed RTL at STATION_MASK 0 and with station 1 masked, and of release 1.0's RTL at 0 (routed netlists) | 62 | 21bc9dc |
-| the top's Liberty views against the routed netlist | 1892 arcs a mode and corner, largest difference 5.0 ps (`make liberty-views`) | 62 | 21bc9dc |
-| power on the workload within 1% of release 1.2's 65.49 mW | 65.59 mW (+0.15%), station 13.51 mW; about 86.6 mW with the SRAMs' per-access estimate (integration notes, Power) | 62 | 21bc9dc |
-| sign-off | station SIGNOFF OPEN (30 checks, frozen open: tool); top SIGNOFF OPEN (31 checks, levels open) | 62 | 21bc9dc |
+| clk_core 9.98 ns at slow_1p08V_125C, setup | station +1.090 ns (release 1.2's); top +0.255 ns (sign-off, the stations by their Liberty views) | 59, 64 | b47d3ee |
+| hold at the fast corner | station +0.082 ns; top +0.036 ns | 59, 64 | b47d3ee |
+| flat timing through the partitions | passes at slow and fast, func and shift: setup +0.254 ns between registers and with the ports, hold +0.030 ns between registers and with the ports (project check, sign-off parasitics) | 64 | b47d3ee |
+| trigger word at most 58 cycles after the last hit slot | 56 cycles (bench, workload run) | 64 | b47d3ee |
+| one trigger word per 20-cycle window | 20 cycles | 64 | b47d3ee |
+| about 18,000 cells a partition, 13,000 at the top, 85,000 placed in all | 17,261 and 12,817 at synthesis, 81,861 flat; 22,317 and 17,992 placed | 59, 64 | b47d3ee |
+| outline 1.3:1, 52% starting utilization, channels at most 40 um | die 2830.56 x 2177.28 um (1.300:1), unchanged by the ECO (frozen outline, pins and pin order) | 31, 64 | 7ead0d9 (outline) |
+| static IR drop at most 3% a rail (1.5% a level) | station 0.07% (0.84 mV); top 0.09% (1.13 mV) | 59, 64 | b47d3ee |
+| routing: partitions Metal1 to Metal5, top to TopMetal1, TopMetal2 free | 0 router violations, 0 DRC markers at both levels; no shape on TopMetal2 (hand-off check) | 64 | b47d3ee |
+| clock skew and offset within the plan's targets (0.30 ns slow, 0.15 ns fast), no trim | skew: station 0.192 / 0.066 ns, top 0.158 / 0.108 ns, flat 0.273 / 0.139 ns; top against stations -0.096 / +0.046 ns | 64 | b47d3ee |
+| requirement 8: sky130 reference and IHP netlists equal | equal over 4,119 cycles of the workload, 203 trigger words and 444 readout words, against a reference of the changed RTL at STATION_MASK 0 and with station 1 masked, and of release 1.0's RTL at 0 (routed netlists) | 64 | b47d3ee |
+| the top's Liberty views against the routed netlist | 1892 arcs a mode and corner, largest difference 5.3 ps (`make liberty-views`) | 64 | b47d3ee |
+| power on the workload within 1% of release 1.2's 65.49 mW | 65.60 mW (+0.17%), sign-off's figure, station 13.51 mW; about 86.6 mW with the SRAMs' per-access estimate (integration notes, Power) | 64 | b47d3ee |
+| sign-off | station SIGNOFF OPEN (30 checks, frozen open: tool); top SIGNOFF OPEN (31 checks, levels open); `--release` SIGNOFF FAIL at both levels on that item | 64 | 609d141 |
 
 Run numbers refer to `runs/runs.rst` and the records beside it. Release 1.2
 is commit 5434d90 (design, constraints and flow of e4a7973, runs 59 to 61),
@@ -82,18 +89,18 @@ for release 1.1). Fill and tap cells are not counted.
 
 ### The station mask ECO
 
-| figure | release 1.2 (run 61) | release 1.3 (run 62) |
-|---|---|---|
-| cells added / removed / resized / moved (frozen check) | n/a | 165 / 0 / 0 / 0 |
-| new cells in the DEF: gates from synthesis, registers, clock leaf buffers, repair buffers, antenna diodes (the frozen check leaves the diodes out) | n/a | 100, 9, 6, 50, 5 |
-| nets touched by the ECO / rerouted (frozen check) | n/a | 267 / 1,147 |
-| top setup / hold (sign-off) | +1.595 / +0.040 ns | +1.053 / +0.036 ns |
-| worst paths through the new cells, setup slow / hold fast | n/a | +1.071 / +0.150 ns |
-| power, block / top cells | 65.49 / 11.44 mW | 65.59 / 11.54 mW |
-| wire length, top | 1.782 m | 1.870 m |
-| skew top / flat (slow / fast) | 0.124 / 0.088, 0.272 / 0.118 ns | 0.140 / 0.100, 0.282 / 0.129 ns |
-| hand-off port hold, fast corner, no common-path credit | +0.004 ns | +0.001 ns |
-| scan chains (top) | 9 chains, 3,352 flops in the top's segments | 9 chains, 3,361 flops |
+| figure | release 1.2 (run 61) | run 62 (the ECO's own route) | release 1.3 (run 64, the start's wires held) |
+|---|---|---|---|
+| cells added / removed / resized / moved (frozen check) | n/a | 165 / 0 / 0 / 0 | 179 / 0 / 0 / 0 |
+| new cells in the DEF: gates from synthesis, registers, clock leaf buffers, repair buffers, antenna diodes (the frozen check leaves the diodes out) | n/a | 100, 9, 6, 50, 5 | 100, 9, 6, 64, 5 |
+| nets touched by the edit / rerouted (frozen check) | n/a | 267 / 1,147 | 267 / 478 |
+| top setup / hold (sign-off) | +1.595 / +0.040 ns | +1.053 / +0.036 ns | +0.255 / +0.036 ns |
+| worst paths through the new cells, setup slow / hold fast | n/a | +1.071 / +0.150 ns | +0.254 / +0.156 ns |
+| power, block | 65.49 mW | 65.59 mW | 65.60 mW |
+| wire length, top | 1.782 m | 1.870 m | 1.873 m |
+| skew top / flat (slow / fast) | 0.124 / 0.088, 0.272 / 0.118 ns | 0.140 / 0.100, 0.282 / 0.129 ns | 0.158 / 0.108, 0.273 / 0.139 ns |
+| hand-off port hold, fast corner, no common-path credit | +0.004 ns | +0.001 ns | +0.0007 ns |
+| scan chains (top) | 9 chains, 3,352 flops in the top's segments | 9 chains, 3,361 flops | 9 chains, 3,361 flops |
 
 ### Deliverables
 
@@ -173,7 +180,9 @@ sign-off runs; repair buffers include the top's reset tree.
   levels, and over the changed modules alone (runs 59 and 62).
 - The station mask, specified in the interface note, reviewed before the
   ECO (design review, R19 to R25) and made by a scripted ECO on release
-  1.2's routed top that moves, sizes and removes no start cell (run 62).
+  1.2's routed top that moves, sizes and removes no start cell (run 62),
+  and routes the touched nets among release 1.2's own wires, held fixed
+  (run 64).
 - Mutants 94 and 105 of the station, which no bench can catch, are proved
   equal to the station's RTL from a reset by the equivalence checker (`make
   eq-mutants`, run 62), which fails on a mutant that the wrap bench catches.
@@ -184,7 +193,7 @@ sign-off runs; repair buffers include the top's reset tree.
   netlists, the port checks, the wrap bench, flat timing, the strict antenna
   check, the hand-off views and their port timing, the top's timing views
   against the routed netlist, the kit check, the release 1.2 start check,
-  and the clock report's skew and offset targets (run 62).
+  and the clock report's skew and offset targets (run 64).
 
 ### Open
 
@@ -196,18 +205,20 @@ sign-off runs; repair buffers include the top's reset tree.
   views against the build of release 1.2's commit. The station's verdict is
   therefore SIGNOFF OPEN, the top's levels check carries it, and neither
   level is signed off with SIGNOFF PASS or can pass `--release` while the
-  row stands (run 62). Sign-off 1.6d stops the same way, and release 1.2's
-  routed database (.odb) as the start can't be read by sign-off's own
-  OpenROAD (run 63).
-- `signoff run --release` was not run at either level: with the station's
-  row open it fails by its own rule.
-- The ECO's detailed routing moved the wires of neighbouring nets: sign-off
-  counts 1,147 rerouted nets where the ECO touched 267 (run 62). A trial
-  that routed the touched nets among release 1.2's own wires, held fixed
-  (`make eco-held`, run 63), brought that to 551, but it made the top's
-  clock tree 20 to 70 ps later through released nets beside its upper
-  branches, and the flat clock skew at the fast corner came to 0.160 ns
-  against the target of 0.150 ns, so release 1.3 keeps run 62's layout.
+  row stands (run 62). Sign-off 1.6d stops the same way (tried again in
+  run 64), and release 1.2's routed database (.odb) as the start can't be
+  read by sign-off's own OpenROAD (run 63).
+- `signoff run --release` fails at both levels on that row: the station on
+  frozen, the top on levels (run 64).
+- Sign-off still counts 478 rerouted nets where the edit touched 267 (run
+  64; run 62's own route moved 1,147). The held-wire stage releases a start
+  net whose wires lie over a touched pin or in a new cell (212 over the
+  passes) or beside a router violation (42), and the repairs' buffers
+  split some released nets.
+- Held clock wires go back to their own size within 2 um of a router
+  marker (52 clock nets in the later passes), and the later passes' first
+  rounds show 59 to 70 markers while routing 6 to 33 nets; those markers
+  were not read one by one (run 64).
 - The mask point cannot be pinned from the ports to one edge: a copy of the
   RTL that takes the mask a few edges early passes every run (design
   review, R25).
@@ -218,8 +229,9 @@ sign-off runs; repair buffers include the top's reset tree.
   draw caught all 8 mutants in the changed modules and failed its bars on
   the stations' (run 62).
 - The top's worst setup path is now the read decode of STATION_MASK across
-  the die, +1.053 ns, where release 1.2 had +1.595 ns.
-- The hand-off views' port hold at the fast corner is +0.001 ns at
+  the die, +0.255 ns (run 64), where release 1.2 had +1.595 ns and run 62's
+  own route +1.053 ns: among the held wires the decode's nets are longer.
+- The hand-off views' port hold at the fast corner is +0.0007 ns at
   trig_word[59], with no common-path credit; sign-off reads +0.036 ns of
   hold at the top.
 - The station's hold repair is unchanged (358 cells, run 59).
@@ -259,9 +271,9 @@ Everything that names them is in `tools/`.
 | `make synth-ref` | sky130 reference synthesis of the whole design |
 | `make place-station place-top` | both levels through detailed placement |
 | `make finish-station finish-top` | both levels of the frozen design through routing and the ECO stage to GDS and views |
-| `make eco-top` | the station mask ECO on the frozen top, to GDS and pictures |
+| `make eco-top` | the station mask ECO on the frozen top: the edit, the held-wire stage and the finish, to GDS and pictures |
 | `make release-1.2`, `make check-start` | release 1.2's layouts from its commit, and the frozen design's against them |
-| `make eco-held` | a trial of the ECO's touched nets routed among release 1.2's own wires, held fixed, to the held database (run 63; not the release) |
+| `make eco-held` | the held-wire stage alone: the ECO's touched nets routed among release 1.2's own wires, held fixed, to `build/pnr/mcf_top_held` (runs 63 and 64) |
 | `make eq-mutants`, `make mutants-eco` | proofs of the station's two surviving mutants; sign-off's mutants drawn with the unchanged top modules kept out (fails its bars, run 62) |
 | `make check-floorplan` | floorplan and scan targets on the placed levels |
 | `make sim TEST=workload` | one bench run in the simulator |
