@@ -4,24 +4,13 @@
 all: place-station place-top
 
 # RELEASED DESIGN
-# Release 1.3 is release 1.2's frozen design with the station mask ECO. Its
-# RTL and bench are the patch in eco/ applied to a copy of the sources, and
-# its top is the ECO's layout, so the checks of the function, the hand-off
-# views and the routed top read those.
-RELEASED_TOP_DIR = build/pnr/mcf_top_eco
-RELEASED_SYNTH = build/eco/synth/mcf_top/synth.v
-HANDOFF_TOP_DIR = $(RELEASED_TOP_DIR)
-SIM_DESIGN = designs/mcf_top_eco.json
-RTL_SRC = build/eco/src/rtl
-TB_SRC = build/eco/src/tb
-TEST_SRC = build/eco/src/tests
-REF_SOURCES = $(addprefix build/eco/src/,$(TOP_RTL) $(STATION_RTL) rtl/sync_cell.v rtl/sky130/hitlist_ram.v rtl/sky130/clock_gate.v)
+# Both levels are built by the whole flow from the sources in rtl/. The
+# station's RTL, scripts and layout are release 1.2's, unchanged; the top is
+# rebuilt from synthesis to GDS. The scripts and patch of release 1.3's
+# station mask ECO stay in eco/ and tools/eco.mk, outside the build.
+HANDOFF_TOP_DIR = build/pnr/mcf_top
 
 -include $(filter-out tools/eco.mk,$(wildcard tools/*.mk))
--include flow/*.mk
-
-# The ECO's stages build on every level's own, so they are read last.
-include tools/eco.mk
 
 # CONTINUOUS INTEGRATION
 
@@ -45,11 +34,11 @@ ci-early-top: place-top
 	signoff run signoff/mcf_top.toml --early build/pnr/mcf_top/7_place.def -D station_views=build/pnr/mcf_station --out $(CI_DIR)/early_top
 
 # SIGN-OFF
-# Every level from the RTL to GDS, the station mask ECO on the top, the whole
+# Every level from the RTL to GDS, the whole
 # sign-off run of each (the station first, since the top's levels check reads
 # its run), then the hand-off views and the project's own checks. Each check runs even when one
 # before it fails, and the target fails if any did.
-SIGNOFF_CHECKS = check-start eq-mutants antenna-strict handoff handoff-timing liberty-views sim-hitlist port-checks sim-wrap check-kit verify eco-paths
+SIGNOFF_CHECKS = check-start eq-top eq-mutants antenna-strict handoff handoff-timing liberty-views sim-hitlist port-checks sim-wrap check-kit verify
 
 .PHONY: signoff signoff-station signoff-top
 signoff: signoff-station signoff-top
@@ -57,20 +46,30 @@ signoff: signoff-station signoff-top
 		$(MAKE) --no-print-directory $$check || { echo "CHECK FAILED: $$check"; status=1; }; \
 	done; exit $$status
 
-# The frozen checks compare each level with release 1.2 as its commit builds
-# it, and the top is signed off as the station mask ECO left it.
-signoff-station: finish-station release-1.2
+signoff-station: finish-station
 	signoff run signoff/mcf_station.toml -j 8
 
-signoff-top: signoff-station eco-top release-1.2 eco-sources
+signoff-top: signoff-station finish-top
 	signoff run signoff/mcf_top.toml -j 8
+
+# UNCHANGED STATION
+# The station's routed DEF against the digest of the one that release 1.2's
+# commit (5434d90) built, so that a change to its RTL, scripts or the kit
+# setup that moves its layout shows here. Bad input that must make it fail:
+#   make check-start START_DIGEST=00000000000000000000000000000000
+START_DIGEST ?= b27c4ca89dfbf1c05f50dd3467bf8a51
+.PHONY: check-start
+check-start: $(STATION_DIR)/final.def
+	@test -s $< || { echo "missing $<"; exit 1; }
+	@actual=$$(md5sum < $< | cut -d' ' -f1); \
+	if [ "$$actual" = "$(START_DIGEST)" ]; then echo "equal    $< (release 1.2's)"; echo "START CHECK PASS"; \
+	else echo "DIFFERS  $< ($$actual, release 1.2's $(START_DIGEST))"; echo "START CHECK FAIL"; exit 1; fi
 
 # The pictures in doc/images are the routed levels' pictures, scaled to 600
 # pixels wide by ImageMagick.
 .PHONY: doc-images
-doc-images: $(PNR_DIR)/mcf_top_eco_final.png $(PNR_DIR)/mcf_station_final.png $(PNR_DIR)/mcf_top_eco_cells.png
-	convert -resize 600x $(PNR_DIR)/mcf_top_eco_final.png doc/images/mcf_top.png
-	convert -resize 600x $(PNR_DIR)/mcf_top_eco_cells.png doc/images/mcf_top_eco_cells.png
+doc-images: $(PNR_DIR)/mcf_top_final.png $(PNR_DIR)/mcf_station_final.png
+	convert -resize 600x $(PNR_DIR)/mcf_top_final.png doc/images/mcf_top.png
 	convert -resize 600x $(PNR_DIR)/mcf_station_final.png doc/images/mcf_station.png
 
 # STRICT ANTENNA CHECK
@@ -126,23 +125,22 @@ check-kit: $(KIT_OUTPUTS) scripts/check_kit.py $(KIT_SIGNOFF_CONFIGS)
 	grep 'DIFF *Liberty slow cells' $(KIT_CHECK_DIR)/platform_views.log
 	python3 scripts/check_kit.py $(KIT_DIR) $(KIT_SIGNOFF_CONFIGS)
 
-# ECO MUTANTS
-# Sign-off's mutants check with the top's unchanged modules kept free of
-# mutants, which tries to draw over the register file, the combiner and the
-# top's wiring alone. The extra bench counts here, as it does outside a
-# release. Sign-off cannot keep the top itself, and finds no instance by name
-# of the stations' modules or of top_replay_buffer, so it cannot keep those
-# either: in run 62 it drew 43 of 52 mutants in the stations' modules and
-# failed its bars there, while all 8 in the changed modules were caught. The
-# target is therefore not part of make signoff.
-ECO_MUTANT_MODULES = mcf_top top_regfile top_combiner
-ECO_KEPT_MODULES = $(filter-out $(ECO_MUTANT_MODULES) top_replay_buffer,$(basename $(notdir $(TOP_RTL) rtl/sync_cell.v rtl/ihp/clock_gate.v)))
+# MUTANTS OF THE CHANGED MODULES
+# Sign-off's mutants check with the top's modules that release 1.2 left
+# unchanged kept free of mutants, which tries to draw over the modules of the
+# station mask and the replay overlap alone. The extra bench counts here, as
+# it does outside a release. Sign-off cannot keep the top itself, and finds
+# no instance by name of the stations' modules or of top_replay_buffer, so it
+# cannot keep those either (run 62 drew 43 of 52 mutants in the stations'
+# modules). The target is therefore not part of make signoff.
+CHANGED_MUTANT_MODULES = mcf_top top_regfile top_combiner top_accept top_readout
+CHANGED_KEPT_MODULES = $(filter-out $(CHANGED_MUTANT_MODULES) top_replay_buffer,$(basename $(notdir $(TOP_RTL) rtl/sync_cell.v rtl/ihp/clock_gate.v)))
 
-.PHONY: mutants-eco
-mutants-eco: $(ECO_STAMP)
-	mkdir -p build/eco/mutants
+.PHONY: mutants-changed
+mutants-changed:
+	mkdir -p build/mutants-changed
 	{ echo 'include = ["signoff/mcf_top.toml"]'; \
-	  for module in $(ECO_KEPT_MODULES); do \
-		printf '[[mutants.keep]]\nmodule = "%s"\nreason = "not changed by the station mask"\n' $$module; done; \
-	} > build/eco/mutants/mcf_top_mask.toml
-	signoff run build/eco/mutants/mcf_top_mask.toml --only mutants -j 8 --out build/eco/mutants/run
+	  for module in $(CHANGED_KEPT_MODULES); do \
+		printf '[[mutants.keep]]\nmodule = "%s"\nreason = "unchanged since release 1.2"\n' $$module; done; \
+	} > build/mutants-changed/mcf_top_changed.toml
+	signoff run build/mutants-changed/mcf_top_changed.toml --only mutants -j 8 --out build/mutants-changed/run

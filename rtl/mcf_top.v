@@ -118,6 +118,7 @@ module mcf_top (
     wire [2:0]   cfg_threshold;
     wire [5:0]   cfg_latency;
     wire [6:0]   cfg_spread;
+    wire [3:0]   station_mask;
     wire [7:0]   lane_valid;
     wire [255:0] lane_data;
     wire [3:0]   win_start;
@@ -304,6 +305,7 @@ module mcf_top (
         .window_done    (window_done),
         .window_excess  (window_excess),
         .window_illegal (window_illegal),
+        .station_mask   (station_mask),
         .rec_valid      (rec_valid),
         .rec_first      (rec_first),
         .rec_data       (rec_data),
@@ -412,7 +414,8 @@ module mcf_top (
         .truncated_inc    (truncated_inc),
         .cfg_threshold    (cfg_threshold),
         .cfg_latency      (cfg_latency),
-        .cfg_spread       (cfg_spread)
+        .cfg_spread       (cfg_spread),
+        .station_mask     (station_mask)
     );
 
 endmodule

@@ -13,6 +13,7 @@ module top_combiner #(
     input  wire        window_done,
     input  wire        window_excess,
     input  wire        window_illegal,
+    input  wire [3:0]  station_mask,
     input  wire [3:0]  rec_valid,
     input  wire [3:0]  rec_first,
     input  wire [4*(38*((N_SLOTS+1)/2)+1)-1:0] rec_data,
@@ -28,6 +29,7 @@ module top_combiner #(
     // the input register in cycle L+1, so record beat 1 is on the station pins
     // in slot 5 and the trigger word register loads at the end of slot 13 of
     // window w+3.
+    localparam [4:0] SLOT_MASK      = 5'd4;
     localparam [4:0] SLOT_BEAT1     = 5'd5;
     localparam [4:0] SLOT_BEAT2     = 5'd6;
     localparam [4:0] SLOT_FIRST     = 5'd6;
@@ -153,7 +155,20 @@ module top_combiner #(
         .gclk        (fields_clk)
     );
 
+    // STATION MASK
+    // Taken once a window, one slot ahead of the first record beat, so that
+    // both beats of a window's records see the same mask.
+    reg [3:0] window_mask;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            window_mask <= 4'd0;
+        else if (running && (slot == SLOT_MASK))
+            window_mask <= station_mask;
+    end
+
     // RECORD LANDING
+    // A masked station's beats land as if it had sent no record.
     reg [3:0]              landed_valid;
     reg [3:0]              landed_first;
     reg [4*BEAT_WIDTH-1:0] landed_data;
@@ -164,7 +179,7 @@ module top_combiner #(
             landed_first <= 4'd0;
             landed_data  <= {4*BEAT_WIDTH{1'b0}};
         end else begin
-            landed_valid <= rec_valid;
+            landed_valid <= rec_valid & ~window_mask;
             landed_first <= rec_first;
             landed_data  <= rec_data;
         end

@@ -20,7 +20,8 @@ module top_regfile (
     input  wire        truncated_inc,
     output reg  [2:0]  cfg_threshold,
     output reg  [5:0]  cfg_latency,
-    output reg  [6:0]  cfg_spread
+    output reg  [6:0]  cfg_spread,
+    output reg  [3:0]  station_mask
 );
 
     localparam [31:0] ID_VALUE = 32'h4D434631;
@@ -170,19 +171,20 @@ module top_regfile (
     // is settled at the serve edge. This keeps the decode off the crossing.
     reg [9:0] request_address;
     reg       request_write;
-    reg [2:0] request_legal;    // the data fits THRESHOLD, LATENCY, SPREAD
+    reg [3:0] request_legal;    // the data fits THRESHOLD, LATENCY, SPREAD, STATION_MASK
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             request_address <= 10'd0;
             request_write   <= 1'b0;
-            request_legal   <= 3'd0;
+            request_legal   <= 4'd0;
         end else begin
             request_address  <= address;
             request_write    <= write;
             request_legal[0] <= (write_data >= 32'd1) && (write_data <= 32'd7);
             request_legal[1] <= (write_data >= 32'd8) && (write_data <= 32'd32);
             request_legal[2] <= (write_data <= 32'd127);
+            request_legal[3] <= (write_data <= 32'd15);
         end
     end
 
@@ -221,6 +223,9 @@ module top_regfile (
             10'h004: begin
                 value     = {16'd0, window};
                 read_only = 1'b1;
+            end
+            10'h005: begin
+                value_legal = request_legal[3];
             end
             10'h008, 10'h009, 10'h00A, 10'h00B: begin
                 counter_hit   = 1'b1;
@@ -300,6 +305,17 @@ module top_regfile (
         end
     end
 
+    // STATION MASK
+    wire mask_selected = (request_address == 10'h005);
+    wire mask_write    = write_taken && mask_selected;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            station_mask <= 4'd0;
+        else if (mask_write)
+            station_mask <= write_data[3:0];
+    end
+
     // READ STAGE
     // The counters stand by the router in the west strip and the response
     // registers by the APB pins in the east strip, so the decoded value is
@@ -315,7 +331,8 @@ module top_regfile (
 
     // RESPONSE
     // The response registers have no reset: the bridge reads them only
-    // after the acknowledge that follows their load.
+    // after the acknowledge that follows their load. STATION_MASK stands
+    // beside them in the east strip, so its read bypasses the value stage.
     wire response_clk;
 
     clock_gate u_response_gate (
@@ -326,7 +343,7 @@ module top_regfile (
     );
 
     always @(posedge response_clk) begin
-        read_data <= (request_write || refused) ? 32'd0 : value_read;
+        read_data <= (request_write || refused) ? 32'd0 : (mask_selected ? {28'd0, station_mask} : value_read);
         error     <= refused;
     end
 

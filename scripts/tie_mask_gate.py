@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Deliberate test bug: tie off the mask input of one ECO gate in a routed DEF.
+"""Deliberate test bug: tie off the mask input of one gate in a routed DEF.
 
 Finds the gate that drives the input of the combiner's landing register of
 station 0, moves its input from the net that the station mask drives to the
@@ -39,8 +39,8 @@ def main():
     d_net = by_pin.get((register.replace("\\", ""), "D"))
     net_pins = {name: pins(net_text) for name, net_text in nets}
     driver = next(((i, p) for i, p in net_pins[d_net] if p in ("X", "Y")), None)
-    if driver is None or not driver[0].startswith("eco_"):
-        fail(f"the input net {d_net} of {register} is not driven by an ECO gate")
+    if driver is None:
+        fail(f"the input net {d_net} of {register} has no gate driver")
     gate = driver[0]
     target = None
     for (instance, pin), name in by_pin.items():

@@ -49,11 +49,3 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
-
-# The station is release 1.2's, unchanged by the station mask ECO, and is
-# held to the layout that release 1.2's commit builds (make release-1.2).
-[frozen]
-start = "build/release-1.2/tree/build/pnr/mcf_station/final.def"
-keep = ["ports", "netlist", "clock_tree", "logic", "placement", "base_layers", "pins", "pin_order", "outline"]
-layers = ["Metal1", "Via1", "Metal2", "Via2", "Metal3", "Via3", "Metal4", "Via4", "Metal5", "TopVia1", "TopMetal1"]
-reason = "the station takes no part in the station mask change"

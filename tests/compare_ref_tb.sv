@@ -94,6 +94,7 @@ module compare_ref_tb;
   longint readout_words = 0;
   longint events = 0;
   int     flip_trigger = -1;
+  int     station_mask = 0;
 
   always @(negedge clk_core)
     if (release_edge >= 0 && edge_count > release_edge) begin
@@ -107,8 +108,8 @@ module compare_ref_tb;
       if (ihp_outputs !== ref_outputs) begin
         differences++;
         if (differences == 1)
-          $display("FIRST DIFFERENCE at edge %0d after the release:\n  IHP    trig %b %016h ro %b %b %08h\n  sky130 trig %b %016h ro %b %b %08h",
-                   edge_count - release_edge, trig_valid, trig_word, ro_valid, ro_last, ro_data,
+          $display("FIRST DIFFERENCE at edge %0d after the release, STATION_MASK %04b:\n  IHP    trig %b %016h ro %b %b %08h\n  sky130 trig %b %016h ro %b %b %08h",
+                   edge_count - release_edge, station_mask[3:0], trig_valid, trig_word, ro_valid, ro_last, ro_data,
                    ref_outputs[98], ref_outputs[97:34], ref_outputs[33], ref_outputs[32], ref_outputs[31:0]);
       end
       trigger_words += (ref_trig_valid === 1'b1);
@@ -116,20 +117,87 @@ module compare_ref_tb;
       events += (ref_ro_valid === 1'b1 && ref_ro_last === 1'b1);
     end
 
+  // STATION MASK
+  // +mask=N writes STATION_MASK in both designs as soon as the core takes
+  // transfers, which is ahead of the first loaded window's mask point, and
+  // reads it back. Each design's response is taken in the middle of the pclk
+  // cycle. At 0 nothing is written, so a part without the register can run.
+  localparam int MASK_SETTLE_PCLK = 6;
+  longint      pclk_cycles = 0;
+  longint      ihp_end = -1;
+  longint      ref_end = -1;
+  logic [32:0] ihp_response;        // pslverr, prdata
+  logic [32:0] ref_response;
+  int          mask_faults = 0;
+
+  always @(negedge pclk) begin
+    pclk_cycles++;
+    if (apb_pready === 1'b1) begin
+      ihp_end = pclk_cycles;
+      ihp_response = {apb_pslverr, apb_prdata};
+    end
+    if (ref_apb_pready === 1'b1) begin
+      ref_end = pclk_cycles;
+      ref_response = {ref_apb_pslverr, ref_apb_prdata};
+    end
+  end
+
+  task automatic mask_transfer(bit write);
+    string what = write ? "write" : "read";
+    ihp_end = -1;
+    ref_end = -1;
+    apb_transfer(write, 12'h014, write ? 32'(station_mask) : '0);
+    $display("STATION_MASK %s of %04b: IHP pslverr %b prdata %08h, sky130 pslverr %b prdata %08h",
+             what, station_mask[3:0], ihp_response[32], ihp_response[31:0], ref_response[32], ref_response[31:0]);
+    if (ihp_end < 0 || ihp_end != ref_end) begin
+      $display("STATION_MASK %s: the designs end it in pclk cycles %0d and %0d", what, ihp_end, ref_end);
+      mask_faults++;
+    end
+    if (ihp_response[32] !== 1'b0 || ref_response[32] !== 1'b0) begin
+      $display("STATION_MASK %s ends with pslverr on %s, so the register is missing there", what,
+               (ihp_response[32] === 1'b0) ? "the sky130 reference" : (ref_response[32] === 1'b0) ? "the IHP netlist" : "both designs");
+      mask_faults++;
+    end
+    else if (!write && (ihp_response[31:0] !== 32'(station_mask) || ref_response[31:0] !== 32'(station_mask))) begin
+      $display("STATION_MASK reads back %08h (IHP) and %08h (sky130), expected %08h",
+               ihp_response[31:0], ref_response[31:0], station_mask);
+      mask_faults++;
+    end
+  endtask
+
+  task automatic set_mask();
+    wait (rst_n === 1'b1 && presetn === 1'b1);
+    repeat (MASK_SETTLE_PCLK) @(posedge pclk);
+    mask_transfer(1'b1);
+    mask_transfer(1'b0);
+  endtask
+
   // RUN
   initial begin
     void'($value$plusargs("windows=%d", windows));
     void'($value$plusargs("flip_trigger=%d", flip_trigger));
+    void'($value$plusargs("mask=%d", station_mask));
+    if (station_mask < 0 || station_mask > 15) begin
+      $display("+mask=%0d is outside STATION_MASK's range of 0 to 15", station_mask);
+      $error("COMPARE FAIL");
+      $finish;
+    end
     assert_resets();
     plan_workload();
     fork
       release_resets();
-      apb_traffic();
+      begin
+        if (station_mask != 0)
+          set_mask();
+        apb_traffic();
+      end
     join
     repeat (40 * 20) @(posedge clk_core);
-    $display("%0d cycles compared, %0d trigger words, %0d readout words in %0d events, %0d cycles differ",
-             cycles, trigger_words, readout_words, events, differences);
-    if (differences == 0 && trigger_words > 0 && readout_words > 0)
+    $display("%0d cycles compared with STATION_MASK %04b, %0d trigger words, %0d readout words in %0d events, %0d cycles differ",
+             cycles, station_mask[3:0], trigger_words, readout_words, events, differences);
+    if (mask_faults > 0)
+      $display("%0d faults in the STATION_MASK transfers", mask_faults);
+    if (differences == 0 && trigger_words > 0 && readout_words > 0 && mask_faults == 0)
       $display("COMPARE PASS");
     else
       $error("COMPARE FAIL");
