@@ -316,6 +316,8 @@ module mcf_top (
     // ACCEPT QUEUE
     wire        head_valid;
     wire [33:0] head_entry;
+    wire        next_valid;
+    wire [33:0] next_entry;
     wire        pop;
     wire        drop_inc;
     wire        out_of_range_inc;
@@ -335,6 +337,8 @@ module mcf_top (
         .pop              (pop),
         .head_valid       (head_valid),
         .head_entry       (head_entry),
+        .next_valid       (next_valid),
+        .next_entry       (next_entry),
         .drop_inc         (drop_inc),
         .out_of_range_inc (out_of_range_inc)
     );
@@ -346,6 +350,8 @@ module mcf_top (
         .test_enable      (scan_en),
         .head_valid       (head_valid),
         .head_entry       (head_entry),
+        .next_valid       (next_valid),
+        .next_entry       (next_entry),
         .pop              (pop),
         .replay_req       (replay_req),
         .replay_window    (replay_window),

@@ -13,6 +13,8 @@ module top_accept (
     input  wire        pop,
     output wire        head_valid,
     output wire [33:0] head_entry,      // bx, event, window, crossing, out of range, dropped
+    output wire        next_valid,      // the entry after the head, which the readout may request ahead
+    output wire [33:0] next_entry,
     output reg         drop_inc,
     output reg         out_of_range_inc
 );
@@ -185,5 +187,9 @@ module top_accept (
 
     assign head_valid = (count != 3'd0);
     assign head_entry = entries[34*head +: 34];
+    wire [1:0] next_head = head + 2'd1;
+
+    assign next_valid = (count > 3'd1);
+    assign next_entry = entries[34*next_head +: 34];
 
 endmodule

@@ -642,4 +642,24 @@ module top_combiner #(
             trig_word <= 64'd0;
     end
 
+    // RECORD BEAT ALIGNMENT
+    // Once words are due, every unmasked station's first record beat has
+    // landed by SLOT_FIRST and its second by SLOT_CANDIDATE; a masked
+    // station's landed_valid is held at 0. The check starts at the first
+    // reset, because a random start state can break it before then. Nothing
+    // but the assertions reads checking, so synthesis keeps no flop for it.
+    reg checking;
+
+    initial checking = 1'b0;
+
+    always @(negedge rst_n)
+        checking <= 1'b1;
+
+    always @(posedge clk) begin
+        if (checking && running && window_count >= WORD_DELAY && slot == SLOT_FIRST)
+            assert (&(landed_valid | window_mask) && !(|(landed_valid & window_mask)) && &(landed_first | window_mask));
+        if (checking && running && window_count >= WORD_DELAY && slot == SLOT_CANDIDATE)
+            assert (&(landed_valid | window_mask) && !(|(landed_valid & window_mask)) && !(|(landed_first & ~window_mask)));
+    end
+
 endmodule

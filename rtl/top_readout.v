@@ -5,6 +5,8 @@ module top_readout (
     input  wire         test_enable,
     input  wire         head_valid,
     input  wire [33:0]  head_entry,
+    input  wire         next_valid,       // a second event is queued
+    input  wire [33:0]  next_entry,
     output reg          pop,              // head event ends this cycle
     output reg  [3:0]   replay_req,
     output reg  [23:0]  replay_window,
@@ -29,11 +31,15 @@ module top_readout (
     wire        head_out_of_range = head_entry[1];
     wire        head_dropped      = head_entry[0];
 
+    wire [5:0]  next_window       = next_entry[10:5];
+    wire [2:0]  next_crossing     = next_entry[4:2];
+    wire        next_out_of_range = next_entry[1];
+
     // STATION BUFFERS
     reg  [3:0]   take;
+    wire         event_end;
     wire [3:0]   word_ready;
     wire [127:0] word;
-    wire [3:0]   busy;
     wire [3:0]   done;
     wire [3:0]   truncated;
     wire [3:0]   overflow;
@@ -51,10 +57,10 @@ module top_readout (
                 .replay_truncated (replay_truncated[station]),
                 .replay_overflow  (replay_overflow[station]),
                 .take             (take[station]),
+                .event_end        (event_end),
                 .replay_credit    (replay_credit[station]),
                 .word_ready       (word_ready[station]),
                 .word             (word[32*station +: 32]),
-                .busy             (busy[station]),
                 .done             (done[station]),
                 .truncated        (truncated[station]),
                 .overflow         (overflow[station])
@@ -64,6 +70,7 @@ module top_readout (
 
     // ROUND ROBIN CHOICE
     reg  [1:0] turn;
+    integer    index;
     reg  [1:0] chosen;
     reg        chosen_valid;
     reg  [1:0] candidate;
@@ -86,16 +93,32 @@ module top_readout (
     localparam [1:0] STREAM  = 2'd1;
     localparam [1:0] TRAILER = 2'd2;
 
+    // A station's done pulse closes the streamed event's words in its buffer
+    // (word_ready then falls once they are taken). A station that is done may
+    // be asked for the next queued event at once, so that its reads overlap
+    // the end of the streamed event; a done pulse that arrives while the
+    // station's bit of the streamed event is set, or outside STREAM, belongs
+    // to that next event and is kept until its header.
     reg  [1:0] state;
     reg  [3:0] stations_done;
     reg  [3:0] stations_truncated;
     reg  [3:0] stations_overflow;
+    reg  [3:0] prefetched;
+    reg  [3:0] next_done;
+    reg  [3:0] next_truncated;
+    reg  [3:0] next_overflow;
     reg  [7:0] word_count;
-    wire       replay_finished = (&stations_done) && !(|busy);
+    wire       replay_finished = (&stations_done) && !(|word_ready);
     wire       send_header     = (state == IDLE) && head_valid;
     wire       send_word       = (state == STREAM) && chosen_valid;
     wire       send_trailer    = (state == TRAILER) || ((state == STREAM) && !chosen_valid && replay_finished);
     wire       event_truncated = |stations_truncated;
+    wire [3:0] done_streamed   = (state == STREAM) ? (done & ~stations_done) : 4'd0;
+    wire [3:0] done_next       = done & ~done_streamed;
+    wire [3:0] prefetch        = ((state == STREAM) && next_valid && !next_out_of_range)
+                               ? (stations_done & ~prefetched) : 4'd0;
+
+    assign event_end = (state == STREAM) && send_trailer;
 
     wire [31:0] header  = {head_bx, head_event, head_window, head_crossing};
     wire [31:0] trailer = {head_out_of_range, event_truncated, head_dropped, stations_overflow,
@@ -116,6 +139,10 @@ module top_readout (
             stations_done      <= 4'd0;
             stations_truncated <= 4'd0;
             stations_overflow  <= 4'd0;
+            prefetched         <= 4'd0;
+            next_done          <= 4'd0;
+            next_truncated     <= 4'd0;
+            next_overflow      <= 4'd0;
             word_count         <= 8'd0;
             turn               <= 2'd0;
             replay_req         <= 4'd0;
@@ -141,14 +168,20 @@ module top_readout (
                 ro_data <= 32'd0;
 
             if (send_header) begin
-                stations_done      <= 4'd0;
-                stations_truncated <= 4'd0;
-                stations_overflow  <= 4'd0;
+                stations_done      <= next_done | done;
+                stations_truncated <= next_truncated | truncated;
+                stations_overflow  <= next_overflow | overflow;
+                next_done          <= 4'd0;
+                next_truncated     <= 4'd0;
+                next_overflow      <= 4'd0;
                 word_count         <= 8'd0;
             end else begin
-                stations_done      <= stations_done | done;
-                stations_truncated <= stations_truncated | truncated;
-                stations_overflow  <= stations_overflow | overflow;
+                stations_done      <= stations_done | done_streamed;
+                stations_truncated <= stations_truncated | (truncated & done_streamed);
+                stations_overflow  <= stations_overflow | (overflow & done_streamed);
+                next_done          <= next_done | done_next;
+                next_truncated     <= next_truncated | (truncated & done_next);
+                next_overflow      <= next_overflow | (overflow & done_next);
             end
 
             if (send_word) begin
@@ -156,17 +189,30 @@ module top_readout (
                 turn       <= chosen + 2'd1;
             end
 
+            // A station asked ahead is not asked again at the header.
             if (send_header) begin
+                prefetched <= 4'd0;
                 if (head_out_of_range) begin
                     state <= TRAILER;
                 end else begin
-                    state           <= STREAM;
-                    replay_req      <= 4'hF;
-                    replay_window   <= {4{head_window}};
-                    replay_crossing <= {4{head_crossing}};
+                    state      <= STREAM;
+                    replay_req <= ~prefetched;
                 end
             end else if (send_trailer) begin
                 state <= IDLE;
+            end else begin
+                prefetched <= prefetched | prefetch;
+                replay_req <= prefetch;
+            end
+
+            for (index = 0; index < 4; index = index + 1) begin
+                if (send_header && !head_out_of_range && !prefetched[index]) begin
+                    replay_window[6*index +: 6]   <= head_window;
+                    replay_crossing[3*index +: 3] <= head_crossing;
+                end else if (!send_header && !send_trailer && prefetch[index]) begin
+                    replay_window[6*index +: 6]   <= next_window;
+                    replay_crossing[3*index +: 3] <= next_crossing;
+                end
             end
         end
     end

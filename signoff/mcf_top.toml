@@ -1,5 +1,5 @@
 include = "signoff/mcf_top.limits.toml"
-design = "designs/mcf_top_eco.json"
+design = "designs/mcf_top.json"
 patience = 3
 
 # The routed station's views; the early check of a placed top takes the
@@ -7,47 +7,38 @@ patience = 3
 [vars]
 station_views = "build/pnr/mcf_station/final"
 
-# Release 1.3 is release 1.2's routed top with the station mask ECO: the
-# changed RTL and bench are the patch in eco/ applied to a copy of the
-# sources (make eco-sources), and the layout is the ECO's.
 [files]
-synth = "build/eco/synth/mcf_top/synth.v"
-def = "build/pnr/mcf_top_eco/final.def"
-gds = "build/pnr/mcf_top_eco/final.gds"
-
-[frozen]
-start = "build/release-1.2/tree/build/pnr/mcf_top/final.def"
-keep = ["ports", "placement", "pins", "pin_order", "outline"]
-reason = "the station mask ECO adds cells in free sites and moves, sizes or removes no start cell"
+synth = "build/synth/mcf_top/synth.v"
+def = "build/pnr/mcf_top/final.def"
+gds = "build/pnr/mcf_top/final.gds"
 
 # The station mask runs. The main bench holds the twelve runs that sign-off
 # allows, so these stand apart.
 [[extra_bench]]
 top = "mcf_tb"
-files = ["build/eco/src/tb/mcf_model.sv", "build/eco/src/tb/mcf_tb.sv"]
+files = ["tb/mcf_model.sv", "tb/mcf_tb.sv"]
 plusargs = ["+test=mask_each", "+test=mask_many", "+test=mask_change", "+test=mask_core_reset", "+test=mask_bridge_reset"]
 
-# ECO targets: release 1.2's power on the workload within 1%, and the
-# specification's trigger latency
-[[goal]]
-figure = "power_mw"
-min = 64.84
-max = 66.14
-
+# The specification's trigger latency
 [[goal]]
 figure = "bench_trigger_latency"
 max = 58
 
-# Deliberate faults: the combiner ignoring the mask must fail the bench, and
-# a mask gate of the ECO's netlist with one input tied off must fail
-# equivalence with the changed synthesis.
+# Deliberate faults: the combiner ignoring the mask and a readout that asks
+# for each event only at its header must fail the bench, and a mask gate of
+# the routed netlist with one input tied off must fail equivalence with the
+# synthesis.
 [[fault]]
 patch = "tests/faults/mask_ignored.patch"
 fails = "bench"
 
 [[fault]]
+patch = "tests/faults/no_request_ahead.patch"
+fails = "bench"
+
+[[fault]]
 name = "mask_gate_tied"
-build = "python3 scripts/tie_mask_gate.py build/pnr/mcf_top_eco/final.def"
+build = "python3 scripts/tie_mask_gate.py build/pnr/mcf_top/final.def"
 fails = "equiv"
 
 # The installed kit's own cell views, the same files that the flow's setup
@@ -178,10 +169,11 @@ scheme = "qualified"
 from = ["u_regfile.read_data", "u_regfile.error"]
 reason = "held by the register file from its acknowledge until the next request; the bridge takes them behind its acknowledge synchronizer"
 
-# Synthesis pairs the combiner's match and group registers differently from
-# the RTL, which the register-by-register check cannot follow. The
-# synthesized top is proved equal to the RTL by the equivalence checker, with
-# the stations as black boxes (make eq-top, exit 0).
+# Synthesis merges the combiner's station match vectors and recodes its group
+# registers, which the register-by-register check cannot follow (these are
+# the registers that it finds unmatched without this entry). The synthesized
+# top is proved equal to the whole RTL by the equivalence checker, with the
+# stations as black boxes (make eq-top, run by make signoff).
 [[retimed]]
-registers = ["u_combiner.*"]
-reason = "synthesis re-encodes the combiner's match and group registers; the whole synthesized top is proved equal to the RTL by the equivalence checker"
+registers = ["u_combiner.match", "u_combiner.match_next", "u_combiner.group_count", "u_combiner.group_members", "u_combiner.group_size"]
+reason = "synthesis merges the match vectors and recodes the group registers; make eq-top proves the synthesized top equal to the RTL"
