@@ -125,16 +125,19 @@ proc eco_clock_edits {} {
             }
         }
         if {$early} {
-            # The leaf buffer takes the master of the leaf's driver, which
+            # The leaf buffer takes the drive of the leaf's driver, which
             # the tree builder sized for the leaf's load. A sg13g2_buf_2 on
             # two leaves of eight registers that a sg13g2_buf_8 had driven
-            # gave 207 ps of clock slew at the typical corner (run 60).
+            # gave 207 ps of clock slew at the typical corner (run 60), and
+            # on leaves of gated clocks, whose drivers are inverters, up to
+            # 323 ps (run 65).
             set cell $::clock_leaf_cell
             set driver [get_pins -quiet -of_objects [get_nets $net] -filter "direction == output"]
             if {[llength $driver] == 1} {
                 set master [get_property [get_cells -of_objects $driver] ref_name]
-                if {[string match sg13g2_buf_* $master]} {
-                    set cell $master
+                if {[regexp {^sg13g2_(buf|inv)_(\d+)$} $master -> kind drive]
+                        && [llength [get_lib_cells -quiet */sg13g2_buf_$drive]]} {
+                    set cell sg13g2_buf_$drive
                 }
             }
             insert_buffer -buffer_cell $cell -load_pins [get_pins $names] \

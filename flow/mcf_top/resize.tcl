@@ -12,7 +12,7 @@ keep_port_nets
 # bin gets a buffer at the centre of its loads, and those buffers are grouped
 # again in larger bins under a second level of buffers, which the bypass
 # drives. The electrical repair then puts repeaters on the long wires of the
-# second level, and the tree's nets are kept out of setup repair.
+# second level; setup repair may still size or buffer the tree's nets.
 proc reset_tree_level {net bin master prefix} {
     set block [ord::get_db_block]
     set dbu   [$block getDbUnitsPerMicron]
