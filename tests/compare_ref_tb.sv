@@ -88,13 +88,26 @@ module compare_ref_tb;
   // Every output of the two builds is compared in the middle of every cycle
   // from the first edge after the release of rst_n. +flip_trigger=N inverts
   // bit 0 of the reference's Nth trigger word before it is compared.
-  longint cycles = 0;
-  longint differences = 0;
-  longint trigger_words = 0;
-  longint readout_words = 0;
-  longint events = 0;
-  int     flip_trigger = -1;
-  int     station_mask = 0;
+  //
+  // With +readout_events the readout stream is compared event by event
+  // instead: the header, the trailer and the hit words as a set, in event
+  // order. A part that asks the stations for a queued event ahead sends its
+  // words sooner and may take the stations in another order, so only the
+  // trigger outputs are then compared cycle for cycle.
+  longint      cycles = 0;
+  longint      differences = 0;
+  longint      trigger_words = 0;
+  longint      readout_words = 0;
+  longint      events = 0;
+  int          flip_trigger = -1;
+  int          station_mask = 0;
+  bit          readout_events = 0;
+  logic [31:0] ihp_words[$];
+  logic [31:0] ref_words[$];
+  logic [31:0] ihp_stream[$];
+  logic [31:0] ref_stream[$];
+  longint      stream_position = 0;
+  longint      event_differences = 0;
 
   always @(negedge clk_core)
     if (release_edge >= 0 && edge_count > release_edge) begin
@@ -104,6 +117,10 @@ module compare_ref_tb;
       ref_outputs = {ref_trig_valid, ref_trig_word, ref_ro_valid, ref_ro_last, ref_ro_data};
       if (ref_trig_valid === 1'b1 && trigger_words == flip_trigger)
         ref_outputs[34] = ~ref_outputs[34];
+      if (readout_events) begin
+        ref_outputs[33:0] = ihp_outputs[33:0];
+        collect_events();
+      end
       cycles++;
       if (ihp_outputs !== ref_outputs) begin
         differences++;
@@ -116,6 +133,55 @@ module compare_ref_tb;
       readout_words += (ref_ro_valid === 1'b1);
       events += (ref_ro_valid === 1'b1 && ref_ro_last === 1'b1);
     end
+
+  // EVENT STREAMS
+  // Each ended event is put on its design's stream as its header, its hit
+  // words in ascending order and its trailer, and the two streams are
+  // compared word by word as far as both have come.
+  function automatic void collect_events();
+    logic [31:0] middle[$];
+
+    if (ro_valid === 1'b1) begin
+      ihp_words.push_back(ro_data);
+      if (ro_last === 1'b1) begin
+        middle = ihp_words[1:$-1];
+        middle.sort();
+        ihp_stream.push_back(ihp_words[0]);
+        foreach (middle[index])
+          ihp_stream.push_back(middle[index]);
+        ihp_stream.push_back(ihp_words[$]);
+        ihp_words.delete();
+      end
+    end
+
+    if (ref_ro_valid === 1'b1) begin
+      ref_words.push_back(ref_ro_data);
+      if (ref_ro_last === 1'b1) begin
+        middle = ref_words[1:$-1];
+        middle.sort();
+        ref_stream.push_back(ref_words[0]);
+        foreach (middle[index])
+          ref_stream.push_back(middle[index]);
+        ref_stream.push_back(ref_words[$]);
+        ref_words.delete();
+      end
+    end
+
+    while (ihp_stream.size() > 0 && ref_stream.size() > 0) begin
+      logic [31:0] ihp_word;
+      logic [31:0] ref_word;
+
+      ihp_word = ihp_stream.pop_front();
+      ref_word = ref_stream.pop_front();
+      if (ihp_word !== ref_word) begin
+        event_differences++;
+        if (event_differences == 1)
+          $display("FIRST DIFFERENCE in the readout events at word %0d of the streams, STATION_MASK %04b:\n  IHP    %08h\n  sky130 %08h",
+                   stream_position, station_mask[3:0], ihp_word, ref_word);
+      end
+      stream_position++;
+    end
+  endfunction
 
   // STATION MASK
   // +mask=N writes STATION_MASK in both designs as soon as the core takes
@@ -177,6 +243,7 @@ module compare_ref_tb;
     void'($value$plusargs("windows=%d", windows));
     void'($value$plusargs("flip_trigger=%d", flip_trigger));
     void'($value$plusargs("mask=%d", station_mask));
+    readout_events = $test$plusargs("readout_events");
     if (station_mask < 0 || station_mask > 15) begin
       $display("+mask=%0d is outside STATION_MASK's range of 0 to 15", station_mask);
       $error("COMPARE FAIL");
@@ -195,9 +262,15 @@ module compare_ref_tb;
     repeat (40 * 20) @(posedge clk_core);
     $display("%0d cycles compared with STATION_MASK %04b, %0d trigger words, %0d readout words in %0d events, %0d cycles differ",
              cycles, station_mask[3:0], trigger_words, readout_words, events, differences);
+    if (readout_events) begin
+      $display("readout compared by event: %0d words of the streams, %0d differ, %0d and %0d left unmatched (IHP, sky130)",
+               stream_position, event_differences, ihp_stream.size() + ihp_words.size(), ref_stream.size() + ref_words.size());
+      if (ihp_stream.size() + ihp_words.size() + ref_stream.size() + ref_words.size() > 0 || stream_position != readout_words)
+        event_differences++;
+    end
     if (mask_faults > 0)
       $display("%0d faults in the STATION_MASK transfers", mask_faults);
-    if (differences == 0 && trigger_words > 0 && readout_words > 0 && mask_faults == 0)
+    if (differences == 0 && event_differences == 0 && trigger_words > 0 && readout_words > 0 && mask_faults == 0)
       $display("COMPARE PASS");
     else
       $error("COMPARE FAIL");
