@@ -7,6 +7,7 @@
 #   make compare-ref REF_NETLIST=build/ref/mcf_top.sky130.v             compares with a reference built from older RTL
 #   make compare-ref-mask REF_NETLIST=build/ref/release-1.0/mcf_top.sky130.v   a reference without the register
 #   make compare-ref-1.0 COMPARE_FLIP='trig_word[5]'                    inverts one output bit of a copy of the routed top
+#   make compare-ref-1.0 COMPARE_FLIP='ro_data[3]'                      the same for a readout bit, which the events compare
 #   make flat-timing FLAT_TOP=build/pnr/mcf_top/7_place.v FLAT_PROPAGATED=1   propagates clocks through a top without its tree
 #   make clock-report CLOCK_STATION_DB=build/pnr/mcf_station/7_place.odb   measures the station before its tree
 
@@ -89,7 +90,7 @@ $(VERIFY_DIR)/ref/mcf_top.sky130.v: $(REF_DIR)/mcf_top.sky130.v
 	cp $< $@
 
 # compare-ref-1.0 takes the reference of release 1.0. With COMPARE_FLIP set to
-# an output bit (trig_word[5]) it compares a copy of the routed top with that
+# an output bit (trig_word[5], ro_data[3]) it compares a copy of the routed top with that
 # bit inverted, in a folder of its own.
 compare-ref: $(filter $(VERIFY_DIR)/%,$(REF_NETLIST))
 compare-ref: COMPARE_REFERENCE = $(REF_NETLIST)
@@ -104,6 +105,9 @@ compare-ref-1.0: $(RELEASE_DIR)/mcf_top.sky130.v
 compare-ref-1.0: COMPARE_REFERENCE = $(RELEASE_DIR)/mcf_top.sky130.v
 compare-ref-1.0: COMPARE_LOGS = $(VERIFY_DIR)/$(if $(COMPARE_FLIP),compare-flip,compare-1.0)
 compare-ref-1.0: COMPARE_FLIPPED = $(if $(COMPARE_FLIP),$(VERIFY_DIR)/compare-flip/mcf_top.v)
+# Release 1.0 asks the stations for a queued event only at its header, so its
+# readout is compared event by event (tests/compare_ref_tb.sv).
+compare-ref-1.0: COMPARE_ARGS += +readout_events
 
 # The reference's own modules get a prefix so that both designs stand side
 # by side, and its SRAMs are taken through the sampling shell.
