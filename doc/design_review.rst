@@ -91,8 +91,8 @@ changed it afterwards. The cases below the table showed no fault.
    * - R12
      - Replay sent station after station took about 49 windows for four full events, so the age guard cut the last one.
      - serious
-     - The merge takes a word from any non-empty station each cycle, and the event being served counts as a queue entry.
-     - bench run ``test=accepts``
+     - The merge takes a word from any non-empty station each cycle, and the event being served counts as a queue entry. From release 1.4 it also asks each station for the next queued event as soon as the station has ended the event being sent, since at full occupancy every event had lost 10 to 17 cycles and the fourth was still cut.
+     - bench run ``test=accepts``: four full events at age 36 with every lane full until their trailers have left, and any truncated trailer of a served accept fails (it fails on release 1.3's RTL)
    * - R13
      - The combiner's group was undefined, so a chain of three stations gave different words in the RTL and the model.
      - minor

@@ -220,6 +220,23 @@ therefore served within four words, and no station waits for another to send
 all of its words. The trailer leaves in the first cycle in which all four
 stations have ended their replay and no word of the event is left.
 
+When a second event is queued and in range, each station is asked for it as
+soon as that station has ended its replay of the event being sent, so the
+station's reads overlap the end of that event. Its words wait in the merge
+until the header of their event. With four full events queued at full
+occupancy, each header follows the trailer before it in the next cycle, and
+each event after the first takes 130 to 140 cycles from its header to its
+trailer, 130 being one word a cycle.
+
+Release 1.3, release 1.2 and the production sky130 part ask the stations for
+an event only at its header. Where events queue, this part sends each event
+after the first sooner than they do, and may take an event's words from the
+stations in another order. The events, their headers, their trailers and
+their hit words are the same, except where those parts cut the last of a
+full queue of full events at the age guard (see Hit lists and replay). A
+single event, or events that do not queue, leave in the same cycles on
+every part.
+
 Accepts
 -------
 
@@ -494,15 +511,17 @@ the last window and the replay.
      - The read port never reads the region of the window being written,
        because a served window is at least 2 windows old and the age guard
        (see Accepts) stops a replay first. At the oldest served age, with a
-       full queue of full events, the reads end before the guard, and the
-       last trailer leaves 64 windows after its window without the
-       truncated flag.
+       full queue of full events and every lane full in every window, the
+       reads end in the window before the guard, and the last trailer leaves
+       64 windows after its window without the truncated flag.
      - ``accepts`` (every region replayed, and four events of 128 words at
-       age 36 taken in the last slots of a window); the simulator also
-       asserts the region rule inside the hit list
+       age 36 taken in the last slots of a window, with every lane full
+       until their trailers have left); the simulator also asserts the
+       region rule inside the hit list
    * - Replay request while a station's replay is running
-     - Cannot occur at the ports, because the merge requests the next
-       replay after the trailer. A station ignores it.
+     - Cannot occur at the ports, because the merge asks a station for the
+       next event only after that station has ended its replay of the event
+       being sent. A station ignores it.
      - none at the ports
    * - Write of a region and the fill count that a replay takes
      - The replay takes the counts when its request arrives. A served
@@ -601,9 +620,10 @@ cycle after it ends. The two resets together are not tested.
 Known gaps
 ~~~~~~~~~~
 
-- No run reaches the age guard, so the truncated flag and TRUNCATED are
-  seen only at 0. The bench accepts a truncated event only from 63 windows
-  of age on, with a subset of the expected hits.
+- No run reaches the age guard, which a served event does not reach at
+  design occupancy, so the truncated flag and TRUNCATED are seen only at 0.
+  The bench fails every truncated trailer of a served accept, and a fault in
+  the guard itself would not be seen.
 - Counter reads during traffic are not compared, only those in quiet
   periods, and no run clears a saturated counter.
 - The exact edge at which a clear or a configuration write lands inside its

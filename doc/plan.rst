@@ -444,9 +444,9 @@ their valid flag cleared. Both beats of a window therefore see one mask, and
 everything behind the landing registers treats a masked station as one that
 sent no record. The mask register stands in the register file, written
 through the bridge like the other configuration, and its read bypasses the
-value stage, since it stands beside the response registers. The change was
-made by ECO on release 1.2's routed top (run 62), and its RTL is the patch in
-eco/ on release 1.2's RTL.
+value stage, since it stands beside the response registers. Release 1.3 made
+the change by ECO on release 1.2's routed top (run 62). From release 1.4 it
+is part of the RTL, and the top is built by the whole flow.
 
 Accept queue and readout merge
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -454,10 +454,20 @@ Accept queue and readout merge
 The accept decoder turns l1a_bx into the accepted window and crossing as the
 interface note states. The queue holds 4 entries, the event being served
 included. The merge sends the header of the head entry, then takes one word
-each cycle from any station whose buffer is not empty, in turn, and sends the
-trailer when all four stations have raised replay_done. Interleaving the
-stations is needed: sent one station after another, four full events would
-take about 49 windows and the last would reach the age guard.
+each cycle from any station whose buffer holds words of that event, in turn,
+and sends the trailer when all four stations have raised replay_done and no
+word of the event is left. Interleaving the stations is needed: sent one
+station after another, four full events would take about 49 windows and the
+last would reach the age guard.
+
+The merge also asks ahead. Once a station has raised replay_done for the
+event being sent, and the queue's second entry is in range, that station is
+asked for the second entry at once, and at the next header only the
+stations not yet asked are asked. Each buffer entry carries the parity of
+its event, which turns with the station's replay_done as it lands, so the
+merge takes only the words of the event being sent. A replay_done that comes
+while the station's bit of that event is already set, or between a trailer
+and the next header, belongs to the next event and is kept for it.
 
 APB bridge and register file
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -485,12 +495,38 @@ ns), with three hold delay cells on each read-data input.
 Replay budget
 ~~~~~~~~~~~~~
 
-A region is written again 64 windows after its own window, so a replay must
-end before then. At full occupancy with every hit of a window in one crossing
-an event carries 128 hits, about 6.5 windows of readout at one word a cycle,
-while the read ports need only 4 frames. With 4 accepts queued, the last ends
-about 27 windows after it arrives, so accepts are served up to 36 windows old
-(LATENCY + 4 with LATENCY at most 32), and 36 + 27 < 64.
+A region is written again 64 windows after its own window, and the age guard
+stops a replay that is still reading at 63 windows, so the reads of every
+served event must end within 62 windows of age. The budget counts every cycle
+of an event at full occupancy, with every hit of a window in one crossing and
+the re-read taking slots 0 to 15 of each frame, so that a replay reads only in
+slots 16 to 19.
+
+- An event is a header, 128 hit words and a trailer, 130 cycles at one word
+  a cycle. The reads need only 4 frames, so the merge sets the pace.
+- The first event's header leaves 5 cycles after its accept is sampled. Its
+  request then reaches the stations in 3 cycles, waits up to 16 cycles for a
+  replay slot, and its first word takes 6 more cycles through the SRAM read,
+  the word filter, the station's queue and port and the merge's landing
+  register. The event takes 139 to 152 cycles from its header to its
+  trailer, both counted.
+- A later event is asked for as each station ends the event before it,
+  about 16 cycles before that event's trailer, since a station ends once its
+  last words are in the merge's buffer of 4. Its first words then arrive at
+  about its header, or up to 10 cycles after it when the replay slot is
+  late, so it takes 130 to 140 cycles.
+- The last reads of an event come about 40 cycles before its trailer, while
+  the stations' queues of 8 words and the merge's buffers of 4 still hold the
+  rest.
+
+With 4 accepts queued at the oldest served age, 36 windows (LATENCY + 4 with
+LATENCY at most 32), the last trailer leaves 560 to 576 cycles after the
+first accept, about 28 windows, and the last reads of every lane come in the
+replay slots of the 62nd window of age, the last ones before the guard. The
+margin is therefore one frame. The last trailer leaves 64 windows after its
+window. Without asking ahead every event took the first event's 10 to 17
+extra cycles, and the fourth was cut by the guard (run 65, the accepts run
+with its four accepts in each of slots 0 to 16).
 
 Test and clock gating
 ---------------------
