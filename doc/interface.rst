@@ -65,7 +65,7 @@ apb_penable      1     in  APB3
 apb_pwrite       1     in  APB3
 apb_paddr        12    in  byte address, bits 1 and 0 ignored
 apb_pwdata       32    in  APB3
-apb_prdata       32    out APB3, 0 unless a read completes
+apb_prdata       32    out APB3, 0 unless a read ends without apb_pslverr
 apb_pready       1     out APB3
 apb_pslverr      1     out APB3
 ================ ===== === ===================================================
@@ -209,8 +209,9 @@ bits  field        meaning
 ===== ============ ======================================================
 
 An out-of-range event has the header and the trailer only, with
-out_of_range set and the window and crossing fields as computed. Its trailer
-follows its header in the next cycle.
+out_of_range set, truncated, overflow and count 0, and the window and
+crossing fields as computed. Its trailer follows its header in the next
+cycle.
 
 The header of an event leaves at the earliest 5 cycles after its accept is
 sampled, once the event before it has sent its trailer. The merge then takes
@@ -269,14 +270,15 @@ APB
 The bridge runs on pclk and passes each transfer to the register file on
 clk_core through a request and acknowledge handshake, so every transfer has
 wait states. A transfer's access phase normally lasts 8 pclk cycles (7 wait
-states), or 9 when the transfer starts within 4 pclk cycles after presetn
+states), or 9 when its setup phase is in the first pclk cycle after presetn
 rises, and one ended by the core-in-reset flag lasts 2. apb_pready is high
 for exactly one pclk cycle at the end of each transfer. A transfer may also
 start with its access phase in the first cycle after presetn rises, and that
 access phase lasts 10 pclk cycles, since the bridge leaves reset two pclk
 edges after presetn. A transfer to an address outside the map, a write to a read-only
 register and a write of an out-of-range value end with apb_pslverr and change
-nothing. Reads of such addresses return 0, and apb_prdata is 0 for writes.
+nothing. A transfer that ends with apb_pslverr returns 0, and apb_prdata is
+0 for writes.
 The range of a written value is checked on all 32 bits, so a THRESHOLD write
 of 0x101 is out of range.
 
@@ -377,9 +379,11 @@ presetn alone
 
 presetn resets only the bridge. The configuration and counters in the core
 are kept. While presetn is low apb_pready, apb_pslverr and apb_prdata are 0.
-A transfer cut off by presetn may or may not have taken effect in the core. A
-transfer that starts in the first pclk cycle after presetn rises completes
-normally.
+A transfer cut off by presetn may or may not have taken effect in the core.
+If it takes effect, it lands within 3 cycles of clk_core after presetn falls.
+pclk may stop while presetn is low, and the core runs on with the
+configuration that it holds. A transfer that starts in the first pclk cycle
+after presetn rises completes normally.
 
 Requests that meet
 ------------------

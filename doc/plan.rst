@@ -308,7 +308,8 @@ Pair p holds columns 2p and 2p+1. Its cell index is 4(c - 2p) + e.
    lowest one, and every local component of the group takes that label.
 4. A local component that touches no slot takes the lowest free slot, in the
    order of the components' lowest cell index. When none is free it takes no
-   label and the slot overflow count grows by one.
+   label and the slot overflow count grows by one. A slot taken in a window
+   is not free again in that window, also after it is merged.
 5. Merging slot r into m makes m the root of r and of every slot whose root
    was r, joins their eta and phi extents and ORs their unstored flags.
 
@@ -404,7 +405,7 @@ EXCESS counter. When a station keeps two hits, the first goes to lane 0 and
 the second to lane 1. A lone hit goes to the lane that the station's toggle
 names, and the toggle flips, so its two lanes never differ by more than one hit
 in a window and a station can store 32 hits a window. The toggles reset to
-lane 0.
+lane 0 with rst_n and carry over from one window to the next.
 
 Window timer
 ~~~~~~~~~~~~
