@@ -149,9 +149,8 @@ $(PNR_DIR)/mcf_top_final.png: $(TOP_DIR)/final.def flow/lib/picture.tcl
 # HAND-OFF
 # The top's own views for the chip, each corner and mode in a session of its
 # own, and the hand-off folder with GDS, LEF, Liberty, netlist, SPEF and
-# constraints. The functional views keep the corner's name alone. They are
-# made from the released top, which is the station mask ECO's layout.
-HANDOFF_TOP_DIR ?= $(PNR_DIR)/mcf_top_eco
+# constraints. The functional views keep the corner's name alone.
+HANDOFF_TOP_DIR ?= $(PNR_DIR)/mcf_top
 TOP_FINAL_VIEWS = $(addprefix $(HANDOFF_TOP_DIR)/final/mcf_top,.lef _slow.lib _typ.lib _fast.lib)
 TOP_SHIFT_VIEWS = $(addprefix $(HANDOFF_TOP_DIR)/final/mcf_top_shift,_slow.lib _typ.lib _fast.lib)
 HANDOFF_DIR ?= build/handoff
