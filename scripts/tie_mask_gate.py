@@ -26,6 +26,22 @@ def main():
     nets = re.findall(r"\n\s*- (\S+)(.*?);", body, re.S)
     components = dict(re.findall(r"\n\s*- (\S+) (\w+)", text[text.index("\nCOMPONENTS "):text.index("\nEND COMPONENTS")]))
 
+    # The register behind a net, through the buffers and inverters that
+    # repair put on it
+    def mask_source(net, reader):
+        for _ in range(16):
+            sources = [i for i, p in net_pins[net] if p in ("Q", "X", "Y") and i.replace("\\", "") != reader]
+            if len(sources) != 1:
+                return ""
+            source = sources[0]
+            if not re.match(r"sg13g2_(buf|inv)_\d+$", components.get(source, "")):
+                return source
+            inputs = [name for (instance, pin), name in by_pin.items() if instance == source.replace("\\", "") and pin == "A"]
+            if len(inputs) != 1:
+                return ""
+            net, reader = inputs[0], source.replace("\\", "")
+        return ""
+
     def pins(net_text):
         return re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", net_text.split("+")[0])
 
@@ -46,8 +62,7 @@ def main():
     for (instance, pin), name in by_pin.items():
         if instance != gate.replace("\\", "") or pin in ("X", "Y", "VDD", "VSS"):
             continue
-        sources = [i for i, p in net_pins[name] if p in ("Q", "X", "Y") and i.replace("\\", "") != instance]
-        if any("window_mask" in source for source in sources):
+        if "window_mask" in mask_source(name, instance):
             target = (pin, name)
     if target is None:
         fail(f"no input of {gate} comes from the mask")
