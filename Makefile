@@ -8,8 +8,6 @@ all: place-station place-top
 # station's RTL, scripts and layout are release 1.2's, unchanged; the top is
 # rebuilt from synthesis to GDS. The scripts and patch of release 1.3's
 # station mask ECO stay in eco/ and tools/eco.mk, outside the build.
-HANDOFF_TOP_DIR = build/pnr/mcf_top
-
 -include $(filter-out tools/eco.mk,$(wildcard tools/*.mk))
 
 # CONTINUOUS INTEGRATION
