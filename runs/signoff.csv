@@ -1,4 +1,5 @@
 name,figure,value
+mcf_station,bench_full_queue_last_trailer_windows,64
 mcf_station,bench_trigger_latency,56
 mcf_station,bench_window_cycles,20
 mcf_station,cell_area_um2,457833
@@ -8,7 +9,7 @@ mcf_station,excepted_endpoints,0
 mcf_station,exceptions,4
 mcf_station,hold_slack_ns,0.081846
 mcf_station,period_ns,9.98
-mcf_station,power_mw,13.5119
+mcf_station,power_mw,14.04
 mcf_station,setup_slack_ns,1.08957
 mcf_station,synth_cells,17261
 mcf_station,timed_endpoints,28470
