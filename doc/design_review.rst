@@ -14,8 +14,8 @@ plan and the proposal (the register, its crossing into clk_core through the
 bridge handshake, the mask at the combiner's landing registers and the point
 at which a window takes it), worked the cases below on the changed RTL with a
 bench of its own, and had no part in the proposal. R25 came from writing the
-reference model. The ECO was scripted after the review and takes R22 and R23
-into account.
+reference model. Release 1.3's ECO was scripted after the review and took
+R22 and R23 into account.
 
 Findings R14 to R18 come from the review of the clock gating of release 1.2
 (design plan, Dynamic power). The reviewer was given the requirements, the
@@ -126,7 +126,7 @@ changed it afterwards. The cases below the table showed no fault.
    * - R19
      - The bench run ``registers`` on the changed RTL read 0x014 as an unmapped address and failed with "read of 014: pslverr 0, expected 1".
      - medium
-     - The reference model and the bench know STATION_MASK (4 bits, reset 0, values 0 to 15, refused from 16), and 0x038 takes 0x014's place as an unmapped address. The change is part of the ECO's patch.
+     - The reference model and the bench know STATION_MASK (4 bits, reset 0, values 0 to 15, refused from 16), and 0x038 takes 0x014's place as an unmapped address. From release 1.4 the change is part of rtl/ and tb/.
      - ``registers``
    * - R20
      - At STATION_MASK 0 the block is not cycle for cycle as release 1.2 at the APB port, since a read of 0x014, or a write of 0 to 15, ends without apb_pslverr on release 1.3 and with it on release 1.2 and the production part. A sky130 reference from release 1.2's RTL would differ from the IHP netlist in more than the wrappers.
@@ -141,18 +141,18 @@ changed it afterwards. The cases below the table showed no fault.
    * - R22
      - Placing the new cells and routing their nets adds no buffers. The nets from the bridge's write data in the west strip to the mask in the east strip, and the read select from request_address, are about 2.6 mm long, about 0.45 pF against the 300 fF limit.
      - medium
-     - The ECO routes its nets, extracts the whole top and repairs slew, capacitance, setup and hold on new and touched nets before it routes them again. A new bit of an existing register (request_legal[3]) stands beside that register's bits.
-     - sign-off electrical and slack of the ECO's layout
+     - Release 1.3's ECO routed its nets, extracted the whole top and repaired slew, capacitance, setup and hold on new and touched nets before it routed them again. From release 1.4 the top is built by the whole flow, whose repairs cover the new nets.
+     - sign-off electrical and slack of the top
    * - R23
      - Scan: the chain lengths that the scan shift bench takes would not count the new flops, a neighbour by the response registers can be a pclk flop of chain 8, and the proposal counted 11 chains where the top has 9 (11 with the station's 2).
      - low
-     - Each new flop goes into the chain ahead of the nearest start register on the free clk_core, and the ECO writes the chain report with the new lengths.
-     - ``make scan-shift-top`` on the ECO's netlist
+     - Release 1.3's ECO put each new flop into the chain ahead of the nearest start register on the free clk_core and wrote the chain report with the new lengths. From release 1.4 the flow stitches every flop of the top.
+     - ``make scan-shift-top`` on the top's routed netlist
    * - R24
      - The change was made in place in rtl/, so make would no longer rebuild the frozen design's database.
      - low
-     - The RTL and bench change is a patch in eco/ that make applies to a copy of the sources, and both levels hold a [frozen] section with release 1.2 as its commit builds it as the start.
-     - ``make check-start``, sign-off frozen
+     - In release 1.3 the RTL and bench change was a patch in eco/ that make applied to a copy of the sources, with a [frozen] section at both levels. From release 1.4 the change is in rtl/ and tb/, the top is rebuilt, and the unchanged station's DEF is compared with release 1.2's.
+     - ``make check-start``
    * - R25
      - The edge at which a write lands inside its transfer is not specified, and a transfer spans about 36 core edges, so a copy of the RTL that takes the mask one to four edges before n + 46 passes every run.
      - low

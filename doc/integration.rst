@@ -3,26 +3,35 @@ Rhodizite-MCF integration notes
 
 These notes are for the team that places ``mcf_top`` in the chip. The ports
 and their behaviour are in the interface note, and the design plan gives the
-reasons behind the figures here. Every figure is from release 1.3, the
-station of run 59 and the top of run 64, built on the kit's own cell views
-(revision 0.1.4), unless stated. Release 1.3 is release 1.2 with one late
-change, the register STATION_MASK, made by ECO on release 1.2's routed top:
-the stations, the outline, the pins and every cell of release 1.2's top are
-where they were, and 179 cells were added.
+reasons behind the figures here. Every figure is from release 1.4, the top
+of run 65 and the station of run 59, signed off again in run 65, built on
+the kit's own cell views (revision 0.1.4), unless stated. Release 1.4 has
+the register STATION_MASK of release 1.3 and a readout that asks the
+stations for a queued event ahead. Its top is built by the whole flow, and
+its stations are release 1.2's, unchanged. The outline and the pins are
+those of release 1.2.
 
-Release 1.3 and the production part
+Release 1.4 and the production part
 -----------------------------------
 
 The production sky130 part and release 1.2 have no register at 0x014, so a
 read there ends with apb_pslverr and returns 0, and a write ends with
-apb_pslverr and changes nothing. On release 1.3 STATION_MASK stands there
-(interface note, Station mask), and a read of 0x014 ends without
-apb_pslverr. Board software can tell the parts apart by that read. With
-STATION_MASK at its reset value of 0, release 1.3 gives the trigger words
-and readout of release 1.2 and of the production part, cycle for cycle on
-the workload (``make compare-ref`` and ``make compare-ref-1.0``), and with a
-station masked the IHP netlist and a sky130 reference of the same RTL agree
-(``make compare-ref-mask``).
+apb_pslverr and changes nothing. On releases 1.3 and 1.4 STATION_MASK
+stands there (interface note, Station mask), and a read of 0x014 ends
+without apb_pslverr. Board software can tell the parts apart by that read.
+
+The production part and releases 1.2 and 1.3 ask the stations for an event
+only at its header. Where events queue, release 1.4 sends each event after
+the first sooner, and may take an event's words from the stations in
+another order (interface note, Readout stream). The events, their headers,
+trailers and hit words are the same, except that those parts can cut the
+last of a full queue of full events at the age guard. With STATION_MASK at
+its reset value of 0, release 1.4 gives the trigger words of the production
+part cycle for cycle on the workload, and the same readout events
+(``make compare-ref-1.0``, which compares the readout event by event). The
+IHP netlists and a sky130 reference of the same RTL agree cycle for cycle,
+at STATION_MASK 0 and with a station masked (``make compare-ref`` and
+``make compare-ref-mask``).
 
 Views
 -----
@@ -101,14 +110,14 @@ the reference register:
 ============ ================== ================== ==================
 clock        slow_1p08V_125C    typ_1p20V_25C      fast_1p32V_m40C
 ============ ================== ================== ==================
-clk_core     2.6670, 2.3431 ns  1.7586, 1.5396 ns  1.2320, 1.0845 ns
-pclk         1.4052, 1.2393 ns  0.9357, 0.8200 ns  0.6639, 0.5771 ns
+clk_core     2.5785, 2.2680 ns  1.6841, 1.4721 ns  1.1776, 1.0277 ns
+pclk         1.4606, 1.2975 ns  0.9825, 0.8693 ns  0.7024, 0.6184 ns
 ============ ================== ================== ==================
 
 The table gives the late and early arrival of each reference register on the
-routed top of run 61, with the parasitics of the hand-off folder, as the
+routed top of run 65, with the parasitics of the hand-off folder, as the
 hand-off constraints print them. At the slow corner the hits therefore have
-an input delay of 6.6670 ns for setup and 2.3431 ns for hold.
+an input delay of 6.5785 ns for setup and 2.2680 ns for hold.
 
 These arrivals include the 5% derates, and they come from the flow's
 extraction in the hand-off folder, which gives clock nets more capacitance
@@ -118,7 +127,7 @@ arrivals under Clocks.
 ``make handoff-timing`` times every port of the top twice for each mode at
 the slow and fast corners: on the routed database with the committed
 constraints, and on the hand-off views alone (netlist, Liberty of the kit
-and of the partition, SPEF and the hand-off SDC). On run 61 the 947 timed
+and of the partition, SPEF and the hand-off SDC). On run 65 the 947 timed
 port paths of each mode agree within 0.1 ps at both corners once the
 common-path credit is taken out. The typical corner is not among the
 check's corners. It was timed once on the views of run 40
@@ -129,17 +138,15 @@ That credit is the one difference. With a reference register, the timer
 removes the pessimism of the clock path that an output's launching register
 shares with the reference register, and a plain number cannot carry that.
 The hand-off constraints are therefore more pessimistic at the outputs, by
-up to 0.179 ns at the slow corner and 0.049 ns at the fast corner on run 61
+up to 0.204 ns at the slow corner and 0.084 ns at the fast corner on run 65
 (0.102 ns at the typical corner on run 40's views). The chip's capture register
 shares none of the block's clock tree, so we take the hand-off figures as
 the right ones. Inputs get no such credit and agree exactly. The top's ECO
-repairs output hold against a minimum output delay of -0.06 ns, so that the
-hand-off views meet hold without the credit: their worst port hold was
-+0.026 ns (trig_word[0], fast corner, run 54). In release 1.2 the trigger
-word leaves a gated register. On run 59 the hand-off views read -0.005 ns
-at trig_word[1] at the fast corner; on run 61 they read +0.004 ns at
-trig_word[59], where sign-off, with the credit, reads +0.040 ns of hold at
-the top. The credit at the fast corner is at most 0.049 ns on run 61.
+stage repairs output hold against a minimum output delay of -0.09 ns
+(constraints/mcf_top.eco.sdc), so that the hand-off views meet hold without
+the credit. On run 65 their worst port hold is +0.024 ns at trig_word[50]
+at the fast corner, where the committed constraints, with the credit, read
++0.106 ns.
 
 Timing views against the netlist
 --------------------------------
@@ -258,24 +265,30 @@ edges. Over a partition a strap is the partition's own and is covered by the
 TopMetal1 obstruction, so the chip's TopVia2 must land on the pin shapes.
 
 The static IR drop of 3% a rail is shared between the block and the chip.
-The block keeps 1.5% for itself (at most 0.095% in the top and 0.070% in a
+The block keeps 1.5% for itself (at most 0.123% in the top and 0.071% in a
 partition at sign-off, with ideal supplies on the TopMetal1 pins), and the
 chip's grid has the other 1.5% down to the block's pins.
 
-Power on the workload at sign-off is 65.60 mW for the whole block. Of that,
-54.05 mW is the four partitions by their Liberty views (13.51 mW each at the
-partition's own sign-off, run 59) and 11.55 mW the top's own cells
-(run 64). The design plan's Dynamic power section says what is gated.
+Power on the workload at sign-off is 67.84 mW for the whole block. Of that,
+56.16 mW is the four partitions by their Liberty views (14.04 mW each at the
+partition's own sign-off) and 11.68 mW the top's own cells (run 65). The
+design plan's Dynamic power section says what is gated. Release 1.3 read
+65.60 mW on the same workload. The workload run ends at a fixed cycle, and
+with the readout asking ahead 60 events leave within it instead of 51, so
+the stations read their SRAMs more often in the same time.
 
 The chip's power budget should not be set from the sign-off figure alone.
-Sign-off takes each SRAM at 2.58 mW on the workload, which is what its
+Sign-off takes each SRAM at 2.78 mW on the workload, which is what its
 typical Liberty view gives when every pin of the macro switches as an
 independent signal. An estimate from the macro's energy per access (58.92 pJ
 a write and 48.27 pJ a read at the typical corner, with the enable duties of
 the workload: writes in 42% of cycles, reads in 55%) gives about 5.21 mW a
-macro, twice sign-off's figure (run 56). The hit lists' enables are the same
-in releases 1.1 to 1.3. On that estimate each partition draws about 5.2 mW
-more than sign-off reports, and the block about 86.6 mW on the workload.
+macro, twice sign-off's figure (run 56). Those duties are release 1.2's. In
+run 65 the workload run makes 18% more replay reads (5,142 against 4,359,
+counted in a copy of the RTL), which raises the read duty to about 57% and
+the estimate to about 5.25 mW a macro. On that estimate each partition draws
+about 4.9 mW more than sign-off reports (2.78 mW a macro there), and the
+block about 87.6 mW on the workload.
 Both figures rest on the macro's typical view alone, and neither was checked
 against another model of the macro. We advise budgeting the block's supply
 for the estimate.
@@ -285,9 +298,9 @@ Clocks
 
 clk_core runs at 100.20 MHz (9.98 ns) and pclk at 25 MHz, and the two are
 asynchronous. Each clock pin drives one sg13g2_buf_16 beside it, so the
-chip's clock driver sees 19.4 um of wire and 0.018 pF on clk_core and
-18.7 um and 0.017 pF on pclk at the slow corner, on sign-off's parasitics
-of run 61 (release 1.0: 1,339 um and 0.174 pF on clk_core, 242 um and 0.050 pF on
+chip's clock driver sees 19.6 um of wire and 0.018 pF on clk_core and
+27.4 um and 0.019 pF on pclk at the slow corner, on sign-off's parasitics
+of run 65 (release 1.0: 1,339 um and 0.174 pF on clk_core, 242 um and 0.050 pF on
 pclk). The block's own clock trees run from those buffers to the registers,
 and the chip sees their insertion delay. In the top, clk_core reaches the
 four stations' clock pins through a trunk of its own, three sg13g2_buf_16
@@ -296,35 +309,36 @@ the stations' mean arrival near that of the top's registers at both corners
 (design plan, Clock distribution). The ECO puts a buffer ahead of the early
 leaves of the top's tree, moves a late leaf beside its branch's driver, and
 can make smaller the drivers ahead of the registers that arrive first at the
-fast corner (none on run 61). The figures below are the clock arrivals at
-the top's registers in run 61 on sign-off's parasitics, without derates, the
+fast corner (none on run 65). The figures below are the clock arrivals at
+the top's registers in run 65 on sign-off's parasitics, without derates, the
 same in both modes. The skew is
 the spread between the earliest and the latest register.
 
 =============== ======== ============= ======= ======== ======
 corner          clock    registers     mean    range    skew
 =============== ======== ============= ======= ======== ======
-slow_1p08V_125C clk_core 3261          2.511   2.459 to 0.124
-                                               2.583
-slow_1p08V_125C pclk     91            1.310   1.237 to 0.089
-                                               1.326
-fast_1p32V_m40C clk_core 3261          1.167   1.115 to 0.088
-                                               1.203
-fast_1p32V_m40C pclk     91            0.619   0.542 to 0.095
-                                               0.637
+slow_1p08V_125C clk_core 3310          2.437   2.353 to 0.241
+                                               2.595
+slow_1p08V_125C pclk     91            1.340   1.271 to 0.297
+                                               1.568
+fast_1p32V_m40C clk_core 3310          1.116   1.061 to 0.122
+                                               1.183
+fast_1p32V_m40C pclk     91            0.640   0.592 to 0.211
+                                               0.803
 =============== ======== ============= ======= ======== ======
 
 Times are in ns. The eight lockup latches that start the clk_core chains
 are not counted. The typical corner was not measured on these layouts.
 
 The partitions' registers sit behind their Liberty views in these figures.
-Counted flat with them, the project's clock report reads 2.459 to 2.730 ns at
-the slow corner and 1.085 to 1.203 ns at the fast corner, a skew of 0.272 ns
-and 0.118 ns against the design plan's targets of 0.30 ns and 0.15 ns. The
-top's mean arrival is 0.102 ns earlier (slow) and 0.042 ns later (fast)
-than the stations' mean, and the four stations' means lie within 14 ps
-(slow) and 8 ps (fast). Sign-off's port skew, the spread at the registers
-next to the ports, is at most 0.076 ns.
+Counted flat with them, the project's clock report reads 2.353 to 2.628 ns at
+the slow corner and 1.029 to 1.183 ns at the fast corner, a skew of 0.275 ns
+and 0.154 ns against the design plan's targets of 0.30 ns and 0.15 ns, so
+the fast corner misses its target by 4 ps (see Open). The top's mean
+arrival is 0.081 ns earlier (slow) and 0.047 ns later (fast) than the
+stations' mean, and the four stations' means lie within 2 ps (slow) and 5
+ps (fast). Sign-off's port skew, the spread at the registers next to the
+ports, is at most 0.127 ns on clk_core and 0.232 ns on pclk in func mode.
 
 Resets
 ------
@@ -407,45 +421,48 @@ crossed only through synchronizers, each crossing bounded at 9.0 ns.
 Sign-off state
 --------------
 
-Release 1.3 is not signed off with SIGNOFF PASS. The top passes 31 checks
-of the sign-off command, the stations by their Liberty views, and the
-station 30 (run 64). The one open item is the station's frozen check, which
-sign-off refuses because the unchanged station's layout equals its start,
-release 1.2's station, byte for byte; the top's levels check carries it. A
-project check compares both levels' DEFs and the station's GDS, LEF and
-Liberty views with release 1.2's build instead (``make check-start``).
+Release 1.4 is signed off with SIGNOFF PASS at both levels (run 65): the top
+passes 31 checks of the sign-off command, the stations by their Liberty
+views, and the station 29. ``signoff run --release`` gives SIGNOFF PASS at
+both levels, the station with 30 checks and the top with 32. The station's
+layout is release 1.2's, and a project check compares its DEF with release
+1.2's digest (``make check-start``).
 
-The top leaves 0.255 ns of setup slack at the slow corner, on the read
-decode of STATION_MASK from the request address in the west strip to the
-response registers in the east strip, and 0.036 ns of hold slack at the fast
-corner. Flat timing of the top and four partitions on sign-off's parasitics
-passes at the slow and fast corners in both modes, with 0.254 ns of setup
-slack and 0.030 ns of hold slack (run 64). The station is release 1.2's, with 1.090
-ns of setup and 0.082 ns of hold slack.
+The top leaves 0.684 ns of setup slack at the slow corner, from the hit
+input registers into the router's lanes, and 0.027 ns of hold slack at the
+fast corner, at the hit inputs. Flat timing of the top and four partitions
+on sign-off's parasitics passes at the slow and fast corners in both modes,
+with 0.683 ns of setup slack and 0.033 ns of hold slack between registers.
+With the ports the flat run reads -0.003 ns of hold at the fast corner,
+since it counts the port budgets from the mean clock arrival of both levels'
+registers; sign-off, which counts them from the top's registers, reads
++0.027 ns there. The station
+has 1.090 ns of setup and 0.082 ns of hold slack.
 
 With the hand-off views and constraints, the worst hold slack at a port is
-0.0007 ns (trig_word[59], fast corner), without the common-path credit.
+0.024 ns (trig_word[50], fast corner), without the common-path credit.
 
 Sign-off's antenna check does not see the partitions' gates from the top. The
 top puts a diode beside every partition input and every gate a partition
 drives, and a stricter copy of the kit's antenna deck (``make
-antenna-strict``) finds no marker in the block's GDS of run 64 and 12 on its
+antenna-strict``) finds no marker in the block's GDS of run 65 and 12 on its
 bad case.
 
 Open
 ----
 
 - At the outputs the hand-off constraints are more pessimistic than the
-  committed ones by the common-path credit (up to 0.179 ns), as given under
+  committed ones by the common-path credit (up to 0.204 ns), as given under
   Constraints.
 - The abstract closes TopMetal1 over the whole outline, over the supply pin
   shapes too. No chip router has been tried on it.
 - The timing views are compared with the netlist at one point of their
   tables, the slews of the hand-off SDC's driving cell and its 10 fF load.
-- The flat clock skew at the slow corner is 0.273 ns, 27 ps under the
-  design plan's target (run 64).
-- The hand-off views read +0.0007 ns of hold at trig_word[59] at the fast
-  corner, without the common-path credit, as given under Constraints.
+- The flat clock skew at the fast corner is 0.154 ns, 4 ps over the design
+  plan's target of 0.150 ns, and the project's clock report fails on it
+  (run 65). The top's own skew at the fast corner is 0.122 ns, set by its
+  latest registers behind the inverters of gated clocks and small leaf
+  buffers, while the stations' earliest registers stand 32 ps before the
+  top's earliest. The flat setup and hold timing passes.
 - Sign-off's power takes each SRAM at about half of its per-access estimate,
   as given under Power.
-- The station's frozen check is open, as given under Sign-off state.

@@ -718,7 +718,7 @@ routes the changed nets again. The electrical repair was added after a
 repair buffer that drove 860 um of routed wire broke the 300 fF limit at
 sign-off (run 43). The
 top's ECO also repairs output hold against a minimum output delay of
--0.06 ns, which covers the common-path credit that the hand-off constraints
+-0.09 ns, which covers the common-path credit that the hand-off constraints
 cannot give (integration notes, Constraints). The margins are 0.03 ns for setup and for hold: on the layouts of runs 50 and
 52 the flow's optimism against sign-off is at most 0.007 ns on setup and
 0.019 ns on hold (0.002 and 0.007 ns in run 32), and the rest covers the fill that finishing adds and the ECO's own nets, which it

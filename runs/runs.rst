@@ -97,6 +97,10 @@ run   level                        stage        WNS ns  TNS ns    hold ns   over
 64    mcf_top, ECO with the        sign-off     +0.255  0         +0.036    0        0      17,992      348,505
       start's wires held
       (release 1.3)
+65    mcf_station, release 1.2's   sign-off     +1.090  0         +0.082    0        0      22,317      457,833
+65    mcf_top, whole flow, the     sign-off     +0.684  0         +0.027    0        0      18,681      355,053
+      readout asking ahead
+      (release 1.4)
 ===== ============================ ============ ======= ========= ========= ======== ====== =========== ================
 
 Runs 33 (what the added cells are), 34 (the surviving mutants), 46 (the
@@ -116,4 +120,6 @@ release 1.2's station unchanged; its record also gives the layouts of the
 ECO that were tried before it. Run 63 routed run 62's edit again among
 release 1.2's own wires, as a trial. Run 64 found why run 63's clock came
 later, mended the held-wire stage, and is release 1.3; it replaces run 62's
-layout.
+layout. Run 65 is release 1.4: the readout asks the stations
+ahead, the station mask is part of the RTL, and the top is built by the
+whole flow, with release 1.2's station unchanged.

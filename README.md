@@ -12,95 +12,73 @@ the readout stream. Configuration is APB3 on its own clock.
 One station partition, `mcf_station`, with two 1024x32 two-port SRAMs, is
 hardened and placed four times in the top level, `mcf_top`.
 
-![The routed top level of run 64, release 1.2's layout with the station mask ECO: four station partitions between the west strip (router) and the east strip (combiner, accept queue, readout, registers)](doc/images/mcf_top.png)
+![The routed top level of run 65, release 1.4: four station partitions between the west strip (router) and the east strip (combiner, accept queue, readout, registers)](doc/images/mcf_top.png)
 
-## Release 1.3
+## Release 1.4
 
-This is release 1.3 of the block. Its layout is release 1.2's with one late
-change, made by ECO on release 1.2's routed top: the register STATION_MASK
-(0x014), whose bit k takes station k out of the cluster match while its
-chambers are off (interface note, Station mask). A masked station's
-clusters take no part in the trigger word, and the hit lists, replay,
-readout and counters are unchanged. The stations are release 1.2's,
-unchanged, and so are the top's outline, pins and every cell of its start:
-the ECO added 179 cells in free sites and moved, sized or removed none. It
-routed the nets that it touched among release 1.2's own wires, held fixed,
-and released a start net only where its wires blocked a touched pin or a
-new cell or lay beside a router violation: sign-off counts 478 nets whose
-wiring differs from the start's (run 64). The RTL and bench change is the
-patch in `eco/`, which make applies to a copy of release 1.2's sources, and
-the frozen design's RTL, scripts and database stay as release 1.2 has them.
-A release that may change the base layers would instead apply the patch to
-`rtl/` and `tb/` and rebuild the top with the whole flow, from synthesis to
-GDS, and sign it off without a frozen section; the stations would not be
-rebuilt.
+This is release 1.4 of the block. It mends the replay of a full queue of
+full events. At full occupancy the readout asked the stations for an event
+only at its header, so every event lost 10 to 17 cycles before its first
+word, and the last of four full events served at the oldest age, 36
+windows, was cut by the age guard (truncated flag set, TRUNCATED counting
+it). The merge now asks each station for the next queued event as soon as
+the station has ended its replay of the event being sent (interface note,
+Readout stream; design plan, Replay budget). The four events then leave
+whole, the last trailer 64 windows after its window. The register
+STATION_MASK (0x014) of release 1.3 is part of the RTL.
 
-Sign-off (run 64): `mcf_top` passes 31 checks with `--record`, among them
-frozen (against release 1.2's top as its commit builds it), equiv against
-the synthesis of the changed RTL, both deliberate faults, slack, electrical,
-clocks, DRC, LVS and power, and is SIGNOFF OPEN with only its levels check
-open. That check carries the station's open item: `mcf_station` passes 30
-checks and stands SIGNOFF OPEN, because sign-off's frozen check refuses a
-start that equals the final layout, which the unchanged station's is (a
-'tool:' row in `signoff/pending`, Open below; tried again in run 64 with
-sign-off 1.6d, with the same result). Neither level is therefore signed off
-with SIGNOFF PASS in this release. `signoff run --release` was run at both
-levels and gives SIGNOFF FAIL, as a release run must with an item open: the
-station fails frozen alone (30 passed) and the top fails levels alone
-(32 passed), on run 62's top; the top's release run was not repeated on run
-64's layout for lack of time (excerpt 64_release.txt). Every project check passes
-on the ECO's layout (run 64). A fresh clone of commit 609d141, with an
-empty build folder and HOME, ran `make signoff` to its end in 100 minutes
-with exit 0: the DEFs of the station, release 1.2's top and the ECO's top
-identical to run 64's, the station SIGNOFF OPEN with 30 checks passed, the
-top SIGNOFF OPEN with 32 (levels open; the record check, which a `--record`
-run leaves out, passed), and every project check passed (run 64, excerpt
-64_fresh_clone.txt). The figures below are run 64's.
+The stations are release 1.2's, unchanged: the same RTL, scripts and
+layout, and `make check-start` compares the station's DEF with release
+1.2's. The top is built again by the whole flow, from synthesis to GDS, and
+is signed off without a frozen section. Release 1.3 had made the station
+mask by ECO on release 1.2's routed top. That ECO's scripts and patch stay
+in `eco/` and `tools/eco.mk`, outside the build and CI, and run at commit
+dd9e83d.
+
+Where events queue, this part sends them sooner than release 1.3, release
+1.2 and the production sky130 part, and may take an event's words from the
+stations in another order. The events, headers, trailers and hit words are
+the same, apart from the events that those parts cut (interface note,
+Readout stream). Against a sky130 reference of its own RTL the routed
+netlists agree cycle for cycle, as requirement 8 asks.
+
+Sign-off (run 65): `mcf_station` passes 29 checks and `mcf_top` 31, each
+SIGNOFF PASS with `--record`, the top with the stations by their Liberty
+views and its levels check reading the station's run. `signoff/pending`
+holds no row. `signoff run --release`, each level with its own `--out`, gives SIGNOFF PASS at both levels: the station with 30 checks passed, the top with 32 (excerpt 65_release.txt). Every project check passes on this layout but the
+clock report, whose flat skew at the fast corner is 0.154 ns against the
+design plan's 0.150 ns (Open), so `make signoff` ends with that check
+failed. The figures below are run 65's.
 
 | target (specification) | measured | run | commit |
 |---|---|---|---|
-| clk_core 9.98 ns at slow_1p08V_125C, setup | station +1.090 ns (release 1.2's); top +0.255 ns (sign-off, the stations by their Liberty views) | 59, 64 | b47d3ee |
-| hold at the fast corner | station +0.082 ns; top +0.036 ns | 59, 64 | b47d3ee |
-| flat timing through the partitions | passes at slow and fast, func and shift: setup +0.254 ns between registers and with the ports, hold +0.030 ns between registers and with the ports (project check, sign-off parasitics) | 64 | b47d3ee |
-| trigger word at most 58 cycles after the last hit slot | 56 cycles (bench, workload run) | 64 | b47d3ee |
-| one trigger word per 20-cycle window | 20 cycles | 64 | b47d3ee |
-| about 18,000 cells a partition, 13,000 at the top, 85,000 placed in all | 17,261 and 12,817 at synthesis, 81,861 flat; 22,317 and 17,992 placed | 59, 64 | b47d3ee |
-| outline 1.3:1, 52% starting utilization, channels at most 40 um | die 2830.56 x 2177.28 um (1.300:1), unchanged by the ECO (frozen outline, pins and pin order) | 31, 64 | 7ead0d9 (outline) |
-| static IR drop at most 3% a rail (1.5% a level) | station 0.07% (0.84 mV); top 0.09% (1.13 mV) | 59, 64 | b47d3ee |
-| routing: partitions Metal1 to Metal5, top to TopMetal1, TopMetal2 free | 0 router violations, 0 DRC markers at both levels; no shape on TopMetal2 (hand-off check) | 64 | b47d3ee |
-| clock skew and offset within the plan's targets (0.30 ns slow, 0.15 ns fast), no trim | skew: station 0.192 / 0.066 ns, top 0.158 / 0.108 ns, flat 0.273 / 0.139 ns; top against stations -0.096 / +0.046 ns | 64 | b47d3ee |
-| requirement 8: sky130 reference and IHP netlists equal | equal over 4,119 cycles of the workload, 203 trigger words and 444 readout words, against a reference of the changed RTL at STATION_MASK 0 and with station 1 masked, and of release 1.0's RTL at 0 (routed netlists) | 64 | b47d3ee |
-| the top's Liberty views against the routed netlist | 1892 arcs a mode and corner, largest difference 5.3 ps (`make liberty-views`) | 64 | b47d3ee |
-| power on the workload within 1% of release 1.2's 65.49 mW | 65.60 mW (+0.17%), sign-off's figure, station 13.51 mW; about 86.6 mW with the SRAMs' per-access estimate (integration notes, Power) | 64 | b47d3ee |
-| sign-off | station SIGNOFF OPEN (30 checks, frozen open: tool); top SIGNOFF OPEN (31 checks, levels open); `--release` SIGNOFF FAIL at both levels on that item | 64 | 609d141 |
+| clk_core 9.98 ns at slow_1p08V_125C, setup | station +1.090 ns; top +0.684 ns (sign-off, the stations by their Liberty views) | 65 | 549a539 |
+| hold at the fast corner | station +0.082 ns; top +0.027 ns | 65 | 549a539 |
+| flat timing through the partitions | passes at slow and fast, func and shift: setup +0.683 ns and hold +0.033 ns between registers (project check, sign-off parasitics); with the ports the flat run reads -0.003 ns of hold at the fast corner, its port budgets counted from the flat mean clock arrival, where sign-off times the ports at +0.027 ns | 65 | 549a539 |
+| trigger word at most 58 cycles after the last hit slot | 56 cycles (bench, workload run) | 65 | 549a539 |
+| one trigger word per 20-cycle window | 20 cycles | 65 | 549a539 |
+| replay of every served accept whole at design occupancy | four full events at age 36 with every lane full: whole, last trailer 64 windows after its window (bench, accepts run) | 65 | 549a539 |
+| about 18,000 cells a partition, 13,000 at the top, 85,000 placed in all | 17,261 and 13,005 at synthesis, 82,049 flat; 22,317 and 18,681 placed | 65 | 549a539 |
+| outline 1.3:1, 52% starting utilization, channels at most 40 um | die 2830.56 x 2177.28 um (1.300:1), release 1.2's outline and pins | 31, 65 | 7ead0d9 (outline) |
+| static IR drop at most 3% a rail (1.5% a level) | station 0.07% (0.85 mV); top 0.12% (1.47 mV) | 65 | 549a539 |
+| routing: partitions Metal1 to Metal5, top to TopMetal1, TopMetal2 free | 0 router violations, 0 DRC markers at both levels; no shape on TopMetal2 (hand-off check) | 65 | 549a539 |
+| clock skew and offset within the plan's targets (0.30 ns slow, 0.15 ns fast), no trim | skew: station 0.192 / 0.066 ns, top 0.241 / 0.122 ns, flat 0.275 / 0.154 ns (misses 0.15 ns by 4 ps, Open); top against stations -0.081 / +0.047 ns | 65 | 549a539 |
+| requirement 8: sky130 reference and IHP netlists equal | equal over 4,119 cycles of the workload, 203 trigger words and 444 readout words, against a reference of the same RTL at STATION_MASK 0 and with station 1 masked (routed netlists); against release 1.0's RTL the trigger words equal cycle for cycle and the readout event for event | 65 | 549a539 |
+| the top's Liberty views against the routed netlist | 1892 arcs a mode and corner, largest difference 5.9 ps (`make liberty-views`) | 65 | 549a539 |
+| power on the workload | 67.84 mW, sign-off's figure, station 14.04 mW; about 87.6 mW with the SRAMs' per-access estimate (integration notes, Power) | 65 | 549a539 |
+| sign-off | station SIGNOFF PASS (29 checks), top SIGNOFF PASS (31 checks); `--release` SIGNOFF PASS at both levels (30 and 32 checks) | 65 | 549a539 |
 
-Run numbers refer to `runs/runs.rst` and the records beside it. Release 1.2
-is commit 5434d90 (design, constraints and flow of e4a7973, runs 59 to 61),
-release 1.1 is commit 7d9a2fc (design and flow of d3d30c4, runs 50 and 54)
-and release 1.0 is commit 53e01d5 (run 44). To rebuild one of them, check out
-its commit in a fresh clone and run `make signoff`; `make release-1.2`
-rebuilds release 1.2's layouts from its commit inside this checkout, as the
-start of the ECO's frozen checks.
+Run numbers refer to `runs/runs.rst` and the records beside it. Release 1.3
+is commit dd9e83d (run 64), release 1.2 is commit 5434d90 (design,
+constraints and flow of e4a7973, runs 59 to 61), release 1.1 is commit
+7d9a2fc (runs 50 and 54) and release 1.0 is commit 53e01d5 (run 44). To
+rebuild one of them, check out its commit in a fresh clone and run `make
+signoff`.
 
 The statement of work's 85,000 placed cells matches the synthesized count
-(81,861 flat). The layout adds repair buffers, clock tree cells, hold delay
+(82,049 flat). The layout adds repair buffers, clock tree cells, hold delay
 cells, tie cells, port buffers and antenna diodes (cell breakdown, run 56
 for release 1.1). Fill and tap cells are not counted.
-
-### The station mask ECO
-
-| figure | release 1.2 (run 61) | run 62 (the ECO's own route) | release 1.3 (run 64, the start's wires held) |
-|---|---|---|---|
-| cells added / removed / resized / moved (frozen check) | n/a | 165 / 0 / 0 / 0 | 179 / 0 / 0 / 0 |
-| new cells in the DEF: gates from synthesis, registers, clock leaf buffers, repair buffers, antenna diodes (the frozen check leaves the diodes out) | n/a | 100, 9, 6, 50, 5 | 100, 9, 6, 64, 5 |
-| nets touched by the edit / rerouted (frozen check) | n/a | 267 / 1,147 | 267 / 478 |
-| top setup / hold (sign-off) | +1.595 / +0.040 ns | +1.053 / +0.036 ns | +0.255 / +0.036 ns |
-| worst paths through the new cells, setup slow / hold fast | n/a | +1.071 / +0.150 ns | +0.254 / +0.156 ns |
-| power, block | 65.49 mW | 65.59 mW | 65.60 mW |
-| wire length, top | 1.782 m | 1.870 m | 1.873 m |
-| skew top / flat (slow / fast) | 0.124 / 0.088, 0.272 / 0.118 ns | 0.140 / 0.100, 0.282 / 0.129 ns | 0.158 / 0.108, 0.273 / 0.139 ns |
-| hand-off port hold, fast corner, no common-path credit | +0.004 ns | +0.001 ns | +0.0007 ns |
-| scan chains (top) | 9 chains, 3,352 flops in the top's segments | 9 chains, 3,361 flops | 9 chains, 3,361 flops |
 
 ### Deliverables
 
@@ -111,65 +89,11 @@ and runs every check below.
 |---|---|---|---|
 | IHP technology setup, generated from the installed kit | `flow/kit/make_kit.tcl`, writes `build/kit/` | `kit` (every flow target needs it) | `make check-kit`: the setup and both sign-off configurations against the kit item by item, after copies that drop TopMetal1, take the flow platform's track script or read its 0.1.3 cell views have failed |
 | memory and clock-cell map | design plan, Memory and clock cell map; `rtl/ihp/`, `rtl/sky130/`, `rtl/sync_cell.v` | none | `make sim-hitlist`: each build's hit-list wrapper on the kit's macro model gives read data two edges after the address (3,740 reads each) |
-| routed partition: database, DEF, netlist, SPEF by corner, GDS, LEF and Liberty by corner | `build/pnr/mcf_station/final.*`, `final/` | `finish-station` | `make signoff-station` (sign-off) |
-| routed top of release 1.2, the frozen design | `build/pnr/mcf_top/final.*` | `finish-top` | `make check-start`: its DEF and the station's against release 1.2's digests, and the station's GDS, LEF and Liberty views against the build of release 1.2's commit (`make release-1.2`) |
-| station mask change: RTL and bench patch | `eco/station_mask.patch`, applied in `build/eco/src/` | `eco-sources` | the bench and its mask runs (sign-off) |
-| routed top of release 1.3, the ECO's: database, DEF, netlist, SPEF by corner, GDS | `build/pnr/mcf_top_eco/final.*`; scripts in `eco/` | `eco-top` | `make signoff-top` (sign-off, with a frozen section against release 1.2's top), `make antenna-strict`, `make eco-paths` |
+| routed partition: database, DEF, netlist, SPEF by corner, GDS, LEF and Liberty by corner | `build/pnr/mcf_station/final.*`, `final/` | `finish-station` | `make signoff-station` (sign-off), `make check-start` (its DEF against release 1.2's digest) |
+| routed top: database, DEF, netlist, SPEF by corner, GDS | `build/pnr/mcf_top/final.*` | `finish-top` | `make signoff-top` (sign-off), `make antenna-strict`, `make verify` |
 | hand-off views: GDS, LEF, SPEF by corner, Liberty and SDC by mode and corner, netlists | `build/handoff/` | `handoff` | the views' own check (run by `make handoff`), `make handoff-timing`, which times every port of the hand-off views against the committed constraints, and `make liberty-views`, which times every arc of the top's Liberty views against the routed netlist |
-| sky130 reference synthesis, from the patched RTL | `build/ref/mcf_top.sky130.v` | `synth-ref` | `make compare-ref` and `make compare-ref-mask` (in `make verify`) |
+| sky130 reference synthesis | `build/ref/mcf_top.sky130.v` | `synth-ref` | `make compare-ref` and `make compare-ref-mask` (in `make verify`) |
 | run records | `runs/runs.rst`, a record per run, `runs/excerpts/` | none | `signoff run ... --record` writes `runs/signoff.csv`, which each later run compares |
-
-### Release 1.2: changes from release 1.1
-
-| figure | release 1.1 (runs 50, 54) | release 1.2 (runs 59, 61) |
-|---|---|---|
-| power, block on the workload | 81.42 mW | 65.49 mW |
-| power, station: clock tree / clock gates / registers / SRAM / logic | 3.083 / 0.297 / 6.964 / 5.214 / 0.559 mW | 2.433 / 0.335 / 4.207 / 5.169 / 0.499 mW |
-| power, top cells: clock tree / clock gates / registers / logic / hold cells | 3.444 / 0.076 / 7.024 / 1.030 / 0.414 mW | 3.158 / 0.111 / 6.139 / 0.957 / 0.101 mW |
-| power, station / top cells | 17.11 / 12.99 mW | 13.51 / 11.44 mW |
-| clock gates, station / top | 176 / 47 | 190 / 56 |
-| clock tree cells, station / top | 996 / 717 | 861 / 689 |
-| hold delay cells, station / top | 442 / 1,529 | 358 / 293 |
-| repair buffers, station / top | 4,311 / 3,203 | 4,001 / 2,938 |
-| placed cells, station / top | 23,064 / 19,389 | 22,317 / 17,808 |
-| station setup / hold | +0.712 / +0.069 ns | +1.090 / +0.082 ns |
-| top setup / hold | +0.939 / +0.079 ns | +1.595 / +0.040 ns |
-| flat setup / hold between registers | +0.714 / +0.077 ns | +1.088 / +0.033 ns |
-| skew, station (slow / fast) | 0.140 / 0.063 ns | 0.192 / 0.066 ns |
-| skew, top | 0.228 / 0.081 ns | 0.124 / 0.088 ns |
-| skew, flat | 0.259 / 0.145 ns | 0.272 / 0.118 ns |
-| offset, top against stations | +0.081 / -0.077 ns | -0.102 / +0.042 ns |
-| station clock pins, spread of the four stations' means (slow / fast) | 20 / 16 ps (run 54) | 14 / 8 ps |
-| mutants (control), station / top | 93.3% (90%) / 86.7% (100%) | 90.0% (90%) / 90.0% (100%) |
-
-Power figures by class are those of `scripts/power_breakdown.py` on the
-sign-off runs; repair buffers include the top's reset tree.
-
-- Clock gates on the register groups that load in few cycles: the sweep's
-  results, wrap nodes, column-0 labels, slot state, previous labels and map
-  fields, the records, the totals' label and root stages, the replay word,
-  the hit lists' write word and read address, the router's lanes and the
-  trigger word (design plan, Dynamic power). They were reviewed before they
-  landed (design review R14 to R18), and registers that capture a port stay
-  on the free clock.
-- The top's hold cells, fixed at their cause (runs 58 to 61): the tree
-  stage and global route estimate wires from the extraction rules, which
-  had put the top's clock late against the stations' extracted views at
-  the fast corner, and every hold repair pads only the endpoints under its
-  margin, which is unchanged. 1,529 -> 293 cells. About 250 of them stay on
-  the hit inputs, whose port budget and derates call for one cell each.
-- A designed clock trunk to the four stations' clock pins (run 61):
-  mirrored sg13g2_buf_16 drivers found by query from the clk_core root, a
-  wiring rule of double width and spacing, Metal5 and TopMetal1 only, routed
-  first. The pins arrive within 8 / 4 ps on the flow's extraction.
-- The top's ECO aims setup repair at 0.1 ns, moves a late clock leaf with
-  its register beside its branch's driver (run 59), and sizes a buffer ahead
-  of an early leaf like the leaf's driver (run 60). Its fast-corner trim of
-  release 1.1 finds nothing to do on this layout.
-- New checks: `make compare-ref-1.0` (the routed netlists against a sky130
-  reference of release 1.0's RTL), `make port-checks` (every station's and
-  the top's output ports between valid beats) and `make sim-wrap` (clusters
-  that close across the phi wrap).
 
 ### Closed
 
@@ -177,70 +101,70 @@ sign-off runs; repair buffers include the top's reset tree.
   requests, review table, reference model, RTL of every unit, and a
   self-checking bench of 12 runs with five more station mask runs, the port
   checks and the wrap bench. Mutants and coverage pass their bars at both
-  levels, and over the changed modules alone (runs 59 and 62).
-- The station mask, specified in the interface note, reviewed before the
-  ECO (design review, R19 to R25) and made by a scripted ECO on release
-  1.2's routed top that moves, sizes and removes no start cell (run 62),
-  and routes the touched nets among release 1.2's own wires, held fixed
-  (run 64).
+  levels (run 65).
+- The replay of a full queue of full events at the oldest served age, with
+  every lane full in every window: four whole events, and the bench fails
+  any truncated trailer of a served accept. It fails on release 1.3's RTL
+  and on a fault that asks only at the header (sign-off's faults check).
+- The station mask, specified in the interface note and reviewed (design
+  review, R19 to R25).
 - Mutants 94 and 105 of the station, which no bench can catch, are proved
   equal to the station's RTL from a reset by the equivalence checker (`make
-  eq-mutants`, run 62), which fails on a mutant that the wrap bench catches.
+  eq-mutants`), which fails on a mutant that the wrap bench catches.
+- The synthesized top is proved equal to its RTL, the stations as black
+  boxes (`make eq-top`, in `make signoff`), and sign-off's register check
+  lists as retimed only the combiner's match and group registers.
 - The integration notes give the chip team the SRAMs' per-access estimate
   of the block's power beside sign-off's figure.
-- The project's checks pass on the ECO's layout: scan shift through all 11
-  chains, four-state reset, the sky130 references against the routed
-  netlists, the port checks, the wrap bench, flat timing, the strict antenna
-  check, the hand-off views and their port timing, the top's timing views
-  against the routed netlist, the kit check, the release 1.2 start check,
-  and the clock report's skew and offset targets (run 64).
+- The project's checks pass on this layout but for the clock report at the
+  fast corner (Open): scan shift through all 11 chains (station 4,661 bits,
+  top 27,315 bits, 0 mismatches), four-state reset, the sky130 references
+  against the routed netlists (0 of 4,119 cycles differing at STATION_MASK 0
+  and with station 1 masked, and against release 1.0's RTL the trigger
+  words cycle for cycle and 444 readout words by event), the port checks,
+  the wrap bench, flat timing, the strict antenna check (0 markers, 12 on the
+  bad case), the hand-off views and their port timing, the top's timing
+  views against the routed netlist, the kit check, the station start check,
+  `make eq-top` and `make eq-mutants` (run 65).
 
 ### Open
 
-- The station's frozen check: sign-off stops with "frozen.start is the
-  final layout itself", since the unchanged station's DEF equals release
-  1.2's byte for byte. It stands in `signoff/pending` with a 'tool:'
-  reason, and `make check-start` stands in for it: the DEFs of both levels
-  against release 1.2's digests, and the station's GDS, LEF and Liberty
-  views against the build of release 1.2's commit. The station's verdict is
-  therefore SIGNOFF OPEN, the top's levels check carries it, and neither
-  level is signed off with SIGNOFF PASS or can pass `--release` while the
-  row stands (run 62). Sign-off 1.6d stops the same way (tried again in
-  run 64), and release 1.2's routed database (.odb) as the start can't be
-  read by sign-off's own OpenROAD (run 63).
-- `signoff run --release` fails at both levels on that row: the station on
-  frozen, the top on levels (run 64).
-- Sign-off still counts 478 rerouted nets where the edit touched 267 (run
-  64; run 62's own route moved 1,147). The held-wire stage releases a start
-  net whose wires lie over a touched pin or in a new cell (212 over the
-  passes) or beside a router violation (42), and the repairs' buffers
-  split some released nets.
-- Held clock wires go back to their own size within 2 um of a router
-  marker (52 clock nets in the later passes), and the later passes' first
-  rounds show 59 to 70 markers while routing 6 to 33 nets; those markers
-  were not read one by one (run 64).
+- The flat clock skew at the fast corner is 0.154 ns, 4 ps over the design
+  plan's target of 0.150 ns (0.275 ns at the slow corner against 0.30 ns).
+  The project's clock report fails on it, so `make signoff` ends with that
+  check failed (run 65). Flat setup and hold timing pass. The top's latest
+  registers at the fast corner hang on gated-clock and small leaf drivers,
+  and the ECO stage's trim only moves the top's earliest register
+  (integration notes, Open).
+- Mutant 91 of the top's draw survives: it loads a station's replay window
+  and crossing at the trailer as well, which the next header loads with the
+  same values, and the stations read them only with a request. No bench can
+  catch it. It is equivalent by argument only: a proof with the stations
+  inside gave no answer in 853 s (run 65).
+- At the worst case, four full events at age 36 with every lane full, the
+  last reads come in the last replay slots before the age guard, a margin of
+  one frame (design plan, Replay budget). The sweep of the accept slot that
+  measured it used a copy of the RTL with prints, outside the tree.
 - The mask point cannot be pinned from the ports to one edge: a copy of the
   RTL that takes the mask a few edges early passes every run (design
   review, R25).
-- Five start cells that drove only the old inputs of the changed response
-  registers are left in place without a load.
-- Sign-off's mutants check could not be drawn over the changed modules
-  alone, since it cannot keep the top or the stations' modules out; such a
-  draw caught all 8 mutants in the changed modules and failed its bars on
-  the stations' (run 62).
-- The top's worst setup path is now the read decode of STATION_MASK across
-  the die, +0.255 ns (run 64), where release 1.2 had +1.595 ns and run 62's
-  own route +1.053 ns: among the held wires the decode's nets are longer.
-- The hand-off views' port hold at the fast corner is +0.0007 ns at
-  trig_word[59], with no common-path credit; sign-off reads +0.036 ns of
-  hold at the top.
-- The station's hold repair is unchanged (358 cells, run 59).
+- Sign-off's mutants were not drawn over the changed modules alone in this
+  release (`make mutants-changed` was not run; run 62 drew over release
+  1.3's and failed its bars on the stations' modules, which sign-off cannot
+  keep out).
+- The block's power on the workload is 67.84 mW against release 1.3's
+  65.60 mW, since more events leave within the workload run (integration
+  notes, Power). Sign-off's power takes each SRAM at about half of its
+  per-access estimate.
 - The drive include of the project's own benches (tests/mcf_drive.svh)
   puts plan cycle f on the pins at the edge that the design and the model
   take as frame cycle f - 1. The wrap bench plans one cycle late to allow
   for it, and the other benches were not changed (run 59).
-- pclk's tree skew, the flow's extraction pessimism and the top abstract's
-  closed TopMetal1 stand as in release 1.1 (integration notes, Open).
+- pclk's tree in the top spreads 0.297 ns at the slow corner (91
+  registers, run 65), within sign-off's port skew limit of 1.2 ns. The
+  flow's extraction reads up to 0.285 ns less setup slack than sign-off's at
+  the top's slow corner (design plan). The top's abstract closes TopMetal1
+  over the whole outline, and no chip router has been tried on it.
 
 ## Documents
 
@@ -266,15 +190,14 @@ Everything that names them is in `tools/`.
 
 | command | what it does |
 |---|---|
-| `.ci/run` | the test command: function checks of both levels, both levels through placement, equivalence of the placed station, floorplan and early sign-off checks |
+| `.ci/run` | the test command: sign-off's function checks of both levels (lock, design, bench, coverage and mutants), both levels through placement, equivalence of the placed station, floorplan and early sign-off checks; 517 s in a fresh clone with an empty HOME (run 65), within its aim of 20 minutes |
 | `make synth-station synth-top` | IHP synthesis of both levels |
 | `make synth-ref` | sky130 reference synthesis of the whole design |
 | `make place-station place-top` | both levels through detailed placement |
-| `make finish-station finish-top` | both levels of the frozen design through routing and the ECO stage to GDS and views |
-| `make eco-top` | the station mask ECO on the frozen top: the edit, the held-wire stage and the finish, to GDS and pictures |
-| `make release-1.2`, `make check-start` | release 1.2's layouts from its commit, and the frozen design's against them |
-| `make eco-held` | the held-wire stage alone: the ECO's touched nets routed among release 1.2's own wires, held fixed, to `build/pnr/mcf_top_held` (runs 63 and 64) |
-| `make eq-mutants`, `make mutants-eco` | proofs of the station's two surviving mutants; sign-off's mutants drawn with the unchanged top modules kept out (fails its bars, run 62) |
+| `make finish-station finish-top` | both levels through routing and the ECO stage to GDS and views |
+| `make check-start` | the station's routed DEF against release 1.2's digest |
+| `make eq-top` | proof that the synthesized top equals its RTL, the stations as black boxes |
+| `make eq-mutants`, `make mutants-changed` | proofs of the station's two surviving mutants; sign-off's mutants drawn with the top modules unchanged since release 1.2 kept out (not part of `make signoff`) |
 | `make check-floorplan` | floorplan and scan targets on the placed levels |
 | `make sim TEST=workload` | one bench run in the simulator |
 | `make verify` | the project's own checks: scan shift, four-state reset, comparison with the sky130 references of the current RTL, at mask 0 and with station 1 masked, and of release 1.0 (`compare-ref`, `compare-ref-mask`, `compare-ref-1.0`), flat timing, clock report at both corners |
