@@ -225,10 +225,23 @@ CI (.ci/run with coverage at both levels) ran in a fresh clone of fa40971
 with an empty HOME in 517 s, 8 steps passed, beside other jobs on the
 machine.
 
+Fresh clone
+-----------
+
+``make signoff`` in a fresh clone of 3a16ec5, with an empty build folder
+and HOME, took 2,538 s and ended with exit 2. Both DEFs are identical to
+this run's, both sign-off runs gave SIGNOFF PASS with their record checks,
+and every project check passed but verify, whose clock report misses the
+flat skew target at the fast corner as above (excerpt
+65_fresh_clone.txt).
+
 Not done or open
 ----------------
 
+- The flat clock skew at the fast corner misses the plan's target by 4 ps,
+  so ``make signoff`` exits 2.
 - Survivor 91 of the top has no proof.
+- ``make mutants-changed`` was not run.
 - The replay margin at the worst case is one frame: the last reads come in
   the last replay slots before the guard.
 - The sweep over accept slots used a copy of the RTL with prints, outside

@@ -48,7 +48,10 @@ views and its levels check reading the station's run. `signoff/pending`
 holds no row. `signoff run --release`, each level with its own `--out`, gives SIGNOFF PASS at both levels: the station with 30 checks passed, the top with 32 (excerpt 65_release.txt). Every project check passes on this layout but the
 clock report, whose flat skew at the fast corner is 0.154 ns against the
 design plan's 0.150 ns (Open), so `make signoff` ends with that check
-failed. The figures below are run 65's.
+failed. A fresh clone of commit 3a16ec5, with an empty build folder and
+HOME, ran `make signoff` in 42 minutes: DEFs identical to run 65's, both
+levels SIGNOFF PASS, every project check passed but that clock report, and
+exit 2 for it (excerpt 65_fresh_clone.txt). The figures below are run 65's.
 
 | target (specification) | measured | run | commit |
 |---|---|---|---|
