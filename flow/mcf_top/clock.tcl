@@ -8,6 +8,26 @@ keep_port_nets
 set cts_cluster_size 8
 set cts_max_skew     0.15                   ;# 1.5% of the clk_core period
 
+# TREE CELLS
+# The tree is built of buffers of drive 4, 8 and 16 alone, and its leaves aim
+# at 60 ps of slew at the registers. Left to the builder's own choice, the
+# top's latest registers at the fast corner in run 65 hung on the inverters
+# of clock-gated branches (a sg13g2_inv_2 behind the gate, sg13g2_inv_2 and
+# sg13g2_inv_4 leaves) and on sg13g2_buf_2 leaves of up to eight registers.
+# Against the tree stage's estimate, the routed wires put the registers
+# behind cells of drive 1 and 2 0.013 to 0.023 ns later than the average
+# register at the fast corner and 0.025 to 0.056 ns later at the slow one,
+# while those behind larger cells came earlier, and the top's own skew grew
+# from 0.080 and 0.126 ns (fast, slow) at the tree stage to 0.141 and
+# 0.282 ns routed. With these settings it is 0.112 and 0.150 ns behind the
+# ECO stage (run 66, the flow's extraction), against 0.125 and 0.256 ns in
+# run 65. Run 66 tried each alone: the cells without the slew aim left the
+# gated branch of one router lane 0.1 ns after the top's mean at the fast
+# corner, and the slew aim with the builder's inverters and small buffers
+# took the detailed router nine minutes to converge, against one.
+set cts_leaf_slew    0.06                   ;# ns, the builder's own aim was 0.104
+set cts_cells        {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+
 # CLOCK ROOTS
 # Left to itself the tree builder put the clk_core root in the middle
 # channel, and the pin drove 1 mm of wire (0.20 pF, run 44). A root buffer
@@ -155,30 +175,58 @@ proc corner_means {pins} {
     return $means
 }
 
-# Balance figures at the slow and fast corners: the offset of the top's mean
-# arrival from the stations' mean, where a station's registers arrive at its
-# clock pin's arrival and the middle of its view's clock tree paths, and the
-# flat skew from the earliest to the latest register of the top or of a
-# station, where a station's registers span its pin's arrival plus its
-# view's smallest and largest clock tree paths. A balance is better than
+# Late clock arrival of each pin at the slow and fast corners, in ns, as the
+# project's clock report reads it: the caller has taken the derates off.
+proc late_arrivals {pins} {
+    set arrivals {}
+    foreach pin $pins {
+        foreach corner {slow fast} {
+            with_output_to_variable text [list report_arrival -scene $corner -digits 6 $pin]
+            if {![regexp {\(clk_core \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+                error "no rising clk_core arrival at [get_full_name $pin] in $corner"
+            }
+            dict set arrivals [get_full_name $pin] $corner $late
+        }
+    }
+    return $arrivals
+}
+
+# Earliest and latest register of a partition behind a clock pin that the
+# clock reaches at the given time. The views' clock tree paths came within
+# 0.022 ns of the stations' registers on their own extraction at both
+# corners (run 66).
+proc partition_span {pin arrival corner} {
+    set lib $::env(PARTITION_DIR)/${::partition_master}_$corner.lib
+    set slew [pin_slew $pin $corner]
+    return [list [expr {$arrival + [clock_tree_path $lib min $slew]}] [expr {$arrival + [clock_tree_path $lib max $slew]}]]
+}
+
+# Balance figures at the slow and fast corners, on the clock report's
+# measure: late arrivals without derates. The offset is that of the top's
+# mean arrival from the stations' mean, where a station's registers arrive
+# at its clock pin's arrival and the middle of its view's clock tree paths,
+# and the flat skew runs from the earliest to the latest register of the top
+# or of a station, where a station's registers span its pin's arrival plus
+# its view's smallest and largest clock tree paths. A balance is better than
 # another where the larger flat skew over its target is lower by more than a
 # picosecond's worth, or stays within that and the larger offset over its
-# target is lower.
+# target is lower. The derates stay off; the caller reads the constraints
+# again behind the balance.
 proc balance_figures {top_pins partition_pins} {
-    set top [corner_arrivals $top_pins]
-    set partitions [corner_arrivals $partition_pins]
+    unset_timing_derate
+    set top [late_arrivals $top_pins]
+    set partitions [late_arrivals $partition_pins]
     set flat_cost 0.0
     set offset_cost 0.0
     foreach corner {slow fast} {
-        set lib $::env(PARTITION_DIR)/${::partition_master}_$corner.lib
         set times [lmap {pin corners} $top {dict get $corners $corner}]
         set pins [lmap {pin corners} $partitions {dict get $corners $corner}]
         set firsts {}
         set lasts {}
         foreach {pin corners} $partitions {
-            set slew [pin_slew [get_pins $pin] $corner]
-            lappend firsts [expr {[dict get $corners $corner] + [clock_tree_path $lib min $slew]}]
-            lappend lasts [expr {[dict get $corners $corner] + [clock_tree_path $lib max $slew]}]
+            lassign [partition_span [get_pins $pin] [dict get $corners $corner] $corner] first last
+            lappend firsts $first
+            lappend lasts $last
         }
         set top_mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
         set partition_mean [expr {([tcl::mathop::+ {*}$firsts] + [tcl::mathop::+ {*}$lasts]) / (2.0 * [llength $pins])}]

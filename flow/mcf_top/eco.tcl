@@ -150,50 +150,57 @@ proc eco_clock_edits {} {
         $count $moved [dict get $means slow] [dict get $means fast]]
     if {$count} {
         detailed_placement
+    }
+    set trimmed [trim_clock_drivers]
+    if {$count || $trimmed} {
         balance_partitions 1
     }
-    return [expr {$removed + $count + [trim_clock_drivers]}]
+
+    # The trim and the balance read no derates, so the constraints are read
+    # again behind them.
+    read_sdc $::env(REPORT_SDC_FILE)
+    if {[file exists constraints/$::env(DESIGN_NAME).eco.sdc]} {
+        read_sdc constraints/$::env(DESIGN_NAME).eco.sdc
+    }
+    set_propagated_clock [all_clocks]
+    return [expr {$removed + $count + $trimmed}]
 }
 
 # FAST CORNER TRIM
-# With the balance above, the stations' latest registers at the fast corner
-# still stood 0.152 ns after the top's earliest ones in run 52. Those are
-# gated entries of the readout merge and the accept buffer, which arrive near
-# the top's mean at the slow corner, so no step ahead of the stations and no
-# leaf buffer closes it. The trim makes one driver on the clock path of the
-# top's earliest register at the fast corner one size smaller, a measured
-# step at a time. A resized cell keeps its nets, so each step is timed on the
-# extracted wires. A step is kept if it moves that register later, leaves
-# the top's latest register at the slow corner within the allowance of where
-# it started and the clock pins it drives under the slew bound, and keeps
-# the top's own skew targets. A smaller driver also moves its neighbours
-# earlier, so a step may leave the flat skew slightly worse, and the trim
-# ends on the best state that it reached.
+# Behind the leaf buffers the flat skew at the fast corner can still stand
+# over its target at either end: the stations' latest registers after the
+# top's earliest ones (run 52, gated entries of the readout merge and the
+# accept buffer), or the top's latest registers after the stations'
+# earliest ones (run 65, branches behind clock gates and small leaf
+# drivers). The flat figure takes the stations' earliest and latest
+# registers from their views; run 65's trim read only their latest, so it
+# read 0.126 ns where the clock report read 0.154 ns, and did nothing. The
+# trim works on the end of the flat span that lies in the top: a driver on
+# the clock path of the top's earliest or latest register takes one size
+# either way, whichever moves that register the right way with the lower
+# flat skew, a measured step at a time. A resized cell keeps its nets, so
+# each step is timed on the extracted wires. A step is kept if it moves that
+# register the right way, leaves the clock pins under the slew bound, keeps
+# the top's own skew within its targets or no worse, and leaves the top's
+# latest register at the slow corner within the allowance of where it
+# started and the flat skew at the slow corner within its target or no
+# worse. A resized driver also moves its neighbours, so a step may leave the
+# flat skew slightly worse, and the trim ends on the best state that it
+# reached. The balance (flow/mcf_top/clock.tcl) then centres the top's
+# registers on the stations'.
 set trim_cells {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_1}
 set trim_goal      0.14                     ;# ns flat at the fast corner, 0.01 under the target
 set trim_allowance 0.02                     ;# ns later for the top's latest register at the slow corner
+set trim_slow_margin 0.01                   ;# ns under the flat target at the slow corner
 set trim_tolerance 0.003                    ;# ns of flat skew that one step may add
 set trim_slew_max  0.12                     ;# ns at typical, against sign-off's 0.150 at clock pins
 set trim_depth     4                        ;# drivers tried up the clock path
-set trim_steps     100
+set trim_steps     200
 
-# Late arrivals without derates, as the clock report reads them
-proc late_arrivals {pins} {
-    set arrivals {}
-    foreach pin $pins {
-        foreach corner {slow fast} {
-            with_output_to_variable text [list report_arrival -scene $corner -digits 6 $pin]
-            if {![regexp {\(clk_core \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
-                error "no rising clk_core arrival at [get_full_name $pin] in $corner"
-            }
-            dict set arrivals [get_full_name $pin] $corner $late
-        }
-    }
-    return $arrivals
-}
-
-# The top's registers by corner, and the flat skew, where a station's latest
-# register is its clock pin's arrival and its view's largest clock tree path
+# The top's registers by corner, their earliest and latest, and the flat
+# skew from the earliest to the latest register of the top or of a station,
+# where a station's registers span its clock pin's arrival plus its view's
+# clock tree paths
 proc trim_figures {top_pins partition_pins} {
     set top [late_arrivals $top_pins]
     set partitions [late_arrivals $partition_pins]
@@ -207,15 +214,23 @@ proc trim_figures {top_pins partition_pins} {
                 set low $time
                 dict set figures $corner first $name
             }
-            set high [expr {max($high, $time)}]
+            if {$time > $high} {
+                set high $time
+                dict set figures $corner last $name
+            }
         }
         dict set figures $corner low $low
         dict set figures $corner high $high
-        set inside [clock_tree_path $::env(PARTITION_DIR)/${::partition_master}_$corner.lib max]
+        set earliest 1e30
+        set latest -1e30
         dict for {name times} $partitions {
-            set high [expr {max($high, [dict get $times $corner] + $inside)}]
+            lassign [partition_span [get_pins $name] [dict get $times $corner] $corner] first last
+            set earliest [expr {min($earliest, $first)}]
+            set latest [expr {max($latest, $last)}]
         }
-        dict set figures $corner flat [expr {$high - $low}]
+        dict set figures $corner partition_low $earliest
+        dict set figures $corner partition_high $latest
+        dict set figures $corner flat [expr {max($high, $latest) - min($low, $earliest)}]
     }
     return $figures
 }
@@ -235,15 +250,19 @@ proc trim_slew {net} {
     return $worst
 }
 
-proc trim_kept {before after start focus net} {
+# direction: 1 where the focus register is to come later, -1 earlier
+proc trim_kept {before after start focus direction net} {
     foreach corner {slow fast} {
-        if {[dict get $after $corner high] - [dict get $after $corner low] > [set ::clock_skew_target_$corner]} {
+        set skew [expr {[dict get $after $corner high] - [dict get $after $corner low]}]
+        if {$skew > max([set ::clock_skew_target_$corner], [dict get $before $corner high] - [dict get $before $corner low])} {
             return 0
         }
     }
-    return [expr {[dict get $after fast arrivals $focus] > [dict get $before fast arrivals $focus] + 0.0005
+    set moved [expr {$direction * ([dict get $after fast arrivals $focus] - [dict get $before fast arrivals $focus])}]
+    return [expr {$moved > 0.0005
         && [dict get $after fast flat] <= [dict get $before fast flat] + $::trim_tolerance
         && [dict get $after slow high] <= [dict get $start slow high] + $::trim_allowance
+        && [dict get $after slow flat] <= max([dict get $before slow flat], $::clock_skew_target_flat_slow - $::trim_slow_margin)
         && [trim_slew $net] <= $::trim_slew_max}]
 }
 
@@ -262,7 +281,7 @@ proc trim_clock_drivers {} {
     }
 
     # The clock report's figures carry no derates, so the trim reads none
-    # either, and the constraints are read again after it.
+    # either; eco_clock_edits reads the constraints again behind it.
     unset_timing_derate
     set figures [trim_figures $top_pins $partition_pins]
     set start $figures
@@ -273,7 +292,18 @@ proc trim_clock_drivers {} {
         if {[dict get $figures fast flat] <= $::trim_goal} {
             break
         }
-        set focus [dict get $figures fast first]
+        # The end of the flat span at the fast corner that lies in the top
+        if {[dict get $figures fast high] >= [dict get $figures fast partition_high]
+                && [dict get $figures fast high] - [dict get $figures fast partition_high]
+                   >= [dict get $figures fast partition_low] - [dict get $figures fast low]} {
+            set focus [dict get $figures fast last]
+            set direction -1
+        } elseif {[dict get $figures fast low] <= [dict get $figures fast partition_low]} {
+            set focus [dict get $figures fast first]
+            set direction 1
+        } else {
+            break
+        }
         set pin [get_pins $focus]
         set kept 0
         for {set depth 0} {$depth < $::trim_depth && !$kept} {incr depth} {
@@ -285,23 +315,35 @@ proc trim_clock_drivers {} {
             set pin [lindex [get_pins -of_objects $cell -filter "direction == input"] 0]
             set master [get_property $cell ref_name]
             set index [lsearch -exact $::trim_cells $master]
-            if {$index < 0 || $index == [llength $::trim_cells] - 1 || [[$block findInst [get_full_name $cell]] isDoNotTouch]} {
+            if {$index < 0 || [[$block findInst [get_full_name $cell]] isDoNotTouch]} {
                 continue
             }
-            set smaller [lindex $::trim_cells [expr {$index + 1}]]
-            replace_cell $cell $smaller
-            set next [trim_figures $top_pins $partition_pins]
-            if {[trim_kept $figures $next $start $focus [get_nets -of_objects $driver]]} {
-                set figures $next
+            # One size either way: a larger driver is faster, but loads the
+            # net ahead of it more, which behind a clock gate of drive 1
+            # can cost more than it saves.
+            set best_step ""
+            foreach size [list [lindex $::trim_cells [expr {$index - 1}]] [lindex $::trim_cells [expr {$index + 1}]]] {
+                if {$size eq ""} {
+                    continue
+                }
+                replace_cell $cell $size
+                set next [trim_figures $top_pins $partition_pins]
+                if {[trim_kept $figures $next $start $focus $direction [get_nets -of_objects $driver]]
+                        && ($best_step eq "" || [dict get $next fast flat] < [dict get [lindex $best_step 1] fast flat])} {
+                    set best_step [list $size $next]
+                }
+                replace_cell $cell $master
+            }
+            if {$best_step ne ""} {
+                lassign $best_step size figures
+                replace_cell $cell $size
                 set kept 1
                 lappend changes [list $cell $master]
-                puts [format "eco: trim %s %s -> %s, flat skew at the fast corner %.4f ns" [get_full_name $cell] $master $smaller [dict get $figures fast flat]]
+                puts [format "eco: trim %s %s -> %s, flat skew at the fast corner %.4f ns" [get_full_name $cell] $master $size [dict get $figures fast flat]]
                 if {[dict get $figures fast flat] < [dict get $best fast flat]} {
                     set best $figures
                     set best_count [llength $changes]
                 }
-            } else {
-                replace_cell $cell $master
             }
         }
         if {!$kept} {
@@ -311,13 +353,7 @@ proc trim_clock_drivers {} {
     foreach change [lreverse [lrange $changes $best_count end]] {
         replace_cell {*}$change
     }
-    puts [format "eco: trim made %d clock drivers smaller, flat skew at the fast corner %.3f -> %.3f ns, top's latest register at the slow corner %.3f -> %.3f ns" \
+    puts [format "eco: trim resized %d clock drivers, flat skew at the fast corner %.3f -> %.3f ns, top's latest register at the slow corner %.3f -> %.3f ns" \
         $best_count [dict get $start fast flat] [dict get $best fast flat] [dict get $start slow high] [dict get $best slow high]]
-
-    read_sdc $::env(REPORT_SDC_FILE)
-    if {[file exists constraints/$::env(DESIGN_NAME).eco.sdc]} {
-        read_sdc constraints/$::env(DESIGN_NAME).eco.sdc
-    }
-    set_propagated_clock [all_clocks]
     return $best_count
 }
