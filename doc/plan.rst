@@ -125,23 +125,36 @@ about one stage wide (run 61): the flat skew is 0.276 ns at the slow corner
 and 0.120 ns at the fast one on the flow's extraction, 24 and 30 ps under
 the targets.
 
+The top's tree is built of sg13g2_buf_4, sg13g2_buf_8 and sg13g2_buf_16
+alone, and its leaves aim at 60 ps of slew at the registers (run 66). With
+the tree builder's own choice of cells, the top's latest registers at the
+fast corner hung on the inverters of gated branches and on sg13g2_buf_2
+leaves of up to eight registers: against the tree stage's estimate the
+routed wires put the registers behind cells of drive 1 and 2 up to 0.023 ns
+(fast) and 0.056 ns (slow) later than the average register, and the top's
+own skew on the flow's extraction was 0.256 ns at the slow corner and
+0.125 ns at the fast one (run 65). With these cells it is 0.150 and 0.112 ns
+(run 66).
+
 On the routed wires the top's tree reached the west strip about 0.14 ns
 before the east strip at the slow corner, which the tree builder's
 estimates had not shown (run 51). The top's ECO therefore measures every
-leaf clock net on the extracted wires, puts a buffer of the leaf driver's
-size at the centre of the registers of each leaf that arrives early at both
-corners by more than half of what a sg13g2_buf_2 adds (run 60), and takes the station balance further
-there a measured step at a time (run 52). That left the flat skew at
-0.152 ns at the fast corner, because the top's earliest registers there, the
-gated entries of the readout merge and the accept buffer in the east strip,
-arrive near the top's mean at the slow corner. The ECO then makes the
-drivers on the clock path of the top's earliest register at the fast corner
-one size smaller, a step at a time, each step timed on the extracted wires,
-while the top's latest register at the slow corner moves at most 0.02 ns and
-the clock pins stay under 0.12 ns of slew at the typical corner. The flat
-skew is then 0.259 ns at the slow corner and 0.145 ns at the fast one
-(run 54). With the station trunk of run 61 the trim finds nothing to do, and
-the layout is the same with and without it.
+leaf clock net on the extracted wires and puts a buffer of the leaf
+driver's size at the centre of the registers of each leaf that arrives
+early at both corners by more than half of what a sg13g2_buf_2 adds (run
+60). A trim then works on the end of the flat span at the fast corner that
+lies in the top: a driver on the clock path of the top's earliest or latest
+register takes one size either way, a step at a time, each step timed on
+the extracted wires, while the top's latest register at the slow corner
+moves at most 0.02 ns, the flat skew at the slow corner stays within its
+target and the clock pins stay under 0.12 ns of slew at the typical corner
+(runs 54 and 66). Last, the station balance is taken further there a
+measured step at a time (run 52). The balance and the trim judge by the
+clock report's measure, late arrivals without derates, each station's
+registers spanning its pin's arrival plus its view's smallest and largest
+clock tree paths at the pin's slew; the views came within 0.022 ns of the
+stations' registers (run 66). The flat skew is then 0.252 ns at the slow
+corner and 0.112 ns at the fast one on the flow's extraction (run 66).
 
 Clock gates are placed by their registers before the tree is built, where
 all of a gate's registers stand in one strip of the top, so that the gated
