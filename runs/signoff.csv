@@ -17,16 +17,16 @@ mcf_station,wire_length_um,1.42085e+06
 mcf_top,bench_full_queue_last_trailer_windows,64
 mcf_top,bench_trigger_latency,56
 mcf_top,bench_window_cycles,20
-mcf_top,cell_area_um2,355053
+mcf_top,cell_area_um2,360842
 mcf_top,core_area_um2,6.12069e+06
 mcf_top,die_area_um2,6.16292e+06
 mcf_top,excepted_endpoints,386
 mcf_top,exceptions,16
-mcf_top,hold_slack_ns,0.027491
+mcf_top,hold_slack_ns,0.029867
 mcf_top,max_delays_ns,9
 mcf_top,period_ns,9.98
-mcf_top,power_mw,67.8415
-mcf_top,setup_slack_ns,0.684232
+mcf_top,power_mw,69.0387
+mcf_top,setup_slack_ns,0.975574
 mcf_top,synth_cells,13001
 mcf_top,timed_endpoints,21279
-mcf_top,wire_length_um,1.94669e+06
+mcf_top,wire_length_um,1.94534e+06
