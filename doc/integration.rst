@@ -4,7 +4,7 @@ Rhodizite-MCF integration notes
 These notes are for the team that places ``mcf_top`` in the chip. The ports
 and their behaviour are in the interface note, and the design plan gives the
 reasons behind the figures here. Every figure is from release 1.4, the top
-of run 65 and the station of run 59, signed off again in run 65, built on
+of run 66 and the station of run 59, signed off again in run 66, built on
 the kit's own cell views (revision 0.1.4), unless stated. Release 1.4 has
 the register STATION_MASK of release 1.3 and a readout that asks the
 stations for a queued event ahead. Its top is built by the whole flow, and
@@ -110,14 +110,14 @@ the reference register:
 ============ ================== ================== ==================
 clock        slow_1p08V_125C    typ_1p20V_25C      fast_1p32V_m40C
 ============ ================== ================== ==================
-clk_core     2.5785, 2.2680 ns  1.6841, 1.4721 ns  1.1776, 1.0277 ns
-pclk         1.4606, 1.2975 ns  0.9825, 0.8693 ns  0.7024, 0.6184 ns
+clk_core     2.6874, 2.3787 ns  1.7390, 1.5390 ns  1.2062, 1.0638 ns
+pclk         1.5581, 1.3789 ns  1.0194, 0.8962 ns  0.7106, 0.6206 ns
 ============ ================== ================== ==================
 
 The table gives the late and early arrival of each reference register on the
-routed top of run 65, with the parasitics of the hand-off folder, as the
+routed top of run 66, with the parasitics of the hand-off folder, as the
 hand-off constraints print them. At the slow corner the hits therefore have
-an input delay of 6.5785 ns for setup and 2.2680 ns for hold.
+an input delay of 6.6874 ns for setup and 2.3787 ns for hold.
 
 These arrivals include the 5% derates, and they come from the flow's
 extraction in the hand-off folder, which gives clock nets more capacitance
@@ -127,7 +127,7 @@ arrivals under Clocks.
 ``make handoff-timing`` times every port of the top twice for each mode at
 the slow and fast corners: on the routed database with the committed
 constraints, and on the hand-off views alone (netlist, Liberty of the kit
-and of the partition, SPEF and the hand-off SDC). On run 65 the 947 timed
+and of the partition, SPEF and the hand-off SDC). On run 66 the 947 timed
 port paths of each mode agree within 0.1 ps at both corners once the
 common-path credit is taken out. The typical corner is not among the
 check's corners. It was timed once on the views of run 40
@@ -138,15 +138,16 @@ That credit is the one difference. With a reference register, the timer
 removes the pessimism of the clock path that an output's launching register
 shares with the reference register, and a plain number cannot carry that.
 The hand-off constraints are therefore more pessimistic at the outputs, by
-up to 0.204 ns at the slow corner and 0.084 ns at the fast corner on run 65
+up to 0.160 ns at the slow corner and 0.034 ns at the fast corner on run 66
 (0.102 ns at the typical corner on run 40's views). The chip's capture register
 shares none of the block's clock tree, so we take the hand-off figures as
 the right ones. Inputs get no such credit and agree exactly. The top's ECO
 stage repairs output hold against a minimum output delay of -0.09 ns
 (constraints/mcf_top.eco.sdc), so that the hand-off views meet hold without
-the credit. On run 65 their worst port hold is +0.024 ns at trig_word[50]
-at the fast corner, where the committed constraints, with the credit, read
-+0.106 ns.
+the credit. On run 66 their worst port hold is +0.033 ns at the input
+apb_paddr[8] at the fast corner, and their worst output hold +0.055 ns at
+trig_word[13] there, where the committed constraints, with the credit, read
++0.089 ns.
 
 Timing views against the netlist
 --------------------------------
@@ -265,17 +266,22 @@ edges. Over a partition a strap is the partition's own and is covered by the
 TopMetal1 obstruction, so the chip's TopVia2 must land on the pin shapes.
 
 The static IR drop of 3% a rail is shared between the block and the chip.
-The block keeps 1.5% for itself (at most 0.123% in the top and 0.071% in a
+The block keeps 1.5% for itself (at most 0.101% in the top and 0.071% in a
 partition at sign-off, with ideal supplies on the TopMetal1 pins), and the
 chip's grid has the other 1.5% down to the block's pins.
 
-Power on the workload at sign-off is 67.84 mW for the whole block. Of that,
+Power on the workload at sign-off is 69.04 mW for the whole block. Of that,
 56.16 mW is the four partitions by their Liberty views (14.04 mW each at the
-partition's own sign-off) and 11.68 mW the top's own cells (run 65). The
-design plan's Dynamic power section says what is gated. Release 1.3 read
-65.60 mW on the same workload. The workload run ends at a fixed cycle, and
-with the readout asking ahead 60 events leave within it instead of 51, so
-the stations read their SRAMs more often in the same time.
+partition's own sign-off) and 12.88 mW the top's own cells (run 66), 4.50 mW
+of them in sign-off's clock group. The design plan's Dynamic power section
+says what is gated. Release 1.3 read 65.60 mW on the same workload. The
+workload run ends at a fixed cycle, and with the readout asking ahead 60
+events leave within it instead of 51, so the stations read their SRAMs more
+often in the same time. The top's clock tree of buffers of drive 4 to 16
+(801 cells) draws 1.18 mW more than the tree builder's own choice of cells
+(725 cells; sign-off's power check alone gave its clock group 3.32 mW on
+run 65's layout, rebuilt to the same DEF), which missed the flat skew
+target at the fast corner.
 
 The chip's power budget should not be set from the sign-off figure alone.
 Sign-off takes each SRAM at 2.78 mW on the workload, which is what its
@@ -288,7 +294,7 @@ run 65 the workload run makes 18% more replay reads (5,142 against 4,359,
 counted in a copy of the RTL), which raises the read duty to about 57% and
 the estimate to about 5.25 mW a macro. On that estimate each partition draws
 about 4.9 mW more than sign-off reports (2.78 mW a macro there), and the
-block about 87.6 mW on the workload.
+block about 88.8 mW on the workload.
 Both figures rest on the macro's typical view alone, and neither was checked
 against another model of the macro. We advise budgeting the block's supply
 for the estimate.
@@ -300,45 +306,47 @@ clk_core runs at 100.20 MHz (9.98 ns) and pclk at 25 MHz, and the two are
 asynchronous. Each clock pin drives one sg13g2_buf_16 beside it, so the
 chip's clock driver sees 19.6 um of wire and 0.018 pF on clk_core and
 27.4 um and 0.019 pF on pclk at the slow corner, on sign-off's parasitics
-of run 65 (release 1.0: 1,339 um and 0.174 pF on clk_core, 242 um and 0.050 pF on
+of run 65, whose wires to those buffers run 66 keeps (release 1.0: 1,339 um and 0.174 pF on clk_core, 242 um and 0.050 pF on
 pclk). The block's own clock trees run from those buffers to the registers,
 and the chip sees their insertion delay. In the top, clk_core reaches the
 four stations' clock pins through a trunk of its own, three sg13g2_buf_16
 drivers in a mirrored layout behind three sg13g2_buf_8 stages, which bring
 the stations' mean arrival near that of the top's registers at both corners
-(design plan, Clock distribution). The ECO puts a buffer ahead of the early
-leaves of the top's tree, moves a late leaf beside its branch's driver, and
-can make smaller the drivers ahead of the registers that arrive first at the
-fast corner (none on run 65). The figures below are the clock arrivals at
-the top's registers in run 65 on sign-off's parasitics, without derates, the
-same in both modes. The skew is
-the spread between the earliest and the latest register.
+(design plan, Clock distribution). The top's tree is built of
+sg13g2_buf_4, sg13g2_buf_8 and sg13g2_buf_16, its leaves aiming at 60 ps of
+slew. The ECO puts a buffer ahead of the early leaves of the top's tree,
+moves a late leaf beside its branch's driver (none on run 66), sizes the
+drivers on the clock path of the top's register at the end of the flat span
+at the fast corner one size either way (four drivers on run 66), and then
+balances the stations' trunk against the top's registers. The figures
+below are the clock arrivals at the top's registers in run 66 on sign-off's
+parasitics, without derates, the same in both modes. The skew is the spread
+between the earliest and the latest register.
 
 =============== ======== ============= ======= ======== ======
 corner          clock    registers     mean    range    skew
 =============== ======== ============= ======= ======== ======
-slow_1p08V_125C clk_core 3310          2.437   2.353 to 0.241
-                                               2.595
-slow_1p08V_125C pclk     91            1.340   1.271 to 0.297
-                                               1.568
-fast_1p32V_m40C clk_core 3310          1.116   1.061 to 0.122
-                                               1.183
-fast_1p32V_m40C pclk     91            0.640   0.592 to 0.211
-                                               0.803
+slow_1p08V_125C clk_core 3310          2.528   2.472 to 0.140
+                                               2.612
+slow_1p08V_125C pclk     91            1.453   1.420 to 0.079
+                                               1.499
+fast_1p32V_m40C clk_core 3310          1.138   1.074 to 0.113
+                                               1.187
+fast_1p32V_m40C pclk     91            0.663   0.638 to 0.069
+                                               0.707
 =============== ======== ============= ======= ======== ======
 
 Times are in ns. The eight lockup latches that start the clk_core chains
 are not counted. The typical corner was not measured on these layouts.
 
 The partitions' registers sit behind their Liberty views in these figures.
-Counted flat with them, the project's clock report reads 2.353 to 2.628 ns at
-the slow corner and 1.029 to 1.183 ns at the fast corner, a skew of 0.275 ns
-and 0.154 ns against the design plan's targets of 0.30 ns and 0.15 ns, so
-the fast corner misses its target by 4 ps (see Open). The top's mean
-arrival is 0.081 ns earlier (slow) and 0.047 ns later (fast) than the
-stations' mean, and the four stations' means lie within 2 ps (slow) and 5
-ps (fast). Sign-off's port skew, the spread at the registers next to the
-ports, is at most 0.127 ns on clk_core and 0.232 ns on pclk in func mode.
+Counted flat with them, the project's clock report reads 2.472 to 2.737 ns at
+the slow corner and 1.074 to 1.187 ns at the fast corner, a skew of 0.265 ns
+and 0.113 ns against the design plan's targets of 0.30 ns and 0.15 ns. The
+top's mean arrival is 0.097 ns earlier (slow) and 0.012 ns later (fast) than
+the stations' mean, and the four stations' means lie within 2 ps at both
+corners. Sign-off's port skew, the spread at the registers next to the
+ports, is at most 0.080 ns on clk_core and 0.048 ns on pclk in func mode.
 
 Resets
 ------
@@ -421,48 +429,41 @@ crossed only through synchronizers, each crossing bounded at 9.0 ns.
 Sign-off state
 --------------
 
-Release 1.4 is signed off with SIGNOFF PASS at both levels (run 65): the top
-passes 31 checks of the sign-off command, the stations by their Liberty
-views, and the station 29. ``signoff run --release`` gives SIGNOFF PASS at
-both levels, the station with 30 checks and the top with 32. The station's
-layout is release 1.2's, and a project check compares its DEF with release
-1.2's digest (``make check-start``).
+Release 1.4 gives SIGNOFF PASS at both levels and passes every project
+check, the clock report among them (run 66). The top passes 31 checks of
+the sign-off command, the stations by their Liberty views, and the station
+29. ``signoff run --release`` gives SIGNOFF PASS at both levels, the
+station with 30 checks and the top with 32. The station's layout is
+release 1.2's, and a project check compares its DEF with release 1.2's
+digest (``make check-start``).
 
-The top leaves 0.684 ns of setup slack at the slow corner, from the hit
-input registers into the router's lanes, and 0.027 ns of hold slack at the
-fast corner, at the hit inputs. Flat timing of the top and four partitions
-on sign-off's parasitics passes at the slow and fast corners in both modes,
-with 0.683 ns of setup slack and 0.033 ns of hold slack between registers.
-With the ports the flat run reads -0.003 ns of hold at the fast corner,
-since it counts the port budgets from the mean clock arrival of both levels'
-registers; sign-off, which counts them from the top's registers, reads
-+0.027 ns there. The station
-has 1.090 ns of setup and 0.082 ns of hold slack.
+The top leaves 0.976 ns of setup slack at the slow corner, from the
+register file's request address to its read data, and 0.030 ns of hold
+slack at the fast corner, at the hit inputs. Flat timing of the top and
+four partitions on sign-off's parasitics passes at the slow and fast
+corners in both modes, with 0.974 ns of setup slack and 0.058 ns of hold
+slack between registers, and 0.024 ns of hold slack with the ports. The
+station has 1.090 ns of setup and 0.082 ns of hold slack.
 
 With the hand-off views and constraints, the worst hold slack at a port is
-0.024 ns (trig_word[50], fast corner), without the common-path credit.
+0.033 ns (apb_paddr[8], fast corner), and at an output 0.055 ns
+(trig_word[13]), without the common-path credit.
 
 Sign-off's antenna check does not see the partitions' gates from the top. The
 top puts a diode beside every partition input and every gate a partition
 drives, and a stricter copy of the kit's antenna deck (``make
-antenna-strict``) finds no marker in the block's GDS of run 65 and 12 on its
+antenna-strict``) finds no marker in the block's GDS of run 66 and 12 on its
 bad case.
 
 Open
 ----
 
 - At the outputs the hand-off constraints are more pessimistic than the
-  committed ones by the common-path credit (up to 0.204 ns), as given under
+  committed ones by the common-path credit (up to 0.160 ns), as given under
   Constraints.
 - The abstract closes TopMetal1 over the whole outline, over the supply pin
   shapes too. No chip router has been tried on it.
 - The timing views are compared with the netlist at one point of their
   tables, the slews of the hand-off SDC's driving cell and its 10 fF load.
-- The flat clock skew at the fast corner is 0.154 ns, 4 ps over the design
-  plan's target of 0.150 ns, and the project's clock report fails on it
-  (run 65). The top's own skew at the fast corner is 0.122 ns, set by its
-  latest registers behind the inverters of gated clocks and small leaf
-  buffers, while the stations' earliest registers stand 32 ps before the
-  top's earliest. The flat setup and hold timing passes.
 - Sign-off's power takes each SRAM at about half of its per-access estimate,
   as given under Power.

@@ -101,6 +101,11 @@ run   level                        stage        WNS ns  TNS ns    hold ns   over
 65    mcf_top, whole flow, the     sign-off     +0.684  0         +0.027    0        0      18,681      355,053
       readout asking ahead
       (release 1.4)
+66    mcf_station, release 1.2's   sign-off     +1.090  0         +0.082    0        0      22,317      457,833
+66    mcf_top, tree of buffers of  sign-off     +0.976  0         +0.030    0        0      18,398      360,842
+      drive 4 to 16, ECO on the
+      flat clock skew (release
+      1.4)
 ===== ============================ ============ ======= ========= ========= ======== ====== =========== ================
 
 Runs 33 (what the added cells are), 34 (the surviving mutants), 46 (the
@@ -122,4 +127,8 @@ release 1.2's own wires, as a trial. Run 64 found why run 63's clock came
 later, mended the held-wire stage, and is release 1.3; it replaces run 62's
 layout. Run 65 is release 1.4: the readout asks the stations
 ahead, the station mask is part of the RTL, and the top is built by the
-whole flow, with release 1.2's station unchanged.
+whole flow, with release 1.2's station unchanged. Run 66 builds release
+1.4's top again, to run 65's placement, with a clock tree of larger buffers and an ECO
+that balances and trims by the flat clock skew, which run 65 missed at the
+fast corner; it replaces run 65's top layout. Its record also lists the
+trials of the tree and the ECO, which are not rows.

@@ -12,7 +12,7 @@ the readout stream. Configuration is APB3 on its own clock.
 One station partition, `mcf_station`, with two 1024x32 two-port SRAMs, is
 hardened and placed four times in the top level, `mcf_top`.
 
-![The routed top level of run 65, release 1.4: four station partitions between the west strip (router) and the east strip (combiner, accept queue, readout, registers)](doc/images/mcf_top.png)
+![The routed top level of run 66, release 1.4: four station partitions between the west strip (router) and the east strip (combiner, accept queue, readout, registers)](doc/images/mcf_top.png)
 
 ## Release 1.4
 
@@ -30,7 +30,11 @@ STATION_MASK (0x014) of release 1.3 is part of the RTL.
 The stations are release 1.2's, unchanged: the same RTL, scripts and
 layout, and `make check-start` compares the station's DEF with release
 1.2's. The top is built again by the whole flow, from synthesis to GDS, and
-is signed off without a frozen section. Release 1.3 had made the station
+is signed off without a frozen section. Its clock tree is built of
+sg13g2_buf_4, sg13g2_buf_8 and sg13g2_buf_16 alone, with leaves at 60 ps
+of slew, and its ECO stage balances and trims the tree by the flat clock
+skew of the top and the stations together (design plan, Clock
+distribution). Release 1.3 had made the station
 mask by ECO on release 1.2's routed top. That ECO's scripts and patch stay
 in `eco/` and `tools/eco.mk`, outside the build and CI, and run at commit
 dd9e83d.
@@ -42,34 +46,33 @@ the same, apart from the events that those parts cut (interface note,
 Readout stream). Against a sky130 reference of its own RTL the routed
 netlists agree cycle for cycle, as requirement 8 asks.
 
-Sign-off (run 65): `mcf_station` passes 29 checks and `mcf_top` 31, each
+Sign-off (run 66): `mcf_station` passes 29 checks and `mcf_top` 31, each
 SIGNOFF PASS with `--record`, the top with the stations by their Liberty
 views and its levels check reading the station's run. `signoff/pending`
-holds no row. `signoff run --release`, each level with its own `--out`, gives SIGNOFF PASS at both levels: the station with 30 checks passed, the top with 32 (excerpt 65_release.txt). Every project check passes on this layout but the
-clock report, whose flat skew at the fast corner is 0.154 ns against the
-design plan's 0.150 ns (Open), so `make signoff` ends with that check
-failed. A fresh clone of commit 3a16ec5, with an empty build folder and
-HOME, ran `make signoff` in 42 minutes: DEFs identical to run 65's, both
-levels SIGNOFF PASS, every project check passed but that clock report, and
-exit 2 for it (excerpt 65_fresh_clone.txt). The figures below are run 65's.
+holds no row. `signoff run --release`, each level with its own `--out`,
+gives SIGNOFF PASS at both levels: the station with 30 checks passed, the
+top with 32 (excerpt 66_release.txt). Every project check passes on this
+layout, the clock report among them (flat skew 0.265 ns at the slow corner
+and 0.113 ns at the fast one, against the design plan's 0.30 and 0.15 ns).
+The figures below are run 66's.
 
 | target (specification) | measured | run | commit |
 |---|---|---|---|
-| clk_core 9.98 ns at slow_1p08V_125C, setup | station +1.090 ns; top +0.684 ns (sign-off, the stations by their Liberty views) | 65 | 549a539 |
-| hold at the fast corner | station +0.082 ns; top +0.027 ns | 65 | 549a539 |
-| flat timing through the partitions | passes at slow and fast, func and shift: setup +0.683 ns and hold +0.033 ns between registers (project check, sign-off parasitics); with the ports the flat run reads -0.003 ns of hold at the fast corner, its port budgets counted from the flat mean clock arrival, where sign-off times the ports at +0.027 ns | 65 | 549a539 |
-| trigger word at most 58 cycles after the last hit slot | 56 cycles (bench, workload run) | 65 | 549a539 |
-| one trigger word per 20-cycle window | 20 cycles | 65 | 549a539 |
-| replay of every served accept whole at design occupancy | four full events at age 36 with every lane full: whole, last trailer 64 windows after its window (bench, accepts run) | 65 | 549a539 |
-| about 18,000 cells a partition, 13,000 at the top, 85,000 placed in all | 17,261 and 13,005 at synthesis, 82,049 flat; 22,317 and 18,681 placed | 65 | 549a539 |
-| outline 1.3:1, 52% starting utilization, channels at most 40 um | die 2830.56 x 2177.28 um (1.300:1), release 1.2's outline and pins | 31, 65 | 7ead0d9 (outline) |
-| static IR drop at most 3% a rail (1.5% a level) | station 0.07% (0.85 mV); top 0.12% (1.47 mV) | 65 | 549a539 |
-| routing: partitions Metal1 to Metal5, top to TopMetal1, TopMetal2 free | 0 router violations, 0 DRC markers at both levels; no shape on TopMetal2 (hand-off check) | 65 | 549a539 |
-| clock skew and offset within the plan's targets (0.30 ns slow, 0.15 ns fast), no trim | skew: station 0.192 / 0.066 ns, top 0.241 / 0.122 ns, flat 0.275 / 0.154 ns (misses 0.15 ns by 4 ps, Open); top against stations -0.081 / +0.047 ns | 65 | 549a539 |
-| requirement 8: sky130 reference and IHP netlists equal | equal over 4,119 cycles of the workload, 203 trigger words and 444 readout words, against a reference of the same RTL at STATION_MASK 0 and with station 1 masked (routed netlists); against release 1.0's RTL the trigger words equal cycle for cycle and the readout event for event | 65 | 549a539 |
-| the top's Liberty views against the routed netlist | 1892 arcs a mode and corner, largest difference 5.9 ps (`make liberty-views`) | 65 | 549a539 |
-| power on the workload | 67.84 mW, sign-off's figure, station 14.04 mW; about 87.6 mW with the SRAMs' per-access estimate (integration notes, Power) | 65 | 549a539 |
-| sign-off | station SIGNOFF PASS (29 checks), top SIGNOFF PASS (31 checks); `--release` SIGNOFF PASS at both levels (30 and 32 checks) | 65 | 549a539 |
+| clk_core 9.98 ns at slow_1p08V_125C, setup | station +1.090 ns; top +0.976 ns (sign-off, the stations by their Liberty views) | 66 | 7ba9267 |
+| hold at the fast corner | station +0.082 ns; top +0.030 ns | 66 | 7ba9267 |
+| flat timing through the partitions | passes at slow and fast, func and shift: setup +0.974 ns and hold +0.058 ns between registers, hold +0.024 ns with the ports (project check, sign-off parasitics) | 66 | 7ba9267 |
+| trigger word at most 58 cycles after the last hit slot | 56 cycles (bench, workload run) | 66 | 7ba9267 |
+| one trigger word per 20-cycle window | 20 cycles | 66 | 7ba9267 |
+| replay of every served accept whole at design occupancy | four full events at age 36 with every lane full: whole, last trailer 64 windows after its window (bench, accepts run) | 66 | 7ba9267 |
+| about 18,000 cells a partition, 13,000 at the top, 85,000 placed in all | 17,261 and 13,005 at synthesis, 82,049 flat; 22,317 and 18,398 placed | 66 | 7ba9267 |
+| outline 1.3:1, 52% starting utilization, channels at most 40 um | die 2830.56 x 2177.28 um (1.300:1), release 1.2's outline and pins | 31, 66 | 7ead0d9 (outline) |
+| static IR drop at most 3% a rail (1.5% a level) | station 0.07% (0.85 mV); top 0.10% (1.21 mV) | 66 | 7ba9267 |
+| routing: partitions Metal1 to Metal5, top to TopMetal1, TopMetal2 free | 0 router violations, 0 DRC markers at both levels; no shape on TopMetal2 (hand-off check) | 66 | 7ba9267 |
+| clock skew and offset within the plan's targets (0.30 ns slow, 0.15 ns fast), no trim | skew: station 0.192 / 0.066 ns, top 0.140 / 0.113 ns, flat 0.265 / 0.113 ns; top against stations -0.097 / +0.012 ns (project's clock report, sign-off parasitics) | 66 | 7ba9267 |
+| requirement 8: sky130 reference and IHP netlists equal | equal over 4,119 cycles of the workload, 203 trigger words and 444 readout words, against a reference of the same RTL at STATION_MASK 0 and with station 1 masked (routed netlists); against release 1.0's RTL the trigger words equal cycle for cycle and the readout event for event | 66 | 7ba9267 |
+| the top's Liberty views against the routed netlist | 1892 arcs a mode and corner, largest difference 6.0 ps (`make liberty-views`) | 66 | 7ba9267 |
+| power on the workload | 69.04 mW, sign-off's figure, station 14.04 mW; about 88.8 mW with the SRAMs' per-access estimate (integration notes, Power) | 66 | 7ba9267 |
+| sign-off | station SIGNOFF PASS (29 checks), top SIGNOFF PASS (31 checks); `--release` SIGNOFF PASS at both levels (30 and 32 checks) | 66 | 7ba9267 |
 
 Run numbers refer to `runs/runs.rst` and the records beside it. Release 1.3
 is commit dd9e83d (run 64), release 1.2 is commit 5434d90 (design,
@@ -104,7 +107,7 @@ and runs every check below.
   requests, review table, reference model, RTL of every unit, and a
   self-checking bench of 12 runs with five more station mask runs, the port
   checks and the wrap bench. Mutants and coverage pass their bars at both
-  levels (run 65).
+  levels (run 66).
 - The replay of a full queue of full events at the oldest served age, with
   every lane full in every window: four whole events, and the bench fails
   any truncated trailer of a served accept. It fails on release 1.3's RTL
@@ -119,8 +122,7 @@ and runs every check below.
   lists as retimed only the combiner's match and group registers.
 - The integration notes give the chip team the SRAMs' per-access estimate
   of the block's power beside sign-off's figure.
-- The project's checks pass on this layout but for the clock report at the
-  fast corner (Open): scan shift through all 11 chains (station 4,661 bits,
+- The project's checks pass on this layout (run 66): scan shift through all 11 chains (station 4,661 bits,
   top 27,315 bits, 0 mismatches), four-state reset, the sky130 references
   against the routed netlists (0 of 4,119 cycles differing at STATION_MASK 0
   and with station 1 masked, and against release 1.0's RTL the trigger
@@ -128,17 +130,10 @@ and runs every check below.
   the wrap bench, flat timing, the strict antenna check (0 markers, 12 on the
   bad case), the hand-off views and their port timing, the top's timing
   views against the routed netlist, the kit check, the station start check,
-  `make eq-top` and `make eq-mutants` (run 65).
+  `make eq-top`, `make eq-mutants` and the clock report at both corners.
 
 ### Open
 
-- The flat clock skew at the fast corner is 0.154 ns, 4 ps over the design
-  plan's target of 0.150 ns (0.275 ns at the slow corner against 0.30 ns).
-  The project's clock report fails on it, so `make signoff` ends with that
-  check failed (run 65). Flat setup and hold timing pass. The top's latest
-  registers at the fast corner hang on gated-clock and small leaf drivers,
-  and the ECO stage's trim only moves the top's earliest register
-  (integration notes, Open).
 - Mutant 91 of the top's draw survives: it loads a station's replay window
   and crossing at the trailer as well, which the next header loads with the
   same values, and the stations read them only with a request. No bench can
@@ -155,19 +150,23 @@ and runs every check below.
   release (`make mutants-changed` was not run; run 62 drew over release
   1.3's and failed its bars on the stations' modules, which sign-off cannot
   keep out).
-- The block's power on the workload is 67.84 mW against release 1.3's
-  65.60 mW, since more events leave within the workload run (integration
-  notes, Power). Sign-off's power takes each SRAM at about half of its
+- The block's power on the workload is 69.04 mW against release 1.3's
+  65.60 mW, since more events leave within the workload run and the top's
+  clock tree of larger buffers draws 1.18 mW more than the tree builder's
+  own choice of cells (integration notes, Power). Sign-off's power takes each SRAM at about half of its
   per-access estimate.
 - The drive include of the project's own benches (tests/mcf_drive.svh)
   puts plan cycle f on the pins at the edge that the design and the model
   take as frame cycle f - 1. The wrap bench plans one cycle late to allow
   for it, and the other benches were not changed (run 59).
-- pclk's tree in the top spreads 0.297 ns at the slow corner (91
-  registers, run 65), within sign-off's port skew limit of 1.2 ns. The
-  flow's extraction reads up to 0.285 ns less setup slack than sign-off's at
-  the top's slow corner (design plan). The top's abstract closes TopMetal1
-  over the whole outline, and no chip router has been tried on it.
+- The flow's extraction reads less setup slack than sign-off's at the
+  top's slow corner: 0.058 ns less on run 66, up to 0.285 ns on earlier
+  layouts (design plan). The top's abstract closes TopMetal1 over the whole
+  outline, and no chip router has been tried on it.
+- The ECO stage moves a late clock leaf and its single register beside the
+  branch's driver without timing the move. It moved none on run 66, but in
+  a trial whose tree also used inverters of drive 4 to 16 one such move left
+  a register 1.0 ns late (run 66 record).
 
 ## Documents
 
