@@ -429,8 +429,9 @@ crossed only through synchronizers, each crossing bounded at 9.0 ns.
 Sign-off state
 --------------
 
-Release 1.4 gives SIGNOFF PASS at both levels and passes every project
-check, the clock report among them (run 66). The top passes 31 checks of
+Release 1.4 is signed off (run 66): one ``make signoff`` from a clean
+checkout of commit a8cbf81 gave SIGNOFF PASS at both levels and passed
+every project check, the clock report among them. The top passes 31 checks of
 the sign-off command, the stations by their Liberty views, and the station
 29. ``signoff run --release`` gives SIGNOFF PASS at both levels, the
 station with 30 checks and the top with 32. The station's layout is

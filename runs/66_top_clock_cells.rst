@@ -170,6 +170,18 @@ the kit check and ``make verify``: scan shift, four-state reset, the sky130
 references at STATION_MASK 0, with station 1 masked and of release 1.0,
 flat timing, and the clock report, which passes at both corners.
 
+Fresh clone
+-----------
+
+``git clone`` of commit a8cbf81 into an empty folder, and ``make signoff``
+under ``env -i`` with an empty HOME and no build folder: 2,556 s, exit 0
+(excerpt 66_fresh_clone.txt). The DEFs are identical to this run's (top
+350cf05e3e63d27bc8a47212ba351d5f, station
+b27c4ca89dfbf1c05f50dd3467bf8a51). Both levels give SIGNOFF PASS; the
+sign-off command lists its lock check as not applicable in that folder.
+Every project check passed, the clock report at both corners among them
+(flat 0.265 / 0.113 ns).
+
 Not done
 --------
 

@@ -54,7 +54,11 @@ gives SIGNOFF PASS at both levels: the station with 30 checks passed, the
 top with 32 (excerpt 66_release.txt). Every project check passes on this
 layout, the clock report among them (flat skew 0.265 ns at the slow corner
 and 0.113 ns at the fast one, against the design plan's 0.30 and 0.15 ns).
-The figures below are run 66's.
+A fresh clone of commit a8cbf81, with an empty build folder and HOME, ran
+`make signoff` in 43 minutes: DEFs identical to run 66's, both levels
+SIGNOFF PASS, every project check passed, exit 0 (excerpt
+66_fresh_clone.txt). The block is signed off on that run. The figures
+below are run 66's.
 
 | target (specification) | measured | run | commit |
 |---|---|---|---|
