@@ -196,7 +196,7 @@ Everything that names them is in `tools/`.
 
 | command | what it does |
 |---|---|
-| `.ci/run` | the test command: sign-off's function checks of both levels (lock, design, bench, coverage and mutants), both levels through placement, equivalence of the placed station, floorplan and early sign-off checks; 517 s in a fresh clone with an empty HOME (run 65), within its aim of 20 minutes |
+| `.ci/run` | the test command: sign-off's function checks of both levels (lock, design, bench, coverage and mutants), both levels through placement, equivalence of the placed station, floorplan and early sign-off checks; 609 s in a fresh clone of 331a30b with an empty HOME (run 66), within its aim of 20 minutes |
 | `make synth-station synth-top` | IHP synthesis of both levels |
 | `make synth-ref` | sky130 reference synthesis of the whole design |
 | `make place-station place-top` | both levels through detailed placement |
