@@ -24,16 +24,25 @@ plusargs = ["+test=mask_each", "+test=mask_many", "+test=mask_change", "+test=ma
 figure = "bench_trigger_latency"
 max = 58
 
-# Deliberate faults: the combiner ignoring the mask and a readout that asks
-# for each event only at its header must fail the bench, and a mask gate of
-# the routed netlist with one input tied off must fail equivalence with the
-# synthesis.
+# Deliberate faults: the combiner ignoring the mask, a readout that asks for
+# each event only at its header, and the east window timer stepping from
+# crossing 3 to 4 one slot late or one slot early must fail the bench, and a
+# mask gate of the routed netlist with one input tied off must fail
+# equivalence with the synthesis.
 [[fault]]
 patch = "tests/faults/mask_ignored.patch"
 fails = "bench"
 
 [[fault]]
 patch = "tests/faults/no_request_ahead.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/crossing_step_late.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/crossing_step_early.patch"
 fails = "bench"
 
 [[fault]]
