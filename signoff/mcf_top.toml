@@ -26,7 +26,7 @@ max = 58
 
 # Deliberate faults: the combiner ignoring the mask, a readout that asks for
 # each event only at its header, and the east window timer stepping from
-# crossing 3 to 4 one slot late or one slot early must fail the bench, and a
+# crossing 4 to 5 one slot late or one slot early must fail the bench, and a
 # mask gate of the routed netlist with one input tied off must fail
 # equivalence with the synthesis.
 [[fault]]
