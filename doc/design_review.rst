@@ -77,7 +77,7 @@ changed it afterwards. The cases below the table showed no fault.
      - l1a_bx had no mapping to a window, and an orbit is 445.5 windows, so a {window, crossing} reading replays the wrong crossing after the first wrap.
      - serious
      - l1a_bx is the bunch number; a mod-3564 crossing counter from the reset gives the age; LATENCY sets the oldest served age.
-     - bench run ``test=orbit``
+     - bench run ``test=orbit``, whose accepts of the current and of the next crossing in each of the 20 slots fail it when the crossing steps one slot late or early at any of its seven steps (run 67); two sign-off faults step it at slot 14 and at slot 12
    * - R10
      - The core-in-reset flag changed asynchronously in front of several bridge flops, which could hang the bus.
      - serious

@@ -436,7 +436,10 @@ the sign-off command, the stations by their Liberty views, and the station
 29. ``signoff run --release`` gives SIGNOFF PASS at both levels, the
 station with 30 checks and the top with 32. The station's layout is
 release 1.2's, and a project check compares its DEF with release 1.2's
-digest (``make check-start``).
+digest (``make check-start``). Run 67 rebuilt the same layout, with the
+bench's orbit run also checking the decoded crossing of an accept in every
+slot, and gave the same verdicts, figures and project checks, with and
+without ``--release``.
 
 The top leaves 0.976 ns of setup slack at the slow corner, from the
 register file's request address to its read data, and 0.030 ns of hold

@@ -132,3 +132,7 @@ whole flow, with release 1.2's station unchanged. Run 66 builds release
 that balances and trims by the flat clock skew, which run 65 missed at the
 fast corner; it replaces run 65's top layout. Its record also lists the
 trials of the tree and the ECO, which are not rows.
+Run 67 rebuilt run 66's layout unchanged and ran sign-off on it with the
+bench's new accepts of the current and next crossing in every slot of the
+orbit run and two more sign-off faults; it has a record but no row, as its
+figures are run 66's.

@@ -57,8 +57,16 @@ and 0.113 ns at the fast one, against the design plan's 0.30 and 0.15 ns).
 A fresh clone of commit a8cbf81, with an empty build folder and HOME, ran
 `make signoff` in 43 minutes: DEFs identical to run 66's, both levels
 SIGNOFF PASS, every project check passed, exit 0 (excerpt
-66_fresh_clone.txt). The block is signed off on that run. The figures
-below are run 66's.
+66_fresh_clone.txt). The block is signed off on that run. Run 67 rebuilt
+the same layout (`make signoff` at b53dac3, from an empty build folder,
+DEFs identical) with the orbit run's accepts of the current and next
+crossing in every slot and two more sign-off faults: both levels SIGNOFF
+PASS, the station with 30 checks and the top with 32, the record check
+comparing with run 66's figures, every project check passed, exit 0
+(excerpts 67_signoff_station.txt, 67_signoff_top.txt, 67_checks.txt);
+`signoff run --release` at 82b9686, each level with its own `--out`,
+gives SIGNOFF PASS at both levels, with 30 and 32 checks (excerpt
+67_release.txt). The figures below are run 66's.
 
 | target (specification) | measured | run | commit |
 |---|---|---|---|
@@ -111,11 +119,17 @@ and runs every check below.
   requests, review table, reference model, RTL of every unit, and a
   self-checking bench of 12 runs with five more station mask runs, the port
   checks and the wrap bench. Mutants and coverage pass their bars at both
-  levels (run 66).
+  levels (run 67).
 - The replay of a full queue of full events at the oldest served age, with
   every lane full in every window: four whole events, and the bench fails
   any truncated trailer of a served accept. It fails on release 1.3's RTL
   and on a fault that asks only at the header (sign-off's faults check).
+- The window timer's crossing and bunch number in every slot: the orbit
+  run ends with an accept of the current and one of the next crossing in
+  each of the 20 slots, out of range, whose headers fail the run on each of
+  14 copies of the timer with one of its seven crossing steps one slot late
+  or early; the orbit run before it passed all 14 (run 67). Sign-off's
+  faults check holds the bench to the step at slot 13, late and early.
 - The station mask, specified in the interface note and reviewed (design
   review, R19 to R25).
 - Mutants 94 and 105 of the station, which no bench can catch, are proved
