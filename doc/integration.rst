@@ -439,7 +439,7 @@ release 1.2's, and a project check compares its DEF with release 1.2's
 digest (``make check-start``). Run 67 rebuilt the same layout, with the
 bench's orbit run also checking the decoded crossing of an accept in every
 slot, and gave the same verdicts, figures and project checks, with and
-without ``--release``.
+without ``--release``, and again in a fresh clone of commit 7e5b93c.
 
 The top leaves 0.976 ns of setup slack at the slow corner, from the
 register file's request address to its read data, and 0.030 ns of hold

@@ -32,8 +32,8 @@ The orbit run ends with an accept of the current crossing in each of the
 20 slots, one a window, and then an accept of the next crossing in each of
 the 20 slots. All 40 are out of range, and the bench compares each header
 and trailer with the reference model, which takes the crossing as
-floor(2s / 5) and the bunch number as (8w + x) mod 3564. The run grows by
-800 cycles.
+floor(2s / 5) and the bunch number as (8w + x) mod 3564. The run's plan
+grows by 40 windows (800 cycles).
 
 Two sign-off faults, ``tests/faults/crossing_step_late.patch`` (the step at
 slot 14) and ``tests/faults/crossing_step_early.patch`` (the step at slot
@@ -96,3 +96,10 @@ and every project check (excerpts 67_signoff_station.txt,
   the patches unchanged), each level with its own ``--out``: SIGNOFF PASS
   at both levels, the station with 30 checks and the top with 32 (excerpt
   67_release.txt).
+- A fresh clone of 7e5b93c, with an empty build folder and HOME: ``make
+  signoff`` in 3,778 s, DEFs identical to run 66's, SIGNOFF PASS at both
+  levels (29 and 31 checks, the lock check not applicable there), every
+  project check passed, exit 0 (excerpt 67_fresh_clone.txt). ``.ci/run``
+  in another fresh clone of 7e5b93c with an empty HOME: 8 of 8 steps pass
+  in 722 s. The orbit run's port check now covers 10,864 top cycles
+  (10,026 before).

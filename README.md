@@ -57,7 +57,7 @@ and 0.113 ns at the fast one, against the design plan's 0.30 and 0.15 ns).
 A fresh clone of commit a8cbf81, with an empty build folder and HOME, ran
 `make signoff` in 43 minutes: DEFs identical to run 66's, both levels
 SIGNOFF PASS, every project check passed, exit 0 (excerpt
-66_fresh_clone.txt). The block is signed off on that run. Run 67 rebuilt
+66_fresh_clone.txt). Run 67 rebuilt
 the same layout (`make signoff` at b53dac3, from an empty build folder,
 DEFs identical) with the orbit run's accepts of the current and next
 crossing in every slot and two more sign-off faults: both levels SIGNOFF
@@ -66,7 +66,11 @@ comparing with run 66's figures, every project check passed, exit 0
 (excerpts 67_signoff_station.txt, 67_signoff_top.txt, 67_checks.txt);
 `signoff run --release` at 82b9686, each level with its own `--out`,
 gives SIGNOFF PASS at both levels, with 30 and 32 checks (excerpt
-67_release.txt). The figures below are run 66's.
+67_release.txt). A fresh clone of commit 7e5b93c, with an empty build
+folder and HOME, ran `make signoff` in 63 minutes: DEFs identical to run
+66's, both levels SIGNOFF PASS, every project check passed, exit 0
+(excerpt 67_fresh_clone.txt). The block is signed off on that run. The
+figures below are run 66's, which run 67 repeats.
 
 | target (specification) | measured | run | commit |
 |---|---|---|---|
@@ -210,7 +214,7 @@ Everything that names them is in `tools/`.
 
 | command | what it does |
 |---|---|
-| `.ci/run` | the test command: sign-off's function checks of both levels (lock, design, bench, coverage and mutants), both levels through placement, equivalence of the placed station, floorplan and early sign-off checks; 609 s in a fresh clone of 331a30b with an empty HOME (run 66), within its aim of 20 minutes |
+| `.ci/run` | the test command: sign-off's function checks of both levels (lock, design, bench, coverage and mutants), both levels through placement, equivalence of the placed station, floorplan and early sign-off checks; 722 s in a fresh clone of 7e5b93c with an empty HOME (run 67), within its aim of 20 minutes |
 | `make synth-station synth-top` | IHP synthesis of both levels |
 | `make synth-ref` | sky130 reference synthesis of the whole design |
 | `make place-station place-top` | both levels through detailed placement |
